@@ -1,0 +1,23 @@
+module tcb_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic reset,
+  input  logic test_enable,
+  output logic gclk
+);
+
+  logic gate_open;
+
+  // open during reset so that gated registers take the synchronous reset
+  assign gate_open = enable | reset;
+
+  // the kit cell is placed directly because a behavioural latch is ordered
+  // differently against the gated flops in Verilator than in the netlist
+  ICGx1_ASAP7_75t_L u_icg (
+    .CLK  (clk),
+    .ENA  (gate_open),
+    .SE   (test_enable),
+    .GCLK (gclk)
+  );
+
+endmodule

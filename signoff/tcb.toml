@@ -1,0 +1,36 @@
+include = "signoff/tcb.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/tcb/results/1_synth.v"
+odb = "build/tcb/results/6_final.odb"
+gds = "build/tcb/results/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "tcb_bank"
+lef = "build/tcb_bank/views/tcb_bank.lef"
+gds = "build/tcb_bank/results/6_final.gds"
+lib = { slow = "build/tcb_bank/views/tcb_bank_slow.lib", typical = "build/tcb_bank/views/tcb_bank_typical.lib", fast = "build/tcb_bank/views/tcb_bank_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tcb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tcb_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by script after placement"
