@@ -11,8 +11,8 @@ module tcb_clock_gate (
   // open during reset so that gated registers take the synchronous reset
   assign gate_open = enable | reset;
 
-  // the kit cell is placed directly because a behavioural latch is ordered
-  // differently against the gated flops in Verilator than in the netlist
+  // The kit cell is instantiated directly, because Verilator orders a
+  // behavioural latch against the gated flops differently from the netlist.
   ICGx1_ASAP7_75t_L u_icg (
     .CLK  (clk),
     .ENA  (gate_open),

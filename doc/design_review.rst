@@ -1,0 +1,107 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it: pin and area counts against the floorplan,
+timing budgets across the levels, the clock and power plans, and the design's
+own hazards. Each finding below was fixed in the plan before the RTL was
+written. The last column names the testbench run or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Slot 5 at count 1 is closed by an empty launch in the cycle in which
+       its last wave retires. With a launch and a retire cancelling, the count
+       stays 1 with the slot closed and the slot leaks. A culled patch closed
+       at count 0 never frees.
+     - serious
+     - Next count is count plus a non-empty launch minus a retire. The slot is
+       freed when allocated, next closed and next count zero.
+     - bench run ``test=waves``
+   * - R2
+     - A 32 by 32 patch sent as 32 in a 5-bit field reads as 0, gets one chunk,
+       and its beats overwrite 63 chunks of other patches.
+     - serious
+     - ``alloc_req_cps`` and ``alloc_req_attrs`` carry the count minus one.
+     - bench run ``test=largest``
+   * - R3
+     - A core reset in mid-traffic leaves gated queue pointers unreset, so
+       stale entries return and the top's credits exceed the queue depth.
+     - serious
+     - Every clock gate opens while its domain's reset is asserted.
+     - bench run ``test=core_reset``
+   * - R4
+     - The swizzle mode is changed while a slot is allocated and written under
+       the old mode, and its reads then use the new mode and return wrong data.
+     - serious
+     - The mode is copied into the slot's descriptor and base-table entries at
+       allocation.
+     - bench run ``test=swizzle``
+   * - R5
+     - A core reset alone clears the acknowledge after the register side has
+       seen it, and the register side samples changing read data.
+     - serious
+     - The crossing's address and data registers have no reset, and the
+       register side captures the read data once. The interface
+       specification states the outcome of an access in flight.
+     - bench run ``test=reg_reset``
+   * - R6
+     - At the east-end cut, 2,192 return bits and 320 request bits need 115 um
+       of M4 and M6 at 60% of the tracks. A 100 um spine is too narrow.
+     - serious
+     - Spine of about 130 um, die about 744 by 372 um, to be confirmed by a
+       global route of the top.
+     - top global-route run, spine congestion map
+   * - R7
+     - The unit list gives the bank about 8,000 cells and the top 25,000 to
+       30,000, against 21,000 and 17,000 in the estimates. A 122 um bank would
+       start at 47% utilization.
+     - serious
+     - Bank of about 115 um, both planned sizes corrected from the first
+       synthesis with ``QUEUE_DEPTH`` set within its range.
+     - first synthesis of both levels
+   * - R8
+     - The far bank's clock pin is about 870 um of trunk from the southwest
+       corner. With RVT clock buffers and SRAM clock pins at the far edge of
+       the bank, the far registers reach about 640 ps against 595 ps.
+     - serious
+     - At most 340 ps to each bank's clock pin and 200 ps inside it, LVT
+       clock cells and flops, SRAMs flipped so that their clock pins face the
+       pin edge.
+     - clock tree runs of both levels with the insertion and skew script
+   * - R9
+     - With back-to-back reads of one SRAM by two ports, a crossbar select
+       registered only with the address already belongs to the second read
+       when the first read's data leaves the SRAM.
+     - minor
+     - Select, tag and valid are registered again at the edge where the SRAM
+       captures its address.
+     - bench run ``test=conflicts``
+   * - R10
+     - A beat with ``hs_cp`` = 4 for a 4-control-point patch lands in the next
+       chunk, which belongs to another patch.
+     - minor
+     - The row offset is masked to the patch's order, and out-of-range beats
+       are dropped with an error bit.
+     - bench run ``test=range``
+   * - R11
+     - The descriptor SRAM is busy with hull lookups during a long burst, so a
+       freed slot cannot be reallocated in the next cycle.
+     - minor
+     - An allocation write takes the SRAM first, and ``hs_ready`` is low for
+       that cycle.
+     - bench run ``test=burst_realloc``
+   * - R12
+     - One scan input and output at the top cannot carry one chain per clock
+       domain.
+     - minor
+     - ``scan_in`` and ``scan_out`` are buses, with at least one chain per
+       clock domain per level and the banks' chains on their own bits.
+     - scan shift simulation through every chain

@@ -1,0 +1,301 @@
+Tessellation control buffer
+===========================
+
+The tessellation control buffer (TCB) stores the control points and patch
+constants that the hull shaders of one geometry engine produce, and serves them
+to four domain-wave launchers. The GPU has eight of them, one per geometry
+engine. Each TCB holds up to 128 patches, 4,096 attribute words of 128 bits
+(one FP32 vec4 each) and 512 bits of patch constants per patch. It is built on
+ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
+
+The port-level behaviour is given in the interface specification
+(:doc:`interface`). This document is the implementation plan: levels, units,
+pipelines, floorplan, clocking and power, with the sizes and margins derived
+from them.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Level
+     - Instances
+     - Contents
+   * - ``tcb``
+     - one
+     - allocator, wave counters, descriptor table, base tables, hull write
+       path, four request paths, return pipeline, patch-constant store,
+       register block, reset synchronizers
+   * - ``tcb_bank``
+     - ``u_bank0`` to ``u_bank3``
+     - four attribute SRAMs, four request queues, sub-bank arbitration, 4x4
+       read crossbar
+
+The bank is hardened once and placed four times. Bank ``q`` holds return lane
+``q`` of every domain port. It is instantiated with no parameter override, so
+its one sizing parameter, ``QUEUE_DEPTH``, is set in the package that both
+levels read (``tcb_pkg``).
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Notes
+   * - ``core_clk``
+     - 1.0 ns
+     - 10 ns
+     - enters at the southwest corner
+   * - ``reg_clk``
+     - 5.0 ns
+     - 10 ns
+     - asynchronous to ``core_clk``
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes. Timing is
+signed off at SS with 5% on-chip variation, and hold also at FF. The SRAM
+views are typical-only and carry a 10% derate.
+
+Each reset is asserted asynchronously at its port and released through a
+reset synchronizer in its own domain. ASAP7 has no scan flop with an
+asynchronous reset, so every other register uses a synchronous reset from the
+synchronizer. Every clock gate opens while its domain is in reset, so gated
+registers are reset too. In ``test_mode`` both resets bypass their
+synchronizers and are controlled from the ports. The banks receive
+``core_rst``, a registered copy of the top's core reset.
+
+Storage and addressing
+----------------------
+
+The 16 sub-banks (four banks of four SRAMs) hold 4,096 words. A chunk is one
+row across all 16 sub-banks, 16 words or 256 B, so there are 256 chunks. A
+patch gets a naturally aligned run of ``2^k`` chunks (``k`` from 0 to 6), the
+smallest that holds ``cp_count * stride`` words, where the stride is the
+attribute count rounded up to a multiple of 4. The largest patch (32 control
+points of 32 attributes) takes 64 chunks, so at most four such patches are
+resident. Word addressing, the swizzle and the range rules are given in the
+interface specification under Addressing.
+
+The swizzle spreads the words of one chunk row across the banks and
+sub-banks. The four words of one hull beat differ only in ``w[1:0]``, and every
+mode maps them to four different banks, so every beat writes each bank exactly
+once. The mode register can be written at any time. Its value is copied into
+the slot's descriptor and base-table entries at allocation, so a change
+applies only to patches allocated later.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Unit
+     - Level
+     - Function
+   * - Allocator
+     - top
+     - 128-bit slot map limited by ``SLOT_LIMIT``, 256-bit chunk map, buddy
+       search for the lowest free aligned run of each order
+   * - Wave counters
+     - top
+     - per slot an 8-bit count of outstanding waves, a closed flag and an
+       allocated flag; one launch and one retire per cycle
+   * - Descriptor table
+     - top
+     - 128x64 SRAM, one entry per slot, read by the hull write path and the
+       register block
+   * - Base tables
+     - top
+     - flop copies of base, order, stride and mode: the east table for the four
+       request paths, the west table for chunk release
+   * - Hull write path
+     - top
+     - descriptor lookup, word address and swizzle for four words, one word to
+       each bank per beat
+   * - Request paths
+     - top, one per port
+     - base lookup, word address, swizzle, routing to the banks, credit
+       counters
+   * - Return pipeline
+     - top
+     - one register stage between the bank outputs and the return port
+       registers
+   * - Patch-constant store
+     - top
+     - two 256x128 SRAMs, 512 bits per slot in two 256-bit halves
+   * - Register block
+     - top
+     - four-phase port on ``reg_clk``, handshake crossing to the core-domain
+       registers
+   * - Request queues
+     - bank
+     - one per domain port, ``QUEUE_DEPTH`` entries, a credit returned on each
+       dequeue
+   * - Sub-bank arbitration
+     - bank
+     - per SRAM, a write first, then round-robin among the queue heads
+   * - Read crossbar
+     - bank
+     - 4x4, SRAM ``s`` to return output ``d``
+
+The base tables are flops because four ports read them in every cycle. The
+descriptor SRAM serves one access per cycle: an allocation write first, then a
+register read, then the hull lookup. ``hs_ready`` is low in a cycle whose
+lookup would collide, so a freed slot is reallocated in the next cycle even
+during a long hull burst.
+
+Every SRAM (``tcb_sram_256x128`` on ``fakeram_256x128``, ``tcb_sram_128x64`` on
+``fakeram7_128x64``), clock gate (``tcb_clock_gate`` on the kit's integrated
+clock gate) and synchronizer (``tcb_sync``, ``tcb_reset_sync``) sits behind a
+wrapper. The kit's ``fakeram_256x128`` model ORs a write into the old word and
+``fakeram7_128x64`` ships no model, so the project has its own simulation
+models of both in ``sim/``.
+
+Read pipeline
+-------------
+
+Latency is counted from the clock edge that accepts a request to the edge that
+loads the return port register. Without a conflict it is exactly 9 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Place
+   * - 0
+     - port input register, request accepted
+     - east edge
+   * - 1
+     - east base table read
+     - spine, east end
+   * - 2
+     - word index, row, swizzle, range check
+     - spine, east end
+   * - 3
+     - routing register per bank, credit taken
+     - spine
+   * - 4
+     - bank input register
+     - bank pin edge
+   * - 5
+     - arbitration result in the SRAM input registers
+     - beside each SRAM
+   * - 6
+     - SRAM captures its address
+     - SRAM
+   * - 7
+     - sub-bank select, crossbar, bank output register
+     - bank pin edge
+   * - 8
+     - return stage
+     - spine
+   * - 9
+     - return port register
+     - east edge
+
+The crossbar select, tag and valid are registered with the SRAM address and
+again at the edge where the SRAM captures it, so back-to-back reads of one
+SRAM by different ports return to the right port. A credit taken at edge 3
+comes back at edge 6 at the earliest, so four queue entries sustain one
+request per cycle per queue and the peak rate holds at every allowed depth.
+Depth above four only adds tolerance to bank conflicts.
+
+Write pipeline
+--------------
+
+A hull beat accepted at edge 0 has its descriptor read at edge 1 and
+registered at edge 2. The word index, range check and row are registered at
+edge 3, the swizzle and the per-bank write routing at edge 4, the bank's write
+input register at edge 5, the SRAM input register at edge 6, and the SRAM
+writes at edge 7. A write never waits, because it has priority over reads at
+the SRAM input register. A read accepted at edge 1 reaches the same SRAM input
+register stage at edge 6, loses to the write and reads at edge 8, so every
+read accepted after the beat's cycle sees the beat.
+
+Register crossing
+-----------------
+
+The register block takes a request on ``reg_clk`` into address, write-data and
+write-flag registers that have no reset, and raises a level request that
+crosses to ``core_clk`` through a two-flop synchronizer. The core side carries
+out the access, loads a read-data register that has no reset, and raises a
+level acknowledge that crosses back through another two-flop synchronizer. The
+register side captures the read data once, when the synchronized acknowledge
+rises, and answers the port from its own registers. A reset of either domain
+therefore drops only the request or the acknowledge, and never changes data
+that the other side is sampling. The interface specification states what an
+access in flight returns when either domain is reset.
+
+Scan and clock gating
+---------------------
+
+Every register except those of the reset synchronizers is a scan flop. Chains
+are built by script after placement, one clock domain per chain, and no chain
+ends on a synchronizer's first stage. The top has three ``core_clk`` chains
+and one ``reg_clk`` chain, and each bank has two chains of its own on separate
+top-level ``scan_in`` and ``scan_out`` bits. Registers with an enable are
+clock-gated through ``tcb_clock_gate``, and ``scan_en`` opens every gate in
+shift.
+
+Floorplan
+---------
+
+The top is a 2:1 rectangle that fills the slot left in the geometry engine. A
+horizontal spine runs from the west end of the bank group to the east edge.
+The north banks stand above the spine, placed R0 with their pin edge (south)
+facing it, and the south banks stand below it, placed MX. The request paths,
+return stage and east base table sit in the spine. The allocator, wave
+counters, descriptor table, patch-constant store and hull write path sit
+directly west of the group. The register block sits at the southwest corner
+beside its pins and the clock entry. The far west of the die holds only the
+power grid, the clock trunk, taps and filler.
+
+.. list-table:: Port edges
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - north
+     - hull write port
+   * - east
+     - domain request and return ports
+   * - south
+     - patch-constant, allocation and wave ports
+   * - southwest corner
+     - register port, clocks, resets and test ports
+
+The bank is square, with its pins on the edge that faces the spine. Its four
+SRAMs are flush with the opposite edge, in two facing pairs (R180 and MX), so
+that each pair's pin columns face a shared channel that holds their input
+registers and hold buffers. The flip places each SRAM's clock, address and
+control pins at the end nearest the pin edge. Queues, arbitration, crossbar
+and port registers fill the band between the SRAMs and the pin edge.
+
+Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power
+only.
+
+Clock
+-----
+
+``core_clk`` enters at the southwest corner. A buffered trunk runs along the
+south side and the spine to the banks' clock pins, which sit at the middle of
+each pin edge. Every register, including the banks' registers and the SRAM
+clock pins, must see an insertion delay of at most 595 ps and a skew of at
+most 100 ps. The budget is 340 ps from the clock port to each bank's clock pin
+and 200 ps inside the bank, with 55 ps left for skew between the branches.
+Clock cells and flops are LVT.
+
+Power
+-----
+
+The static drop limit of 2.5% per rail is shared between the levels, whose
+drops add: 0.7% inside a bank and 1.8% at the top, with each SRAM counted at
+4 mW. The banks carry their supply pins on M6. The top joins them from M7 and
+is fed from M9.
