@@ -60,9 +60,9 @@ discarded: no read returns and no allocation responds after the reset. After
 the reset every slot is free, every chunk is free, every wave count and closed
 flag is clear, the error bits are clear, the slot limit is 128 and the swizzle
 mode is 0. The contents of the attribute, descriptor and patch-constant SRAMs
-are not changed by a reset and must be treated as unknown. The readies rise in
-the first cycle after the internal reset ends, and a transfer in that cycle is
-accepted normally.
+are not changed by a reset and must be treated as unknown. All the readies
+rise together, two to four cycles after ``core_rst_n`` is released, and a
+transfer in that first cycle is accepted normally.
 
 A register access in flight across a core reset is completed after the core
 reset ends, as described under `Register port`_.
@@ -176,7 +176,9 @@ patch, one per lane.
      - out
      - return lane ``q`` tag in bits ``8q+7:8q``: ``{req_tag[5:0], source lane[1:0]}``
 
-The return has no ready and must always be taken. Return lane ``q`` carries
+The return has no ready and must always be taken. While a lane's valid is
+low, its data and tag hold the values of its last return (unknown before the
+first one). Return lane ``q`` carries
 words held in bank ``q``, so the lane on which a word returns depends on the
 address and the swizzle, and the source lane in the tag identifies the request
 lane. Every enabled lane of an accepted request returns exactly one word, also
@@ -371,7 +373,7 @@ constants), accessed as two 256-bit halves.
      - read data valid, exactly 3 cycles after the read is accepted
    * - ``pc_rsp_data[255:0]``
      - out
-     - read data
+     - read data; holds the last response while ``pc_rsp_valid`` is low
 
 The two SRAMs serve one access per cycle, so exactly one of ``pc_wr_ready``
 and ``pc_rd_ready`` is high in each cycle outside reset. Both are registered

@@ -30,7 +30,7 @@ package tcb_pkg;
 
   // descriptor table entry, 64 bits, one per slot
   typedef struct packed {
-    logic [34:0] unused;
+    logic [36:0] unused;
     logic [1:0] mode;
     logic [2:0] order;
     logic [7:0] base;
