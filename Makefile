@@ -1,0 +1,97 @@
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD := $(ROOT)/build
+
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR ?= /tmp
+CORES ?= 4
+
+.DELETE_ON_ERROR:
+
+.PHONY: all
+all: platform place-tcb_bank
+
+# platform
+PLATFORM_DIR := $(BUILD)/platform/asap7
+PLATFORM_CONFIG := $(PLATFORM_DIR)/config.mk
+
+.PHONY: platform
+platform: $(PLATFORM_CONFIG)
+
+$(PLATFORM_CONFIG): $(ROOT)/flow/platform/make_platform.py
+	python3 $< --out $(PLATFORM_DIR)
+
+# bank synthesis
+BANK := $(BUILD)/tcb_bank
+BANK_RESULTS := $(BANK)/results
+BANK_RTL := $(ROOT)/rtl/tcb_pkg.sv \
+            $(wildcard $(ROOT)/rtl/tcb_bank*.sv) \
+            $(ROOT)/rtl/tcb_sram_256x128.sv \
+            $(ROOT)/rtl/tcb_clock_gate.sv
+BANK_SDC := $(ROOT)/constraints/tcb_bank_flow.sdc
+
+BANK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/tcb_bank/config.mk \
+  TCB_ROOT=$(ROOT) \
+  WORK_HOME=$(BANK) \
+  RESULTS_DIR=$(BANK_RESULTS) \
+  LOG_DIR=$(BANK)/logs \
+  REPORTS_DIR=$(BANK)/reports \
+  OBJECTS_DIR=$(BANK)/objects \
+  NUM_CORES=$(CORES)
+
+.PHONY: synth-tcb_bank
+synth-tcb_bank: $(BANK_RESULTS)/1_synth.v
+
+$(BANK_RESULTS)/1_synth.v: $(BANK_RTL) $(BANK_SDC) $(ROOT)/flow/tcb_bank/config.mk $(PLATFORM_CONFIG)
+	rm -f $(BANK_RESULTS)/1_* $(BANK_RESULTS)/clock_period.txt
+	$(BANK_ORFS) $(BANK_RESULTS)/1_2_yosys.v
+	cp $(BANK_RESULTS)/1_2_yosys.v $@
+
+# bank stages, each from the database of the one before
+BANK_COMMON := $(ROOT)/flow/common/stage.tcl $(PLATFORM_CONFIG) $(BANK_SDC)
+
+bank_stage = cd $(ROOT) && \
+  PLATFORM_DIR=$(PLATFORM_DIR) \
+  RESULTS_DIR=$(BANK_RESULTS) \
+  REPORTS_DIR=$(BANK)/reports \
+  DESIGN_NAME=tcb_bank \
+  DESIGN_SDC=$(BANK_SDC) \
+  MACRO_LEFS=$(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+  MACRO_LIBS=$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+  LEVEL=partition \
+  STAGE_INPUT=$< \
+  STAGE_OUTPUT=$@ \
+  openroad -exit -no_init -no_splash -threads $(CORES) -log $(BANK)/logs/$(notdir $(basename $@)).log $(1)
+
+$(BANK_RESULTS)/2_1_floorplan.odb: $(BANK_RESULTS)/1_synth.v $(ROOT)/flow/tcb_bank/floorplan.tcl $(BANK_COMMON)
+	mkdir -p $(BANK)/logs $(BANK)/reports
+	$(call bank_stage,flow/tcb_bank/floorplan.tcl)
+
+$(BANK_RESULTS)/2_2_macros.odb: $(BANK_RESULTS)/2_1_floorplan.odb $(ROOT)/flow/tcb_bank/macros.tcl $(BANK_COMMON)
+	$(call bank_stage,flow/tcb_bank/macros.tcl)
+
+$(BANK_RESULTS)/2_3_pins.odb: $(BANK_RESULTS)/2_2_macros.odb $(ROOT)/flow/tcb_bank/pins.tcl $(BANK_COMMON)
+	$(call bank_stage,flow/tcb_bank/pins.tcl)
+
+$(BANK_RESULTS)/2_4_pdn.odb: $(BANK_RESULTS)/2_3_pins.odb $(ROOT)/flow/tcb_bank/pdn.tcl $(BANK_COMMON)
+	$(call bank_stage,flow/tcb_bank/pdn.tcl)
+
+$(BANK_RESULTS)/2_5_scan.odb: $(BANK_RESULTS)/2_4_pdn.odb $(ROOT)/flow/common/scan_swap.tcl $(BANK_COMMON)
+	$(call bank_stage,flow/common/scan_swap.tcl)
+
+$(BANK_RESULTS)/3_place.odb: $(BANK_RESULTS)/2_5_scan.odb $(ROOT)/flow/tcb_bank/place.tcl $(BANK_COMMON)
+	$(call bank_stage,flow/tcb_bank/place.tcl)
+
+.PHONY: floorplan-tcb_bank macros-tcb_bank pins-tcb_bank pdn-tcb_bank scan-tcb_bank place-tcb_bank
+floorplan-tcb_bank: $(BANK_RESULTS)/2_1_floorplan.odb
+macros-tcb_bank: $(BANK_RESULTS)/2_2_macros.odb
+pins-tcb_bank: $(BANK_RESULTS)/2_3_pins.odb
+pdn-tcb_bank: $(BANK_RESULTS)/2_4_pdn.odb
+scan-tcb_bank: $(BANK_RESULTS)/2_5_scan.odb
+place-tcb_bank: $(BANK_RESULTS)/3_place.odb
+
+.PHONY: clean-tcb_bank
+clean-tcb_bank:
+	rm -rf $(BANK)
+
+-include $(ROOT)/flow/tcb/tcb.mk

@@ -1,0 +1,51 @@
+source $::env(PLATFORM_DIR)/platform.tcl
+
+set corners {slow}
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+}
+
+proc open_stage {} {
+  global tech_lef cell_lefs corners
+
+  read_libraries $corners $::env(MACRO_LIBS)
+
+  set input $::env(STAGE_INPUT)
+  if {[file extension $input] eq ".v"} {
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $::env(MACRO_LEFS)] {
+      read_lef $lef
+    }
+    read_verilog $input
+    link_design $::env(DESIGN_NAME)
+    apply_platform
+  } else {
+    read_db $input
+    apply_platform
+    apply_routing_layers
+  }
+
+  # a constraint that names nothing stops the stage
+  sta::redirect_string_begin
+  read_sdc $::env(DESIGN_SDC)
+  set messages [sta::redirect_string_end]
+  puts -nonewline $messages
+  if {[regexp {STA-0366|not found} $messages]} {
+    error "the constraints name objects that are not in the design"
+  }
+}
+
+proc save_stage {} {
+  write_db $::env(STAGE_OUTPUT)
+}
+
+proc report_stage {name} {
+  sta::redirect_file_begin $::env(REPORTS_DIR)/$name.rpt
+  report_design_area
+  report_worst_slack -max
+  report_tns
+  report_checks -path_delay max -group_path_count 20 -format end
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
+  sta::redirect_file_end
+  puts [read [open $::env(REPORTS_DIR)/$name.rpt]]
+}

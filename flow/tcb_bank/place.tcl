@@ -1,0 +1,33 @@
+source flow/common/stage.tcl
+source flow/common/scan_stitch.tcl
+source flow/common/checks.tcl
+open_stage
+
+set block [ord::get_db_block]
+
+global_placement -timing_driven -routability_driven -density 0.60
+
+# both chains of the bank are on core_clk
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend flops $inst
+  }
+}
+stitch_chains $flops {scan_in[0] scan_in[1]} {scan_out[0] scan_out[1]}
+
+estimate_parasitics -placement
+buffer_ports
+repair_design
+detailed_placement
+global_connect
+
+check_placement -verbose
+check_macros
+check_supplies
+check_constraints
+
+estimate_parasitics -placement
+report_stage 3_place
+
+save_stage
