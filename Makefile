@@ -7,6 +7,18 @@ CORES ?= 4
 
 .DELETE_ON_ERROR:
 
+# A stamp file changes only when the contents of its inputs change, so a new
+# checkout with fresh file dates rebuilds nothing whose inputs are the same.
+STAMPS := $(BUILD)/stamps
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(STAMPS)
+	@cd $(ROOT) && sha256sum $(patsubst $(ROOT)/%,%,$(sort $(STAMP_$*))) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
 .PHONY: all
 all: platform place-tcb_bank
 
@@ -17,8 +29,10 @@ PLATFORM_CONFIG := $(PLATFORM_DIR)/config.mk
 .PHONY: platform
 platform: $(PLATFORM_CONFIG)
 
-$(PLATFORM_CONFIG): $(ROOT)/flow/platform/make_platform.py
-	python3 $< --out $(PLATFORM_DIR)
+STAMP_platform := $(ROOT)/flow/platform/make_platform.py
+
+$(PLATFORM_CONFIG): $(STAMPS)/platform.sha
+	python3 $(ROOT)/flow/platform/make_platform.py --out $(PLATFORM_DIR)
 
 # bank synthesis
 BANK := $(BUILD)/tcb_bank
@@ -42,13 +56,21 @@ BANK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: synth-tcb_bank
 synth-tcb_bank: $(BANK_RESULTS)/1_synth.v
 
-$(BANK_RESULTS)/1_synth.v: $(BANK_RTL) $(BANK_SDC) $(ROOT)/flow/tcb_bank/config.mk $(PLATFORM_CONFIG)
+STAMP_bank_synth := $(BANK_RTL) $(BANK_SDC) $(ROOT)/flow/tcb_bank/config.mk
+
+$(BANK_RESULTS)/1_synth.v: $(STAMPS)/bank_synth.sha $(PLATFORM_CONFIG)
 	rm -f $(BANK_RESULTS)/1_* $(BANK_RESULTS)/clock_period.txt
 	$(BANK_ORFS) $(BANK_RESULTS)/1_2_yosys.v
 	cp $(BANK_RESULTS)/1_2_yosys.v $@
 
 # bank stages, each from the database of the one before
-BANK_COMMON := $(ROOT)/flow/common/stage.tcl $(PLATFORM_CONFIG) $(BANK_SDC)
+BANK_COMMON := $(ROOT)/flow/common/stage.tcl $(ROOT)/flow/common/checks.tcl $(BANK_SDC)
+STAMP_bank_floorplan := $(BANK_COMMON) $(ROOT)/flow/tcb_bank/floorplan.tcl
+STAMP_bank_macros := $(BANK_COMMON) $(ROOT)/flow/tcb_bank/macros.tcl
+STAMP_bank_pins := $(BANK_COMMON) $(ROOT)/flow/tcb_bank/pins.tcl
+STAMP_bank_pdn := $(BANK_COMMON) $(ROOT)/flow/tcb_bank/pdn.tcl
+STAMP_bank_scan := $(BANK_COMMON) $(ROOT)/flow/common/scan_swap.tcl
+STAMP_bank_place := $(BANK_COMMON) $(ROOT)/flow/tcb_bank/place.tcl $(ROOT)/flow/common/scan_stitch.tcl
 
 bank_stage = cd $(ROOT) && \
   PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -63,23 +85,23 @@ bank_stage = cd $(ROOT) && \
   STAGE_OUTPUT=$@ \
   openroad -exit -no_init -no_splash -threads $(CORES) -log $(BANK)/logs/$(notdir $(basename $@)).log $(1)
 
-$(BANK_RESULTS)/2_1_floorplan.odb: $(BANK_RESULTS)/1_synth.v $(ROOT)/flow/tcb_bank/floorplan.tcl $(BANK_COMMON)
+$(BANK_RESULTS)/2_1_floorplan.odb: $(BANK_RESULTS)/1_synth.v $(STAMPS)/bank_floorplan.sha $(PLATFORM_CONFIG)
 	mkdir -p $(BANK)/logs $(BANK)/reports
 	$(call bank_stage,flow/tcb_bank/floorplan.tcl)
 
-$(BANK_RESULTS)/2_2_macros.odb: $(BANK_RESULTS)/2_1_floorplan.odb $(ROOT)/flow/tcb_bank/macros.tcl $(BANK_COMMON)
+$(BANK_RESULTS)/2_2_macros.odb: $(BANK_RESULTS)/2_1_floorplan.odb $(STAMPS)/bank_macros.sha $(PLATFORM_CONFIG)
 	$(call bank_stage,flow/tcb_bank/macros.tcl)
 
-$(BANK_RESULTS)/2_3_pins.odb: $(BANK_RESULTS)/2_2_macros.odb $(ROOT)/flow/tcb_bank/pins.tcl $(BANK_COMMON)
+$(BANK_RESULTS)/2_3_pins.odb: $(BANK_RESULTS)/2_2_macros.odb $(STAMPS)/bank_pins.sha $(PLATFORM_CONFIG)
 	$(call bank_stage,flow/tcb_bank/pins.tcl)
 
-$(BANK_RESULTS)/2_4_pdn.odb: $(BANK_RESULTS)/2_3_pins.odb $(ROOT)/flow/tcb_bank/pdn.tcl $(BANK_COMMON)
+$(BANK_RESULTS)/2_4_pdn.odb: $(BANK_RESULTS)/2_3_pins.odb $(STAMPS)/bank_pdn.sha $(PLATFORM_CONFIG)
 	$(call bank_stage,flow/tcb_bank/pdn.tcl)
 
-$(BANK_RESULTS)/2_5_scan.odb: $(BANK_RESULTS)/2_4_pdn.odb $(ROOT)/flow/common/scan_swap.tcl $(BANK_COMMON)
+$(BANK_RESULTS)/2_5_scan.odb: $(BANK_RESULTS)/2_4_pdn.odb $(STAMPS)/bank_scan.sha $(PLATFORM_CONFIG)
 	$(call bank_stage,flow/common/scan_swap.tcl)
 
-$(BANK_RESULTS)/3_place.odb: $(BANK_RESULTS)/2_5_scan.odb $(ROOT)/flow/tcb_bank/place.tcl $(BANK_COMMON)
+$(BANK_RESULTS)/3_place.odb: $(BANK_RESULTS)/2_5_scan.odb $(STAMPS)/bank_place.sha $(PLATFORM_CONFIG)
 	$(call bank_stage,flow/tcb_bank/place.tcl)
 
 .PHONY: floorplan-tcb_bank macros-tcb_bank pins-tcb_bank pdn-tcb_bank scan-tcb_bank place-tcb_bank
