@@ -421,11 +421,14 @@ and holds them until ``reg_ack`` rises. ``reg_rdata`` is valid while
      - read data
 
 The access is carried out in the core domain. A write takes effect before
-``reg_ack`` rises. If the core domain is reset while a request is in flight,
-the access is carried out after the core reset ends, against the reset values.
-If ``reg_ack`` had already risen, the read data that it returned stays stable
-until ``reg_ack`` falls, and the repeated access after the reset is not seen at
-the port. Writes are therefore applied once or twice, with the same result.
+``reg_ack`` rises. If the core domain is reset while a request is in flight
+and before ``reg_ack`` rises, the access is carried out after the core reset
+ends, against the reset values. If ``reg_ack`` had already risen, the read
+data that it returned stays stable until ``reg_ack`` falls. A write
+acknowledged before the reset is then carried out again after it if
+``reg_req`` is still high when the core reset ends, and is otherwise undone by
+the reset. A request completed before the core reset began is never carried
+out again.
 
 Register map
 ~~~~~~~~~~~~
@@ -471,7 +474,8 @@ Register map
      - ``WAVE_STATE``
      - RO
      - 0
-     - [7:0] count, [8] closed, [9] allocated, of the selected slot
+     - [7:0] count, [8] closed, [9] allocated, of the selected slot; a freed
+       slot reads count 0, closed 1 and allocated 0 until it is allocated again
    * - 0x06
      - ``DESC_LO``
      - RO

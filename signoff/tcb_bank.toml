@@ -10,6 +10,11 @@ gds = "build/tcb_bank/results/6_final.gds"
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 
+# the top's descriptor SRAM, for the top's bench that tests the bank in place
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tcb_bank_func.sdc"]

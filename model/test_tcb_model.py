@@ -1,0 +1,199 @@
+import unittest
+from pathlib import Path
+
+import make_cases
+from tcb_model import (ERROR, SLOT_LIMIT, STATUS, WAVE_STATE, SLOT_SELECT, Descriptor, Inputs, Tcb,
+                       order_of, stride_of, swizzle)
+
+
+def allocate(tcb, cps, attrs):
+    """Returns (accept edge, response edge, slot)."""
+    tcb.edge(Inputs(alloc_valid=True, alloc_cps_m1=cps - 1, alloc_attrs_m1=attrs - 1))
+    accepted = tcb.edge_number
+    for _ in range(50):
+        tcb.edge()
+        if tcb.out.alloc_rsp_valid:
+            return accepted, tcb.edge_number, tcb.out.alloc_rsp_slot
+    raise AssertionError("no response")
+
+
+class Addressing(unittest.TestCase):
+
+    def test_swizzle_is_one_to_one_and_spreads_beats(self):
+        for mode in range(4):
+            for row in (0, 5, 131, 255):
+                for slot in (0, 7, 13, 127):
+                    places = {swizzle(position, row, slot, mode) for position in range(16)}
+                    self.assertEqual(len(places), 16)
+                    for group in range(4):
+                        banks = {swizzle(4 * group + lane, row, slot, mode)[0] for lane in range(4)}
+                        self.assertEqual(len(banks), 4)
+
+    def test_mode_zero_is_the_identity(self):
+        for position in range(16):
+            self.assertEqual(swizzle(position, 9, 3, 0), (position & 3, position >> 2))
+
+    def test_sizes(self):
+        self.assertEqual(stride_of(1), 4)
+        self.assertEqual(stride_of(17), 20)
+        self.assertEqual(order_of(1, 1), 0)
+        self.assertEqual(order_of(4, 4), 0)
+        self.assertEqual(order_of(5, 4), 1)
+        self.assertEqual(order_of(32, 32), 6)
+
+    def test_descriptor_fields(self):
+        descriptor = Descriptor(cps=32, attrs=32, base=64, order=6, mode=3)
+        word = descriptor.word()
+        self.assertEqual(word & 31, 31)
+        self.assertEqual(word >> 5 & 31, 31)
+        self.assertEqual(word >> 10 & 15, 8)
+        self.assertEqual(word >> 14 & 255, 64)
+        self.assertEqual(word >> 22 & 7, 6)
+        self.assertEqual(word >> 25 & 3, 3)
+
+    def test_out_of_range_accesses(self):
+        tcb = Tcb()
+        _, _, slot = allocate(tcb, 4, 4)
+        self.assertEqual(tcb.hull_beat(slot, 4, 0, 0xF, 1), {})
+        self.assertEqual(tcb.error, 1)
+        tcb.hull_beat(slot, 0, 0, 0xF, 5 | 6 << 128)
+        lanes = tcb.read(slot, 0x3, [4, 0, 0, 0], [0, 1, 0, 0])
+        self.assertEqual(tcb.error, 3)
+        self.assertEqual(lanes[0].data, 5)
+        self.assertEqual(lanes[1].data, 6)
+
+
+class Allocation(unittest.TestCase):
+
+    def test_commit_two_edges_after_accept(self):
+        tcb = Tcb()
+        accepted, responded, slot = allocate(tcb, 1, 1)
+        self.assertEqual(responded, accepted + 3)
+        self.assertEqual(slot, 0)
+        self.assertTrue(tcb.out.alloc_req_ready)
+
+    def test_ready_low_until_response(self):
+        tcb = Tcb()
+        tcb.edge(Inputs(alloc_valid=True))
+        self.assertFalse(tcb.out.alloc_req_ready)
+        tcb.edge(Inputs(alloc_valid=True))
+        tcb.edge(Inputs(alloc_valid=True))
+        self.assertFalse(tcb.out.alloc_req_ready)
+        tcb.edge(Inputs(alloc_valid=True))
+        self.assertTrue(tcb.out.alloc_rsp_valid)
+        self.assertTrue(tcb.out.alloc_req_ready)
+
+    def test_buddy_runs(self):
+        tcb = Tcb()
+        bases = []
+        for cps, attrs in ((1, 1), (2, 16), (1, 1)):
+            _, _, slot = allocate(tcb, cps, attrs)
+            bases.append(tcb.descriptors[slot].base)
+        self.assertEqual(bases, [0, 2, 1])
+
+    def test_freed_slot_is_committed_next_edge(self):
+        tcb = Tcb()
+        tcb.reg_write(SLOT_LIMIT, 1)
+        _, _, slot = allocate(tcb, 1, 1)
+        tcb.edge(Inputs(alloc_valid=True))
+        tcb.edge()
+        tcb.edge(Inputs(launch_valid=True, launch_slot=slot, launch_empty=True))
+        events = tcb.edge()
+        self.assertEqual(events.freed, [slot])
+        events = tcb.edge()
+        self.assertEqual(events.commit_slot, slot)
+
+    def test_freed_chunks_come_back_one_edge_later(self):
+        tcb = Tcb()
+        for _ in range(4):
+            allocate(tcb, 32, 32)
+        tcb.edge(Inputs(alloc_valid=True, alloc_cps_m1=31, alloc_attrs_m1=31))
+        tcb.edge()
+        tcb.edge(Inputs(launch_valid=True, launch_slot=2, launch_empty=True))
+        self.assertEqual(tcb.edge().freed, [2])
+        self.assertIsNone(tcb.edge().commit_slot)
+        self.assertEqual(tcb.edge().commit_slot, 2)
+
+    def test_slot_limit_zero_allows_none(self):
+        tcb = Tcb()
+        tcb.reg_write(SLOT_LIMIT, 0)
+        tcb.edge(Inputs(alloc_valid=True))
+        for _ in range(10):
+            tcb.edge()
+        self.assertEqual(tcb.reg_read(STATUS) >> 24, 1)
+
+
+class Waves(unittest.TestCase):
+
+    def setUp(self):
+        self.tcb = Tcb()
+        _, _, self.slot = allocate(self.tcb, 2, 2)
+
+    def wave(self, **inputs):
+        self.tcb.edge(Inputs(**inputs))
+        return self.tcb.edge()
+
+    def state(self):
+        self.tcb.reg_write(SLOT_SELECT, self.slot)
+        return self.tcb.reg_read(WAVE_STATE)
+
+    def test_close_at_count_zero(self):
+        events = self.wave(launch_valid=True, launch_slot=self.slot, launch_empty=True)
+        self.assertEqual(events.freed, [self.slot])
+        self.assertEqual(self.state(), 0x100)
+
+    def test_close_with_last_retire(self):
+        self.wave(launch_valid=True, launch_slot=self.slot)
+        events = self.wave(launch_valid=True, launch_slot=self.slot, launch_empty=True,
+                           retire_valid=True, retire_slot=self.slot)
+        self.assertEqual(events.freed, [self.slot])
+
+    def test_launch_and_retire_in_one_cycle(self):
+        self.wave(launch_valid=True, launch_slot=self.slot)
+        self.wave(launch_valid=True, launch_slot=self.slot, retire_valid=True, retire_slot=self.slot)
+        self.assertEqual(self.state(), 0x201)
+        self.assertEqual(self.tcb.error, 0)
+
+    def test_error_bits(self):
+        self.wave(retire_valid=True, retire_slot=self.slot)
+        self.assertEqual(self.tcb.error, 1 << 2)
+        self.wave(retire_valid=True, retire_slot=100)
+        self.assertEqual(self.tcb.error, 1 << 2 | 1 << 3)
+        self.wave(launch_valid=True, launch_slot=101)
+        self.assertEqual(self.tcb.error, 0x1C)
+        for _ in range(255):
+            self.tcb.edge(Inputs(launch_valid=True, launch_slot=self.slot))
+        self.wave(launch_valid=True, launch_slot=self.slot)
+        self.assertEqual(self.tcb.error, 0x3C)
+        self.assertEqual(self.state(), 0x2FF)
+        self.tcb.reg_write(ERROR, 0x24)
+        self.assertEqual(self.tcb.reg_read(ERROR), 0x18)
+
+
+class PatchConstants(unittest.TestCase):
+
+    def test_grant_and_latency(self):
+        tcb = Tcb()
+        self.assertTrue(tcb.out.pc_wr_ready)
+        tcb.edge(Inputs(pc_wr_valid=True, pc_wr_slot=4, pc_wr_data=77, pc_rd_valid=True, pc_rd_slot=4))
+        self.assertTrue(tcb.out.pc_rd_ready)
+        tcb.edge(Inputs(pc_rd_valid=True, pc_rd_slot=4))
+        accepted = tcb.edge_number
+        self.assertTrue(tcb.out.pc_rd_ready)
+        while not tcb.out.pc_rsp_valid:
+            tcb.edge()
+        self.assertEqual(tcb.edge_number, accepted + 3)
+        self.assertEqual(tcb.out.pc_rsp_data, 77)
+
+
+class Cases(unittest.TestCase):
+
+    def test_committed_cases_match_the_generator(self):
+        folder = Path(__file__).resolve().parent.parent / "tests" / "cases"
+        for name, build in make_cases.CASES.items():
+            text = build().text()
+            self.assertEqual(text, (folder / f"{name}.case").read_text(), f"{name}.case is stale")
+
+
+if __name__ == "__main__":
+    unittest.main()

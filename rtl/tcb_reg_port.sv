@@ -1,0 +1,93 @@
+module tcb_reg_port (
+  input  logic        reg_clk,
+  input  logic        reg_rst,
+
+  input  logic        reg_req,
+  output logic        reg_ack,
+  input  logic        reg_write,
+  input  logic [7:0]  reg_addr,
+  // no register takes write data above bit 7
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0] reg_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [31:0] reg_rdata,
+
+  // crossing to the core side
+  output logic        request,
+  output logic        write,
+  output logic [7:0]  address,
+  output logic [7:0]  write_data,
+  input  logic        acknowledge,
+  input  logic [31:0] read_data
+);
+
+  logic       acknowledge_sync;
+  logic       answered;
+  logic       released;
+  logic [1:0] held;
+  logic       take;
+  logic       complete;
+
+  tcb_sync u_acknowledge_sync (
+    .clk (reg_clk),
+    .rst (reg_rst),
+    .d   (acknowledge),
+    .q   (acknowledge_sync)
+  );
+
+  // a new request waits until the core has dropped the acknowledge of the previous one
+  assign take = reg_req & ~request & ~reg_ack & ~acknowledge_sync;
+  assign complete = request & acknowledge_sync & ~answered;
+
+  // The request to the core is dropped only after the acknowledge has stayed up for four edges
+  // once the port has released the access. A core reset before that shows as a falling
+  // acknowledge within the synchronizer delay, and the request then stays up so that the core
+  // repeats the access.
+  always_ff @(posedge reg_clk) begin
+    if (reg_rst) begin
+      request <= 1'b0;
+      answered <= 1'b0;
+      released <= 1'b0;
+      held <= 2'd0;
+      reg_ack <= 1'b0;
+    end else begin
+      if (take) begin
+        request <= 1'b1;
+      end else if (released & acknowledge_sync & (held == 2'd3)) begin
+        request <= 1'b0;
+      end
+      if (take) begin
+        answered <= 1'b0;
+      end else if (complete) begin
+        answered <= 1'b1;
+      end
+      if (take) begin
+        released <= 1'b0;
+      end else if (answered & ~reg_req) begin
+        released <= 1'b1;
+      end
+      held <= (released & acknowledge_sync) ? held + 2'd1 : 2'd0;
+      if (!reg_req) begin
+        reg_ack <= 1'b0;
+      end else if (complete) begin
+        reg_ack <= 1'b1;
+      end
+    end
+  end
+
+  // no reset on the crossing data, so a reset of either side never changes what the other samples
+  always_ff @(posedge reg_clk) begin
+    if (take) begin
+      write <= reg_write;
+      address <= reg_addr;
+      write_data <= reg_wdata[7:0];
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (complete) begin
+      reg_rdata <= read_data;
+    end
+  end
+
+endmodule

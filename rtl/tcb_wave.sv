@@ -1,0 +1,194 @@
+module tcb_wave
+  import tcb_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             scan_en,
+
+  input  logic             wave_launch_valid,
+  output logic             wave_launch_ready,
+  input  logic [6:0]       wave_launch_slot,
+  input  logic             wave_launch_last,
+  input  logic             wave_launch_empty,
+  input  logic             wave_retire_valid,
+  output logic             wave_retire_ready,
+  input  logic [6:0]       wave_retire_slot,
+
+  // slot committed at the previous edge
+  input  logic [SLOTS-1:0] new_slots,
+
+  output logic [SLOTS-1:0] allocated,
+
+  // slots in the apply stage, for the west table reads
+  output logic [6:0]       launch_slot,
+  output logic [SLOTS-1:0] launch_select,
+  output logic [SLOTS-1:0] retire_select,
+
+  // slots freed at the previous edge
+  output logic             freed_launch,
+  output logic             freed_retire,
+
+  // error bits 2 to 5, one edge after the ignored operation
+  output logic [3:0]       errors,
+
+  // state of the selected slot, one edge old
+  input  logic [6:0]       read_slot,
+  output logic [9:0]       read_state
+);
+
+  localparam int GROUPS = 4;
+  localparam int GROUP_SLOTS = SLOTS / GROUPS;
+
+  // accept stage, with the slot numbers predecoded in two fields
+  logic        ready;
+  logic        launch;
+  logic        retire;
+  logic        launch_last;
+  logic        launch_empty;
+  logic [7:0]  launch_high;
+  logic [15:0] launch_low;
+  logic [7:0]  retire_high;
+  logic [15:0] retire_low;
+
+  assign wave_launch_ready = ready;
+  assign wave_retire_ready = ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready <= 1'b0;
+      launch <= 1'b0;
+      retire <= 1'b0;
+      launch_high <= 8'd0;
+      retire_high <= 8'd0;
+    end else begin
+      ready <= 1'b1;
+      launch <= wave_launch_valid & ready;
+      retire <= wave_retire_valid & ready;
+      launch_high <= {8{wave_launch_valid & ready}} & (8'd1 << wave_launch_slot[6:4]);
+      retire_high <= {8{wave_retire_valid & ready}} & (8'd1 << wave_retire_slot[6:4]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    launch_slot <= wave_launch_slot;
+    launch_last <= wave_launch_last;
+    launch_empty <= wave_launch_empty;
+    launch_low <= 16'd1 << wave_launch_slot[3:0];
+    retire_low <= 16'd1 << wave_retire_slot[3:0];
+  end
+
+  // each slot updates itself, so no slot multiplexer lies on the count path
+  logic [SLOTS-1:0] launch_hits;
+  logic [SLOTS-1:0] retire_hits;
+  logic [SLOTS-1:0] frees;
+  logic [SLOTS-1:0] retire_idles;
+  logic [SLOTS-1:0] launch_fulls;
+  logic [SLOTS-1:0][9:0] states;
+
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+    logic       slot_clk;
+    logic [7:0] count;
+    logic       closed;
+    logic       slot_allocated;
+    logic       live;
+    logic       live_closed;
+    logic       zero;
+    logic       one;
+    logic       full;
+    logic       launch_applied;
+    logic       adds;
+    logic       retire_applied;
+    logic       next_closed;
+    logic       next_zero;
+
+    // A slot committed at the previous edge is written one edge late and counts as allocated
+    // and open meanwhile. Its count is already 0, as every free slot's is.
+    assign live = slot_allocated | new_slots[i];
+    assign live_closed = closed & ~new_slots[i];
+
+    assign launch_select[i] = launch_high[i / 16] & launch_low[i % 16];
+    assign retire_select[i] = retire_high[i / 16] & retire_low[i % 16];
+
+    assign zero = count == 8'd0;
+    assign one = count == 8'd1;
+    assign full = count == 8'd255;
+
+    // a retire in the cycle of a launch of the same slot counts against the launched wave
+    assign launch_applied = launch_select[i] & live & (launch_empty | ~full);
+    assign adds = launch_applied & ~launch_empty;
+    assign retire_applied = retire_select[i] & live & (~zero | adds);
+
+    assign next_closed = live_closed | (launch_applied & (launch_last | launch_empty));
+    assign next_zero = (zero & (~adds | retire_applied)) | (one & ~adds & retire_applied);
+
+    tcb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (new_slots[i] | launch_select[i] | retire_select[i]),
+      .reset       (rst),
+      .test_enable (scan_en),
+      .gclk        (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      if (rst) begin
+        count <= 8'd0;
+        closed <= 1'b0;
+        slot_allocated <= 1'b0;
+      end else begin
+        count <= count + 8'(adds) - 8'(retire_applied);
+        closed <= next_closed;
+        slot_allocated <= live & ~frees[i];
+      end
+    end
+
+    assign allocated[i] = slot_allocated;
+    assign launch_hits[i] = launch_select[i] & live;
+    assign retire_hits[i] = retire_select[i] & live;
+    assign frees[i] = live & next_closed & next_zero;
+    assign retire_idles[i] = retire_hits[i] & zero & ~adds;
+    assign launch_fulls[i] = launch_hits[i] & ~launch_empty & full;
+    assign states[i] = {live, live_closed, count};
+  end
+
+  // frees, reduced in groups at the edge and across groups after it
+  logic [SLOTS-1:0]  launch_frees;
+  logic [SLOTS-1:0]  retire_frees;
+  logic [GROUPS-1:0] launch_freed_groups;
+  logic [GROUPS-1:0] retire_freed_groups;
+
+  assign launch_frees = frees & launch_hits;
+  assign retire_frees = frees & retire_hits & ~launch_hits;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      launch_freed_groups <= '0;
+      retire_freed_groups <= '0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        launch_freed_groups[g] <= |launch_frees[g*GROUP_SLOTS +: GROUP_SLOTS];
+        retire_freed_groups[g] <= |retire_frees[g*GROUP_SLOTS +: GROUP_SLOTS];
+      end
+    end
+  end
+
+  assign freed_launch = |launch_freed_groups;
+  assign freed_retire = |retire_freed_groups;
+
+  // errors
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      errors <= 4'd0;
+    end else begin
+      errors[0] <= |retire_idles;
+      errors[1] <= retire & ~(|retire_hits);
+      errors[2] <= launch & ~(|launch_hits);
+      errors[3] <= |launch_fulls;
+    end
+  end
+
+  // register read
+  always_ff @(posedge clk) begin
+    read_state <= states[read_slot];
+  end
+
+endmodule

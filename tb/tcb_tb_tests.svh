@@ -1,0 +1,442 @@
+logic [31:0] random_state = 32'h1234_5678;
+
+function automatic logic [31:0] random_word();
+  random_state ^= random_state << 13;
+  random_state ^= random_state >> 17;
+  random_state ^= random_state << 5;
+  return random_state;
+endfunction
+
+function automatic int random_below(int limit);
+  return int'(random_word() % 32'(limit));
+endfunction
+
+logic [255:0] pc_written [128];
+
+// background traffic on written patches: conflicting reads, waves and patch constants
+bit traffic_stop = 1'b0;
+bit traffic_running = 1'b0;
+int traffic_slots [$];
+
+task automatic traffic();
+  int slot;
+  int cps [4];
+  int attrs [4];
+  int constant_slot;
+  int constant_wait;
+  logic [3:0] lanes;
+  traffic_running = 1'b1;
+  constant_slot = 0;
+  constant_wait = 0;
+  while (!traffic_stop) begin
+    @(negedge core_clk);
+    for (int port = 0; port < 4; port++) begin
+      if (port_queue[port].size() < 3 && random_below(100) < 45) begin
+        slot = traffic_slots[random_below(traffic_slots.size())];
+        lanes = 4'(random_below(15) + 1);
+        for (int lane = 0; lane < 4; lane++) begin
+          cps[lane] = random_below(patch[slot].cps);
+          attrs[lane] = random_below(stride_of(patch[slot].attrs));
+        end
+        push_read(port, slot, lanes, cps, attrs, 1'b0);
+      end
+    end
+    slot = traffic_slots[random_below(traffic_slots.size())];
+    if (random_below(100) < 10)
+      launch(slot);
+    else if (random_below(100) < 10 && launched[slot] > 1)
+      retire(slot);
+
+    // a write, then a read of the same half once the write is taken
+    if (constant_wait == 0 && write_queue.size() == 0 && read_queue.size() == 0) begin
+      constant_slot = random_below(128);
+      pc_written[constant_slot] = constant_value(constant_slot + edge_count);
+      pc_write(constant_slot, constant_slot[0], pc_written[constant_slot]);
+      constant_wait = 1;
+    end else if (constant_wait == 1 && write_queue.size() == 0) begin
+      pc_read(constant_slot, constant_slot[0], pc_written[constant_slot]);
+      constant_wait = 2;
+    end else if (constant_wait >= 2) begin
+      constant_wait = constant_wait == 40 ? 0 : constant_wait + 1;
+    end
+  end
+  traffic_running = 1'b0;
+endtask
+
+// four patches of 32 control points by 16 attributes, one per port
+task automatic set_up_read_patches(output int slots [4]);
+  for (int port = 0; port < 4; port++)
+    allocate(32, 16, slots[port]);
+  for (int port = 0; port < 4; port++) begin
+    write_patch(slots[port]);
+    for (int wave = 0; wave < 8; wave++)
+      launch(slots[port]);
+  end
+  drain(1'b1, "set-up");
+endtask
+
+// every port reads one word of every bank in every cycle, each on its own sub-bank
+task automatic peak_reads(int slots [4], int steps);
+  for (int step = 0; step < steps; step++)
+    for (int port = 0; port < 4; port++)
+      push_group_read(port, slots[port], (5 * step + port) % 32, (port + step) % 4, 1'b1);
+endtask
+
+// every port reads sub-bank 0 of every bank, so the queues fill
+task automatic conflicting_reads(int slots [4], int steps);
+  for (int step = 0; step < steps; step++)
+    for (int port = 0; port < 4; port++)
+      push_group_read(port, slots[(port + step) % 4], (3 * step + port) % 32, 0, 1'b0);
+endtask
+
+task automatic test_workload();
+  int slots [4];
+  int culled;
+  int steps;
+  int from;
+  int to;
+  int returned;
+  real rate;
+
+  set_up_read_patches(slots);
+  steps = 1500;
+  accepted_exact_first = 0;
+  peak_reads(slots, steps);
+
+  // allocations, culls, waves and patch constants beside the reads
+  for (int round = 0; round < 14; round++) begin
+    allocate(1 + round % 3, 4, culled);
+    pc_write(culled, round[0], constant_value(round));
+    pc_written[culled] = constant_value(round);
+    cycles(8);
+    launch(culled, 1'b0, 1'b1);
+    pc_read(culled, round[0], constant_value(round));
+    launch(slots[round % 4]);
+    retire(slots[(round + 1) % 4]);
+    cycles(12);
+    release_slot(culled);
+    cycles(60);
+  end
+  drain(1'b1, "workload");
+
+  // steady state, clear of the pipeline filling and emptying
+  from = accepted_exact_first + READ_LATENCY + 20;
+  to = accepted_exact_last + READ_LATENCY - 20;
+  returned = 0;
+  for (int at = from; at < to; at++)
+    if (returned_at.exists(at))
+      returned += returned_at[at];
+  rate = real'(returned) / real'(to - from);
+  $display("FIGURE read_rate %.3f", rate);
+  $display("FIGURE read_latency_cycles %0d", longest_exact);
+  $display("FIGURE steady_start_ns %.1f", real'(from) * core_period);
+  $display("FIGURE steady_end_ns %.1f", real'(to) * core_period);
+  if (rate < 16.0)
+    fail($sformatf("read rate %.3f per cycle, the peak is 16", rate));
+  if (shortest_exact != READ_LATENCY || longest_exact != READ_LATENCY)
+    fail($sformatf("conflict-free latency from %0d to %0d cycles", shortest_exact, longest_exact));
+
+  // the patches retire and free
+  for (int port = 0; port < 4; port++)
+    close_patch(slots[port]);
+  drain(1'b1, "workload end");
+  reg_check(STATUS, status_word());
+  reg_check(ERROR, 32'h0);
+endtask
+
+// transfers held through a core reset, taken in the first cycle after it
+task automatic first_cycle_transfers();
+  read_t request;
+  int cps [4];
+  int attrs [4];
+  beat_t beat;
+  beat.slot = 7'd0;
+  beat.cp = 5'd0;
+  beat.group = 3'd0;
+  beat.mask = 4'h0;
+  for (int lane = 0; lane < 4; lane++) begin
+    beat.value[lane] = 32'h0;
+    cps[lane] = 0;
+    attrs[lane] = lane;
+  end
+  hull_queue.push_back(beat);
+
+  for (int port = 0; port < 4; port++) begin
+    request.slot = 7'd9;
+    request.tag = 6'(port + 40);
+    request.lanes = port == 3 ? 4'h2 : 4'h0;
+    request.cps = '0;
+    request.attrs = '0;
+    request.known = '0;
+    request.exact = 1'b0;
+    request.first = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      request.bank[lane] = 3'd4;
+      request.value[lane] = '0;
+    end
+    port_queue[port].push_back(request);
+  end
+
+  void'(predict_alloc(1, 1));
+  alloc_queue.push_back('{cps_m1: 5'd0, attrs_m1: 5'd0, start: 0, accept: -1, slot: 0, response: 3});
+  launch_queue.push_back('{slot: 7'd5, last: 1'b0, empty: 1'b0});
+  retire_queue.push_back('{slot: 7'd6, last: 1'b0, empty: 1'b0});
+  pc_write(3, 1'b1, constant_value(77));
+  pc_written[3] = constant_value(77);
+  pc_read(3, 1'b1, constant_value(77));
+endtask
+
+task automatic check_first_cycle(string which);
+  int waited;
+  waited = 0;
+  while (waited < RELEASE_SETTLE + 1 && !(hull_queue.size() == 0 && alloc_queue.size() == 0 && write_queue.size() == 0 && !launch_held && !retire_held
+         && port_queue[0].size() == 0 && port_queue[1].size() == 0 && port_queue[2].size() == 0 && port_queue[3].size() == 0)) begin
+    @(negedge core_clk);
+    waited++;
+  end
+  if (hull_queue.size() != 0 || alloc_queue.size() != 0 || write_queue.size() != 0 || launch_held || retire_held)
+    fail($sformatf("%s: transfers held through the core reset were not taken when it ended", which));
+  for (int port = 0; port < 4; port++)
+    if (port_queue[port].size() != 0)
+      fail($sformatf("%s: dom%0d request held through the core reset was not taken when it ended", which, port));
+endtask
+
+// core reset alone in mid-traffic, then the queues, credits and wave counts in later traffic
+task automatic core_reset_in_traffic();
+  int slots [4];
+  int extra;
+
+  reg_write_word(SLOT_LIMIT, 32'd40);
+  slot_limit = 40;
+  reg_write_word(SWIZZLE, 32'd2);
+  swizzle_mode = 2;
+  reg_write_word(SLOT_SELECT, 32'd2);
+  set_up_read_patches(slots);
+  allocate(8, 8, extra);
+  traffic_slots = '{slots[0], slots[1], slots[2]};
+  traffic_stop = 1'b0;
+  fork
+    traffic();
+  join_none
+  cycles(30);
+  write_patch(extra);
+  conflicting_reads(slots, 20);
+  cycles(57);
+
+  // beats outside the patch and an allocation in flight when the reset comes, none of which may leave a trace
+  for (int beat = 0; beat < 40; beat++)
+    push_beat(extra, 8 + beat % 24, beat % 2, 4'hF);
+  cycles(12);
+  alloc_queue.push_back('{cps_m1: 5'd3, attrs_m1: 5'd3, start: 0, accept: -1, slot: -1, response: 0});
+  cycles(1);
+  traffic_stop = 1'b1;
+  core_reset_assert();
+  wait (!traffic_running);
+  flush();
+  mirror_reset();
+  first_cycle_transfers();
+  #(20 * reg_period);
+  core_reset_release();
+  check_first_cycle("core reset in traffic");
+  drain(1'b1, "first cycle after the core reset");
+
+  // state after the reset
+  reg_check(STATUS, status_word());
+  reg_check(ERROR, 32'h18, 32'h3B);
+  reg_write_word(ERROR, 32'h3F);
+  reg_check(ERROR, 32'h0);
+  reg_check(SLOT_LIMIT, 32'd128);
+  reg_check(SWIZZLE, 32'd0);
+  reg_check(SLOT_SELECT, 32'd0);
+  for (int slot = 1; slot < 5; slot++) begin
+    reg_write_word(SLOT_SELECT, 32'(slot));
+    reg_check(WAVE_STATE, 32'h0);
+  end
+
+  // later traffic at peak, then with the queues full, then at peak again
+  set_up_read_patches(slots);
+  accepted_exact_first = 0;
+  peak_reads(slots, 300);
+  drain(1'b1, "peak after the core reset");
+  conflicting_reads(slots, 200);
+  drain(1'b1, "conflicts after the core reset");
+  peak_reads(slots, 300);
+  drain(1'b1, "peak after the conflicts");
+  for (int port = 0; port < 4; port++) begin
+    launch(slots[port]);
+    launch(slots[port]);
+    retire(slots[port]);
+  end
+  drain(1'b1, "waves after the core reset");
+  for (int port = 0; port < 4; port++) begin
+    reg_write_word(SLOT_SELECT, 32'(slots[port]));
+    reg_check(WAVE_STATE, 32'h200 | 32'(launched[slots[port]]));
+  end
+  for (int port = 0; port < 4; port++)
+    close_patch(slots[port]);
+  close_patch(0);
+  drain(1'b1, "close after the core reset");
+  reg_check(STATUS, status_word());
+  reg_check(ERROR, 32'h0);
+endtask
+
+// core reset alone at each phase of a register access
+task automatic core_reset_at_phase(int phase, bit write, int gap, int delay);
+  logic [31:0] old_limit;
+  logic [31:0] new_limit;
+  logic [31:0] result;
+  bit ok;
+  string which;
+  which = $sformatf("core reset in phase %0d of a register %0s, %0d cycles after the last access", phase,
+                    write ? "write" : "read", gap);
+  old_limit = 32'h21;
+  new_limit = 32'h37;
+  reg_write_word(SLOT_LIMIT, old_limit);
+  repeat (gap) @(negedge reg_clk);
+
+  reg_start(write, SLOT_LIMIT, new_limit);
+  case (phase)
+    0, 1: cycles(delay);
+    2: begin
+      reg_wait(1'b1, ok);
+      result = reg_rdata;
+    end
+    default: begin
+      reg_wait(1'b1, ok);
+      result = reg_rdata;
+      reg_req = 1'b0;
+      cycles(1);
+    end
+  endcase
+  core_reset_assert();
+  flush();
+  mirror_reset();
+  #(20 * reg_period);
+  core_reset_release();
+
+  if (phase < 2) begin
+    reg_wait(1'b1, ok);
+    result = reg_rdata;
+    if (!ok)
+      fail($sformatf("%s: no reg_ack", which));
+  end
+
+  // the request stays up long enough for the core to see it again after its reset
+  if (phase == 2)
+    repeat (10) @(negedge reg_clk);
+  reg_req = 1'b0;
+  reg_wait(1'b0, ok);
+  if (!ok)
+    fail($sformatf("%s: reg_ack stays high", which));
+
+  if (!write) begin
+    if (phase == 0 && result !== 32'd128)
+      fail($sformatf("%s: read %08h, expected the reset value 00000080", which, result));
+    if (phase == 1 && result !== 32'd128 && result !== old_limit)
+      fail($sformatf("%s: read %08h, expected 00000080 or %08h", which, result, old_limit));
+    if (phase >= 2 && result !== old_limit)
+      fail($sformatf("%s: read %08h, expected %08h", which, result, old_limit));
+    reg_check(SLOT_LIMIT, 32'd128);
+  end else begin
+    reg_access(1'b0, SLOT_LIMIT, 32'h0, result);
+    if (phase <= 2 && result !== new_limit)
+      fail($sformatf("%s: SLOT_LIMIT %08h afterwards, expected %08h", which, result, new_limit));
+    if (phase > 2 && result !== new_limit && result !== 32'd128)
+      fail($sformatf("%s: SLOT_LIMIT %08h afterwards, expected %08h or 00000080", which, result, new_limit));
+  end
+  reg_write_word(SLOT_LIMIT, 32'd128);
+endtask
+
+task automatic test_core_reset();
+  core_reset_in_traffic();
+
+  // the request before the core sees it, the acknowledge on its way, high, and after the request fell
+  for (int write = 0; write < 2; write++) begin
+    core_reset_at_phase(0, write[0], 10, 1);
+    core_reset_at_phase(0, write[0], 0, 1);
+    core_reset_at_phase(0, write[0], 0, 2);
+    core_reset_at_phase(1, write[0], 0, 7);
+    core_reset_at_phase(2, write[0], 0, 0);
+    core_reset_at_phase(3, write[0], 0, 0);
+  end
+endtask
+
+// register reset alone at each phase of an access, with core traffic running throughout
+task automatic reg_reset_at_phase(int phase, bit write);
+  logic [31:0] old_select;
+  logic [31:0] new_select;
+  logic [31:0] result;
+  bit ok;
+  string which;
+  which = $sformatf("register reset in phase %0d of a register %0s", phase, write ? "write" : "read");
+  old_select = 32'(phase + 8 * write);
+  new_select = 32'h55 + 32'(phase);
+  reg_write_word(SLOT_SELECT, old_select);
+
+  reg_start(write, SLOT_SELECT, new_select);
+  case (phase)
+    0: @(negedge reg_clk);
+    1: repeat (3) @(negedge reg_clk);
+    2: reg_wait(1'b1, ok);
+    default: begin
+      reg_wait(1'b1, ok);
+      reg_req = 1'b0;
+    end
+  endcase
+  reg_reset_assert();
+  @(negedge reg_clk);
+  reg_req = 1'b0;
+  repeat (20) @(negedge reg_clk);
+  reg_rst_n = 1'b1;
+  reg_reset_edge = reg_cycles;
+
+  // an access in the first cycle after the reset ends
+  reg_access(1'b0, SLOT_SELECT, 32'h0, result);
+  if (write && phase < 2 && result !== old_select && result !== new_select)
+    fail($sformatf("%s: SLOT_SELECT %08h, expected %08h or %08h", which, result, old_select, new_select));
+  if (write && phase >= 2 && result !== new_select)
+    fail($sformatf("%s: SLOT_SELECT %08h, expected %08h", which, result, new_select));
+  if (!write && result !== old_select)
+    fail($sformatf("%s: SLOT_SELECT %08h, expected %08h", which, result, old_select));
+  reg_check(SLOT_LIMIT, 32'd50);
+  reg_check(SWIZZLE, 32'd1);
+endtask
+
+task automatic test_reg_reset();
+  int slots [4];
+  int extra;
+
+  reg_write_word(SLOT_LIMIT, 32'd50);
+  slot_limit = 50;
+  reg_write_word(SWIZZLE, 32'd1);
+  swizzle_mode = 1;
+  set_up_read_patches(slots);
+  allocate(16, 32, extra);
+  traffic_slots = '{slots[0], slots[1], slots[2], slots[3]};
+  traffic_stop = 1'b0;
+  fork
+    traffic();
+  join_none
+  write_patch(extra);
+
+  for (int phase = 0; phase < 4; phase++) begin
+    reg_reset_at_phase(phase, 1'b0);
+    reg_reset_at_phase(phase, 1'b1);
+  end
+
+  traffic_stop = 1'b1;
+  wait (!traffic_running);
+  drain(1'b1, "traffic through the register resets");
+
+  // the core kept its state
+  traffic_slots = '{extra};
+  for (int step = 0; step < 64; step++)
+    push_group_read(step % 4, extra, step % 16, step % 8, 1'b0);
+  drain(1'b1, "patch written during the register resets");
+  reg_check(STATUS, status_word());
+  reg_check(ERROR, 32'h0);
+  for (int port = 0; port < 4; port++) begin
+    reg_write_word(SLOT_SELECT, 32'(slots[port]));
+    reg_check(WAVE_STATE, 32'h200 | 32'(launched[slots[port]]));
+  end
+endtask
