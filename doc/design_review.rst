@@ -30,7 +30,7 @@ written. The last column names the testbench run or flow run that covers it.
        and its beats overwrite 63 chunks of other patches.
      - serious
      - ``alloc_req_cps`` and ``alloc_req_attrs`` carry the count minus one.
-     - bench run ``test=largest``
+     - bench run ``test=patches``
    * - R3
      - A core reset in mid-traffic leaves gated queue pointers unreset, so
        stale entries return and the top's credits exceed the queue depth.
@@ -51,7 +51,7 @@ written. The last column names the testbench run or flow run that covers it.
      - The crossing's address and data registers have no reset, and the
        register side captures the read data once. The interface
        specification states the outcome of an access in flight.
-     - bench run ``test=reg_reset``
+     - bench runs ``test=core_reset`` and ``test=reg_reset``
    * - R6
      - At the east-end cut, 2,192 return bits and 320 request bits need 115 um
        of M4 and M6 at 60% of the tracks. A 100 um spine is too narrow.
@@ -83,21 +83,21 @@ written. The last column names the testbench run or flow run that covers it.
      - minor
      - Select, tag and valid are registered again at the edge where the SRAM
        captures its address.
-     - bench run ``test=conflicts``
+     - bench run ``test=patches``
    * - R10
      - A beat with ``hs_cp`` = 4 for a 4-control-point patch lands in the next
        chunk, which belongs to another patch.
      - minor
      - The row offset is masked to the patch's order, and out-of-range beats
        are dropped with an error bit.
-     - bench run ``test=range``
+     - bench run ``test=patches``
    * - R11
      - The descriptor SRAM is busy with hull lookups during a long burst, so a
        freed slot cannot be reallocated in the next cycle.
      - minor
      - An allocation write takes the SRAM first, and ``hs_ready`` is low for
        that cycle.
-     - bench run ``test=burst_realloc``
+     - bench run ``test=burst``
    * - R12
      - One scan input and output at the top cannot carry one chain per clock
        domain.

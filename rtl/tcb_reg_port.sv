@@ -27,6 +27,7 @@ module tcb_reg_port (
   logic [1:0] held;
   logic       take;
   logic       complete;
+  logic       finish;
 
   tcb_sync u_acknowledge_sync (
     .clk (reg_clk),
@@ -39,10 +40,12 @@ module tcb_reg_port (
   assign take = reg_req & ~request & ~reg_ack & ~acknowledge_sync;
   assign complete = request & acknowledge_sync & ~answered;
 
-  // The request to the core is dropped only after the acknowledge has stayed up for four edges
-  // once the port has released the access. A core reset before that shows as a falling
-  // acknowledge within the synchronizer delay, and the request then stays up so that the core
-  // repeats the access.
+  // After reg_req falls, the request and reg_ack are held until the core acknowledge has been
+  // seen on four more edges. A core reset before that shows as a falling acknowledge within the
+  // synchronizer delay, and the request then stays up so that the core repeats the access.
+  // Once reg_ack is low, a later core reset never repeats it.
+  assign finish = released & acknowledge_sync & (held == 2'd3);
+
   always_ff @(posedge reg_clk) begin
     if (reg_rst) begin
       request <= 1'b0;
@@ -53,7 +56,7 @@ module tcb_reg_port (
     end else begin
       if (take) begin
         request <= 1'b1;
-      end else if (released & acknowledge_sync & (held == 2'd3)) begin
+      end else if (finish) begin
         request <= 1'b0;
       end
       if (take) begin
@@ -67,10 +70,10 @@ module tcb_reg_port (
         released <= 1'b1;
       end
       held <= (released & acknowledge_sync) ? held + 2'd1 : 2'd0;
-      if (!reg_req) begin
-        reg_ack <= 1'b0;
-      end else if (complete) begin
+      if (complete) begin
         reg_ack <= 1'b1;
+      end else if (finish) begin
+        reg_ack <= 1'b0;
       end
     end
   end

@@ -135,7 +135,7 @@ module tcb_wave
         closed <= 1'b0;
         slot_allocated <= 1'b0;
       end else begin
-        count <= count + 8'(adds) - 8'(retire_applied);
+        count <= count + (8'(adds) - 8'(retire_applied));
         closed <= next_closed;
         slot_allocated <= live & ~frees[i];
       end
