@@ -112,8 +112,25 @@ pdn-tcb_bank: $(BANK_RESULTS)/2_4_pdn.odb
 scan-tcb_bank: $(BANK_RESULTS)/2_5_scan.odb
 place-tcb_bank: $(BANK_RESULTS)/3_place.odb
 
+# bank views for the top, from the placed bank until it is routed
+BANK_VIEWS := $(BANK)/views
+STAMP_bank_views := $(BANK_COMMON) $(ROOT)/flow/tcb_bank/views.tcl
+
+$(BANK_VIEWS)/tcb_bank_%.lib: $(BANK_RESULTS)/3_place.odb $(STAMPS)/bank_views.sha $(PLATFORM_CONFIG)
+	export VIEW_CORNER=$*; $(call bank_stage,flow/tcb_bank/views.tcl)
+
+$(BANK_VIEWS)/tcb_bank.lef: $(BANK_VIEWS)/tcb_bank_slow.lib
+
+.PHONY: views-tcb_bank
+views-tcb_bank: $(BANK_VIEWS)/tcb_bank_slow.lib $(BANK_VIEWS)/tcb_bank_typical.lib $(BANK_VIEWS)/tcb_bank_fast.lib
+
 .PHONY: clean-tcb_bank
 clean-tcb_bank:
 	rm -rf $(BANK)
 
 -include $(ROOT)/flow/tcb/tcb.mk
+
+# landing checks, as CI runs them
+.PHONY: test
+test:
+	scripts/run_tests.sh

@@ -120,9 +120,26 @@ module tcb
     .rst       (reg_rst)
   );
 
-  // one copy per bank, placed at its pin edge
-  always_ff @(posedge core_clk) begin
-    bank_rst <= {BANKS{core_rst}};
+  // Every unit and every bank gets its own registered copy of the reset, so
+  // that no single reset net spans the die. keep stops synthesis from merging
+  // the equal registers back into one.
+  logic control_rst;
+  logic hull_rst;
+  logic pc_rst;
+  logic [PORTS-1:0] request_rst;
+  logic [PORTS-1:0] return_rst;
+
+  (* keep *) always_ff @(posedge core_clk) control_rst <= core_rst;
+  (* keep *) always_ff @(posedge core_clk) hull_rst <= core_rst;
+  (* keep *) always_ff @(posedge core_clk) pc_rst <= core_rst;
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_port_rst
+    (* keep *) always_ff @(posedge core_clk) request_rst[port] <= core_rst;
+    (* keep *) always_ff @(posedge core_clk) return_rst[port] <= core_rst;
+  end
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_rst
+    (* keep *) always_ff @(posedge core_clk) bank_rst[bank] <= core_rst;
   end
 
   // control
@@ -135,7 +152,7 @@ module tcb
 
   tcb_control u_control (
     .core_clk          (core_clk),
-    .core_rst          (core_rst),
+    .core_rst          (control_rst),
     .reg_clk           (reg_clk),
     .reg_rst           (reg_rst),
     .scan_en           (scan_en),
@@ -176,7 +193,7 @@ module tcb
 
   tcb_hull_path u_hull (
     .core_clk          (core_clk),
-    .core_rst          (core_rst),
+    .core_rst          (hull_rst),
     .scan_en           (scan_en),
     .hs_valid          (hs_valid),
     .hs_ready          (hs_ready),
@@ -207,7 +224,7 @@ module tcb
 
   tcb_request_path u_request0 (
     .core_clk       (core_clk),
-    .core_rst       (core_rst),
+    .core_rst       (request_rst[0]),
     .scan_en        (scan_en),
     .req_valid      (dom0_req_valid),
     .req_ready      (dom0_req_ready),
@@ -227,7 +244,7 @@ module tcb
 
   tcb_request_path u_request1 (
     .core_clk       (core_clk),
-    .core_rst       (core_rst),
+    .core_rst       (request_rst[1]),
     .scan_en        (scan_en),
     .req_valid      (dom1_req_valid),
     .req_ready      (dom1_req_ready),
@@ -247,7 +264,7 @@ module tcb
 
   tcb_request_path u_request2 (
     .core_clk       (core_clk),
-    .core_rst       (core_rst),
+    .core_rst       (request_rst[2]),
     .scan_en        (scan_en),
     .req_valid      (dom2_req_valid),
     .req_ready      (dom2_req_ready),
@@ -267,7 +284,7 @@ module tcb
 
   tcb_request_path u_request3 (
     .core_clk       (core_clk),
-    .core_rst       (core_rst),
+    .core_rst       (request_rst[3]),
     .scan_en        (scan_en),
     .req_valid      (dom3_req_valid),
     .req_ready      (dom3_req_ready),
@@ -469,7 +486,7 @@ module tcb
   // returns
   tcb_return_path u_return0 (
     .core_clk   (core_clk),
-    .core_rst   (core_rst),
+    .core_rst   (return_rst[0]),
     .scan_en    (scan_en),
     .bank_valid (ret_valid[0]),
     .bank_data  (ret_data[0]),
@@ -481,7 +498,7 @@ module tcb
 
   tcb_return_path u_return1 (
     .core_clk   (core_clk),
-    .core_rst   (core_rst),
+    .core_rst   (return_rst[1]),
     .scan_en    (scan_en),
     .bank_valid (ret_valid[1]),
     .bank_data  (ret_data[1]),
@@ -493,7 +510,7 @@ module tcb
 
   tcb_return_path u_return2 (
     .core_clk   (core_clk),
-    .core_rst   (core_rst),
+    .core_rst   (return_rst[2]),
     .scan_en    (scan_en),
     .bank_valid (ret_valid[2]),
     .bank_data  (ret_data[2]),
@@ -505,7 +522,7 @@ module tcb
 
   tcb_return_path u_return3 (
     .core_clk   (core_clk),
-    .core_rst   (core_rst),
+    .core_rst   (return_rst[3]),
     .scan_en    (scan_en),
     .bank_valid (ret_valid[3]),
     .bank_data  (ret_data[3]),
@@ -518,7 +535,7 @@ module tcb
   // patch constants
   tcb_pc_store u_pc (
     .core_clk     (core_clk),
-    .core_rst     (core_rst),
+    .core_rst     (pc_rst),
     .scan_en      (scan_en),
     .pc_wr_valid  (pc_wr_valid),
     .pc_wr_ready  (pc_wr_ready),

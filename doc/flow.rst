@@ -1,0 +1,192 @@
+Implementation flow
+===================
+
+Both levels are built by one flow from a clean checkout with ``make``.
+Synthesis is OpenROAD-flow-scripts' Yosys step. Every later stage is a Tcl
+script of the project's own, run by ``openroad`` on the database of the stage
+before and saving its own database in ``build/LEVEL/results``. A stage is
+rebuilt when the contents of its inputs change, not their dates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Database
+     - Script
+   * - synthesis
+     - ``1_synth.v``
+     - ORFS Yosys, ``flow/LEVEL/config.mk``
+   * - floorplan
+     - ``2_1_floorplan.odb``
+     - ``flow/LEVEL/floorplan.tcl``
+   * - macro placement
+     - ``2_2_macros.odb``
+     - ``flow/LEVEL/macros.tcl``
+   * - pin placement
+     - ``2_3_pins.odb``
+     - ``flow/LEVEL/pins.tcl``
+   * - power grid
+     - ``2_4_pdn.odb``
+     - ``flow/LEVEL/pdn.tcl``
+   * - scan flop replacement
+     - ``2_5_scan.odb``
+     - ``flow/common/scan_swap.tcl``
+   * - global placement, chains
+     - ``3_place.odb``
+     - ``flow/LEVEL/place.tcl``, ``flow/common/scan_stitch.tcl``
+
+Technology set-up
+-----------------
+
+``flow/platform/make_platform.py`` generates the flow's platform in
+``build/platform/asap7`` from the installed kit at build time. It links the
+kit's libraries, LEF, GDS and rule files, and writes the configuration,
+``setRC.tcl`` and ``platform.tcl`` that both levels use without change. It
+only removes cells or tightens figures relative to the kit. Every figure is
+listed with its source in ``derivation.txt`` beside the generated files.
+
+.. list-table:: Layers
+   :header-rows: 1
+
+   * - Level
+     - Signal layers
+     - Supply pins
+   * - ``tcb_bank``
+     - M2 to M6
+     - M6
+   * - ``tcb``
+     - M2 to M7
+     - M9
+
+M8 and M9 carry power only.
+
+Per-layer R and C for placement and global-route estimates are derived from
+the kit's extraction rules. R is the rules' resistance table at the layer's
+drawn width. C is the rules' coupling and fringe capacitance on both sides,
+with each neighbouring track and crossing layer taken as occupied with a
+probability of 0.4. Widths, pitches and directions come from the technology
+LEF. Via resistances are the kit's own, because neither the rules nor the LEF
+give them.
+
+.. list-table:: Derived wire parasitics
+   :header-rows: 1
+
+   * - Layer
+     - R (ohm/um)
+     - C (fF/um)
+     - Kit R
+     - Kit C
+   * - M2
+     - 29.71
+     - 0.185
+     - 46.23
+     - 0.185
+   * - M3
+     - 31.29
+     - 0.157
+     - 36.33
+     - 0.154
+   * - M4
+     - 18.04
+     - 0.182
+     - 20.31
+     - 0.189
+   * - M5
+     - 18.99
+     - 0.181
+     - 19.30
+     - 0.172
+   * - M6
+     - 11.88
+     - 0.186
+     - 11.86
+     - 0.176
+   * - M7
+     - 12.51
+     - 0.185
+     - 12.53
+     - 0.147
+   * - M8
+     - 8.45
+     - 0.178
+     - none
+     - none
+   * - M9
+     - 8.89
+     - 0.165
+     - none
+     - none
+
+Signal wires at placement are estimated with the mean of M2 to M5. Clock wires
+use M5 (19 ohm/um), not the kit's 51 ohm/um, because the clock is routed on M4
+and above. The occupancy of 0.4 is to be refitted against extraction of the
+routed bank and top, where the specification requires the estimates to lie
+within 5% of extraction.
+
+The don't-use list is the kit's, plus ``DFFHQx4`` (no scan twin), the
+falling-edge flops and the latches. Clock buffers and inverters are LVT. The Vt
+order is LVT, RVT, SLVT, so flops, clock gates and clock cells are LVT.
+Power-grid vias use cut pitches of 0.078 um on V6 and V7 and 0.114 um on V8,
+the cut width plus the deck's spacing.
+
+.. list-table:: Setup margin per stage
+   :header-rows: 1
+
+   * - Stage
+     - Setup margin (ps)
+     - Hold margin (ps)
+   * - synthesis
+     - 100
+     -
+   * - placement
+     - 50
+     -
+   * - clock tree
+     - 30
+     - 10
+   * - global route
+     - 15
+     - 10
+   * - detailed route
+     - 0
+     - 5
+
+Synthesis
+---------
+
+Synthesis runs at the slow corner with an empty adder map and a single ABC
+pass, because the kit's adder map and the default script give slow logic at
+SS. Flops are mapped to ``DFFHQNx1``, whose scan twin ``SDFHx1`` replaces it
+after the power grid. The RTL's clock-gate instances are kept as they are. The
+SRAMs and, at the top, the banks are macros.
+
+Scan
+----
+
+``scan_swap.tcl`` replaces every ``DFFHQN`` with ``SDFH`` by a master swap in
+the database, since the tool's own scan replacement does not run on this kit.
+``scan_stitch.tcl`` orders the flops of each chain by location after global
+placement and connects them. ``SDFH`` has only an inverted output, so each
+chain inverts at every stage. The reset synchronizers keep their non-scan
+flops.
+
+Constraints
+-----------
+
+The constraints are in ``constraints/``, one file per level and mode, arranged
+by clock and interface. ``tcb_func.sdc`` and ``tcb_shift.sdc`` carry the
+specification's port budgets and clocks. The flow reads ``tcb_flow.sdc`` and
+``tcb_bank_flow.sdc``, which leave ``scan_en`` and ``test_mode`` free so that
+repair sees both modes. Port delays count from the mean clock arrival at the
+registers. Cells and nets carry 5% derates early and late, and the SRAMs,
+which have only a typical view, 10%.
+
+The two clocks are asynchronous. Every path between them is bounded with a
+maximum delay of one ``core_clk`` period that ignores clock latency, and has
+no hold check. Every exception has its reason in a comment above it.
+
+Each bank port faces a register of the top in the spine. The top's side of
+that path (its clock to output, up to 150 um of repeated wire and the skew
+between the levels) is about 350 ps at SS, and 650 ps is given to it. The
+remaining 320 ps covers the port buffer, the wire to the bank's edge register
+and its setup.

@@ -1,0 +1,87 @@
+Integration notes
+=================
+
+The TCB is delivered as one hard block, ``tcb``, that contains four copies of
+the hardened bank ``tcb_bank``. Chip integration places ``tcb`` in the slot of
+the geometry engine and connects it by abutment of its edges to the hull-shader
+output path (north), the domain-wave launchers (east), the patch-constant and
+allocation logic (south) and the register ring and clock spine (southwest
+corner).
+
+Views
+-----
+
+Each level is handed over as GDS, a LEF abstract, Liberty for the slow,
+typical and fast corners, a netlist, SPEF for each corner, and the SDC of each
+mode (``constraints/LEVEL_MODE.sdc``). Each Liberty view is written in an
+OpenROAD session that has only its own corner loaded, because a session with
+several corners gives the fast view the slow clock-to-output.
+
+Clocks and resets
+-----------------
+
+``core_clk`` (1.0 GHz) enters at the southwest corner, where the geometry
+engine's clock spine ends, and ``reg_clk`` (200 MHz) beside it. The two are
+asynchronous. The block balances its own tree, banks included, to an insertion
+delay of at most 595 ps and a skew of at most 100 ps, to match the launchers.
+
+``core_rst_n`` and ``reg_rst_n`` are asynchronous active-low resets. Each must
+be held for at least 16 ``reg_clk`` cycles with both clocks running. Either
+domain may be reset alone. The interface specification states what each
+reset does to transfers in flight.
+
+Test
+----
+
+``scan_en`` shifts every chain and opens every clock gate. ``test_mode`` makes
+both resets bypass their synchronizers. Both are held low in functional
+operation. The chains are listed below. Every chain inverts at each scan flop,
+because the kit's scan flop has only an inverted output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` / ``scan_out`` bit
+     - Chain
+   * - 0 to 2
+     - top, ``core_clk``
+   * - 3
+     - top, ``reg_clk``
+   * - 4 + 2b, 5 + 2b
+     - bank ``b``, ``core_clk``
+
+Port timing
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Budget outside the block
+   * - ``hs_*``
+     - north
+     - 550 ps
+   * - ``dom*_req_*``
+     - east
+     - 400 ps
+   * - ``dom*_ret_*``
+     - east
+     - 450 ps
+   * - ``pc_*``, ``alloc_*``, ``wave_*``
+     - south
+     - 500 ps
+   * - ``reg_*``
+     - southwest
+     - 2.0 ns of ``reg_clk``
+
+Budgets count from the mean arrival of ``core_clk`` (or ``reg_clk``) at the
+block's registers. Every input is driven as if by a ``BUFx4`` and every output
+sees 5 fF.
+
+Power
+-----
+
+The block is fed on M9. The static drop inside it is budgeted at 1.8% at the
+top level and 0.7% inside each bank, with each SRAM counted at 4 mW. M8 and M9
+carry power only, and the block routes signals on M1 to M7.
