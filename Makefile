@@ -112,6 +112,18 @@ pdn-tcb_bank: $(BANK_RESULTS)/2_4_pdn.odb
 scan-tcb_bank: $(BANK_RESULTS)/2_5_scan.odb
 place-tcb_bank: $(BANK_RESULTS)/3_place.odb
 
+# the placed bank against the floorplan and scan targets
+BANK_CHECK = openroad -python -exit -no_splash $(ROOT)/scripts/check_floorplan.py tcb_bank $(BANK_RESULTS)/3_place.odb \
+  --platform $(PLATFORM_DIR)/platform.tcl --start $(BANK_RESULTS)/2_2_macros.odb --stitched
+
+.PHONY: check-floorplan-tcb_bank check-floorplan-tcb_bank-fails
+check-floorplan-tcb_bank: $(BANK_RESULTS)/3_place.odb
+	$(BANK_CHECK)
+
+# an SRAM moved 2 um off the north edge must fail the check
+check-floorplan-tcb_bank-fails: $(BANK_RESULTS)/3_place.odb
+	! $(BANK_CHECK) --move 'g_subbank\[0\].u_sram.u_ram' 0 -2
+
 # bank views for the top, from the placed bank until it is routed
 BANK_VIEWS := $(BANK)/views
 STAMP_bank_views := $(BANK_COMMON) $(ROOT)/flow/tcb_bank/views.tcl

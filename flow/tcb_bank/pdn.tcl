@@ -27,6 +27,29 @@ add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
+# The SRAM grid's M5 straps end on the north edge, where pdngen adds them to
+# the supply pins. Only the M6 straps are the bank's supply pins, so each pin
+# is made again from its M6 shapes alone.
+set pin_layer [[ord::get_db_tech] findLayer $supply_pin_layer($level)]
+foreach net {VDD VSS} {
+  foreach bterm [[[ord::get_db_block] findNet $net] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set shapes {}
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] eq $pin_layer} {
+          lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      odb::dbBPin_destroy $bpin
+      set bpin [odb::dbBPin_create $bterm]
+      foreach shape $shapes {
+        odb::dbBox_create $bpin $pin_layer {*}$shape
+      }
+      $bpin setPlacementStatus FIRM
+    }
+  }
+}
+
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
