@@ -90,8 +90,19 @@ module tcb_request_path
     .gclk        (input_clk)
   );
 
+  // The slot is also kept decoded, in two one-hot groups, so that the base
+  // table read below is a shallow AND-OR rather than a 128-way multiplexer
+  // whose select lines fan out to every entry.
+  request_t input_next;
+  logic [7:0] input_slot_low;
+  logic [15:0] input_slot_high;
+
+  assign input_next = skid_valid ? skid : port_request;
+
   always_ff @(posedge input_clk) begin
-    input_request <= skid_valid ? skid : port_request;
+    input_request <= input_next;
+    input_slot_low <= 8'(1) << input_next.slot[2:0];
+    input_slot_high <= 16'(1) << input_next.slot[6:3];
   end
 
   // base table read
@@ -103,6 +114,17 @@ module tcb_request_path
   logic [5*LANES-1:0] lookup_cp;
   logic [5*LANES-1:0] lookup_attr;
   base_entry_t lookup_entry;
+
+  base_entry_t table_read;
+
+  always_comb begin
+    table_read = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (input_slot_high[slot / 8] && input_slot_low[slot % 8]) begin
+        table_read = table_read | east_table[slot];
+      end
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -126,7 +148,7 @@ module tcb_request_path
     lookup_tag <= input_request.tag;
     lookup_cp <= input_request.cp;
     lookup_attr <= input_request.attr;
-    lookup_entry <= east_table[input_request.slot];
+    lookup_entry <= table_read;
   end
 
   // word index, row and swizzle
