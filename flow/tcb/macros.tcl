@@ -1,0 +1,106 @@
+source flow/common/stage.tcl
+open_stage
+
+proc instances_of { master_name } {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] == $master_name } {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+proc master_size { inst_name } {
+  set master [[[ord::get_db_block] findInst $inst_name] getMaster]
+  return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
+}
+
+set block [ord::get_db_block]
+set width [ord::dbu_to_microns [[$block getDieArea] xMax]]
+set height [ord::dbu_to_microns [[$block getDieArea] yMax]]
+set core_bottom [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+
+# banks, a 2x2 group at the east end
+set banks [instances_of tcb_bank]
+if { [llength $banks] != 4 } {
+  error "expected four banks, found [llength $banks]"
+}
+set side [lindex [master_size [lindex $banks 0]] 0]
+set east_x [expr {$width - $::env(TOP_MARGIN) - $side}]
+set west_x [expr {$east_x - $::env(TOP_CHANNEL) - $side}]
+set south_y $::env(TOP_MARGIN)
+set north_y [expr {$height - $::env(TOP_MARGIN) - $side}]
+
+# Bank q drives return lane q of every domain port. The lanes leave the east
+# edge in order from south to north with the east column outermost, so no
+# lane's bundle crosses another in the spine. The north banks face the spine
+# with their pin edge as drawn, and the south banks mirrored.
+set sites [dict create \
+  0 [list $east_x $south_y MX] \
+  1 [list $west_x $south_y MX] \
+  2 [list $west_x $north_y R0] \
+  3 [list $east_x $north_y R0]]
+foreach bank $banks {
+  regexp {(\d+)$} $bank -> lane
+  lassign [dict get $sites $lane] x y orientation
+  place_macro -macro_name $bank -location [list $x $y] -orientation $orientation
+}
+
+# The patch-constant SRAMs stand at the south edge of the west zone as a
+# facing pair, MY and R0, whose pins meet in the channel between them, above
+# the patch-constant pins. The descriptor table sits at the west side of the
+# zone at the height of the spine, with its pins facing east.
+set zone_x [expr {$west_x - $::env(TOP_WEST_ZONE)}]
+set pc_srams [instances_of fakeram_256x128]
+set sram_width [lindex [master_size [lindex $pc_srams 0]] 0]
+place_macro -macro_name [lindex $pc_srams 0] -location [list $zone_x $core_bottom] -orientation MY
+place_macro -macro_name [lindex $pc_srams 1] \
+  -location [list [expr {$zone_x + $sram_width + $::env(TOP_PC_CHANNEL)}] $core_bottom] -orientation R0
+
+set descriptor [instances_of fakeram7_128x64]
+set spine_middle [expr {$south_y + $side + ($north_y - $south_y - $side) / 2}]
+set descriptor_height [lindex [master_size $descriptor] 1]
+place_macro -macro_name $descriptor -location [list $zone_x [expr {$spine_middle - $descriptor_height / 2}]] \
+  -orientation MY
+
+foreach name [concat $banks $pc_srams $descriptor] {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# The bank rows take no top logic, so their rows end 2 um short of the
+# group, and the channel and margins carry only the grid.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set group_edge [ord::microns_to_dbu [expr {$west_x - 2}]]
+set spine_low [ord::microns_to_dbu [expr {$south_y + $side}]]
+set spine_high [ord::microns_to_dbu $north_y]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box xMax] <= $group_edge || ([$box yMin] >= $spine_low && [$box yMax] <= $spine_high) } {
+    continue
+  }
+  set name [$row getName]
+  set row_site [$row getSite]
+  set origin [$row getOrigin]
+  set orientation [$row getOrient]
+  set sites [expr {($group_edge - [lindex $origin 0]) / $site_width}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $row_site {*}$origin $orientation HORIZONTAL $sites $site_width
+}
+
+# The far west holds only the grid, the clock trunk, taps and filler, except
+# for the register block at the corner. Placement softens the blockage once
+# the cells are placed, so that repeaters can still be legalized there.
+lassign $::env(TOP_REG_CORNER) corner_x corner_y
+create_blockage -region [list 0 $corner_y $zone_x $height]
+create_blockage -region [list $corner_x 0 $zone_x $corner_y]
+
+# rows and taps, kept 2 um clear of the macros
+tapcell \
+  -distance $tap_distance \
+  -tapcell_master $tap_cell \
+  -endcap_master $tap_cell \
+  -halo_width_x 2 \
+  -halo_width_y 2
+
+save_stage

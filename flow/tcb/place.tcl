@@ -1,0 +1,76 @@
+source flow/common/stage.tcl
+source flow/common/scan_stitch.tcl
+source flow/common/checks.tcl
+open_stage
+
+set block [ord::get_db_block]
+
+# Ties are made just before placement, which takes them to their loads.
+# Made at the floorplan, they sat off the rows at the die's corner.
+repair_tie_fanout -separation 0 [lindex $tie_low 0]/[lindex $tie_low 1]
+repair_tie_fanout -separation 0 [lindex $tie_high 0]/[lindex $tie_high 1]
+
+global_placement -timing_driven -density $::env(TOP_DENSITY)
+
+# Left soft, the far west's blockage let timing-driven placement pull the
+# reset synchronizers 150 um off the corner. It stays hard through global
+# placement and turns soft afterwards for the repeaters that repair adds.
+foreach blockage [$block getBlockages] {
+  $blockage setSoft
+}
+
+# the clock port behind a flop, through clock gates and buffers
+proc clock_port { flop } {
+  set net [[$flop findITerm CLK] getNet]
+  while { $net != "NULL" } {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if { $input == "NULL" } {
+      set input [$inst findITerm A]
+    }
+    if { $input == "NULL" } {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# three core_clk chains on scan bits 0 to 2 and one reg_clk chain on bit 3;
+# the banks' own chains pass through the top on bits 4 and up
+set domains [dict create core_clk {} reg_clk {}]
+foreach inst [$block getInsts] {
+  if { [string match SDFH* [[$inst getMaster] getName]] } {
+    set port [clock_port $inst]
+    if { ![dict exists $domains $port] } {
+      error "[$inst getName] is clocked from '$port'"
+    }
+    dict lappend domains $port $inst
+  }
+}
+stitch_chains [dict get $domains core_clk] {scan_in[0] scan_in[1] scan_in[2]} {scan_out[0] scan_out[1] scan_out[2]}
+stitch_chains [dict get $domains reg_clk] {scan_in[3]} {scan_out[3]}
+
+estimate_parasitics -placement
+buffer_ports
+repair_design
+detailed_placement
+global_connect
+
+# The supply check is left to sign-off here: check_power_grid takes over ten
+# minutes a net on this die.
+check_placement -verbose
+check_macros
+check_constraints
+
+estimate_parasitics -placement
+report_stage 3_place
+
+save_stage

@@ -1,0 +1,139 @@
+# top synthesis, with the banks and SRAMs as macros
+TOP := $(BUILD)/tcb
+TOP_RESULTS := $(TOP)/results
+
+# The bank's RTL stays out: slang would give its black box the bank's inner
+# parameters, which the Liberty view lacks.
+TOP_RTL := $(filter-out $(ROOT)/rtl/tcb_bank%,$(wildcard $(ROOT)/rtl/*.sv))
+TOP_SDC := $(ROOT)/constraints/tcb_flow.sdc
+TOP_BANK_LEF ?= $(BANK_VIEWS)/tcb_bank.lef
+TOP_BANK_LIB ?= $(BANK_VIEWS)/tcb_bank_slow.lib
+TOP_MACRO_LEFS = $(TOP_BANK_LEF) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+TOP_MACRO_LIBS = $(TOP_BANK_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/tcb/config.mk \
+  TCB_ROOT=$(ROOT) \
+  VERILOG_FILES="$(TOP_RTL)" \
+  SDC_FILE=$(TOP_SDC) \
+  ADDITIONAL_LEFS="$(TOP_MACRO_LEFS)" \
+  ADDITIONAL_LIBS="$(TOP_MACRO_LIBS)" \
+  WORK_HOME=$(TOP) \
+  RESULTS_DIR=$(TOP_RESULTS) \
+  LOG_DIR=$(TOP)/logs \
+  REPORTS_DIR=$(TOP)/reports \
+  OBJECTS_DIR=$(TOP)/objects \
+  NUM_CORES=$(CORES)
+
+.PHONY: synth-tcb
+synth-tcb: $(TOP_RESULTS)/1_synth.v
+
+STAMP_top_synth := $(TOP_RTL) $(TOP_SDC) $(TOP_BANK_LIB) $(ROOT)/flow/tcb/config.mk
+$(TOP_RESULTS)/1_synth.v: $(STAMPS)/top_synth.sha $(PLATFORM_CONFIG)
+	rm -f $(TOP_RESULTS)/1_* $(TOP_RESULTS)/clock_period.txt
+	$(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_RESULTS)/1_2_yosys.v $@
+
+# floorplan, derived in the plan
+TOP_SPINE := 130
+TOP_MARGIN := 6
+TOP_CHANNEL := 6
+TOP_WEST_ZONE := 100
+TOP_PC_CHANNEL := 20
+TOP_PC_PINS := 70
+TOP_REG_CORNER := 60 40
+
+# placement
+TOP_DENSITY := 0.60
+
+top_stage = cd $(ROOT) && \
+  PLATFORM_DIR=$(PLATFORM_DIR) \
+  RESULTS_DIR=$(TOP_RESULTS) \
+  REPORTS_DIR=$(TOP)/reports \
+  DESIGN_NAME=tcb \
+  DESIGN_SDC=$(TOP_SDC) \
+  MACRO_LEFS="$(TOP_MACRO_LEFS)" \
+  MACRO_LIBS="$(TOP_MACRO_LIBS)" \
+  LEVEL=top \
+  TOP_SPINE=$(TOP_SPINE) \
+  TOP_MARGIN=$(TOP_MARGIN) \
+  TOP_CHANNEL=$(TOP_CHANNEL) \
+  TOP_WEST_ZONE=$(TOP_WEST_ZONE) \
+  TOP_PC_CHANNEL=$(TOP_PC_CHANNEL) \
+  TOP_PC_PINS=$(TOP_PC_PINS) \
+  TOP_REG_CORNER="$(TOP_REG_CORNER)" \
+  TOP_DENSITY=$(TOP_DENSITY) \
+  STAGE_INPUT=$< \
+  STAGE_OUTPUT=$@ \
+  openroad -exit -no_init -no_splash -threads $(CORES) -log $(TOP)/logs/$(notdir $(basename $@)).log $(1)
+
+# Each stage's stamp carries the floorplan settings too, since they reach
+# the scripts through the environment.
+$(STAMPS)/top_settings.txt: FORCE
+	@mkdir -p $(STAMPS)
+	@echo "$(TOP_SPINE) $(TOP_MARGIN) $(TOP_CHANNEL) $(TOP_WEST_ZONE) $(TOP_PC_CHANNEL) $(TOP_PC_PINS)" \
+	  "$(TOP_REG_CORNER) $(TOP_DENSITY)" > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+TOP_COMMON := $(ROOT)/flow/common/stage.tcl $(ROOT)/flow/common/checks.tcl $(TOP_SDC) $(TOP_BANK_LEF) \
+  $(TOP_BANK_LIB) $(STAMPS)/top_settings.txt
+STAMP_top_floorplan := $(TOP_COMMON) $(ROOT)/flow/tcb/floorplan.tcl
+STAMP_top_macros := $(TOP_COMMON) $(ROOT)/flow/tcb/macros.tcl
+STAMP_top_pins := $(TOP_COMMON) $(ROOT)/flow/tcb/pins.tcl
+STAMP_top_pdn := $(TOP_COMMON) $(ROOT)/flow/tcb/pdn.tcl
+STAMP_top_scan := $(TOP_COMMON) $(ROOT)/flow/common/scan_swap.tcl
+STAMP_top_place := $(TOP_COMMON) $(ROOT)/flow/tcb/place.tcl $(ROOT)/flow/common/scan_stitch.tcl
+STAMP_top_grt := $(TOP_COMMON) $(ROOT)/flow/tcb/global_route.tcl
+TOP_STAMPS := $(foreach stage,synth floorplan macros pins pdn scan place grt,$(STAMPS)/top_$(stage).sha)
+$(TOP_STAMPS): $(STAMPS)/top_settings.txt | $(TOP_BANK_LIB) $(TOP_BANK_LEF)
+
+$(TOP_RESULTS)/2_1_floorplan.odb: $(TOP_RESULTS)/1_synth.v $(STAMPS)/top_floorplan.sha $(PLATFORM_CONFIG)
+	mkdir -p $(TOP)/logs $(TOP)/reports
+	$(call top_stage,flow/tcb/floorplan.tcl)
+
+$(TOP_RESULTS)/2_2_macros.odb: $(TOP_RESULTS)/2_1_floorplan.odb $(STAMPS)/top_macros.sha $(PLATFORM_CONFIG)
+	$(call top_stage,flow/tcb/macros.tcl)
+
+$(TOP_RESULTS)/2_3_pins.odb: $(TOP_RESULTS)/2_2_macros.odb $(STAMPS)/top_pins.sha $(PLATFORM_CONFIG)
+	$(call top_stage,flow/tcb/pins.tcl)
+
+$(TOP_RESULTS)/2_4_pdn.odb: $(TOP_RESULTS)/2_3_pins.odb $(STAMPS)/top_pdn.sha $(PLATFORM_CONFIG)
+	$(call top_stage,flow/tcb/pdn.tcl)
+
+$(TOP_RESULTS)/2_5_scan.odb: $(TOP_RESULTS)/2_4_pdn.odb $(STAMPS)/top_scan.sha $(PLATFORM_CONFIG)
+	$(call top_stage,flow/common/scan_swap.tcl)
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_5_scan.odb $(STAMPS)/top_place.sha $(PLATFORM_CONFIG)
+	$(call top_stage,flow/tcb/place.tcl)
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/3_place.odb $(STAMPS)/top_grt.sha $(PLATFORM_CONFIG)
+	$(call top_stage,flow/tcb/global_route.tcl)
+
+.PHONY: floorplan-tcb macros-tcb pins-tcb pdn-tcb scan-tcb place-tcb grt-tcb
+floorplan-tcb: $(TOP_RESULTS)/2_1_floorplan.odb
+macros-tcb: $(TOP_RESULTS)/2_2_macros.odb
+pins-tcb: $(TOP_RESULTS)/2_3_pins.odb
+pdn-tcb: $(TOP_RESULTS)/2_4_pdn.odb
+scan-tcb: $(TOP_RESULTS)/2_5_scan.odb
+place-tcb: $(TOP_RESULTS)/3_place.odb
+grt-tcb: $(TOP_RESULTS)/5_1_grt.odb
+
+# the placed top against the floorplan and scan targets
+TOP_CHECK = openroad -python -exit -no_splash $(ROOT)/scripts/check_floorplan.py tcb $(TOP_RESULTS)/3_place.odb \
+  --platform $(PLATFORM_DIR)/platform.tcl --spine $(TOP_SPINE) --west-zone $(TOP_WEST_ZONE) \
+  --pocket $(TOP_REG_CORNER) --density $(TOP_DENSITY) --stitched
+
+.PHONY: check-floorplan-tcb check-floorplan-tcb-fails
+check-floorplan-tcb: $(TOP_RESULTS)/3_place.odb
+	$(TOP_CHECK)
+
+# A bank moved 20 um east leaves the die, and the check must say so. The
+# item is matched, so that a check that cannot run does not pass here.
+check-floorplan-tcb-fails: $(TOP_RESULTS)/3_place.odb
+	$(TOP_CHECK) --move u_bank3 20 0 > $(TOP)/reports/check_floorplan_moved.txt || true
+	cat $(TOP)/reports/check_floorplan_moved.txt
+	grep -q "^macros inside the die, apart .*FAIL$$" $(TOP)/reports/check_floorplan_moved.txt
+
+.PHONY: clean-tcb
+clean-tcb:
+	rm -rf $(TOP)
