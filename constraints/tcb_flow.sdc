@@ -53,8 +53,8 @@ set_output_delay {*}$register -min 0 $outputs
 # Test ports. Chain 3 is on reg_clk, the others on core_clk.
 # The chain ends sit at the southwest corner, up to 900 um from the flops
 # and banks they reach, and carry no data in functional operation. Their
-# budget outside the block is therefore 0, which leaves the whole period to
-# the wire across the die.
+# budget outside the block is therefore only 100 ps, which leaves most of
+# the period to the wire across the die.
 set inputs [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -max 500 $inputs
 set_input_delay {*}$core -min 0 $inputs
@@ -62,9 +62,9 @@ set inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5]
   scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
 set outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[4] scan_out[5]
   scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
-set_input_delay {*}$core -max 0 $inputs
+set_input_delay {*}$core -max 100 $inputs
 set_input_delay {*}$core -min 0 $inputs
-set_output_delay {*}$core -max 0 $outputs
+set_output_delay {*}$core -max 100 $outputs
 set_output_delay {*}$core -min 0 $outputs
 set_input_delay {*}$register -max 2000 [get_ports scan_in[3]]
 set_input_delay {*}$register -min 0 [get_ports scan_in[3]]

@@ -39,6 +39,7 @@ step floorplan_tcb_bank make check-floorplan-tcb_bank
 step floorplan_tcb_bank_fails make check-floorplan-tcb_bank-fails
 
 # top synthesis on the bank's placed views, then its constraints
+step views_tcb_bank make views-tcb_bank
 step synth_tcb make synth-tcb
 step early_tcb signoff run signoff/tcb.toml --early build/tcb/results/1_synth.v --out "$logs/early_tcb"
 
