@@ -1,7 +1,7 @@
 package tcb_pkg;
 
   // sizing
-  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_DEPTH = 12;
 
   // storage
   localparam int SLOTS = 128;

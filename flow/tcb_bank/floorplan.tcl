@@ -18,17 +18,30 @@ foreach inst [$block getInsts] {
 # The side is an odd number of 1.08 um steps. That keeps rows and sites on
 # grid and puts the mirrored SRAMs, flush with the north edge, on the M4
 # tracks of their pins.
+# Of the two sides around the starting utilization, the nearer is taken.
 set utilization 0.53
 set margin 1.08
 set step 1.08
 set steps 1
+set side 0
+set core 0
 while {1} {
+  set last_side $side
+  set last_core $core
   set side [expr {$steps * $step}]
   set core [expr {($side - 2 * $margin) * ($side - $margin)}]
   if {$steps % 2 == 1 && $core > 0 && $area / $core <= $utilization} {
     break
   }
+  if {$steps % 2 == 0} {
+    set side $last_side
+    set core $last_core
+  }
   incr steps
+}
+if {$last_core > 0 && $area / $last_core - $utilization < $utilization - $area / $core} {
+  set side $last_side
+  set core $last_core
 }
 puts [format "bank side %.2f um, cells and SRAMs %.0f um2, utilization %.1f%%" \
   $side $area [expr {100 * $area / $core}]]
