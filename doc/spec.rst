@@ -281,6 +281,55 @@ and port registers fill the band between the SRAMs and the pin edge.
 Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power
 only.
 
+Sizes
+-----
+
+The sizes below are derived from the first synthesis of each level and from
+a global route of the top (runs 1 to 4 in ``runs/``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - ``QUEUE_DEPTH``
+     - 12
+     - the depth in the allowed range (4 to 12) that brings the bank nearest
+       its planned size
+   * - Bank cells
+     - 8,336
+     - synthesis at depth 12, including 1,948 flops, 53 clock gates and 4
+       SRAMs; 7,472 at depth 8
+   * - Top cells
+     - about 65,000
+     - synthesis with the banks as macros, about 15,000 flops
+   * - Bank side P
+     - 115.56 um
+     - 6,893 um2 of cells (counted as scan flops) and SRAMs over a
+       113.40 x 114.48 um core at 53.1%, on odd multiples of 1.08 um
+   * - Spine S
+     - 130 um
+     - at most 58.4% of the M4 tracks used at the spine's east end after global
+       routing, under the 60% that the plan allows
+   * - Margins and channel
+     - 6 um
+     - between the bank columns and to the die edges, within the 12 um limit
+   * - Die
+     - 746.28 x 373.14 um
+     - height 2P + S + 2 x 6 um, rounded up to whole row pairs, width twice
+       the height
+
+The design is off the estimates of the requirements at both levels, in
+opposite directions. The bank's units need about 2,000 flops, so the bank
+synthesizes to 8,336 cells against about 21,000. The top's units need about
+15,000 flops (the two base tables, the per-slot wave counters, the four
+return pipelines of 2,048 data bits each and the hull write path), so the top
+synthesizes to about 65,000 cells against about 17,000. The whole design,
+about 98,000 cells with its four banks, is near the estimated total of
+101,000.
+
 Clock
 -----
 
