@@ -99,6 +99,11 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_multicycle_path 10 -setup -from [get_ports {scan_en test_mode}]
 set_multicycle_path 9 -hold -from [get_ports {scan_en test_mode}]
 
+# The same two inputs also reach the register domain (scan enables, and the
+# reset bypass of reg_rst), where the bound between the clocks would give
+# them only 1 ns. They change at the shift period there too.
+set_max_delay -ignore_clock_latency 6000 -from [get_ports {scan_en test_mode}] -to [get_clocks reg_clk]
+
 # variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

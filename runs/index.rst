@@ -2,8 +2,9 @@ Runs
 ====
 
 Every run that decided something, in order. Slack is at SS with 5% derates
-and 30 ps setup uncertainty, on the flow's constraints with ideal clocks and
-placement parasitics, unless the record says otherwise. Hold is not judged
+and 30 ps setup uncertainty, with ideal clocks and placement parasitics, on
+the flow's constraints for runs 1 to 4 and on the functional mode's
+constraints for run 5. Hold is not judged
 before the clock tree. Area is the standard-cell area reported by the stage.
 
 .. list-table::
@@ -45,16 +46,25 @@ before the clock tree. Area is the standard-cell area reported by the stage.
      - not run
      - 0
      - not run
-     - TOP3_AREA
+     - not recorded
    * - 4
+     - ``tcb_bank``
+     - global placement
+     - +83.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 7,029
+   * - 5
      - ``tcb``
-     - TOP4_STAGE
-     - TOP4_WNS
-     - TOP4_TNS
+     - global placement
+     - +5.6
+     - 0
      - not run
-     - TOP4_OVERFLOW
      - not run
-     - TOP4_AREA
+     - not run
+     - 67,710
 
 Records:
 
@@ -63,4 +73,5 @@ Records:
    001_bank_first_placement
    002_top_reset_tree
    003_top_spine_global_route
-   004_top_table_read
+   004_bank_queue_depth
+   005_top_table_read

@@ -14,6 +14,7 @@ POWER_ONLY_LAYERS = ("M8", "M9")
 PLATFORM_LEVEL = {"tcb": "top", "tcb_bank": "partition"}
 
 EDGE_TOLERANCE_UM = 0.5
+SPILL_UM = 10.0
 PHYSICAL_PREFIXES = ("TAPCELL", "FILLER", "DECAP")
 
 parser = argparse.ArgumentParser()
@@ -237,11 +238,20 @@ if args.level == "tcb":
     report("no rows in bank channels or margins", f"{len(site_rows)} rows", not site_rows)
     zone_x = group_x - args.west_zone
     pocket = (die[0], die[1], args.pocket[0], args.pocket[1])
+    # Cells that legalization spills a few microns across the zone's edge
+    # are allowed; logic drawn into the far west is not.
     far_west = [inst.getName() for inst in logic
-                if box_um(inst.getBBox())[2] <= zone_x
+                if box_um(inst.getBBox())[2] <= zone_x - SPILL_UM
                 and not overlaps(box_um(inst.getBBox()), pocket)
                 and not is_repeater(inst)]
-    report("far west holds only repeaters", f"{len(far_west)} other cells west of {zone_x:.1f} um",
+    strays = [inst.getName() for region in block.getRegions() for group in region.getGroups()
+              for inst in group.getInsts()
+              if not any(box_um(inst.getBBox())[0] >= um(box.xMin()) and box_um(inst.getBBox())[1] >= um(box.yMin())
+                         and box_um(inst.getBBox())[2] <= um(box.xMax()) and box_um(inst.getBBox())[3] <= um(box.yMax())
+                         for box in region.getBoundaries())]
+    regions = " ".join(region.getName() for region in block.getRegions()) or "none"
+    report(f"region members inside ({regions})", f"{len(strays)} outside", not strays)
+    report("far west holds only repeaters", f"{len(far_west)} other cells west of {zone_x - SPILL_UM:.1f} um",
            not far_west)
 
     # pins by edge

@@ -9,6 +9,3 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = $(shell expr 1000 - $(ABC_CLOCK_MARGIN_PS))
-
-# routing
-export MAX_ROUTING_LAYER = M7

@@ -36,26 +36,29 @@ set north_y [expr {$height - $::env(TOP_MARGIN) - $side}]
 # edge in order from south to north with the east column outermost, so no
 # lane's bundle crosses another in the spine. The north banks face the spine
 # with their pin edge as drawn, and the south banks mirrored.
-set sites [dict create \
+set bank_sites [dict create \
   0 [list $east_x $south_y MX] \
   1 [list $west_x $south_y MX] \
   2 [list $west_x $north_y R0] \
   3 [list $east_x $north_y R0]]
 foreach bank $banks {
   regexp {(\d+)$} $bank -> lane
-  lassign [dict get $sites $lane] x y orientation
+  lassign [dict get $bank_sites $lane] x y orientation
   place_macro -macro_name $bank -location [list $x $y] -orientation $orientation
 }
 
 # The patch-constant SRAMs stand at the south edge of the west zone as a
-# facing pair, MY and R0, whose pins meet in the channel between them, above
-# the patch-constant pins. The descriptor table sits at the west side of the
-# zone at the height of the spine, with its pins facing east.
+# facing pair, the low half MY and the high half R0, whose pins meet in the
+# channel between them above the patch-constant pins. The descriptor table
+# sits at the west side of the zone at the height of the spine, with its
+# pins facing east.
 set zone_x [expr {$west_x - $::env(TOP_WEST_ZONE)}]
 set pc_srams [instances_of fakeram_256x128]
-set sram_width [lindex [master_size [lindex $pc_srams 0]] 0]
-place_macro -macro_name [lindex $pc_srams 0] -location [list $zone_x $core_bottom] -orientation MY
-place_macro -macro_name [lindex $pc_srams 1] \
+set pc_low [lsearch -inline $pc_srams *low*]
+set pc_high [lsearch -inline $pc_srams *high*]
+set sram_width [lindex [master_size $pc_low] 0]
+place_macro -macro_name $pc_low -location [list $zone_x $core_bottom] -orientation MY
+place_macro -macro_name $pc_high \
   -location [list [expr {$zone_x + $sram_width + $::env(TOP_PC_CHANNEL)}] $core_bottom] -orientation R0
 
 set descriptor [instances_of fakeram7_128x64]
