@@ -20,7 +20,7 @@ clock trees, routing, GDS and the whole `signoff run` are the next work.
 
 ## Targets and measured results
 
-Figures are from commit FIGURES_COMMIT. Timing is at SS (0.63 V, 100 C) with
+Figures are from commit 8452d9c (run 5 was placed before that commit's change to the flow's bound on the test inputs, see its record). Timing is at SS (0.63 V, 100 C) with
 5% derates and 30 ps setup uncertainty, after global placement with ideal
 clocks and placement parasitics, in the functional mode.
 
@@ -55,7 +55,7 @@ Closed:
 
 Open, each with its figure in `signoff/pending` where `signoff` measures it:
 
-- `tcb:size`: the top synthesizes to 61,665 logic cells, over the 51,000 that
+- `tcb:size`: the top synthesizes to 61,976 logic cells, over the 51,000 that
   the locked plan of 34,000 allows. The top's function needs about 15,000
   flops. The requirements' estimates put about 17,000 cells in the top and
   21,000 in each bank; the design has the total about right but the split the
