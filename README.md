@@ -59,7 +59,13 @@ Open, each with its figure in `signoff/pending` where `signoff` measures it:
   the locked plan of 34,000 allows. The top's function needs about 15,000
   flops. The requirements' estimates put about 17,000 cells in the top and
   21,000 in each bank; the design has the total about right but the split the
-  other way round, as the design review (R7) expected.
+  other way round, as the design review (R7) expected. The candidates for
+  the next attempt, from a scratch synthesis study that is not yet part of
+  the flow: ABC's speed script in place of the area script, which maps the
+  decoded table reads far more compactly; a register polarity step before
+  flop mapping, since the kit's flops have only an inverted output and about
+  7,600 inverters only restore polarity (equivalence of such a netlist is not
+  yet shown); and a decoded read of the wave state for the register block.
 - The locked planned sizes (34,000 and 42,000 cells) are twice the
   requirements' estimates (17,000 and 21,000). They are listed as pending
   project items.
