@@ -120,9 +120,11 @@ BANK_CHECK = openroad -python -exit -no_splash $(ROOT)/scripts/check_floorplan.p
 check-floorplan-tcb_bank: $(BANK_RESULTS)/3_place.odb
 	$(BANK_CHECK)
 
-# an SRAM moved 2 um off the north edge must fail the check
+# An SRAM moved 2 um off the north edge must fail the check. The item itself
+# must read FAIL, so a check that crashes does not pass here.
 check-floorplan-tcb_bank-fails: $(BANK_RESULTS)/3_place.odb
-	! $(BANK_CHECK) --move 'g_subbank\[0\].u_sram.u_ram' 0 -2
+	$(BANK_CHECK) --move 'g_subbank\[0\].u_sram.u_ram' 0 -2 > $(BANK)/reports/floorplan_moved.txt || true
+	grep -E '^g_subbank.*0.*u_ram flush with north edge .*FAIL$$' $(BANK)/reports/floorplan_moved.txt
 
 # bank views for the top, from the placed bank until it is routed
 BANK_VIEWS := $(BANK)/views

@@ -71,6 +71,15 @@ Open, each with its figure in `signoff/pending` where `signoff` measures it:
   project items.
 - Timing is judged only after placement, with ideal clocks, at SS in the
   functional mode. The shift mode, hold and the fast corner are not yet timed.
+- The top's placement from run 5 has not been routed in the committed flow.
+  A global route of the same flow at placement density 0.60 ended with 771
+  overflows, nearly all at the spine's west end (x 500 to 570 um, y 170 to
+  200 um), where the request paths' table reads are packed. A trial at
+  density 0.45 cleared them (1 overflow) but lost about 110 ps of setup. A
+  density limit on that cluster alone is the next attempt. The register block
+  also places near x 400 to 430 um, not in the southwest corner that the plan
+  gives it, because a placement region for it made the placer diverge
+  (GPL-0304).
 - Surviving mutants that no test catches yet: the round-robin order of the
   sub-bank arbiter (not observable at the ports as specified), an SRAM enable
   stuck on while idle, a chunk run that looks free for one edge after it is
