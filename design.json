@@ -72,9 +72,7 @@
     "seconds": 12,
     "plusargs": [
       "+test=workload",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3",
+      "+test=random",
       "+test=core_reset",
       "+test=reg_reset",
       "+test=waves",
@@ -82,7 +80,9 @@
       "+test=swizzle",
       "+test=burst",
       "+test=slots",
-      "+test=registers"
+      "+test=registers",
+      "+test=wave_full",
+      "+test=close_order"
     ]
   },
   "spec": "doc/spec.rst",

@@ -61,9 +61,7 @@
     "instance": "dut.u_bank0",
     "plusargs": [
       "+test=workload",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3",
+      "+test=random",
       "+test=core_reset",
       "+test=reg_reset",
       "+test=waves",
@@ -71,7 +69,9 @@
       "+test=swizzle",
       "+test=burst",
       "+test=slots",
-      "+test=registers"
+      "+test=registers",
+      "+test=wave_full",
+      "+test=close_order"
     ]
   },
   "spec": "doc/spec.rst",

@@ -4,8 +4,10 @@ Design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it: pin and area counts against the floorplan,
 timing budgets across the levels, the clock and power plans, and the design's
-own hazards. Each finding below was fixed in the plan before the RTL was
-written. The last column names the testbench run or flow run that covers it.
+own hazards. Each finding up to R12 was fixed in the plan before the RTL was
+written. R13 to R15 came from a second review, after the RTL was written, and
+were fixed in the RTL and the interface specification. The last column names
+the testbench run or flow run that covers each finding.
 
 .. list-table::
    :header-rows: 1
@@ -105,3 +107,32 @@ written. The last column names the testbench run or flow run that covers it.
      - ``scan_in`` and ``scan_out`` are buses, with at least one chain per
        clock domain per level and the banks' chains on their own bits.
      - scan shift simulation through every chain
+   * - R13
+     - A culled patch in slot 9 is closed by an empty launch while two of its
+       hull beats are still arriving. The slot frees at once and goes to the
+       next patch, and the late beats land in that patch's chunks.
+     - serious
+     - Interface rule that a slot is closed only after its last hull beat and
+       patch-constant write are accepted. A beat accepted by then reads its
+       descriptor three edges before a reallocation can write it.
+     - bench run ``test=close_order`` and a protocol assertion in the
+       testbench
+   * - R14
+     - ``reg_req`` stays high while the register domain is reset. The request
+       and acknowledge are cleared, so ``take`` reloads the address and data
+       registers in every cycle while the core side may be starting an access
+       from them.
+     - serious
+     - The crossing's data registers are plain enable registers, and each load
+       enable is inactive in the reset of its own domain. ``take`` is now
+       gated by the register reset.
+     - bench runs ``test=reg_reset`` and ``test=core_reset``, and a testbench
+       check that ``reg_rdata`` is stable while ``reg_ack`` is high
+   * - R15
+     - Slot 2 has 255 waves outstanding and one more is launched. The launch
+       is dropped with only an error bit, the count is one short, and the slot
+       frees while a wave still reads it.
+     - serious
+     - The launch waits with ``wave_launch_ready`` low until a retire of its
+       slot is applied with it. Error bit 5 is now reserved.
+     - bench run ``test=wave_full``

@@ -56,13 +56,14 @@ While the core domain is in reset, ``hs_ready``, ``dom{d}_req_ready``,
 ``alloc_req_ready``, ``wave_launch_ready``, ``wave_retire_ready``,
 ``pc_wr_ready`` and ``pc_rd_ready`` are low, and ``dom{d}_ret_valid``,
 ``alloc_rsp_valid`` and ``pc_rsp_valid`` are low. Every transfer in flight is
-discarded: no read returns and no allocation responds after the reset. After
-the reset every slot is free, every chunk is free, every wave count and closed
-flag is clear, the error bits are clear, the slot limit is 128 and the swizzle
-mode is 0. The contents of the attribute, descriptor and patch-constant SRAMs
-are not changed by a reset and must be treated as unknown. All the readies
-rise together, two to four cycles after ``core_rst_n`` is released, and a
-transfer in that first cycle is accepted normally.
+discarded, a waiting wave launch included, so no read returns and no
+allocation responds after the reset. After the reset every slot is free, every
+chunk is free, every wave count and closed flag is clear, the error bits are
+clear, the slot limit is 128 and the swizzle mode is 0. The contents of the
+attribute, descriptor and patch-constant SRAMs are not changed by a reset and
+must be treated as unknown. All the readies rise together, two to four cycles
+after ``core_rst_n`` is released, and a transfer in that first cycle is
+accepted normally.
 
 A register access in flight across a core reset is completed after the core
 reset ends, as described under `Register port`_.
@@ -116,7 +117,8 @@ Hull-shader output arrives one beat at a time. A beat carries four attributes
 allocation and each descriptor register read, because the descriptor SRAM
 serves one access per cycle. It is otherwise high, so a burst of beats flows at
 one beat per cycle. A beat may be sent for a slot from the cycle in which its
-``alloc_rsp_valid`` is seen.
+``alloc_rsp_valid`` is seen, and must be accepted no later than the launch that
+closes the slot (`Closing a slot`_).
 
 A beat is dropped, and error bit 0 is set, when ``hs_cp`` is not below the
 patch's control-point count or ``hs_group`` is not below the patch's stride
@@ -290,7 +292,8 @@ Wave launch and retire ports
      - a domain wave is launched for a slot
    * - ``wave_launch_ready``
      - out
-     - high except during a core reset
+     - low during a core reset, and while a launch waits because its slot's
+       count is at 255
    * - ``wave_launch_slot[6:0]``
      - in
      - slot
@@ -311,14 +314,16 @@ Wave launch and retire ports
      - in
      - slot
 
-A launch and a retire accepted at edge ``T`` are applied at edge ``T + 1``.
-For a slot with count ``n``, the next count is ``n + L - R``, where ``L`` is 1
-for an applied launch without ``wave_launch_empty`` and ``R`` is 1 for an
-applied retire. A launch with ``wave_launch_last`` or ``wave_launch_empty``
-sets the closed flag. The slot is freed at the edge at which it is allocated,
-its next closed flag is set and its next count is 0. A launch and a retire of
-one slot in one cycle are both applied. Its chunks return to the free map one
-edge later.
+A launch and a retire accepted at edge ``T`` are applied at edge ``T + 1``,
+except for a launch that waits as described below. For a slot with count
+``n``, the next count is ``n + L - R``, where ``L`` is 1 for an applied launch
+without ``wave_launch_empty`` and ``R`` is 1 for an applied retire. A launch
+with ``wave_launch_last`` or ``wave_launch_empty`` sets the closed flag. The
+slot is freed at the first edge at which three things hold together: it is
+allocated, its next closed flag is set and its next count is 0. A launch and a retire of one slot in one cycle are
+both applied. Its chunks return to the free map one edge later. Launches are
+applied in the order in which they are accepted. ``wave_retire_ready`` does not
+depend on launches.
 
 The following are ignored and set an error bit:
 
@@ -333,12 +338,37 @@ The following are ignored and set an error bit:
      - 3
    * - launch of a slot that is not allocated
      - 4
-   * - launch without ``wave_launch_empty`` at count 255
-     - 5
 
 A slot freed at edge ``F`` can be committed to a waiting allocation at edge
 ``F + 1``. A launch or retire applied at the edge at which its slot is
 committed sees the slot as not allocated.
+
+Launch at count 255
+~~~~~~~~~~~~~~~~~~~
+
+A launch without ``wave_launch_empty`` that is accepted at edge ``T`` for an
+allocated slot at count 255 waits, unless a retire of the same slot was also
+accepted at edge ``T``. In that case both are applied at ``T + 1`` and the
+count stays 255. A waiting launch is applied at edge ``R + 1``, where ``R`` is the first edge
+after ``T`` that accepts a retire of its slot, and the count again stays 255.
+``wave_launch_ready`` falls at edge ``T + 1`` and rises at edge ``R + 1``.
+
+A launch accepted at edge ``T + 1``, while ``wave_launch_ready`` was still
+high, is held behind the waiting one and is treated as a launch accepted at
+edge ``R + 1``. It is applied at ``R + 2`` or waits in its turn. A launch with
+``wave_launch_empty`` adds no wave and never waits, and a launch of a slot that
+is not allocated is ignored as listed above.
+
+Closing a slot
+~~~~~~~~~~~~~~
+
+A slot may be closed (a launch with ``wave_launch_last`` or
+``wave_launch_empty``) only after every hull beat and every patch-constant
+write of that slot has been accepted. A beat or write accepted at the same edge
+as the closing launch counts as accepted before it. A hull beat or
+patch-constant write accepted later, for a slot that is closed or free, breaks
+this rule and may overwrite the data of another patch that has since been given
+the slot or its chunks.
 
 Patch-constant port
 -------------------
@@ -383,7 +413,8 @@ neither was, the choice is unchanged. The write channel has it after reset. A
 single busy channel therefore transfers in every cycle after its first, and
 two busy channels alternate. A read accepted in a later cycle than a write of
 the same slot and half returns the written data. The patch-constant store is
-not tied to allocation.
+not tied to allocation, but its writes follow the rule for closing a slot
+(`Closing a slot`_).
 
 Register port
 -------------
@@ -464,7 +495,7 @@ Register map
      - ``ERROR``
      - RW1C
      - 0
-     - [5:0] sticky error bits as listed above; writing 1 clears a bit
+     - [4:0] sticky error bits as listed below; writing 1 clears a bit
    * - 0x04
      - ``SLOT_SELECT``
      - RW
@@ -518,4 +549,4 @@ Error bits
    * - 4
      - launch of a free slot, ignored
    * - 5
-     - launch at count 255, ignored
+     - reserved, reads 0

@@ -105,7 +105,8 @@ Units
    * - Wave counters
      - top
      - per slot an 8-bit count of outstanding waves, a closed flag and an
-       allocated flag; one launch and one retire per cycle
+       allocated flag; one launch and one retire per cycle, and a launch at
+       count 255 waits
    * - Descriptor table
      - top
      - 128x64 SRAM, one entry per slot, read by the hull write path and the
@@ -219,6 +220,54 @@ the SRAM input register. A read accepted at edge 1 reaches the same SRAM input
 register stage at edge 6, loses to the write and reads at edge 8, so every
 read accepted after the beat's cycle sees the beat.
 
+Wave counters
+-------------
+
+The wave port input registers are the apply stage. They hold each slot number
+decoded into an 8-bit and a 16-bit one-hot field, and every slot updates its
+own count, closed flag and allocated flag from these fields at the next edge,
+so no slot multiplexer lies on the count path. A second copy of the 8-bit
+launch field holds only launches that add a wave, which keeps
+``wave_launch_empty`` and its fanout of 128 off the count path.
+
+A launch that adds a wave to a slot at count 255 is blocked unless a retire of
+the same slot is applied with it. The block is the OR of one term per slot,
+reduced in four groups of 32 within the cycle. While it is high the launch
+fields of the apply stage hold their value, so the launch is tried again at
+every edge and keeps its slot's clock gate open. ``wave_launch_ready`` is
+registered from the block and falls one edge late, so a launch accepted at the
+edge at which the block is first seen goes into a one-entry skid register. It
+enters the apply stage at the edge that applies the held launch, and the ready
+rises at that edge. The skid is filled only while the block is high, so the
+ready needs no other term. The retire side never waits.
+
+Slot reuse
+----------
+
+A slot can be freed and committed to a new patch while hull beats of its
+previous patch are still in the write pipeline. The interface specification
+requires every beat of a patch to be accepted no later than the launch that
+closes its slot, and the slot is freed at the earliest at the edge that applies
+that launch. With the slot freed at edge ``F``, the last beat is accepted at
+``F - 1`` at the latest, and its descriptor is read by the SRAM at ``F``. The
+earliest reallocation commits at ``F + 1``, the committed flag is set at that
+edge, the descriptor write is registered at ``F + 2``, and the SRAM writes the
+new descriptor at ``F + 3``. The last lookup of the old patch therefore reads
+the descriptor three edges before a new descriptor can be written, and a new
+write never overtakes it.
+
+The chunks of the freed slot are returned to the free map at ``F + 1`` and can
+be committed at ``F + 2``. A patch committed then gets its response at
+``F + 3``, and its first beat is accepted at ``F + 4`` and written at
+``F + 11``. The last beat of the old patch is written at ``F + 6`` at the
+latest, so its data is overwritten in order.
+
+The patch-constant store has no lookup. Each access addresses the SRAMs by slot
+and half, and every access passes through one pipeline in the order accepted,
+so a write accepted at edge ``P`` is written at ``P + 2`` before any later
+access. A late patch-constant write of the old patch would still land on the
+constants of the new one, which only the interface rule prevents.
+
 Register crossing
 -----------------
 
@@ -232,6 +281,34 @@ rises, and answers the port from its own registers. A reset of either domain
 therefore drops only the request or the acknowledge, and never changes data
 that the other side is sampling. The interface specification states what an
 access in flight returns when either domain is reset.
+
+The data registers of the crossing are plain enable registers on the ungated
+domain clock, because a clock gate opens in reset. Every load enable is also
+held off while its own domain is in reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Domain
+     - Load enable
+   * - ``write``, ``address``, ``write_data``
+     - ``reg_clk``
+     - ``take``, gated by ``reg_rst``
+   * - ``reg_rdata``
+     - ``reg_clk``
+     - ``complete``, gated by ``reg_rst``
+   * - ``access_write``, ``access_address``, ``access_data``
+     - ``core_clk``
+     - ``start``, gated by the core reset
+   * - ``read_data``
+     - ``core_clk``
+     - register read or descriptor return, gated by the core reset
+
+Without the gate on ``take``, a ``reg_req`` held high during a register reset
+would reload the address and data in every cycle, since ``request`` and
+``reg_ack`` are cleared, while the core side could still be starting an access
+from them.
 
 Scan and clock gating
 ---------------------

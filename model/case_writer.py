@@ -25,6 +25,7 @@ class CaseWriter:
     Times in the file count edges from the last mark. A block runs from one mark to the
     next. Hull beats and reads are queued at their time and wait for ready, so the model
     takes their effect at once and the writer keeps reads and writes of one block apart.
+    A launch is held from its time until wave_launch_ready takes it, as an allocation is.
     """
 
     def __init__(self, title, generator):
@@ -36,7 +37,8 @@ class CaseWriter:
         self.alloc_hold = None
         self.pc_write_hold = None
         self.pc_read_hold = None
-        self.wave = {}
+        self.launch_hold = None
+        self.retire_slot = None
         self.tags = [0] * 4
         self.value_of = {}
         self.written = set()
@@ -56,14 +58,22 @@ class CaseWriter:
         self.alloc_hold = (cps - 1, attrs - 1, self.time)
 
     def launch(self, slot, last=False, empty=False):
-        assert "launch" not in self.wave
-        self.wave["launch"] = (slot, last, empty)
+        assert self.launch_hold is None, "a launch is still waiting for wave_launch_ready"
+        self.launch_hold = (slot, last, empty)
         self.emit(f"launch {slot:x} {int(last)} {int(empty)}")
 
     def retire(self, slot):
-        assert "retire" not in self.wave
-        self.wave["retire"] = slot
+        assert self.retire_slot is None
+        self.retire_slot = slot
         self.emit(f"retire {slot:x}")
+
+    def until_launched(self, limit=20):
+        """Step until the held launch is accepted."""
+        for _ in range(limit):
+            if self.launch_hold is None:
+                return
+            self._edge()
+        raise AssertionError("launch not accepted")
 
     def pc_write(self, slot, half, data):
         assert self.pc_write_hold is None
@@ -82,12 +92,12 @@ class CaseWriter:
         if self.alloc_hold:
             inputs.alloc_valid = True
             inputs.alloc_cps_m1, inputs.alloc_attrs_m1, _ = self.alloc_hold
-        if "launch" in self.wave:
+        if self.launch_hold:
             inputs.launch_valid = True
-            inputs.launch_slot, inputs.launch_last, inputs.launch_empty = self.wave["launch"]
-        if "retire" in self.wave:
+            inputs.launch_slot, inputs.launch_last, inputs.launch_empty = self.launch_hold
+        if self.retire_slot is not None:
             inputs.retire_valid = True
-            inputs.retire_slot = self.wave["retire"]
+            inputs.retire_slot = self.retire_slot
         if self.pc_write_hold:
             inputs.pc_wr_valid = True
             inputs.pc_wr_slot, inputs.pc_wr_half, inputs.pc_wr_data, _ = self.pc_write_hold
@@ -95,7 +105,9 @@ class CaseWriter:
             inputs.pc_rd_valid = True
             inputs.pc_rd_slot, inputs.pc_rd_half, _ = self.pc_read_hold
         events = self.model.edge(inputs)
-        self.wave = {}
+        self.retire_slot = None
+        if events.launch_accepted:
+            self.launch_hold = None
         if events.alloc_accepted:
             cps_m1, attrs_m1, start = self.alloc_hold
             self.emit(f"alloc {cps_m1:x} {attrs_m1:x} {self.time}", start)
@@ -195,7 +207,8 @@ class CaseWriter:
     def mark(self, waiting=False):
         """Wait until everything queued has returned; a new block starts.
 
-        With waiting, an allocation may stay held for want of room.
+        With waiting, an allocation may stay held for want of room, and accepted launches may
+        wait behind one at count 255.
         """
         self._settle(waiting)
         self.emit("mark")
@@ -209,6 +222,7 @@ class CaseWriter:
 
     def _settle(self, waiting=False):
         assert self.alloc_hold is None and self.pc_write_hold is None and self.pc_read_hold is None
+        assert self.launch_hold is None, "a launch is still waiting for wave_launch_ready"
         for _ in range(PC_LATENCY + 3):
             if self.model.quiet(waiting):
                 break

@@ -126,7 +126,8 @@ def case_waves():
     w.check_error()
     wave_state(w, 121)
 
-    # launch at count 255, ignored beside a retire, then an empty close that is not
+    # at count 255 a launch beside a retire of its slot is applied, and a launch alone waits with a
+    # closing launch behind it, each released by a retire
     for _ in range(255):
         w.launch(slot)
         w.step()
@@ -134,15 +135,23 @@ def case_waves():
     w.retire(slot)
     w.step()
     w.launch(slot)
-    w.step(3)
-    w.mark()
-    wave_state(w, slot)
-    w.check_error()
+    w.step()
     w.launch(slot, last=True)
+    w.step(4)
+    w.mark(waiting=True)
+    wave_state(w, slot)
+    w.check_error()
+    w.retire(slot)
+    w.step(4)
+    w.mark(waiting=True)
+    wave_state(w, slot)
+    w.retire(slot)
     w.step(3)
     w.mark()
     wave_state(w, slot)
     w.check_error()
+
+    # an empty close at count 255 is applied at once
     w.launch(slot, empty=True)
     w.step(3)
     w.mark()
@@ -234,8 +243,8 @@ def case_waves():
     w.check_status()
     w.check_error()
 
-    # every slot counts to 255, where a launch is ignored and an empty close is not, while the slot
-    # before it retires down to zero and frees
+    # every slot counts to 255 while the slot before it retires down to zero and frees; at 255 a
+    # launch waits, and an empty close behind it goes in once a retire has released it
     for slot in range(128):
         if w.model.allocated[slot]:
             close(w, slot)
@@ -253,9 +262,12 @@ def case_waves():
             w.step()
         w.launch(slot)
         w.step(3)
-        w.mark()
+        w.mark(waiting=True)
         w.check_error()
         w.launch(slot, empty=True)
+        w.retire(slot)
+        w.step()
+        w.until_launched()
         w.step(3)
         w.mark()
         w.check_error()
@@ -567,14 +579,46 @@ def case_slots():
     w.step(3)
     w.mark()
     w.check_error()
+
+    # Patches of one order fill the map run after run, back to back, for every order above 0. A
+    # run whose free flag missed its commit would be handed out twice, and one patch's last word
+    # would then read back as another's.
+    for slot in range(128):
+        if w.model.allocated[slot]:
+            close(w, slot)
+    w.step(4)
+    w.mark()
+    for cps, attrs in ((2, 16), (4, 16), (8, 16), (16, 16), (16, 32), (32, 32)):
+        groups = stride_of(attrs) // 4
+        placed = []
+        while w.model.free_run(order_of(cps, attrs)) is not None:
+            placed.append(w.allocate(cps, attrs))
+        w.step(2)
+        w.mark()
+        w.check_status()
+        for slot in placed:
+            w.beat(slot, cps - 1, groups - 1, 0xF, values.take())
+        w.fence()
+        for index, slot in enumerate(placed):
+            w.read(index % 4, slot, 0xF, [cps - 1] * 4, [4 * (groups - 1) + lane for lane in range(4)])
+            if index % 4 == 3:
+                w.step()
+        w.mark()
+        for slot in placed:
+            close(w, slot)
+        w.step(4)
+        w.mark()
+        w.check_status()
+    w.check_error()
     return w
 
 
 def close(w, slot):
     """Free a slot whatever its count and closed flag. Waves of the last edge must have been applied."""
-    pending = w.model.pending_waves
-    assert not pending or not (pending[0] and pending[1] == slot or pending[4] and pending[5] == slot)
+    assert w.launch_hold is None
+    assert slot not in [launch[0] for launch in w.model.launches] and w.model.retire_pending != slot
     count = w.model.count[slot]
+    assert count < 255
     if w.model.closed[slot]:
         for _ in range(count):
             w.retire(slot)
@@ -661,6 +705,14 @@ def case_registers():
     w.check_error(clear=False)
     w.reg_write(ERROR, 0x08)
     w.check_error()
+
+    # patch constants are written only for open patches, so every slot is allocated first
+    w.reg_write(SLOT_LIMIT, 128)
+    while w.model.free_slot() is not None:
+        w.allocate(1, 1)
+    w.step(2)
+    w.mark()
+    w.check_status()
 
     # the write channel holds the port after reset
     data = [int.from_bytes(bytes((seed * 37 + index) & 0xFF for index in range(32)), "little") for seed in range(12)]
@@ -793,7 +845,8 @@ def case_random(seed, blocks=14):
         beats = [(slot, cp, group) for slot, (cps, attrs) in writing.items()
                  for cp in range(cps) for group in range(stride_of(attrs) // 4)]
         rng.shuffle(beats)
-        pc_slots = [rng.randrange(128) for _ in range(4)]
+        open_slots = sorted(set(writing) | set(reading))
+        pc_slots = [rng.choice(open_slots) for _ in range(4)] if open_slots else []
 
         start = w.time
         while w.time - start < length:
@@ -821,14 +874,14 @@ def case_random(seed, blocks=14):
                 if counts[slot] > 1:
                     w.retire(slot)
                     counts[slot] -= 1
-            if "launch" not in w.wave and rng.random() < 0.02:
+            if w.launch_hold is None and rng.random() < 0.02:
                 slot = rng.randrange(110, 128)
                 if not w.model.allocated[slot]:
                     w.launch(slot)
 
-            if rng.random() < 0.08 and w.pc_write_hold is None:
+            if pc_slots and rng.random() < 0.08 and w.pc_write_hold is None:
                 w.pc_write(rng.choice(pc_slots), rng.randrange(2), rng.getrandbits(256))
-            if rng.random() < 0.08 and w.pc_read_hold is None:
+            if pc_slots and rng.random() < 0.08 and w.pc_read_hold is None:
                 w.pc_read(rng.choice(pc_slots), rng.randrange(2))
 
             # beats of the patches being written, a few outside the patch

@@ -25,7 +25,6 @@ ERR_READ_RANGE = 1
 ERR_RETIRE_ZERO = 2
 ERR_RETIRE_FREE = 3
 ERR_LAUNCH_FREE = 4
-ERR_LAUNCH_FULL = 5
 
 
 def stride_of(attrs):
@@ -118,6 +117,7 @@ class Outputs:
     alloc_req_ready: bool = True
     alloc_rsp_valid: bool = False
     alloc_rsp_slot: int = 0
+    wave_launch_ready: bool = True
     pc_wr_ready: bool = True
     pc_rd_ready: bool = False
     pc_rsp_valid: bool = False
@@ -129,6 +129,7 @@ class Outputs:
 class Events:
     """What one edge did, for case generation and tests."""
     alloc_accepted: bool = False
+    launch_accepted: bool = False
     commit_slot: int | None = None
     freed: list = field(default_factory=list)
     pc_write: bool = False
@@ -163,7 +164,8 @@ class Tcb:
         self.error = 0
         self.slot_select = 0
         self.pc_grant_write = True
-        self.pending_waves = None
+        self.launches = []
+        self.retire_pending = None
         self.pc_reads = []
         self.out = Outputs()
         self.memory = {key: (value, False) for key, (value, _) in self.memory.items()}
@@ -214,13 +216,18 @@ class Tcb:
                 self.chunk_free[chunk] = True
         self.release = []
 
-        # waves accepted at the previous edge, against the allocated flags before this edge
-        if self.pending_waves is not None:
-            events.freed = self.apply_waves(*self.pending_waves)
-        self.pending_waves = None
-        if inputs.launch_valid or inputs.retire_valid:
-            self.pending_waves = (inputs.launch_valid, inputs.launch_slot, inputs.launch_last,
-                                  inputs.launch_empty, inputs.retire_valid, inputs.retire_slot)
+        # The oldest launch accepted before this edge is tried, against the allocated flags before
+        # this edge. One at count 255 stays at the head and is tried again at the next edge.
+        launch = self.launches[0] if self.launches else None
+        events.freed, waiting = self.apply_waves(launch, self.retire_pending)
+        if launch is not None and not waiting:
+            self.launches.pop(0)
+        self.retire_pending = inputs.retire_slot if inputs.retire_valid else None
+        if inputs.launch_valid and before.wave_launch_ready:
+            self.launches.append((inputs.launch_slot, inputs.launch_last, inputs.launch_empty))
+            events.launch_accepted = True
+        assert len(self.launches) <= 2
+        out.wave_launch_ready = not waiting
 
         if self.responding is not None:
             out.alloc_rsp_valid = True
@@ -269,34 +276,38 @@ class Tcb:
         self.out = out
         return events
 
-    def apply_waves(self, launch, launch_slot, last, empty, retire, retire_slot):
+    def apply_waves(self, launch, retire):
+        """Apply a launch (slot, last, empty) and a retire slot, either None. Returns (freed, waiting)."""
         step = {}
         closing = {}
-        if launch:
-            if not self.allocated[launch_slot]:
+        waiting = False
+        if launch is not None:
+            slot, last, empty = launch
+            if not self.allocated[slot]:
                 self.error |= 1 << ERR_LAUNCH_FREE
-            elif not empty and self.count[launch_slot] == MAX_COUNT:
-                self.error |= 1 << ERR_LAUNCH_FULL
+            elif not empty and self.count[slot] == MAX_COUNT and retire != slot:
+                waiting = True
             else:
-                step[launch_slot] = 0 if empty else 1
-                closing[launch_slot] = last or empty
-        if retire:
-            if not self.allocated[retire_slot]:
+                step[slot] = 0 if empty else 1
+                closing[slot] = last or empty
+        if retire is not None:
+            if not self.allocated[retire]:
                 self.error |= 1 << ERR_RETIRE_FREE
-            elif self.count[retire_slot] + step.get(retire_slot, 0) == 0:
+            elif self.count[retire] + step.get(retire, 0) == 0:
                 self.error |= 1 << ERR_RETIRE_ZERO
             else:
-                step[retire_slot] = step.get(retire_slot, 0) - 1
+                step[retire] = step.get(retire, 0) - 1
         freed = []
         for slot in sorted(set(step) | set(closing)):
             self.count[slot] += step.get(slot, 0)
+            assert 0 <= self.count[slot] <= MAX_COUNT
             self.closed[slot] = self.closed[slot] or closing.get(slot, False)
             if self.closed[slot] and self.count[slot] == 0:
                 self.allocated[slot] = False
                 descriptor = self.descriptors[slot]
                 self.release.append((descriptor.base, descriptor.order))
                 freed.append(slot)
-        return freed
+        return freed, waiting
 
     # storage
 
@@ -372,17 +383,20 @@ class Tcb:
         elif address == SWIZZLE:
             self.mode = data & 3
         elif address == ERROR:
-            self.error &= ~data & 0x3F
+            self.error &= ~data & 0x1F
         elif address == SLOT_SELECT:
             self.slot_select = data & 0x7F
 
     def quiet(self, waiting=False):
         """No allocation held, no wave or chunk release pending, no patch-constant read in flight.
 
-        With waiting, an allocation may be held if it can't commit in the present state.
+        With waiting, an allocation may be held if it can't commit in the present state, and
+        launches may wait behind one at count 255.
         """
         held = self.held is None
         if waiting and self.held is not None:
             cps, attrs, accepted = self.held
             held = self.edge_number >= accepted + 2 and (self.free_slot() is None or self.free_run(order_of(cps, attrs)) is None)
-        return held and self.responding is None and not self.release and self.pending_waves is None and not self.pc_reads
+        launches = not self.launches or (waiting and not self.out.wave_launch_ready)
+        return (held and launches and self.responding is None and not self.release
+                and self.retire_pending is None and not self.pc_reads)

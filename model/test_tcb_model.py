@@ -161,13 +161,141 @@ class Waves(unittest.TestCase):
         self.assertEqual(self.tcb.error, 1 << 2 | 1 << 3)
         self.wave(launch_valid=True, launch_slot=101)
         self.assertEqual(self.tcb.error, 0x1C)
-        for _ in range(255):
-            self.tcb.edge(Inputs(launch_valid=True, launch_slot=self.slot))
-        self.wave(launch_valid=True, launch_slot=self.slot)
-        self.assertEqual(self.tcb.error, 0x3C)
-        self.assertEqual(self.state(), 0x2FF)
         self.tcb.reg_write(ERROR, 0x24)
         self.assertEqual(self.tcb.reg_read(ERROR), 0x18)
+
+    def fill(self, slot=None):
+        slot = self.slot if slot is None else slot
+        for _ in range(255):
+            self.tcb.edge(Inputs(launch_valid=True, launch_slot=slot))
+        self.tcb.edge()
+        self.assertTrue(self.tcb.out.wave_launch_ready)
+
+    def test_launch_at_255_waits(self):
+        self.fill()
+        self.tcb.edge(Inputs(launch_valid=True, launch_slot=self.slot))
+        self.assertTrue(self.tcb.out.wave_launch_ready)
+        for _ in range(20):
+            self.tcb.edge()
+            self.assertFalse(self.tcb.out.wave_launch_ready)
+        self.assertEqual(self.state(), 0x2FF)
+        self.assertEqual(self.tcb.error, 0)
+        self.assertFalse(self.tcb.quiet())
+        self.assertTrue(self.tcb.quiet(waiting=True))
+
+    def test_launch_refused_while_waiting(self):
+        self.fill()
+        self.tcb.edge(Inputs(launch_valid=True, launch_slot=self.slot))
+        self.tcb.edge(Inputs(launch_valid=True, launch_slot=self.slot))
+        events = self.tcb.edge(Inputs(launch_valid=True, launch_slot=self.slot))
+        self.assertFalse(events.launch_accepted)
+        self.assertEqual(len(self.tcb.launches), 2)
+
+    def test_retire_releases_waiting_launch(self):
+        self.fill()
+        self.tcb.edge(Inputs(launch_valid=True, launch_slot=self.slot))
+        self.tcb.edge()
+        self.tcb.edge(Inputs(retire_valid=True, retire_slot=self.slot))
+        self.assertFalse(self.tcb.out.wave_launch_ready)
+        self.tcb.edge()
+        self.assertTrue(self.tcb.out.wave_launch_ready)
+        self.assertEqual(self.tcb.launches, [])
+        self.assertEqual(self.state(), 0x2FF)
+        self.assertEqual(self.tcb.error, 0)
+
+    def test_retire_of_another_slot_does_not_release(self):
+        _, _, other = allocate(self.tcb, 1, 1)
+        self.wave(launch_valid=True, launch_slot=other)
+        self.fill()
+        self.tcb.edge(Inputs(launch_valid=True, launch_slot=self.slot))
+        self.tcb.edge(Inputs(retire_valid=True, retire_slot=other))
+        self.tcb.edge()
+        self.assertFalse(self.tcb.out.wave_launch_ready)
+        self.assertEqual(self.tcb.count[other], 0)
+
+    def test_launch_and_retire_at_255_in_one_cycle(self):
+        self.fill()
+        self.tcb.edge(Inputs(launch_valid=True, launch_slot=self.slot, retire_valid=True, retire_slot=self.slot))
+        self.tcb.edge()
+        self.assertTrue(self.tcb.out.wave_launch_ready)
+        self.assertEqual(self.state(), 0x2FF)
+        self.assertEqual(self.tcb.error, 0)
+
+    def test_empty_at_255_is_applied(self):
+        self.fill()
+        self.tcb.edge(Inputs(launch_valid=True, launch_slot=self.slot, launch_empty=True))
+        self.tcb.edge()
+        self.assertTrue(self.tcb.out.wave_launch_ready)
+        self.assertEqual(self.state(), 0x3FF)
+        for _ in range(255):
+            self.tcb.edge(Inputs(retire_valid=True, retire_slot=self.slot))
+        events = self.tcb.edge()
+        self.assertEqual(events.freed, [self.slot])
+        self.assertEqual(self.state(), 0x100)
+
+    def test_waiting_last_closes_when_applied(self):
+        self.fill()
+        self.tcb.edge(Inputs(launch_valid=True, launch_slot=self.slot, launch_last=True))
+        self.tcb.edge()
+        self.assertEqual(self.state(), 0x2FF)
+        self.tcb.edge(Inputs(retire_valid=True, retire_slot=self.slot))
+        self.tcb.edge()
+        self.assertEqual(self.state(), 0x3FF)
+
+    def test_skid_keeps_order(self):
+        _, _, other = allocate(self.tcb, 1, 1)
+        _, _, culled = allocate(self.tcb, 1, 1)
+        self.fill()
+        # the second launch is taken in the cycle where the first is seen full
+        self.tcb.edge(Inputs(launch_valid=True, launch_slot=self.slot))
+        events = self.tcb.edge(Inputs(launch_valid=True, launch_slot=other))
+        self.assertTrue(events.launch_accepted)
+        self.assertFalse(self.tcb.out.wave_launch_ready)
+        for _ in range(5):
+            self.tcb.edge()
+        self.assertEqual(self.tcb.count[other], 0)
+        self.tcb.edge(Inputs(retire_valid=True, retire_slot=self.slot))
+        self.tcb.edge()
+        self.assertTrue(self.tcb.out.wave_launch_ready)
+        self.assertEqual(self.tcb.count[other], 0)
+        # the empty close taken now waits behind the launch of the other slot
+        events = self.tcb.edge(Inputs(launch_valid=True, launch_slot=culled, launch_empty=True))
+        self.assertTrue(events.launch_accepted)
+        self.assertEqual(self.tcb.count[other], 1)
+        self.assertTrue(self.tcb.allocated[culled])
+        events = self.tcb.edge()
+        self.assertEqual(events.freed, [culled])
+        self.assertEqual(self.tcb.count[self.slot], 255)
+        self.assertEqual(self.tcb.error, 0)
+
+    def test_queued_launch_waits_again_at_255(self):
+        self.fill()
+        self.tcb.edge(Inputs(launch_valid=True, launch_slot=self.slot))
+        self.tcb.edge(Inputs(launch_valid=True, launch_slot=self.slot))
+        self.tcb.edge(Inputs(retire_valid=True, retire_slot=self.slot))
+        self.tcb.edge()
+        self.assertTrue(self.tcb.out.wave_launch_ready)
+        self.tcb.edge()
+        self.assertFalse(self.tcb.out.wave_launch_ready)
+        self.assertEqual(len(self.tcb.launches), 1)
+
+    def test_waiting_launch_of_a_freed_slot_behind(self):
+        self.fill()
+        self.tcb.edge(Inputs(launch_valid=True, launch_slot=self.slot))
+        self.tcb.edge(Inputs(launch_valid=True, launch_slot=90))
+        self.tcb.edge(Inputs(retire_valid=True, retire_slot=self.slot))
+        self.tcb.edge()
+        self.tcb.edge()
+        self.assertEqual(self.tcb.error, 1 << 4)
+        self.assertEqual(self.tcb.launches, [])
+
+    def test_reset_clears_waiting_launch(self):
+        self.fill()
+        self.tcb.edge(Inputs(launch_valid=True, launch_slot=self.slot))
+        self.tcb.edge()
+        self.tcb.reset()
+        self.assertTrue(self.tcb.out.wave_launch_ready)
+        self.assertEqual(self.tcb.launches, [])
 
 
 class PatchConstants(unittest.TestCase):

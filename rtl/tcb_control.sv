@@ -49,7 +49,7 @@ module tcb_control
   logic [SLOTS-1:0] retire_select;
   logic             freed_launch;
   logic             freed_retire;
-  logic [3:0]       wave_errors;
+  logic [2:0]       wave_errors;
   logic [6:0]       slot_select;
   logic [9:0]       wave_state;
 

@@ -20,7 +20,7 @@ module tcb_reg_file
   input  logic [7:0]       allocated_count,
   input  logic [8:0]       free_chunks,
   input  logic             waiting,
-  input  logic [5:0]       errors,
+  input  logic [4:0]       errors,
 
   input  logic [9:0]       wave_state,
 
@@ -57,7 +57,8 @@ module tcb_reg_file
   logic [7:0] access_data;
   logic       desc_read;
 
-  assign start = request_sync & ~execute & ~desc_wait & ~acknowledge;
+  // no data loads in reset, so a reset never changes what the register side samples
+  assign start = ~rst & request_sync & ~execute & ~desc_wait & ~acknowledge;
 
   // the register side holds these from its request until the acknowledge returns
   always_ff @(posedge clk) begin
@@ -87,7 +88,7 @@ module tcb_reg_file
   // registers
   logic       write_strobe;
   logic [7:0] slot_limit;
-  logic [5:0] error;
+  logic [4:0] error;
 
   assign write_strobe = execute & access_write;
 
@@ -130,27 +131,32 @@ module tcb_reg_file
   end
 
   // a new error at the edge of a clearing write stays set
-  logic [5:0] error_clear;
+  logic [4:0] error_clear;
 
-  assign error_clear = (write_strobe & (access_address == ERROR)) ? access_data[5:0] : 6'd0;
+  assign error_clear = (write_strobe & (access_address == ERROR)) ? access_data[4:0] : 5'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      error <= 6'd0;
+      error <= 5'd0;
     end else begin
       error <= (error & ~error_clear) | errors;
     end
   end
 
   // read data
+  logic        register_read;
+  logic        desc_return;
   logic [31:0] register_value;
+
+  assign register_read = ~rst & execute & ~access_write & ~desc_read;
+  assign desc_return = ~rst & desc_wait & desc_valid;
 
   always_comb begin
     case (access_address)
       SLOT_LIMIT: register_value = {24'd0, slot_limit};
       SWIZZLE: register_value = {30'd0, swizzle};
       STATUS: register_value = {7'd0, waiting, 7'd0, free_chunks, allocated_count};
-      ERROR: register_value = {26'd0, error};
+      ERROR: register_value = {27'd0, error};
       SLOT_SELECT: register_value = {25'd0, slot_select};
       WAVE_STATE: register_value = {22'd0, wave_state};
       default: register_value = 32'd0;
@@ -158,9 +164,9 @@ module tcb_reg_file
   end
 
   always_ff @(posedge clk) begin
-    if (execute & ~access_write & ~desc_read) begin
+    if (register_read) begin
       read_data <= register_value;
-    end else if (desc_wait & desc_valid) begin
+    end else if (desc_return) begin
       read_data <= access_address[0] ? desc_data[63:32] : desc_data[31:0];
     end
   end

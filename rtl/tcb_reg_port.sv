@@ -36,9 +36,11 @@ module tcb_reg_port (
     .q   (acknowledge_sync)
   );
 
-  // a new request waits until the core has dropped the acknowledge of the previous one
-  assign take = reg_req & ~request & ~reg_ack & ~acknowledge_sync;
-  assign complete = request & acknowledge_sync & ~answered;
+  // A new request waits until the core has dropped the acknowledge of the previous one. Both
+  // loads are held off in reset, because request and reg_ack are cleared then and reg_req alone
+  // would reload the crossing data while the core may still be sampling it.
+  assign take = ~reg_rst & reg_req & ~request & ~reg_ack & ~acknowledge_sync;
+  assign complete = ~reg_rst & request & acknowledge_sync & ~answered;
 
   // After reg_req falls, the request and reg_ack are held until the core acknowledge has been
   // seen on four more edges. A core reset before that shows as a falling acknowledge within the

@@ -28,8 +28,8 @@ module tcb_wave
   output logic             freed_launch,
   output logic             freed_retire,
 
-  // error bits 2 to 5, one edge after the ignored operation
-  output logic [3:0]       errors,
+  // error bits 2 to 4, one edge after the ignored operation
+  output logic [2:0]       errors,
 
   // state of the selected slot, one edge old
   input  logic [6:0]       read_slot,
@@ -39,41 +39,84 @@ module tcb_wave
   localparam int GROUPS = 4;
   localparam int GROUP_SLOTS = SLOTS / GROUPS;
 
-  // accept stage, with the slot numbers predecoded in two fields
-  logic        ready;
+  // apply stage, with the slot numbers predecoded in two fields
+  logic        launch_ready;
+  logic        retire_ready;
   logic        launch;
   logic        retire;
   logic        launch_last;
   logic        launch_empty;
   logic [7:0]  launch_high;
+  logic [7:0]  adding_high;
   logic [15:0] launch_low;
   logic [7:0]  retire_high;
   logic [15:0] retire_low;
+  logic        blocked;
 
-  assign wave_launch_ready = ready;
-  assign wave_retire_ready = ready;
+  assign wave_launch_ready = launch_ready;
+  assign wave_retire_ready = retire_ready;
+
+  // skid entry for the launch accepted at the edge where a block is first seen
+  logic       accept;
+  logic       skid_valid;
+  logic [6:0] skid_slot;
+  logic       skid_last;
+  logic       skid_empty;
+
+  assign accept = wave_launch_valid & launch_ready;
 
   always_ff @(posedge clk) begin
+    if (accept) begin
+      skid_slot <= wave_launch_slot;
+      skid_last <= wave_launch_last;
+      skid_empty <= wave_launch_empty;
+    end
+  end
+
+  // next launch, the skid entry first
+  logic       next_launch;
+  logic [6:0] next_slot;
+  logic       next_last;
+  logic       next_empty;
+
+  assign next_launch = skid_valid | accept;
+  assign next_slot = skid_valid ? skid_slot : wave_launch_slot;
+  assign next_last = skid_valid ? skid_last : wave_launch_last;
+  assign next_empty = skid_valid ? skid_empty : wave_launch_empty;
+
+  // A blocked launch stays in the apply stage and is tried again at every edge. The skid entry
+  // is only filled while blocked, so the ready can simply follow the block.
+  always_ff @(posedge clk) begin
     if (rst) begin
-      ready <= 1'b0;
+      launch_ready <= 1'b0;
+      retire_ready <= 1'b0;
+      skid_valid <= 1'b0;
       launch <= 1'b0;
       retire <= 1'b0;
       launch_high <= 8'd0;
+      adding_high <= 8'd0;
       retire_high <= 8'd0;
     end else begin
-      ready <= 1'b1;
-      launch <= wave_launch_valid & ready;
-      retire <= wave_retire_valid & ready;
-      launch_high <= {8{wave_launch_valid & ready}} & (8'd1 << wave_launch_slot[6:4]);
-      retire_high <= {8{wave_retire_valid & ready}} & (8'd1 << wave_retire_slot[6:4]);
+      launch_ready <= ~blocked;
+      retire_ready <= 1'b1;
+      skid_valid <= blocked & next_launch;
+      if (!blocked) begin
+        launch <= next_launch;
+        launch_high <= {8{next_launch}} & (8'd1 << next_slot[6:4]);
+        adding_high <= {8{next_launch & ~next_empty}} & (8'd1 << next_slot[6:4]);
+      end
+      retire <= wave_retire_valid & retire_ready;
+      retire_high <= {8{wave_retire_valid & retire_ready}} & (8'd1 << wave_retire_slot[6:4]);
     end
   end
 
   always_ff @(posedge clk) begin
-    launch_slot <= wave_launch_slot;
-    launch_last <= wave_launch_last;
-    launch_empty <= wave_launch_empty;
-    launch_low <= 16'd1 << wave_launch_slot[3:0];
+    if (!blocked) begin
+      launch_slot <= next_slot;
+      launch_last <= next_last;
+      launch_empty <= next_empty;
+      launch_low <= 16'd1 << next_slot[3:0];
+    end
     retire_low <= 16'd1 << wave_retire_slot[3:0];
   end
 
@@ -82,7 +125,7 @@ module tcb_wave
   logic [SLOTS-1:0] retire_hits;
   logic [SLOTS-1:0] frees;
   logic [SLOTS-1:0] retire_idles;
-  logic [SLOTS-1:0] launch_fulls;
+  logic [SLOTS-1:0] launch_waits;
   logic [SLOTS-1:0][9:0] states;
 
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
@@ -96,6 +139,7 @@ module tcb_wave
     logic       one;
     logic       full;
     logic       launch_applied;
+    logic       adding;
     logic       adds;
     logic       retire_applied;
     logic       next_closed;
@@ -106,16 +150,19 @@ module tcb_wave
     assign live = slot_allocated | new_slots[i];
     assign live_closed = closed & ~new_slots[i];
 
+    // adding_high holds only launches that add a wave, which keeps launch_empty off the count path
     assign launch_select[i] = launch_high[i / 16] & launch_low[i % 16];
+    assign adding = adding_high[i / 16] & launch_low[i % 16];
     assign retire_select[i] = retire_high[i / 16] & retire_low[i % 16];
 
     assign zero = count == 8'd0;
     assign one = count == 8'd1;
     assign full = count == 8'd255;
 
-    // a retire in the cycle of a launch of the same slot counts against the launched wave
-    assign launch_applied = launch_select[i] & live & (launch_empty | ~full);
-    assign adds = launch_applied & ~launch_empty;
+    // A retire in the cycle of a launch of the same slot counts against the launched wave, so a
+    // launch at count 255 is applied beside a retire of its slot and the count stays 255.
+    assign adds = adding & live & (~full | retire_select[i]);
+    assign launch_applied = (launch_select[i] & live & launch_empty) | adds;
     assign retire_applied = retire_select[i] & live & (~zero | adds);
 
     assign next_closed = live_closed | (launch_applied & (launch_last | launch_empty));
@@ -146,7 +193,7 @@ module tcb_wave
     assign retire_hits[i] = retire_select[i] & live;
     assign frees[i] = live & next_closed & next_zero;
     assign retire_idles[i] = retire_hits[i] & zero & ~adds;
-    assign launch_fulls[i] = launch_hits[i] & ~launch_empty & full;
+    assign launch_waits[i] = adding & live & full & ~retire_select[i];
     assign states[i] = {live, live_closed, count};
   end
 
@@ -174,15 +221,24 @@ module tcb_wave
   assign freed_launch = |launch_freed_groups;
   assign freed_retire = |retire_freed_groups;
 
+  // block, reduced in groups like the frees but within the cycle
+  logic [GROUPS-1:0] blocked_groups;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++)
+      blocked_groups[g] = |launch_waits[g*GROUP_SLOTS +: GROUP_SLOTS];
+  end
+
+  assign blocked = |blocked_groups;
+
   // errors
   always_ff @(posedge clk) begin
     if (rst) begin
-      errors <= 4'd0;
+      errors <= 3'd0;
     end else begin
       errors[0] <= |retire_idles;
       errors[1] <= retire & ~(|retire_hits);
       errors[2] <= launch & ~(|launch_hits);
-      errors[3] <= |launch_fulls;
     end
   end
 

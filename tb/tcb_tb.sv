@@ -258,6 +258,97 @@ module tcb_tb;
   localparam int RESET_SETTLE = 3;
   localparam int RELEASE_SETTLE = 5;
 
+  // wave counters as the ports show them, to predict wave_launch_ready and WAVE_STATE
+  int wave_count [128];
+  bit wave_closed [128];
+  bit wave_live [128];
+  wave_t launch_pending [$];
+  wave_t launch_taken [$];
+  int retire_pending = -1;
+  int retire_taken = -1;
+  bit launch_waiting = 1'b0;
+
+  // a patch is open from its allocation response until its closing launch is accepted
+  bit slot_open [128];
+
+  // accepting edges, for the tests that check order
+  int beat_accepted_at [128];
+  int pc_write_accepted_at [128];
+  int close_accepted_at [128];
+  int launch_accepted_at [$];
+  int retire_accepted_at = -1;
+  int alloc_response_at = -1;
+  int launch_ready_low = 0;
+
+  function automatic void waves_reset();
+    for (int slot = 0; slot < 128; slot++) begin
+      wave_count[slot] = 0;
+      wave_closed[slot] = 1'b0;
+      wave_live[slot] = 1'b0;
+      slot_open[slot] = 1'b0;
+    end
+    launch_pending.delete();
+    launch_taken.delete();
+    retire_pending = -1;
+    retire_taken = -1;
+    launch_waiting = 1'b0;
+  endfunction
+
+  function automatic void free_when_done(int slot);
+    if (wave_live[slot] && wave_closed[slot] && wave_count[slot] == 0)
+      wave_live[slot] = 1'b0;
+  endfunction
+
+  // The edge just taken, with the waves accepted before it. A commit at the edge before shows now
+  // as alloc_rsp_valid, and waves at this edge already see it. Only the oldest launch is tried,
+  // and at count 255 it waits.
+  function automatic void waves_edge();
+    wave_t launch;
+    int slot;
+    int retire;
+    if (alloc_rsp_valid) begin
+      wave_live[alloc_rsp_slot] = 1'b1;
+      wave_count[alloc_rsp_slot] = 0;
+      wave_closed[alloc_rsp_slot] = 1'b0;
+    end
+    retire = retire_pending;
+    retire_pending = -1;
+    launch_waiting = 1'b0;
+    slot = -1;
+    if (launch_pending.size() > 0) begin
+      launch = launch_pending[0];
+      if (!wave_live[launch.slot]) begin
+        void'(launch_pending.pop_front());
+      end else if (!launch.empty && wave_count[launch.slot] == 255 && retire != int'(launch.slot)) begin
+        launch_waiting = 1'b1;
+      end else begin
+        void'(launch_pending.pop_front());
+        slot = launch.slot;
+        if (!launch.empty)
+          wave_count[slot]++;
+        if (launch.last || launch.empty)
+          wave_closed[slot] = 1'b1;
+      end
+    end
+    if (retire >= 0 && wave_live[retire] && wave_count[retire] > 0)
+      wave_count[retire]--;
+    if (slot >= 0)
+      free_when_done(slot);
+    if (retire >= 0)
+      free_when_done(retire);
+
+    // taken at this edge, applied from the next
+    foreach (launch_taken[index])
+      launch_pending.push_back(launch_taken[index]);
+    launch_taken.delete();
+    retire_pending = retire_taken;
+    retire_taken = -1;
+  endfunction
+
+  function automatic logic [31:0] wave_word(int slot);
+    return 32'(wave_count[slot]) | (32'(wave_closed[slot]) << 8) | (32'(wave_live[slot]) << 9);
+  endfunction
+
   function automatic bit core_in_reset(int at);
     return core_rst_n == 1'b0 && at >= core_assert_edge + RESET_SETTLE;
   endfunction
@@ -313,6 +404,40 @@ module tcb_tb;
     end else if (edge_count > core_release_edge + 4) begin
       fail("the readies did not rise after the core reset");
       awaiting_rise = 1'b0;
+    end
+  endfunction
+
+  // A closing launch waits for the beats and patch-constant writes of its slot queued before it.
+  // It may go with the last one when that one is taken at the same edge.
+  function automatic bit close_waits(wave_t wave);
+    if (!(wave.last || wave.empty))
+      return 1'b0;
+    foreach (hull_queue[index])
+      if (hull_queue[index].slot == wave.slot && !(index == 0 && hs_valid && hs_ready))
+        return 1'b1;
+    foreach (write_queue[index])
+      if (write_queue[index].slot == wave.slot && !(index == 0 && pc_wr_valid && pc_wr_ready))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // interface rule: beats and patch-constant writes only for an open patch
+  function automatic void check_protocol(int next);
+    if (alloc_rsp_valid)
+      slot_open[alloc_rsp_slot] = 1'b1;
+    if (hs_valid)
+      assert (slot_open[hs_slot])
+      else $fatal(1, "edge %0d: the bench presents a hull beat for slot %0d, which is free or closed", next, hs_slot);
+    if (pc_wr_valid)
+      assert (slot_open[pc_wr_slot])
+      else $fatal(1, "edge %0d: the bench presents a patch-constant write for slot %0d, which is free or closed", next, pc_wr_slot);
+    if (hs_valid && hs_ready)
+      beat_accepted_at[hs_slot] = next;
+    if (pc_wr_valid && pc_wr_ready)
+      pc_write_accepted_at[pc_wr_slot] = next;
+    if (wave_launch_valid && wave_launch_ready && (wave_launch_last || wave_launch_empty)) begin
+      slot_open[wave_launch_slot] = 1'b0;
+      close_accepted_at[wave_launch_slot] = next;
     end
   endfunction
 
@@ -384,6 +509,19 @@ module tcb_tb;
       alloc_req_attrs = alloc_queue[0].attrs_m1;
     end
 
+    // patch constants
+    pc_wr_valid = write_queue.size() > 0 && write_queue[0].start <= next;
+    if (pc_wr_valid) begin
+      pc_wr_slot = write_queue[0].slot;
+      pc_wr_half = write_queue[0].half;
+      pc_wr_data = write_queue[0].data;
+    end
+    pc_rd_valid = read_queue.size() > 0 && read_queue[0].start <= next;
+    if (pc_rd_valid) begin
+      pc_rd_slot = read_queue[0].slot;
+      pc_rd_half = read_queue[0].half;
+    end
+
     // waves, held until taken
     if (launch_plan.exists(next)) begin
       if (launch_held)
@@ -391,7 +529,7 @@ module tcb_tb;
       launch_current = launch_plan[next];
       launch_plan.delete(next);
       launch_held = 1'b1;
-    end else if (!launch_held && launch_queue.size() > 0) begin
+    end else if (!launch_held && launch_queue.size() > 0 && !close_waits(launch_queue[0])) begin
       launch_current = launch_queue.pop_front();
       launch_held = 1'b1;
     end
@@ -411,19 +549,6 @@ module tcb_tb;
     end
     wave_retire_valid = retire_held;
     wave_retire_slot = retire_current.slot;
-
-    // patch constants
-    pc_wr_valid = write_queue.size() > 0 && write_queue[0].start <= next;
-    if (pc_wr_valid) begin
-      pc_wr_slot = write_queue[0].slot;
-      pc_wr_half = write_queue[0].half;
-      pc_wr_data = write_queue[0].data;
-    end
-    pc_rd_valid = read_queue.size() > 0 && read_queue[0].start <= next;
-    if (pc_rd_valid) begin
-      pc_rd_slot = read_queue[0].slot;
-      pc_rd_half = read_queue[0].half;
-    end
   endfunction
 
   // a return on lane bank of a port, loaded at edge_count
@@ -544,20 +669,35 @@ module tcb_tb;
           fail($sformatf("dom%0d_ret_valid is high during the core reset", port));
     end
 
-    if (core_rst_n == 1'b0)
+    if (core_rst_n == 1'b0) begin
+      waves_reset();
       return;
+    end
     if (awaiting_rise)
       check_rise();
 
-    if (running && !(wave_launch_ready && wave_retire_ready))
-      fail("a wave ready is low outside reset");
+    // waves
+    waves_edge();
+    if (running && wave_launch_ready !== !launch_waiting)
+      fail($sformatf("wave_launch_ready is %b, expected %b", wave_launch_ready, !launch_waiting));
+    if (running && !wave_retire_ready)
+      fail("wave_retire_ready is low outside reset");
+    if (running && !wave_launch_ready)
+      launch_ready_low++;
     if (running && !hs_ready)
       hull_stalls++;
+    check_protocol(next);
 
-    if (wave_launch_valid && wave_launch_ready)
+    if (wave_launch_valid && wave_launch_ready) begin
       launch_held = 1'b0;
-    if (wave_retire_valid && wave_retire_ready)
+      launch_taken.push_back('{slot: wave_launch_slot, last: wave_launch_last, empty: wave_launch_empty});
+      launch_accepted_at.push_back(next);
+    end
+    if (wave_retire_valid && wave_retire_ready) begin
       retire_held = 1'b0;
+      retire_taken = wave_retire_slot;
+      retire_accepted_at = next;
+    end
 
     // hull beats
     if (hs_valid && hs_ready) begin
@@ -609,7 +749,7 @@ module tcb_tb;
       if (constant.accept >= 0 && constant.accept != next)
         fail($sformatf("patch-constant read accepted at edge %0d, expected %0d", next, constant.accept));
       if (constant.check)
-        pc_expect[next + PC_LATENCY] = '{known: 1'b1, data: constant.data};
+        pc_expect[next + PC_LATENCY] = '{known: constant.known, data: constant.data};
     end
 
     // returns loaded at the last edge
@@ -632,6 +772,7 @@ module tcb_tb;
 
     if (alloc_rsp_valid) begin
       allocations++;
+      alloc_response_at = edge_count;
       if (alloc_expect.exists(edge_count)) begin
         if (alloc_rsp_slot != alloc_expect[edge_count][6:0])
           fail($sformatf("allocation response slot %0d, expected %0d", alloc_rsp_slot, alloc_expect[edge_count]));
@@ -692,7 +833,6 @@ module tcb_tb;
   end
 
   // register port monitor
-  logic [31:0] captured = '0;
   bit ack_before = 1'b0;
   bit req_before = 1'b0;
   int reg_cycles = 0;
@@ -702,21 +842,33 @@ module tcb_tb;
   always @(posedge reg_clk) begin
     reg_cycles++;
     if (!reg_rst_n) begin
+      if (reg_cycles >= reg_reset_edge + 2 && reg_ack && !ack_before)
+        fail("reg_ack rose during the register reset");
       if (reg_cycles > reg_reset_edge + 2 && reg_ack)
         fail("reg_ack is high during the register reset");
     end else if (reg_cycles > reg_reset_edge + 4) begin
-      if (reg_ack && !ack_before) begin
-        captured = reg_rdata;
-        if (!req_before)
-          fail("reg_ack rose without a request");
-      end
-      if (reg_ack && ack_before && reg_rdata !== captured)
-        fail($sformatf("reg_rdata changed from %08h to %08h while reg_ack was high", captured, reg_rdata));
+      if (reg_ack && !ack_before && !req_before)
+        fail("reg_ack rose without a request");
       if (!reg_ack && ack_before && req_before && reg_req)
         fail("reg_ack fell while reg_req was high");
     end
     ack_before = reg_ack;
     req_before = reg_req;
+  end
+
+  // reg_rdata holds while reg_ack is high, through resets too, sampled on both clocks
+  logic [31:0] acknowledged_data = '0;
+  bit acknowledged = 1'b0;
+
+  always @(posedge reg_clk or posedge core_clk) begin
+    if (reg_ack === 1'b1) begin
+      if (acknowledged && reg_rdata !== acknowledged_data)
+        fail($sformatf("reg_rdata changed from %08h to %08h while reg_ack was high", acknowledged_data, reg_rdata));
+      acknowledged_data = reg_rdata;
+      acknowledged = 1'b1;
+    end else begin
+      acknowledged = 1'b0;
+    end
   end
 
   // register access
@@ -850,6 +1002,14 @@ module tcb_tb;
     reg_reset_edge = reg_cycles;
   endtask
 
+  // a core reset between case files, which each start from reset
+  task automatic restart();
+    drain(1'b1, "before a restart");
+    core_reset_pulse();
+    mirror_reset();
+    cycles(RELEASE_SETTLE + 2);
+  endtask
+
   task automatic power_up();
     #(0.3);
     core_rst_n = 1'b0;
@@ -879,6 +1039,7 @@ module tcb_tb;
       slot_used[slot] = 1'b0;
       launched[slot] = 0;
     end
+    waves_reset();
     for (int chunk = 0; chunk < 256; chunk++)
       chunk_used[chunk] = 1'b0;
     for (int word = 0; word < 4096; word++)
@@ -1039,12 +1200,12 @@ module tcb_tb;
     release_slot(slot);
   endtask
 
-  function automatic void pc_write(int slot, bit half, logic [255:0] data);
-    write_queue.push_back('{slot: 7'(slot), half: half, data: data, start: 0, accept: -1, check: 1'b0});
+  function automatic void pc_write(int slot, bit half, logic [255:0] data, int start = 0);
+    write_queue.push_back('{slot: 7'(slot), half: half, data: data, start: start, accept: -1, check: 1'b0, known: 1'b0});
   endfunction
 
-  function automatic void pc_read(int slot, bit half, logic [255:0] data);
-    read_queue.push_back('{slot: 7'(slot), half: half, data: data, start: 0, accept: -1, check: 1'b1});
+  function automatic void pc_read(int slot, bit half, logic [255:0] data, bit known = 1'b1);
+    read_queue.push_back('{slot: 7'(slot), half: half, data: data, start: 0, accept: -1, check: 1'b1, known: known});
   endfunction
 
   function automatic logic [255:0] constant_value(int seed);
@@ -1088,14 +1249,24 @@ module tcb_tb;
     mirror_reset();
     if (!$value$plusargs("test=%s", test))
       test = "workload";
-    seed = 1;
-    void'($value$plusargs("seed=%d", seed));
     power_up();
     case (test)
       "workload": test_workload();
-      "random": play_case($sformatf("tests/cases/random_%0d.case", seed));
+      "random": begin
+        if ($value$plusargs("seed=%d", seed)) begin
+          play_case($sformatf("tests/cases/random_%0d.case", seed));
+        end else begin
+          for (seed = 1; seed <= 3; seed++) begin
+            if (seed > 1)
+              restart();
+            play_case($sformatf("tests/cases/random_%0d.case", seed));
+          end
+        end
+      end
       "core_reset": test_core_reset();
       "reg_reset": test_reg_reset();
+      "wave_full": test_wave_full();
+      "close_order": test_close_order();
       "waves", "patches", "swizzle", "burst", "slots", "registers": play_case($sformatf("tests/cases/%s.case", test));
       default: fail($sformatf("unknown test %s", test));
     endcase

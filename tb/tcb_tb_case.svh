@@ -62,11 +62,11 @@ task automatic play_case(string path);
         end
         "pcw": begin
           void'($sscanf(line, "%s %d %s %h %d %d %h", word, offset, operation, number[0], half, accept, data));
-          write_queue.push_back('{slot: number[0][6:0], half: half[0], data: data, start: at, accept: origin + accept, check: 1'b0});
+          write_queue.push_back('{slot: number[0][6:0], half: half[0], data: data, start: at, accept: origin + accept, check: 1'b0, known: 1'b0});
         end
         "pcr": begin
           void'($sscanf(line, "%s %d %s %h %d %d", word, offset, operation, number[0], half, accept));
-          read_queue.push_back('{slot: number[0][6:0], half: half[0], data: '0, start: at, accept: origin + accept, check: 1'b0});
+          read_queue.push_back('{slot: number[0][6:0], half: half[0], data: '0, start: at, accept: origin + accept, check: 1'b0, known: 1'b0});
         end
         "expect_pc": begin
           void'($sscanf(line, "%s %d %s %d %h", word, offset, operation, known, data));

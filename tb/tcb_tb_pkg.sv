@@ -68,6 +68,7 @@ package tcb_tb_pkg;
     int start;
     int accept;
     bit check;
+    bit known;
   } constant_t;
 
   typedef struct {

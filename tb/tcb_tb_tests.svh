@@ -47,9 +47,9 @@ task automatic traffic();
     else if (random_below(100) < 10 && launched[slot] > 1)
       retire(slot);
 
-    // a write, then a read of the same half once the write is taken
+    // a write to an open patch, then a read of the same half once the write is taken
     if (constant_wait == 0 && write_queue.size() == 0 && read_queue.size() == 0) begin
-      constant_slot = random_below(128);
+      constant_slot = traffic_slots[random_below(traffic_slots.size())];
       pc_written[constant_slot] = constant_value(constant_slot + edge_count);
       pc_write(constant_slot, constant_slot[0], pc_written[constant_slot]);
       constant_wait = 1;
@@ -144,23 +144,10 @@ task automatic test_workload();
   reg_check(ERROR, 32'h0);
 endtask
 
-// transfers held through a core reset, taken in the first cycle after it
+// Transfers held through a core reset, taken in the first cycle after it. Every slot is free
+// then, so the hull and patch-constant write ports can't legally be used in that cycle.
 task automatic first_cycle_transfers();
   read_t request;
-  int cps [4];
-  int attrs [4];
-  beat_t beat;
-  beat.slot = 7'd0;
-  beat.cp = 5'd0;
-  beat.group = 3'd0;
-  beat.mask = 4'h0;
-  for (int lane = 0; lane < 4; lane++) begin
-    beat.value[lane] = 32'h0;
-    cps[lane] = 0;
-    attrs[lane] = lane;
-  end
-  hull_queue.push_back(beat);
-
   for (int port = 0; port < 4; port++) begin
     request.slot = 7'd9;
     request.tag = 6'(port + 40);
@@ -181,20 +168,18 @@ task automatic first_cycle_transfers();
   alloc_queue.push_back('{cps_m1: 5'd0, attrs_m1: 5'd0, start: 0, accept: -1, slot: 0, response: 3});
   launch_queue.push_back('{slot: 7'd5, last: 1'b0, empty: 1'b0});
   retire_queue.push_back('{slot: 7'd6, last: 1'b0, empty: 1'b0});
-  pc_write(3, 1'b1, constant_value(77));
-  pc_written[3] = constant_value(77);
-  pc_read(3, 1'b1, constant_value(77));
+  pc_read(3, 1'b1, '0, 1'b0);
 endtask
 
 task automatic check_first_cycle(string which);
   int waited;
   waited = 0;
-  while (waited < RELEASE_SETTLE + 1 && !(hull_queue.size() == 0 && alloc_queue.size() == 0 && write_queue.size() == 0 && !launch_held && !retire_held
+  while (waited < RELEASE_SETTLE + 1 && !(alloc_queue.size() == 0 && read_queue.size() == 0 && !launch_held && !retire_held
          && port_queue[0].size() == 0 && port_queue[1].size() == 0 && port_queue[2].size() == 0 && port_queue[3].size() == 0)) begin
     @(negedge core_clk);
     waited++;
   end
-  if (hull_queue.size() != 0 || alloc_queue.size() != 0 || write_queue.size() != 0 || launch_held || retire_held)
+  if (alloc_queue.size() != 0 || read_queue.size() != 0 || launch_held || retire_held)
     fail($sformatf("%s: transfers held through the core reset were not taken when it ended", which));
   for (int port = 0; port < 4; port++)
     if (port_queue[port].size() != 0)
@@ -402,6 +387,61 @@ task automatic reg_reset_at_phase(int phase, bit write);
   reg_check(SWIZZLE, 32'd1);
 endtask
 
+// Register reset while a request is up, which stays up for half the reset with the address and
+// data changing. Only the access in flight may change a register, and only as it was asked.
+task automatic reg_reset_during_request(int delay, bit write);
+  logic [31:0] old_select;
+  logic [31:0] new_select;
+  logic [31:0] result;
+  string which;
+  which = $sformatf("register reset %0d cycles into a register %0s held through it", delay, write ? "write" : "read");
+  old_select = 32'h60 + 32'(delay);
+  new_select = 32'h70 + 32'(delay);
+  reg_write_word(SLOT_SELECT, old_select);
+
+  reg_start(write, SLOT_SELECT, new_select);
+  repeat (delay) @(negedge reg_clk);
+  reg_reset_assert();
+  for (int cycle = 0; cycle < 10; cycle++) begin
+    reg_write = 1'b1;
+    case (cycle % 4)
+      0: begin
+        reg_addr = SLOT_LIMIT;
+        reg_wdata = 32'd7;
+      end
+      1: begin
+        reg_addr = SWIZZLE;
+        reg_wdata = 32'd2;
+      end
+      2: begin
+        reg_addr = ERROR;
+        reg_wdata = 32'h3F;
+      end
+      default: begin
+        reg_addr = SLOT_SELECT;
+        reg_wdata = 32'h11 + 32'(cycle);
+      end
+    endcase
+    @(negedge reg_clk);
+  end
+  reg_req = 1'b0;
+  repeat (10) @(negedge reg_clk);
+  reg_rst_n = 1'b1;
+  reg_reset_edge = reg_cycles;
+
+  // every register, the first access in the first cycle after the reset ends
+  reg_access(1'b0, SLOT_SELECT, 32'h0, result);
+  if (write && result !== old_select && result !== new_select)
+    fail($sformatf("%s: SLOT_SELECT %08h, expected %08h or %08h", which, result, old_select, new_select));
+  if (!write && result !== old_select)
+    fail($sformatf("%s: SLOT_SELECT %08h, expected %08h", which, result, old_select));
+  reg_check(SLOT_LIMIT, 32'd50);
+  reg_check(SWIZZLE, 32'd1);
+  reg_check(ERROR, 32'h18);
+  reg_check(STATUS, status_word());
+  reg_check(WAVE_STATE, 32'h0);
+endtask
+
 task automatic test_reg_reset();
   int slots [4];
   int extra;
@@ -424,6 +464,16 @@ task automatic test_reg_reset();
     reg_reset_at_phase(phase, 1'b1);
   end
 
+  // error bits 3 and 4 set, so that a stray write to ERROR shows
+  launch(120);
+  retire(121);
+  cycles(20);
+  for (int delay = 0; delay < 8; delay++) begin
+    reg_reset_during_request(delay, 1'b0);
+    reg_reset_during_request(delay, 1'b1);
+  end
+  reg_write_word(ERROR, 32'h18);
+
   traffic_stop = 1'b1;
   wait (!traffic_running);
   drain(1'b1, "traffic through the register resets");
@@ -439,4 +489,347 @@ task automatic test_reg_reset();
     reg_write_word(SLOT_SELECT, 32'(slots[port]));
     reg_check(WAVE_STATE, 32'h200 | 32'(launched[slots[port]]));
   end
+endtask
+
+// queues filled after this are driven for edge edge_count + 1
+task automatic align();
+  @(posedge core_clk);
+  #(core_period / 8.0);
+endtask
+
+task automatic waves_taken();
+  while (launch_queue.size() > 0 || retire_queue.size() > 0 || launch_held || retire_held)
+    @(negedge core_clk);
+endtask
+
+task automatic writes_taken();
+  while (write_queue.size() > 0)
+    @(negedge core_clk);
+  cycles(1);
+endtask
+
+task automatic response_seen(string where);
+  int waited;
+  waited = 0;
+  while ((alloc_queue.size() > 0 || alloc_any.size() > 0) && waited < 2000) begin
+    @(negedge core_clk);
+    waited++;
+  end
+  if (waited >= 2000)
+    fail($sformatf("%s: no allocation response", where));
+endtask
+
+task automatic check_wave(int slot, logic [31:0] value);
+  reg_write_word(SLOT_SELECT, 32'(slot));
+  reg_check(WAVE_STATE, value);
+  if (wave_word(slot) !== value)
+    fail($sformatf("bench: slot %0d counted as %08h, the test expects %08h", slot, wave_word(slot), value));
+endtask
+
+task automatic check_descriptor(int slot);
+  logic [63:0] word;
+  word = 64'(patch[slot].cps - 1)
+       | (64'(patch[slot].attrs - 1) << 5)
+       | (64'(stride_of(patch[slot].attrs) / 4) << 10)
+       | (64'(patch[slot].base) << 14)
+       | (64'(patch[slot].order) << 22)
+       | (64'(patch[slot].mode) << 25);
+  reg_write_word(SLOT_SELECT, 32'(slot));
+  reg_check(DESC_LO, word[31:0]);
+  reg_check(DESC_HI, word[63:32]);
+endtask
+
+// A slot freed at edge F goes to a waiting allocation at F + 1, while its chunks return to the
+// map one edge later, so the new patch can't have them.
+function automatic int predict_reuse(int freed, int cps, int attrs);
+  patch_t old;
+  int slot;
+  old = patch[freed];
+  slot_used[freed] = 1'b0;
+  slot = predict_alloc(cps, attrs);
+  for (int chunk = old.base; chunk < old.base + (1 << old.order); chunk++)
+    chunk_used[chunk] = 1'b0;
+  return slot;
+endfunction
+
+function automatic void read_back(int slot);
+  for (int cp = 0; cp < patch[slot].cps; cp++)
+    for (int group = 0; group < stride_of(patch[slot].attrs) / 4; group++)
+      push_group_read((cp + group) % 4, slot, cp, group, 1'b0);
+endfunction
+
+// a slot at 255 outstanding waves, its launches waiting for retires, then closed, freed and reused
+task automatic test_wave_full();
+  int full;
+  int other;
+  int culled;
+  int fresh;
+  int later;
+  int ready_low;
+
+  allocate(2, 4, full);
+  allocate(1, 4, other);
+  allocate(1, 4, culled);
+  launch(other);
+  launch(other);
+  for (int wave = 0; wave < 255; wave++)
+    launch(full);
+  drain(1'b1, "filling the slot");
+  check_wave(full, 32'h2FF);
+  check_wave(other, 32'h202);
+
+  // the launch at 255 waits, the next one is taken behind it and a third is refused
+  launch_accepted_at.delete();
+  ready_low = launch_ready_low;
+  launch(full);
+  launch(other);
+  launch(culled, 1'b0, 1'b1);
+  cycles(40);
+  if (launch_accepted_at.size() != 2)
+    fail($sformatf("%0d launches taken while the slot was full, expected 2", launch_accepted_at.size()));
+  else if (launch_accepted_at[1] != launch_accepted_at[0] + 1)
+    fail($sformatf("launches taken at edges %0d and %0d, expected consecutive edges", launch_accepted_at[0], launch_accepted_at[1]));
+  if (!launch_held || launch_ready_low - ready_low < 36)
+    fail($sformatf("wave_launch_ready was low in %0d of 40 cycles behind a full slot", launch_ready_low - ready_low));
+  check_wave(full, 32'h2FF);
+  check_wave(other, 32'h202);
+  check_wave(culled, 32'h200);
+  reg_check(ERROR, 32'h0);
+
+  // a retire of another slot leaves it waiting
+  retire(other);
+  cycles(20);
+  if (!launch_held)
+    fail("a retire of another slot released the launch at count 255");
+  check_wave(other, 32'h201);
+
+  // a retire of the slot releases it, and the two behind follow in order
+  retire(full);
+  waves_taken();
+  cycles(4);
+  check_wave(full, 32'h2FF);
+  check_wave(other, 32'h202);
+  check_wave(culled, 32'h100);
+  release_slot(culled);
+  reg_check(ERROR, 32'h0);
+
+  // the launch behind a released one waits again
+  launch(full);
+  launch(full);
+  cycles(10);
+  retire(full);
+  cycles(10);
+  if (wave_launch_ready)
+    fail("the second launch at count 255 did not wait");
+  check_wave(full, 32'h2FF);
+  retire(full);
+  waves_taken();
+  cycles(4);
+  check_wave(full, 32'h2FF);
+
+  // a launch and a retire of the full slot in one cycle
+  ready_low = launch_ready_low;
+  launch(full);
+  retire(full);
+  waves_taken();
+  cycles(4);
+  if (launch_ready_low != ready_low)
+    fail("a launch beside a retire of its full slot waited");
+  check_wave(full, 32'h2FF);
+
+  // a last launch waits and closes when applied, an empty close never waits
+  launch(full, 1'b1, 1'b0);
+  cycles(10);
+  check_wave(full, 32'h2FF);
+  retire(full);
+  waves_taken();
+  cycles(4);
+  check_wave(full, 32'h3FF);
+  ready_low = launch_ready_low;
+  launch(full, 1'b0, 1'b1);
+  waves_taken();
+  cycles(4);
+  if (launch_ready_low != ready_low)
+    fail("an empty close at count 255 waited");
+  check_wave(full, 32'h3FF);
+  reg_check(ERROR, 32'h0);
+
+  // retired down to one, with an allocation waiting for the slot
+  for (int wave = 0; wave < 254; wave++)
+    retire(full);
+  waves_taken();
+  cycles(4);
+  check_wave(full, 32'h301);
+  reg_write_word(SLOT_LIMIT, 32'd2);
+  slot_limit = 2;
+  alloc_queue.push_back('{cps_m1: 5'd0, attrs_m1: 5'd3, start: 0, accept: -1, slot: full, response: 0});
+  cycles(10);
+  reg_check(STATUS, status_word() | 32'h0100_0000);
+
+  // the last retire frees it, and the waiting allocation takes it at the next edge
+  retire(full);
+  fresh = predict_reuse(full, 1, 4);
+  if (fresh != full)
+    fail($sformatf("bench: the waiting allocation predicted at slot %0d, not %0d", fresh, full));
+  waves_taken();
+  response_seen("slot freed by its last retire");
+  if (alloc_response_at != retire_accepted_at + 3)
+    fail($sformatf("allocation response at edge %0d for a retire at %0d, expected %0d",
+                   alloc_response_at, retire_accepted_at, retire_accepted_at + 3));
+  check_wave(fresh, 32'h200);
+  check_descriptor(fresh);
+
+  // its chunks came back once: another patch takes them and the map counts right
+  reg_write_word(SLOT_LIMIT, 32'd128);
+  slot_limit = 128;
+  allocate(1, 4, later);
+  check_descriptor(later);
+  cycles(50);
+  reg_check(STATUS, status_word());
+  check_wave(fresh, 32'h200);
+  check_wave(later, 32'h200);
+  launch(fresh);
+  drain(1'b1, "the reused slot");
+  check_wave(fresh, 32'h201);
+
+  close_patch(fresh);
+  close_patch(later);
+  close_patch(other);
+  drain(1'b1, "wave_full end");
+  reg_check(STATUS, status_word());
+  reg_check(ERROR, 32'h0);
+endtask
+
+// patches closed at the same edge as their last beat and patch-constant write, then reused at once
+task automatic test_close_order();
+  int left;
+  int culled;
+  int right;
+  int fresh;
+  int filler;
+  int used;
+  int first;
+
+  // a culled patch between two live ones, with an allocation waiting for its slot
+  allocate(4, 8, left);
+  allocate(4, 4, culled);
+  allocate(4, 4, right);
+  write_patch(left);
+  write_patch(right);
+  pc_write(left, 1'b0, constant_value(1));
+  pc_write(right, 1'b1, constant_value(2));
+  drain(1'b1, "neighbours written");
+  reg_write_word(SLOT_LIMIT, 32'd3);
+  slot_limit = 3;
+  alloc_queue.push_back('{cps_m1: 5'd1, attrs_m1: 5'd7, start: 0, accept: -1, slot: culled, response: 0});
+  cycles(10);
+  reg_check(STATUS, status_word() | 32'h0100_0000);
+
+  // closed by an empty launch taken with its last beat
+  align();
+  first = edge_count + 1;
+  write_patch(culled);
+  pc_write(culled, 1'b0, constant_value(3));
+  launch(culled, 1'b0, 1'b1);
+  fresh = predict_reuse(culled, 2, 8);
+  if (fresh != culled)
+    fail($sformatf("bench: the waiting allocation predicted at slot %0d, not %0d", fresh, culled));
+  waves_taken();
+  response_seen("culled patch");
+  if (beat_accepted_at[culled] != first + 3 || close_accepted_at[culled] != first + 3)
+    fail($sformatf("last beat at edge %0d and close at %0d, expected both at %0d",
+                   beat_accepted_at[culled], close_accepted_at[culled], first + 3));
+  if (alloc_response_at != close_accepted_at[culled] + 3)
+    fail($sformatf("allocation response at edge %0d for a close at %0d, expected %0d",
+                   alloc_response_at, close_accepted_at[culled], close_accepted_at[culled] + 3));
+
+  // the new patch written and read back beside the live ones
+  write_patch(fresh);
+  pc_write(fresh, 1'b1, constant_value(4));
+  drain(1'b0, "new patch written");
+  writes_taken();
+  pc_read(fresh, 1'b0, constant_value(3));
+  pc_read(fresh, 1'b1, constant_value(4));
+  pc_read(left, 1'b0, constant_value(1));
+  pc_read(right, 1'b1, constant_value(2));
+  read_back(fresh);
+  read_back(left);
+  read_back(right);
+  drain(1'b1, "new patch read back");
+  check_descriptor(fresh);
+  check_wave(fresh, 32'h200);
+  reg_check(STATUS, status_word());
+  reg_check(ERROR, 32'h0);
+
+  // a patch closed by its last wave, taken with its last beat and patch-constant write, in a full
+  // chunk map, so that the waiting allocation needs its chunk
+  reg_write_word(SLOT_LIMIT, 32'd128);
+  slot_limit = 128;
+  allocate(4, 4, culled);
+  allocate(1, 4, filler);
+  allocate(2, 16, filler);
+  allocate(8, 16, filler);
+  allocate(16, 16, filler);
+  allocate(16, 32, filler);
+  for (int index = 0; index < 3; index++)
+    allocate(32, 32, filler);
+  used = 0;
+  foreach (slot_used[slot])
+    used += slot_used[slot];
+  reg_check(STATUS, 32'(used));
+  reg_write_word(SLOT_LIMIT, 32'(used));
+  slot_limit = used;
+  pc_write(culled, 1'b0, constant_value(6));
+  launch(culled);
+  launch(culled);
+  waves_taken();
+  writes_taken();
+  alloc_queue.push_back('{cps_m1: 5'd3, attrs_m1: 5'd3, start: 0, accept: -1, slot: culled, response: 0});
+  cycles(10);
+
+  align();
+  first = edge_count + 1;
+  write_patch(culled);
+  pc_write(culled, 1'b1, constant_value(5), first + 3);
+  launch(culled, 1'b1, 1'b0);
+  waves_taken();
+  writes_taken();
+  if (beat_accepted_at[culled] != first + 3 || pc_write_accepted_at[culled] != first + 3 || close_accepted_at[culled] != first + 3)
+    fail($sformatf("last beat at edge %0d, patch-constant write at %0d and close at %0d, expected all at %0d",
+                   beat_accepted_at[culled], pc_write_accepted_at[culled], close_accepted_at[culled], first + 3));
+  retire(culled);
+  retire(culled);
+  waves_taken();
+  cycles(4);
+  check_wave(culled, 32'h301);
+
+  // the last retire frees it, and the chunk comes back one edge later
+  retire(culled);
+  release_slot(culled);
+  fresh = predict_alloc(4, 4);
+  if (fresh != culled || patch[fresh].base != 2)
+    fail($sformatf("bench: the waiting allocation predicted at slot %0d base %0d", fresh, patch[fresh].base));
+  waves_taken();
+  response_seen("patch closed by its last wave");
+  if (alloc_response_at != retire_accepted_at + 4)
+    fail($sformatf("allocation response at edge %0d for a retire at %0d, expected %0d",
+                   alloc_response_at, retire_accepted_at, retire_accepted_at + 4));
+
+  write_patch(fresh);
+  drain(1'b0, "second new patch written");
+  pc_read(fresh, 1'b1, constant_value(5));
+  read_back(fresh);
+  read_back(left);
+  read_back(right);
+  drain(1'b1, "second new patch read back");
+  check_descriptor(fresh);
+  reg_check(STATUS, status_word());
+  reg_check(ERROR, 32'h0);
+
+  foreach (slot_used[slot])
+    if (slot_used[slot])
+      close_patch(slot);
+  drain(1'b1, "close_order end");
+  reg_check(STATUS, status_word());
+  reg_check(ERROR, 32'h0);
 endtask
