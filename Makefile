@@ -9,6 +9,7 @@ CORES ?= 4
 
 # A stamp file changes only when the contents of its inputs change, so a new
 # checkout with fresh file dates rebuilds nothing whose inputs are the same.
+# Each writes a file of its own first, so that two makes can share stamps.
 STAMPS := $(BUILD)/stamps
 
 .PHONY: FORCE
@@ -16,8 +17,8 @@ FORCE:
 
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(STAMPS)
-	@cd $(ROOT) && sha256sum $(patsubst $(ROOT)/%,%,$(sort $(STAMP_$*))) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@cd $(ROOT) && sha256sum $(patsubst $(ROOT)/%,%,$(sort $(STAMP_$*))) > $@.$$$$ && \
+	  if cmp -s $@.$$$$ $@; then rm -f $@.$$$$; else mv -f $@.$$$$ $@; fi
 
 .PHONY: all
 all: platform place-tcb_bank
@@ -104,6 +105,36 @@ $(BANK_RESULTS)/2_5_scan.odb: $(BANK_RESULTS)/2_4_pdn.odb $(STAMPS)/bank_scan.sh
 $(BANK_RESULTS)/3_place.odb: $(BANK_RESULTS)/2_5_scan.odb $(STAMPS)/bank_place.sha $(PLATFORM_CONFIG)
 	$(call bank_stage,flow/tcb_bank/place.tcl)
 
+# Clock tree and routing repair hold at the fast corner as well.
+STAMP_bank_cts := $(BANK_COMMON) $(ROOT)/flow/common/cts.tcl $(ROOT)/flow/common/sram_clocks.tcl
+STAMP_bank_grt := $(BANK_COMMON) $(ROOT)/flow/common/global_route.tcl
+STAMP_bank_route := $(BANK_COMMON) $(ROOT)/flow/common/detail_route.tcl
+STAMP_bank_final := $(BANK_COMMON) $(ROOT)/flow/common/final.tcl
+
+$(BANK_RESULTS)/4_cts.odb: $(BANK_RESULTS)/3_place.odb $(STAMPS)/bank_cts.sha $(PLATFORM_CONFIG)
+	export CORNERS="slow fast"; $(call bank_stage,flow/common/cts.tcl)
+
+$(BANK_RESULTS)/5_1_grt.odb: $(BANK_RESULTS)/4_cts.odb $(STAMPS)/bank_grt.sha $(PLATFORM_CONFIG)
+	export CORNERS="slow fast"; $(call bank_stage,flow/common/global_route.tcl)
+
+$(BANK_RESULTS)/5_2_route.odb: $(BANK_RESULTS)/5_1_grt.odb $(STAMPS)/bank_route.sha $(PLATFORM_CONFIG)
+	$(call bank_stage,flow/common/detail_route.tcl)
+
+$(BANK_RESULTS)/6_final.odb: $(BANK_RESULTS)/5_2_route.odb $(STAMPS)/bank_final.sha $(PLATFORM_CONFIG)
+	$(call bank_stage,flow/common/final.tcl)
+
+# GDS by the flow's own KLayout merge, from the final DEF
+$(BANK_RESULTS)/6_final.gds: $(BANK_RESULTS)/6_final.odb
+	$(BANK_ORFS) do-klayout_tech do-klayout do-gds-merged
+	cp $(BANK_RESULTS)/6_1_merged.gds $@
+
+.PHONY: cts-tcb_bank grt-tcb_bank route-tcb_bank final-tcb_bank gds-tcb_bank
+cts-tcb_bank: $(BANK_RESULTS)/4_cts.odb
+grt-tcb_bank: $(BANK_RESULTS)/5_1_grt.odb
+route-tcb_bank: $(BANK_RESULTS)/5_2_route.odb
+final-tcb_bank: $(BANK_RESULTS)/6_final.odb
+gds-tcb_bank: $(BANK_RESULTS)/6_final.gds
+
 .PHONY: floorplan-tcb_bank macros-tcb_bank pins-tcb_bank pdn-tcb_bank scan-tcb_bank place-tcb_bank
 floorplan-tcb_bank: $(BANK_RESULTS)/2_1_floorplan.odb
 macros-tcb_bank: $(BANK_RESULTS)/2_2_macros.odb
@@ -126,21 +157,102 @@ check-floorplan-tcb_bank-fails: $(BANK_RESULTS)/3_place.odb
 	$(BANK_CHECK) --move 'g_subbank\[0\].u_sram.u_ram' 0 -2 > $(BANK)/reports/floorplan_moved.txt || true
 	grep -E '^g_subbank.*0.*u_ram flush with north edge .*FAIL$$' $(BANK)/reports/floorplan_moved.txt
 
-# bank views for the top, from the placed bank until it is routed
+# Bank views for the top. The early views come from the placed bank and
+# serve the top's synthesis and placement, and CI. The hand-off views come
+# from the final bank and serve the top from its clock tree on.
 BANK_VIEWS := $(BANK)/views
-STAMP_bank_views := $(BANK_COMMON) $(ROOT)/flow/tcb_bank/views.tcl
+BANK_EARLY_VIEWS := $(BANK)/views_early
+STAMP_bank_views := $(BANK_COMMON) $(ROOT)/flow/tcb_bank/views.tcl $(BANK_RESULTS)/6_final.odb
+STAMP_bank_early_views := $(BANK_COMMON) $(ROOT)/flow/tcb_bank/views.tcl $(BANK_RESULTS)/3_place.odb
 
-$(BANK_VIEWS)/tcb_bank_%.lib: $(BANK_RESULTS)/3_place.odb $(STAMPS)/bank_views.sha $(PLATFORM_CONFIG)
+$(BANK_VIEWS)/tcb_bank_%.lib: $(BANK_RESULTS)/6_final.odb $(STAMPS)/bank_views.sha $(PLATFORM_CONFIG)
 	export VIEW_CORNER=$*; $(call bank_stage,flow/tcb_bank/views.tcl)
 
-$(BANK_VIEWS)/tcb_bank.lef: $(BANK_VIEWS)/tcb_bank_slow.lib
+$(BANK_EARLY_VIEWS)/tcb_bank_%.lib: $(BANK_RESULTS)/3_place.odb $(STAMPS)/bank_early_views.sha $(PLATFORM_CONFIG)
+	export VIEW_CORNER=$*; $(call bank_stage,flow/tcb_bank/views.tcl)
 
-.PHONY: views-tcb_bank
+$(BANK_VIEWS)/tcb_bank.lef $(BANK_VIEWS)/tcb_bank_insertion.txt: $(BANK_VIEWS)/tcb_bank_slow.lib
+$(BANK_EARLY_VIEWS)/tcb_bank.lef: $(BANK_EARLY_VIEWS)/tcb_bank_slow.lib
+
+.PHONY: views-tcb_bank early-views-tcb_bank
 views-tcb_bank: $(BANK_VIEWS)/tcb_bank_slow.lib $(BANK_VIEWS)/tcb_bank_typical.lib $(BANK_VIEWS)/tcb_bank_fast.lib
+early-views-tcb_bank: $(BANK_EARLY_VIEWS)/tcb_bank_slow.lib $(BANK_EARLY_VIEWS)/tcb_bank_fast.lib
 
 .PHONY: clean-tcb_bank
 clean-tcb_bank:
 	rm -rf $(BANK)
+
+# scan shift through every chain, from the placed bank or another stage
+SCAN_STAGE ?= 3_place
+SCAN_CHECK_BANK = python3 $(ROOT)/scripts/check_scan.py tcb_bank $(BANK_RESULTS)/$(SCAN_STAGE).odb --jobs $(CORES)
+
+.PHONY: check-scan-tcb_bank check-scan-tcb_bank-fails
+check-scan-tcb_bank: $(BANK_RESULTS)/$(SCAN_STAGE).odb
+	$(SCAN_CHECK_BANK)
+
+# Two scan inputs of chain 0 swapped take ten flops out of it. The measured
+# figure must be there, so a check that crashes does not pass here.
+check-scan-tcb_bank-fails: $(BANK_RESULTS)/$(SCAN_STAGE).odb
+	mkdir -p $(BUILD)/dft
+	$(SCAN_CHECK_BANK) --work $(BUILD)/dft/scan_tcb_bank_swapped --swap-si 0 10 20 > $(BUILD)/dft/scan_swapped.txt || true
+	grep -E '^chain 0 shift +expected [0-9]+ [a-z]+, shifted [0-9]+ .*FAIL$$' $(BUILD)/dft/scan_swapped.txt
+
+# no control output unknown after reset, on the RTL of both levels
+FOUR_STATE = python3 $(ROOT)/scripts/check_four_state.py
+
+.PHONY: check-four-state check-four-state-fails
+check-four-state:
+	$(FOUR_STATE) tcb_bank
+	$(FOUR_STATE) tcb
+
+# the bank with its reset never asserted must fail
+check-four-state-fails:
+	mkdir -p $(BUILD)/dft
+	$(FOUR_STATE) tcb_bank --no-reset --work $(BUILD)/dft/four_state_no_reset > $(BUILD)/dft/four_state_no_reset.txt || true
+	grep -E '^ret0_valid +[0-9]+ X, .*FAIL$$' $(BUILD)/dft/four_state_no_reset.txt
+
+# SLVT share of the bank's cells
+.PHONY: check-vt-tcb_bank check-vt-tcb_bank-fails
+check-vt-tcb_bank: $(BANK_RESULTS)/6_final.odb
+	openroad -python -exit -no_splash $(ROOT)/scripts/check_vt.py $<
+
+# 30% of the logic moved to SLVT must fail
+check-vt-tcb_bank-fails: $(BANK_RESULTS)/6_final.odb
+	openroad -python -exit -no_splash $(ROOT)/scripts/check_vt.py $< --force-slvt 0.3 > $(BANK)/reports/vt_forced.txt || true
+	grep -q "^tcb_bank SLVT share .*FAIL$$" $(BANK)/reports/vt_forced.txt
+
+# per-layer R and C estimates against extraction of the routed bank
+RC_CHECK = openroad -python -exit -no_splash $(ROOT)/scripts/check_rc.py --rules $(PLATFORM_DIR)/rcx_patterns.rules
+
+.PHONY: check-rc-tcb_bank check-rc-tcb_bank-fails
+check-rc-tcb_bank: $(BANK_RESULTS)/6_final.odb
+	$(RC_CHECK) tcb_bank $< --setrc $(PLATFORM_DIR)/setRC.tcl --table $(BANK)/reports/rc_layers.txt
+
+# 15% on M5's C fails from anywhere inside the 5% limit
+check-rc-tcb_bank-fails: $(BANK_RESULTS)/6_final.odb
+	awk '$$1 == "set_layer_rc" && $$3 == "M5" { $$7 = $$7 * 1.15 } { print }' $(PLATFORM_DIR)/setRC.tcl > $(BANK)/reports/setRC_m5.tcl
+	$(RC_CHECK) tcb_bank $< --setrc $(BANK)/reports/setRC_m5.tcl > $(BANK)/reports/rc_m5.txt || true
+	grep -q "^M5 C estimate against extraction .*FAIL$$" $(BANK)/reports/rc_m5.txt
+
+# endpoint slack at the tree stage against the routed bank
+$(BANK)/reports/slack_4_cts.txt: $(BANK_RESULTS)/4_cts.odb $(ROOT)/scripts/dump_slack.tcl
+	export CORNERS="slow fast"; $(call bank_stage,scripts/dump_slack.tcl)
+
+$(BANK)/reports/slack_6_final.txt: $(BANK_RESULTS)/6_final.odb $(ROOT)/scripts/dump_slack.tcl
+	export CORNERS="slow fast" SLACK_SPEF=$(BANK_RESULTS)/6_final.spef; $(call bank_stage,scripts/dump_slack.tcl)
+
+SLACK_CHECK = python3 $(ROOT)/scripts/check_slack_correlation.py --platform $(PLATFORM_DIR)/platform.tcl
+
+.PHONY: check-slack-tcb_bank check-slack-tcb_bank-fails
+check-slack-tcb_bank: $(BANK)/reports/slack_4_cts.txt $(BANK)/reports/slack_6_final.txt
+	$(SLACK_CHECK) $^ --list $(BANK)/reports/slack_escapes.txt
+
+# every routed setup slack lowered by a period must fail both setup items
+check-slack-tcb_bank-fails: $(BANK)/reports/slack_4_cts.txt $(BANK)/reports/slack_6_final.txt
+	awk '!/^#/ && $$2 != "-" { $$2 = $$2 - 1000 } { print }' $(word 2,$^) > $(BANK)/reports/slack_lowered.txt
+	$(SLACK_CHECK) $< $(BANK)/reports/slack_lowered.txt > $(BANK)/reports/slack_lowered_check.txt || true
+	grep -q "^setup endpoints within 30 ps .*FAIL$$" $(BANK)/reports/slack_lowered_check.txt
+	grep -q "^setup failures after route .*FAIL$$" $(BANK)/reports/slack_lowered_check.txt
 
 -include $(ROOT)/flow/tcb/tcb.mk
 

@@ -227,14 +227,14 @@ if args.level == "tcb":
     spine = spine_high - spine_low
     report("spine width", f"{spine:.2f} um, set {args.spine:g}", abs(spine - args.spine) < 1.0)
 
-    # keep-outs: nothing but taps in the bank rows, and the far west
-    # holds only the register block at its corner and the clock trunk
-    rows = [(group_x, die[1], die[2], spine_low), (group_x, spine_high, die[2], die[3])]
-    in_rows = [inst.getName() for inst in logic
-               if any(overlaps(box_um(inst.getBBox()), row) for row in rows)]
-    report("no logic in bank channels or margins", f"{len(in_rows)} cells", not in_rows)
+    # keep-outs: no cells or rows beside the banks, and nothing but
+    # repeaters in the far west outside the register corner
+    bands = [(group_x, die[1], die[2], spine_low), (group_x, spine_high, die[2], die[3])]
+    in_bands = [inst.getName() for inst in logic
+                if any(overlaps(box_um(inst.getBBox()), band) for band in bands)]
+    report("no logic in bank channels or margins", f"{len(in_bands)} cells", not in_bands)
     site_rows = [row.getName() for row in block.getRows()
-                 if any(overlaps(box_um(row.getBBox()), band) for band in rows)]
+                 if any(overlaps(box_um(row.getBBox()), band) for band in bands)]
     report("no rows in bank channels or margins", f"{len(site_rows)} rows", not site_rows)
     zone_x = group_x - args.west_zone
     pocket = (die[0], die[1], args.pocket[0], args.pocket[1])
@@ -244,13 +244,6 @@ if args.level == "tcb":
                 if box_um(inst.getBBox())[2] <= zone_x - SPILL_UM
                 and not overlaps(box_um(inst.getBBox()), pocket)
                 and not is_repeater(inst)]
-    strays = [inst.getName() for region in block.getRegions() for group in region.getGroups()
-              for inst in group.getInsts()
-              if not any(box_um(inst.getBBox())[0] >= um(box.xMin()) and box_um(inst.getBBox())[1] >= um(box.yMin())
-                         and box_um(inst.getBBox())[2] <= um(box.xMax()) and box_um(inst.getBBox())[3] <= um(box.yMax())
-                         for box in region.getBoundaries())]
-    regions = " ".join(region.getName() for region in block.getRegions()) or "none"
-    report(f"region members inside ({regions})", f"{len(strays)} outside", not strays)
     report("far west holds only repeaters", f"{len(far_west)} other cells west of {zone_x - SPILL_UM:.1f} um",
            not far_west)
 

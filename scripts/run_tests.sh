@@ -28,18 +28,24 @@ step() {
 # reference model
 step model python3 -m unittest discover -s model
 
-# testbench and mutants on the RTL, at both levels
-step function_tcb signoff run signoff/tcb.toml --only lock,design,bench,mutants --out "$logs/signoff_tcb"
-step function_tcb_bank signoff run signoff/tcb_bank.toml --only lock,design,bench,mutants --out "$logs/signoff_tcb_bank"
+# testbench, coverage and mutants on the RTL, at both levels
+step function_tcb signoff run signoff/tcb.toml --only lock,design,bench,coverage,mutants --out "$logs/signoff_tcb"
+step function_tcb_bank signoff run signoff/tcb_bank.toml --only lock,design,bench,coverage,mutants --out "$logs/signoff_tcb_bank"
+
+# no control output unknown after reset, and the check's own failure
+step four_state make check-four-state
+step four_state_fails make check-four-state-fails
 
 # bank through global placement, then its constraints and floorplan
 step place_tcb_bank make place-tcb_bank
 step early_tcb_bank signoff run signoff/tcb_bank.toml --early build/tcb_bank/results/3_place.odb --out "$logs/early_tcb_bank"
 step floorplan_tcb_bank make check-floorplan-tcb_bank
 step floorplan_tcb_bank_fails make check-floorplan-tcb_bank-fails
+step scan_tcb_bank make check-scan-tcb_bank
+step scan_tcb_bank_fails make check-scan-tcb_bank-fails
 
 # top synthesis on the bank's placed views, then its constraints
-step views_tcb_bank make views-tcb_bank
+step views_tcb_bank make early-views-tcb_bank
 step synth_tcb make synth-tcb
 step early_tcb signoff run signoff/tcb.toml --early build/tcb/results/1_synth.v --out "$logs/early_tcb"
 

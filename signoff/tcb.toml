@@ -1,4 +1,4 @@
-include = "signoff/tcb.limits.toml"
+include = ["signoff/tcb.limits.toml", "signoff/tcb.bumps.toml"]
 design = "design.json"
 patience = 4
 

@@ -44,16 +44,25 @@ proc stitch_chains {flops inputs outputs} {
       }
     }
 
-    # the RTL ties scan_out low until the chain is stitched
+    # The RTL ties scan_out low until the chain is stitched. Synthesis can
+    # put a buffer between the tie and the port, so the whole dead path back
+    # to the tie goes, or the netlist would keep a second driver on a net
+    # named as the port.
     set tied [$output getNet]
     $output disconnect
-    foreach term [$tied getITerms] {
-      if {[$term isOutputSignal] && [string match TIE* [[[$term getInst] getMaster] getName]]} {
-        odb::dbInst_destroy [$term getInst]
+    while {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] <= 1} {
+      set driver [$tied getFirstOutput]
+      set next NULL
+      if {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        set input [$inst findITerm A]
+        if {$input ne "NULL"} {
+          set next [$input getNet]
+        }
+        odb::dbInst_destroy $inst
       }
-    }
-    if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
       odb::dbNet_destroy $tied
+      set tied $next
     }
     $output connect $previous
   }

@@ -6,9 +6,20 @@ if {[info exists ::env(CORNERS)]} {
 }
 
 proc open_stage {} {
-  global tech_lef cell_lefs corners
+  global tech_lef cell_lefs corners lib_files platform_dir
+  source $platform_dir/liberty_suppressions.tcl
 
-  read_libraries $corners $::env(MACRO_LIBS)
+  # a hardened block has a view of its own at each corner
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file $lib_files($corner) {
+      read_liberty -corner $corner $file
+    }
+    foreach file $::env(MACRO_LIBS) {
+      set view [string map [list _slow.lib _$corner.lib] $file]
+      read_liberty -corner $corner [expr {[file exists $view] ? $view : $file}]
+    }
+  }
 
   set input $::env(STAGE_INPUT)
   if {[file extension $input] eq ".v"} {

@@ -22,11 +22,17 @@ LEVELS = {"partition": {"top_layer": "M6", "supply_pins": "M6"},
 # it is refit against the extraction of the routed partition and top.
 TRACK_USE = 0.4
 
+# Per-layer probabilities refitted against the extraction of the routed
+# bank (scripts/check_rc.py --table). Layers not fitted keep TRACK_USE.
+LAYER_TRACK_USE = {"M2": 0.33, "M3": 0.46, "M4": 0.33, "M5": 0.38, "M6": 0.29}
+
 # Setup margins in ps at SS. Synthesis maps to a 900 ps clock. Placement is
 # timed with ideal clocks. The tree stage keeps the 30 ps that routing may
 # take from an endpoint, and global routing what detailed routing may take.
 SETUP_MARGIN = {"synth": 100, "place": 50, "cts": 30, "grt": 15, "route": 0}
-HOLD_MARGIN = {"cts": 10, "grt": 10, "route": 5}
+# Hold at the SRAMs' write-data pins lost up to 29 ps from the tree stage to
+# the routed bank, so the tree and global-route stages repair with room for it.
+HOLD_MARGIN = {"cts": 20, "grt": 30, "route": 5}
 
 OWN_DONT_USE = {
     "DFFHQx4_ASAP7*": "no scan twin; flops are mapped to DFFHQN and swapped to SDFH",
@@ -198,7 +204,7 @@ def derive(kit):
             "width": width,
             "direction": lef[layer]["direction"],
             "resistance": layer_resistance(tables, number),
-            "capacitance": layer_capacitance(tables, number, pitch, width, TRACK_USE),
+            "capacitance": layer_capacitance(tables, number, pitch, width, LAYER_TRACK_USE.get(layer, TRACK_USE)),
             "dense": layer_capacitance(tables, number, pitch, width, 1.0),
             "sparse": layer_capacitance(tables, number, pitch, width, 0.0),
         }
@@ -371,7 +377,8 @@ def write_derivation(path, kit, rc, signal, cut_pitch, cuts, dont_use):
     out.append("Per-layer R and C (R in ohm/um, C in fF/um)")
     out.append("R: RESOVER table of the extraction rules at the layer's drawn width.")
     out.append(f"C: the rules' coupling plus fringe per side, summed over both sides, with each")
-    out.append(f"   neighbouring track and each crossing layer occupied with probability {TRACK_USE}.")
+    out.append(f"   neighbouring track and each crossing layer occupied with probability {TRACK_USE},")
+    out.append(f"   refitted per layer as {LAYER_TRACK_USE}.")
     out.append("   Width, pitch and direction from the technology LEF.")
     out.append("")
     header = f"{'layer':6}{'dir':6}{'width':>7}{'pitch':>7}{'R':>8}{'C':>8}{'C empty':>9}{'C full':>8}{'kit R':>8}{'kit C':>8}"

@@ -49,17 +49,20 @@ foreach bank $banks {
 
 # The patch-constant SRAMs stand at the south edge of the west zone as a
 # facing pair, the low half MY and the high half R0, whose pins meet in the
-# channel between them above the patch-constant pins. The descriptor table
-# sits at the west side of the zone at the height of the spine, with its
-# pins facing east.
+# channel between them above the patch-constant pins. The pair stands
+# 5.4 um above the core's edge: flush with it, the pins under the SRAMs had
+# no way out but along the edge, and global routing overflowed at the SRAMs'
+# corners. The descriptor table sits at the west side of the zone at the
+# height of the spine, with its pins facing east.
 set zone_x [expr {$west_x - $::env(TOP_WEST_ZONE)}]
 set pc_srams [instances_of fakeram_256x128]
 set pc_low [lsearch -inline $pc_srams *low*]
 set pc_high [lsearch -inline $pc_srams *high*]
 set sram_width [lindex [master_size $pc_low] 0]
-place_macro -macro_name $pc_low -location [list $zone_x $core_bottom] -orientation MY
+set pc_y [expr {$core_bottom + 5.4}]
+place_macro -macro_name $pc_low -location [list $zone_x $pc_y] -orientation MY
 place_macro -macro_name $pc_high \
-  -location [list [expr {$zone_x + $sram_width + $::env(TOP_PC_CHANNEL)}] $core_bottom] -orientation R0
+  -location [list [expr {$zone_x + $sram_width + $::env(TOP_PC_CHANNEL)}] $pc_y] -orientation R0
 
 set descriptor [instances_of fakeram7_128x64]
 set spine_middle [expr {$south_y + $side + ($north_y - $south_y - $side) / 2}]

@@ -10,7 +10,10 @@ set block [ord::get_db_block]
 repair_tie_fanout -separation 0 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 0 [lindex $tie_high 0]/[lindex $tie_high 1]
 
-global_placement -timing_driven -density $::env(TOP_DENSITY)
+# Routability-driven placement spreads the cells where the wiring estimate
+# runs over. Without it the request paths' table reads packed at the spine's
+# west end and global routing overflowed there.
+global_placement -timing_driven -routability_driven -density $::env(TOP_DENSITY)
 
 # Left soft, the far west's blockage let timing-driven placement pull the
 # reset synchronizers 150 um off the corner. It stays hard through global

@@ -6,10 +6,14 @@ TOP_RESULTS := $(TOP)/results
 # parameters, which the Liberty view lacks.
 TOP_RTL := $(filter-out $(ROOT)/rtl/tcb_bank%,$(wildcard $(ROOT)/rtl/*.sv))
 TOP_SDC := $(ROOT)/constraints/tcb_flow.sdc
-TOP_BANK_LEF ?= $(BANK_VIEWS)/tcb_bank.lef
-TOP_BANK_LIB ?= $(BANK_VIEWS)/tcb_bank_slow.lib
+# Synthesis and placement read the placed bank's early views. The clock
+# tree and every later stage time the bank by its final views, one a corner.
+TOP_BANK_LEF ?= $(BANK_EARLY_VIEWS)/tcb_bank.lef
+TOP_BANK_LIB ?= $(BANK_EARLY_VIEWS)/tcb_bank_slow.lib
+TOP_FINAL_LIBS := $(BANK_VIEWS)/tcb_bank_slow.lib $(BANK_VIEWS)/tcb_bank_fast.lib
 TOP_MACRO_LEFS = $(TOP_BANK_LEF) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 TOP_MACRO_LIBS = $(TOP_BANK_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+TOP_ROUTED_LIBS = $(BANK_VIEWS)/tcb_bank_slow.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/tcb/config.mk \
@@ -53,7 +57,7 @@ top_stage = cd $(ROOT) && \
   DESIGN_NAME=tcb \
   DESIGN_SDC=$(TOP_SDC) \
   MACRO_LEFS="$(TOP_MACRO_LEFS)" \
-  MACRO_LIBS="$(TOP_MACRO_LIBS)" \
+  MACRO_LIBS="$${MACRO_LIBS:-$(TOP_MACRO_LIBS)}" \
   LEVEL=top \
   TOP_SPINE=$(TOP_SPINE) \
   TOP_MARGIN=$(TOP_MARGIN) \
@@ -83,8 +87,11 @@ STAMP_top_pins := $(TOP_COMMON) $(ROOT)/flow/tcb/pins.tcl
 STAMP_top_pdn := $(TOP_COMMON) $(ROOT)/flow/tcb/pdn.tcl
 STAMP_top_scan := $(TOP_COMMON) $(ROOT)/flow/common/scan_swap.tcl
 STAMP_top_place := $(TOP_COMMON) $(ROOT)/flow/tcb/place.tcl $(ROOT)/flow/common/scan_stitch.tcl
-STAMP_top_grt := $(TOP_COMMON) $(ROOT)/flow/tcb/global_route.tcl
-TOP_STAMPS := $(foreach stage,synth floorplan macros pins pdn scan place grt,$(STAMPS)/top_$(stage).sha)
+STAMP_top_cts := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(BANK_VIEWS)/tcb_bank_insertion.txt $(ROOT)/flow/tcb/cts.tcl $(ROOT)/flow/common/sram_clocks.tcl
+STAMP_top_grt := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/common/global_route.tcl
+STAMP_top_route := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/common/detail_route.tcl
+STAMP_top_final := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/common/final.tcl
+TOP_STAMPS := $(foreach stage,synth floorplan macros pins pdn scan place cts grt route final,$(STAMPS)/top_$(stage).sha)
 $(TOP_STAMPS): $(STAMPS)/top_settings.txt | $(TOP_BANK_LIB) $(TOP_BANK_LEF)
 
 $(TOP_RESULTS)/2_1_floorplan.odb: $(TOP_RESULTS)/1_synth.v $(STAMPS)/top_floorplan.sha $(PLATFORM_CONFIG)
@@ -106,17 +113,42 @@ $(TOP_RESULTS)/2_5_scan.odb: $(TOP_RESULTS)/2_4_pdn.odb $(STAMPS)/top_scan.sha $
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_5_scan.odb $(STAMPS)/top_place.sha $(PLATFORM_CONFIG)
 	$(call top_stage,flow/tcb/place.tcl)
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/3_place.odb $(STAMPS)/top_grt.sha $(PLATFORM_CONFIG)
-	$(call top_stage,flow/tcb/global_route.tcl)
+# Clock tree and routing repair hold at the fast corner as well.
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(STAMPS)/top_cts.sha $(PLATFORM_CONFIG) | $(TOP_FINAL_LIBS)
+	export CORNERS="slow fast" MACRO_LIBS="$(TOP_ROUTED_LIBS)" BANK_INSERTION=$(BANK_VIEWS)/tcb_bank_insertion.txt; \
+	  $(call top_stage,flow/tcb/cts.tcl)
 
-.PHONY: floorplan-tcb macros-tcb pins-tcb pdn-tcb scan-tcb place-tcb grt-tcb
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(STAMPS)/top_grt.sha $(PLATFORM_CONFIG)
+	export CORNERS="slow fast" MACRO_LIBS="$(TOP_ROUTED_LIBS)"; $(call top_stage,flow/common/global_route.tcl)
+
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(STAMPS)/top_route.sha $(PLATFORM_CONFIG)
+	export MACRO_LIBS="$(TOP_ROUTED_LIBS)"; $(call top_stage,flow/common/detail_route.tcl)
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_2_route.odb $(STAMPS)/top_final.sha $(PLATFORM_CONFIG)
+	export MACRO_LIBS="$(TOP_ROUTED_LIBS)"; $(call top_stage,flow/common/final.tcl)
+
+# GDS by the flow's own KLayout merge, with the bank's GDS for its instances
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.gds
+	$(TOP_ORFS) ADDITIONAL_GDS=$(BANK_RESULTS)/6_final.gds do-klayout_tech do-klayout do-gds-merged
+	cp $(TOP_RESULTS)/6_1_merged.gds $@
+
+# spine crossings and a picture of the routed top
+.PHONY: spine-tcb
+spine-tcb: $(TOP_RESULTS)/5_1_grt.odb
+	$(call top_stage,flow/tcb/spine_report.tcl)
+
+.PHONY: floorplan-tcb macros-tcb pins-tcb pdn-tcb scan-tcb place-tcb cts-tcb grt-tcb route-tcb final-tcb gds-tcb
 floorplan-tcb: $(TOP_RESULTS)/2_1_floorplan.odb
 macros-tcb: $(TOP_RESULTS)/2_2_macros.odb
 pins-tcb: $(TOP_RESULTS)/2_3_pins.odb
 pdn-tcb: $(TOP_RESULTS)/2_4_pdn.odb
 scan-tcb: $(TOP_RESULTS)/2_5_scan.odb
 place-tcb: $(TOP_RESULTS)/3_place.odb
+cts-tcb: $(TOP_RESULTS)/4_cts.odb
 grt-tcb: $(TOP_RESULTS)/5_1_grt.odb
+route-tcb: $(TOP_RESULTS)/5_2_route.odb
+final-tcb: $(TOP_RESULTS)/6_final.odb
+gds-tcb: $(TOP_RESULTS)/6_final.gds
 
 # the placed top against the floorplan and scan targets
 TOP_CHECK = openroad -python -exit -no_splash $(ROOT)/scripts/check_floorplan.py tcb $(TOP_RESULTS)/3_place.odb \
@@ -137,3 +169,72 @@ check-floorplan-tcb-fails: $(TOP_RESULTS)/3_place.odb
 .PHONY: clean-tcb
 clean-tcb:
 	rm -rf $(TOP)
+
+# the sign-off's feed points must be the bumps that the grid was built for
+.PHONY: check-bumps-tcb
+check-bumps-tcb: $(TOP_RESULTS)/2_4_pdn.odb
+	grep -v '^#\|^\[power\]' $(ROOT)/signoff/tcb.bumps.toml | cmp - $(TOP)/reports/bumps.toml
+
+# scan shift through every chain of the top, the banks' chains included
+.PHONY: check-scan-tcb
+check-scan-tcb: $(TOP_RESULTS)/$(SCAN_STAGE).odb $(BANK_RESULTS)/$(SCAN_STAGE).odb
+	python3 $(ROOT)/scripts/check_scan.py tcb $(TOP_RESULTS)/$(SCAN_STAGE).odb \
+	  --bank-database $(BANK_RESULTS)/$(SCAN_STAGE).odb --jobs $(CORES)
+
+# the synthesized netlists of both levels after reset, with the kit's cells
+.PHONY: check-four-state-netlist
+check-four-state-netlist: $(BANK_RESULTS)/1_synth.v $(TOP_RESULTS)/1_synth.v
+	$(FOUR_STATE) tcb_bank --netlist $(BANK_RESULTS)/1_synth.v --work $(BUILD)/dft/four_state_tcb_bank_synth
+	$(FOUR_STATE) tcb --netlist $(TOP_RESULTS)/1_synth.v $(BANK_RESULTS)/1_synth.v --work $(BUILD)/dft/four_state_tcb_synth
+
+# SLVT share of the top, and of the top with its four banks
+.PHONY: check-vt-tcb
+check-vt-tcb: $(TOP_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.odb
+	openroad -python -exit -no_splash $(ROOT)/scripts/check_vt.py $^
+
+# per-layer R and C estimates against extraction of the routed top
+.PHONY: check-rc-tcb
+check-rc-tcb: $(TOP_RESULTS)/6_final.odb
+	$(RC_CHECK) tcb $< --setrc $(PLATFORM_DIR)/setRC.tcl --table $(TOP)/reports/rc_layers.txt
+
+# endpoint slack at the tree stage against the routed top
+$(TOP)/reports/slack_4_cts.txt: $(TOP_RESULTS)/4_cts.odb $(ROOT)/scripts/dump_slack.tcl
+	export CORNERS="slow fast" MACRO_LIBS="$(TOP_ROUTED_LIBS)"; $(call top_stage,scripts/dump_slack.tcl)
+
+$(TOP)/reports/slack_6_final.txt: $(TOP_RESULTS)/6_final.odb $(ROOT)/scripts/dump_slack.tcl
+	export CORNERS="slow fast" MACRO_LIBS="$(TOP_ROUTED_LIBS)" SLACK_SPEF=$(TOP_RESULTS)/6_final.spef; \
+	  $(call top_stage,scripts/dump_slack.tcl)
+
+.PHONY: check-slack-tcb
+check-slack-tcb: $(TOP)/reports/slack_4_cts.txt $(TOP)/reports/slack_6_final.txt
+	$(SLACK_CHECK) $^ --list $(TOP)/reports/slack_escapes.txt
+
+# flat timing and clock tree of the whole hierarchy, from each level's final
+# netlist and parasitics
+$(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef: $(TOP_RESULTS)/6_final.odb
+$(BANK_RESULTS)/6_final.v $(BANK_RESULTS)/6_final.spef: $(BANK_RESULTS)/6_final.odb
+
+FLAT_INPUTS := $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
+  $(BANK_RESULTS)/6_final.v $(BANK_RESULTS)/6_final.spef
+FLAT_ARGS = --top-netlist $(TOP_RESULTS)/6_final.v --top-spef $(TOP_RESULTS)/6_final.spef \
+  --bank-netlist $(BANK_RESULTS)/6_final.v --bank-spef $(BANK_RESULTS)/6_final.spef
+
+.PHONY: flat-timing flat-timing-fails clock-tree clock-tree-tcb_bank
+flat-timing: $(FLAT_INPUTS) $(PLATFORM_CONFIG)
+	cd $(ROOT) && python3 scripts/flat_timing.py $(FLAT_ARGS) --out $(TOP)/reports/flat_timing
+
+clock-tree: $(FLAT_INPUTS) $(PLATFORM_CONFIG)
+	cd $(ROOT) && python3 scripts/clock_tree_check.py $(FLAT_ARGS) --out $(TOP)/reports/clock_tree
+
+# the bank's own tree, at clock tree synthesis
+clock-tree-tcb_bank: $(BANK_RESULTS)/4_cts.odb $(PLATFORM_CONFIG)
+	cd $(ROOT) && python3 scripts/clock_tree_check.py --db $< --design tcb_bank --out $(BANK)/reports/clock_tree
+
+# A bank netlist with its module renamed leaves the banks unlinked, and the
+# item itself must read FAIL.
+flat-timing-fails: $(FLAT_INPUTS) $(PLATFORM_CONFIG)
+	mkdir -p $(TOP)/reports
+	sed 's/^module tcb_bank\b/module tcb_bank_renamed/' $(BANK_RESULTS)/6_final.v > $(TOP)/reports/flat_unlinked.v
+	cd $(ROOT) && python3 scripts/flat_timing.py $(FLAT_ARGS) --bank-netlist $(TOP)/reports/flat_unlinked.v \
+	  --modes func --corners slow --out $(TOP)/reports/flat_unlinked > $(TOP)/reports/flat_unlinked.txt || true
+	grep -q '^func/slow unlinked tcb_bank: .*FAIL$$' $(TOP)/reports/flat_unlinked.txt

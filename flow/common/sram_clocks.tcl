@@ -1,0 +1,52 @@
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well before the flops beside them. Their clock pins leave the build and
+# join the leaf net of the nearest flop that shared their net.
+
+proc centre { inst } {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc detach_sram_clocks {} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if { ![$master isBlock] || [$master getName] == "tcb_bank" } {
+      continue
+    }
+    set pin [$inst findITerm clk]
+    set neighbours {}
+    foreach sink [[$pin getNet] getITerms] {
+      set sink_inst [$sink getInst]
+      if { [[$sink getMTerm] getName] == "CLK" && [string match SDFH* [[$sink_inst getMaster] getName]] } {
+        lappend neighbours $sink_inst
+      }
+    }
+    if { $neighbours == {} } {
+      error "[$inst getName] shares its clock net with no flop"
+    }
+    lappend detached [list $pin $neighbours]
+    $pin disconnect
+  }
+  return $detached
+}
+
+proc attach_sram_clocks { detached } {
+  foreach entry $detached {
+    lassign $entry pin neighbours
+    lassign [centre [$pin getInst]] x y
+    set best ""
+    set best_distance 0
+    foreach flop $neighbours {
+      lassign [centre $flop] fx fy
+      set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+      if { $best == "" || $distance < $best_distance } {
+        set best $flop
+        set best_distance $distance
+      }
+    }
+    set leaf [[$best findITerm CLK] getNet]
+    $pin connect $leaf
+    puts "[[$pin getInst] getName] clock joins [$leaf getName] beside [$best getName]"
+  }
+}

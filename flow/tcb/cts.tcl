@@ -1,0 +1,214 @@
+source flow/common/stage.tcl
+source flow/common/checks.tcl
+open_stage
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc dbu { microns } {
+  return [ord::microns_to_dbu $microns]
+}
+
+proc add_buffer { name master x y input } {
+  global block db
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# banks and their clock pins
+set banks {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "tcb_bank" } {
+    lappend banks $inst
+  }
+}
+set group_x 1e9
+set spine_low 0
+set spine_high 1e9
+foreach bank $banks {
+  set box [$bank getBBox]
+  set group_x [expr {min($group_x, [ord::dbu_to_microns [$box xMin]])}]
+  if { [$bank getOrient] == "MX" } {
+    set spine_low [expr {max($spine_low, [ord::dbu_to_microns [$box yMax]])}]
+  } else {
+    set spine_high [expr {min($spine_high, [ord::dbu_to_microns [$box yMin]])}]
+  }
+}
+set east_edge [ord::dbu_to_microns [[$block getDieArea] xMax]]
+set spine_y [expr {($spine_low + $spine_high) / 2}]
+set channel_x [expr {$group_x + ($east_edge - $group_x) / 2}]
+
+# the SRAMs' clock pins leave the tree build, as in the bank
+source flow/common/sram_clocks.tcl
+set clock_net [[$block findBTerm core_clk] getNet]
+set sram_pins [detach_sram_clocks]
+
+# The trunk: core_clk enters at the southwest corner and runs north up the
+# far west, east below the descriptor SRAM to the west zone's east side, and
+# along the spine to the channel between the bank columns. The corners keep
+# it off the SRAMs. A BUFx12f repeater stands every 90 um, which gave 49 ps
+# a stage on the placement estimate against 64 ps for BUFx24 every 100 um.
+set trunk_cell [lindex $clock_buffers 3]
+set trunk_y [expr {$spine_low + 8}]
+set corners [list {8 8} [list 8 $trunk_y] [list [expr {$group_x - 8}] $trunk_y] \
+  [list [expr {$group_x - 8}] $spine_y] [list $channel_x $spine_y]]
+set points {}
+set travelled 0
+set next_at 0
+for { set index 1 } { $index < [llength $corners] } { incr index } {
+  lassign [lindex $corners [expr {$index - 1}]] x0 y0
+  lassign [lindex $corners $index] x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  while { $next_at <= $travelled + $length } {
+    set share [expr {($next_at - $travelled) / $length}]
+    lappend points [list $next_at [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
+    set next_at [expr {$next_at + 90.0}]
+  }
+  set travelled [expr {$travelled + $length}]
+}
+
+set sinks [$clock_net getITerms]
+set net $clock_net
+set index 0
+set trunk_nets {}
+foreach point $points {
+  lassign $point distance x y
+  set net [add_buffer clock_trunk_$index $trunk_cell $x $y $net]
+  lappend trunk_nets [list $distance $x $y $net]
+  incr index
+}
+
+# The banks' registers sit about 200 ps behind their clock pins, so the top's
+# own tree is tapped off the trunk 300 um before its end, where the west
+# zone begins.
+set tap_back 300
+set tap_at [expr {$travelled - $tap_back}]
+set tap [lindex $trunk_nets 0]
+foreach entry $trunk_nets {
+  if { abs([lindex $entry 0] - $tap_at) < abs([lindex $tap 0] - $tap_at) } {
+    set tap $entry
+  }
+}
+lassign $tap distance tap_x tap_y tap_net
+set logic_net [add_buffer clock_logic $trunk_cell [expr {$tap_x + 2}] $tap_y $tap_net]
+
+# At the channel the trunk feeds one buffer a bank, halfway to its clock pin.
+set bank_root [add_buffer clock_banks $trunk_cell $channel_x $spine_y $net]
+foreach sink $sinks {
+  set inst [$sink getInst]
+  if { [[$inst getMaster] getName] == "tcb_bank" } {
+    lassign [centre $inst] bx by
+    set pin_box [$sink getBBox]
+    set px [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    set py [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+    set bank_net [add_buffer clock_[$inst getName] $trunk_cell \
+      [expr {($channel_x + $px) / 2}] [expr {($spine_y + $py) / 2}] $bank_root]
+    $sink connect $bank_net
+  } else {
+    $sink connect $logic_net
+  }
+}
+
+# The tree is built for the logic branch, every net behind a clock gate and
+# the register clock. Unlisted nets would get no tree.
+set tree_nets [list [$logic_net getName] [[[$block findBTerm reg_clk] getNet] getName]]
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+detailed_placement
+clock_tree_synthesis \
+  -clk_nets [join $tree_nets " "] \
+  -buf_list $clock_buffers \
+  -root_buf [lindex $clock_buffers 3] \
+  -sink_clustering_enable \
+  -repair_clock_nets
+
+attach_sram_clocks $sram_pins
+
+set ::clock_tree_built 1
+read_sdc $::env(DESIGN_SDC)
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+
+# Balance the branches. A bank's registers see its pin's arrival plus the
+# bank's own mean insertion, which its final run wrote beside its views.
+proc mean_arrival { pins } {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+set top_pins {}
+foreach pin [sta::all_registers -clock_pins] {
+  if { [get_property [get_cells -of_objects $pin] ref_name] ne "tcb_bank" } {
+    lappend top_pins $pin
+  }
+}
+set bank_clock_pins [get_pins u_bank*/core_clk]
+set source [open $::env(BANK_INSERTION)]
+set bank_inside [string trim [read $source]]
+close $source
+set top_mean [mean_arrival $top_pins]
+set bank_mean [expr {[mean_arrival $bank_clock_pins] + $bank_inside}]
+puts [format "mean insertion: top registers %.1f ps, bank registers %.1f ps" $top_mean $bank_mean]
+
+# The early branch gets BUFx4 stages one at a time until the means agree
+# within half a stage.
+set branch [expr {$bank_mean > $top_mean ? "clock_logic" : "clock_banks"}]
+set driver [$block findInst $branch]
+lassign [centre $driver] x y
+set x [ord::dbu_to_microns $x]
+set y [ord::dbu_to_microns $y]
+set stages 0
+set gap [expr {abs($bank_mean - $top_mean)}]
+set step 0.0
+while { $gap > 10 && $stages < 20 } {
+  set input [[$driver findITerm A] getNet]
+  set delayed [add_buffer ${branch}_delay_$stages BUFx4_ASAP7_75t_L [expr {$x - 0.6 * ($stages + 1)}] $y $input]
+  [$driver findITerm A] connect $delayed
+  incr stages
+  estimate_parasitics -placement
+  set top_mean [mean_arrival $top_pins]
+  set bank_mean [expr {[mean_arrival $bank_clock_pins] + $bank_inside}]
+  set new_gap [expr {$branch == "clock_logic" ? $bank_mean - $top_mean : $top_mean - $bank_mean}]
+  set step [expr {$gap - $new_gap}]
+  set gap $new_gap
+  if { $gap < $step / 2 } {
+    break
+  }
+}
+puts "$stages delay stages ahead of $branch"
+detailed_placement
+estimate_parasitics -placement
+set top_mean [mean_arrival $top_pins]
+set bank_mean [expr {[mean_arrival $bank_clock_pins] + $bank_inside}]
+puts [format "after balance: top registers %.1f ps, bank registers %.1f ps" $top_mean $bank_mean]
+
+# Setup is repaired to the tree stage's margin, which keeps what routing may
+# take; hold to its own margin at every loaded corner.
+repair_timing -setup -setup_margin $setup_margin(cts) -verbose
+repair_timing -hold -hold_margin $hold_margin(cts) -max_buffer_percent 50 -verbose
+detailed_placement
+global_connect
+
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 4_cts
+sta::redirect_file_begin $::env(REPORTS_DIR)/4_cts_clock.rpt
+report_clock_latency
+report_worst_slack -min
+report_checks -path_delay min -group_path_count 5 -format end
+sta::redirect_file_end
+
+save_stage
