@@ -256,6 +256,11 @@ check-slack-tcb_bank-fails: $(BANK)/reports/slack_4_cts.txt $(BANK)/reports/slac
 
 -include $(ROOT)/flow/tcb/tcb.mk
 
+# both levels to GDS, the sign-off command and the project's checks
+.PHONY: signoff
+signoff:
+	scripts/run_signoff.sh
+
 # landing checks, as CI runs them
 .PHONY: test
 test:

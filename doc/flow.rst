@@ -64,7 +64,9 @@ Per-layer R and C for placement and global-route estimates are derived from
 the kit's extraction rules. R is the rules' resistance table at the layer's
 drawn width. C is the rules' coupling and fringe capacitance on both sides,
 with each neighbouring track and crossing layer taken as occupied with a
-probability of 0.4. Widths, pitches and directions come from the technology
+probability fitted for each layer against the extraction of the routed bank
+(M2 0.33, M3 0.46, M4 0.33, M5 0.38, M6 0.29, and 0.4 on the layers that the
+bank does not route). Widths, pitches and directions come from the technology
 LEF. Via resistances are the kit's own, because neither the rules nor the LEF
 give them.
 
@@ -78,27 +80,27 @@ give them.
      - Kit C
    * - M2
      - 29.71
-     - 0.185
+     - 0.173
      - 46.23
      - 0.185
    * - M3
      - 31.29
-     - 0.157
+     - 0.166
      - 36.33
      - 0.154
    * - M4
      - 18.04
-     - 0.182
+     - 0.168
      - 20.31
      - 0.189
    * - M5
      - 18.99
-     - 0.181
+     - 0.178
      - 19.30
      - 0.172
    * - M6
      - 11.88
-     - 0.186
+     - 0.165
      - 11.86
      - 0.176
    * - M7
@@ -119,9 +121,9 @@ give them.
 
 Signal wires at placement are estimated with the mean of M2 to M5. Clock wires
 use M5 (19 ohm/um), not the kit's 51 ohm/um, because the clock is routed on M4
-and above. The occupancy of 0.4 is to be refitted against extraction of the
-routed bank and top, where the specification requires the estimates to lie
-within 5% of extraction.
+and above. The fit holds each layer's C within 0.5% of the bank's extraction
+(run 6). ``scripts/check_rc.py`` compares the estimates with each routed
+level's extraction again, where the specification requires 5%.
 
 The don't-use list is the kit's, plus ``DFFHQx4`` (no scan twin), the
 falling-edge flops and the latches. Clock buffers and inverters are LVT. The Vt
@@ -190,3 +192,56 @@ that path (its clock to output, up to 150 um of repeated wire and the skew
 between the levels) is about 350 ps at SS, and 650 ps is given to it. The
 remaining 320 ps covers the port buffer, the wire to the bank's edge register
 and its setup.
+
+Hold margins of 20 ps at the tree stage and 30 ps at global route, meant for
+the SRAM write-data pins of the bank, took the bank's hold buffers from about
+2,000 to over 5,000 and stopped its global route on congestion (run 8), so
+the margins stayed at 10 ps.
+
+Clock tree
+----------
+
+Every clock tree stage takes the SRAMs' clock pins off their net before the
+tree is built and connects each to the leaf net of the nearest flop that
+shared its net (``sram_clocks.tcl``). Left on the net, they would get a
+macro tree of their own, clocked well before the flops beside them. Once the
+tree is built, the stage reads the constraints again with the tree taken as
+built, so that port budgets count from the mean clock arrival, and repairs
+setup and hold at SS and FF. Hold repair may add buffers up to half the
+design's cell count, because the scan paths between neighbouring flops and
+the input ports need about one buffer an endpoint.
+
+The bank's tree is the tool's own (``flow/common/cts.tcl``). The top's
+(``flow/tcb/cts.tcl``) starts with a trunk that the script builds:
+``core_clk`` enters at the southwest corner, runs north through the far west,
+east below the descriptor SRAM to the west zone and along the spine to the
+channel between the bank columns, with a BUFx12f repeater every 90 um. At the
+channel one buffer a bank drives each bank's clock pin from halfway. The top's
+own registers, clock gates and SRAMs hang on a branch that leaves the trunk
+300 um before its end, and the tool builds their tree below it. The bank's
+registers sit the bank's own mean insertion (written by the bank's slow view
+session) behind its clock pin, so the stage compares the two means and adds
+BUFx4 stages ahead of the earlier branch until they agree within half a
+stage.
+
+Routing and the final stage
+---------------------------
+
+Global routing runs on M2 to M6 in the bank and M2 to M7 at the top, with the
+clock on M4 and above. The stage repairs design rules and timing on the
+global-route parasitics and routes again what moved. Detailed routing runs
+to no violations. The final stage places filler, writes the database, DEF,
+Verilog (with and without supplies) and the constraints, then extracts the
+parasitics with the kit's rules and reports timing on them. The GDS is merged
+by the flow's own KLayout step from the final DEF, with the bank's GDS for
+its instances at the top.
+
+Hand-off views
+--------------
+
+The bank's Liberty views are written one corner a session
+(``flow/tcb_bank/views.tcl``), from constraints without a driving cell, on
+the extracted parasitics of the final bank. The slow session also writes the
+abstract LEF, the netlist and the bank's mean register insertion. A second
+set of early views, from the placed bank, serves the top's synthesis and
+placement and CI.

@@ -47,3 +47,37 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
+
+# register port crossing, a four-phase handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_reg_port.request"]
+reason = "register request, a level held until the acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_reg_file.acknowledge"]
+reason = "core acknowledge, a level held until the request falls"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_reg_port.write", "u_control.u_reg_port.address", "u_control.u_reg_port.write_data"]
+reason = "held from the request's rise until its acknowledge, taken on the core side when the synchronized request starts the access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_reg_file.read_data"]
+reason = "held while the acknowledge is up, taken on the register side when the synchronized acknowledge completes the access"
+
+# resets, asynchronous at their ports
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "each reset is synchronized in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the reset ports drive the registers directly during shift"

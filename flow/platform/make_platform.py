@@ -30,9 +30,7 @@ LAYER_TRACK_USE = {"M2": 0.33, "M3": 0.46, "M4": 0.33, "M5": 0.38, "M6": 0.29}
 # timed with ideal clocks. The tree stage keeps the 30 ps that routing may
 # take from an endpoint, and global routing what detailed routing may take.
 SETUP_MARGIN = {"synth": 100, "place": 50, "cts": 30, "grt": 15, "route": 0}
-# Hold at the SRAMs' write-data pins lost up to 29 ps from the tree stage to
-# the routed bank, so the tree and global-route stages repair with room for it.
-HOLD_MARGIN = {"cts": 20, "grt": 30, "route": 5}
+HOLD_MARGIN = {"cts": 10, "grt": 10, "route": 5}
 
 OWN_DONT_USE = {
     "DFFHQx4_ASAP7*": "no scan twin; flops are mapped to DFFHQN and swapped to SDFH",
