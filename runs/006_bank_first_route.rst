@@ -90,9 +90,8 @@ The capacitance estimate assumed that 40% of the neighbouring tracks and
 crossing layers are occupied. The routed bank gave a probability for each
 layer (M2 0.33, M3 0.46, M4 0.33, M5 0.38, M6 0.29), and the technology
 set-up now uses them, which puts each layer's estimate within 0.5% of this
-extraction. The hold margins of the tree and global-route stages went from
-10 ps to 20 and 30 ps, since the SRAM write-data pins lost up to 29 ps from
-the tree stage to the routed database. Both changes and the stitch fix
-rebuild the bank from synthesis (run 8).
+extraction. The refit and the stitch fix rebuild the bank from synthesis
+(run 8). The hold escapes at the SRAM write-data pins were not seen by the
+sign-off run, whose hold at FF was +0.3 ps.
 
 Not run here: the flat timing, which needs the routed top.

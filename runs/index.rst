@@ -2,10 +2,12 @@ Runs
 ====
 
 Every run that decided something, in order. Slack is at SS with 5% derates
-and 30 ps setup uncertainty, with ideal clocks and placement parasitics, on
-the flow's constraints for runs 1 to 4 and on the functional mode's
-constraints for run 5. Hold is not judged
-before the clock tree. Area is the standard-cell area reported by the stage.
+and 30 ps setup uncertainty. Runs 1 to 5 were timed with ideal clocks and
+placement parasitics, on the flow's constraints for runs 1 to 4 and on the
+functional mode's constraints for run 5. From run 6 on, a run that reached
+GDS gives the sign-off run's worst slack over both modes (setup at SS, hold
+at FF) on extracted parasitics, and a run that stopped earlier gives its
+stage's own report. Area is the standard-cell area reported by the stage.
 
 .. list-table::
    :header-rows: 1
@@ -65,6 +67,42 @@ before the clock tree. Area is the standard-cell area reported by the stage.
      - not run
      - not run
      - 67,710
+   * - 6
+     - ``tcb_bank``
+     - GDS, sign-off run
+     - +87.9
+     - 0
+     - +0.3
+     - 0
+     - 0
+     - 7,306
+   * - 7
+     - ``tcb``
+     - clock tree trials
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not recorded
+   * - 8
+     - ``tcb_bank``
+     - GDS, sign-off run
+     - +76.7
+     - 0
+     - -1.5
+     - 0
+     - 0
+     - 7,301
+   * - 9
+     - ``tcb_bank``
+     - GDS, sign-off run
+     - +78.1
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 7,366
 
 Records:
 
@@ -75,3 +113,7 @@ Records:
    003_top_spine_global_route
    004_bank_queue_depth
    005_top_table_read
+   006_bank_first_route
+   007_top_clock_trunk
+   008_bank_rebuild
+   009_bank_sram_hold
