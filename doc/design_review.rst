@@ -77,7 +77,8 @@ the testbench run or flow run that covers each finding.
      - At most 340 ps to each bank's clock pin and 200 ps inside it, LVT
        clock cells and flops, SRAMs flipped so that their clock pins face the
        pin edge.
-     - clock tree runs of both levels with the insertion and skew script
+     - ``make clock-tree`` and ``make clock-tree-tcb_bank`` (runs 7, 8
+       and 11); not met in the first full pass, listed in the pending list
    * - R9
      - With back-to-back reads of one SRAM by two ports, a crossbar select
        registered only with the address already belongs to the second read

@@ -410,13 +410,24 @@ about 98,000 cells with its four banks, is near the estimated total of
 Clock
 -----
 
-``core_clk`` enters at the southwest corner. A buffered trunk runs along the
-south side and the spine to the banks' clock pins, which sit at the middle of
-each pin edge. Every register, including the banks' registers and the SRAM
-clock pins, must see an insertion delay of at most 595 ps and a skew of at
-most 100 ps. The budget is 340 ps from the clock port to each bank's clock pin
-and 200 ps inside the bank, with 55 ps left for skew between the branches.
-Clock cells and flops are LVT.
+``core_clk`` enters at the southwest corner. A buffered trunk runs north
+through the far west, east below the descriptor SRAM to the west zone and
+along the spine to the channel between the bank columns, where one buffer a
+bank drives each bank's clock pin from halfway. The banks' clock pins sit at
+the middle of each pin edge. The top's own registers, clock gates and SRAMs
+hang on a branch that leaves the trunk 300 um before its end, so that they
+see about the same insertion as the banks' registers, which sit about 200 ps
+behind their clock pin. Every register, including the banks' registers and
+the SRAM clock pins, must see an insertion delay of at most 595 ps and a skew
+of at most 100 ps. The budget is 340 ps from the clock port to each bank's
+clock pin and 200 ps inside the bank, with 55 ps left for skew between the
+branches. Clock cells and flops are LVT.
+
+The trunk to the far banks is about 930 um long. With repeated BUFx12f on
+wires estimated on M5, each 90 um costs about 49 ps at SS, so the trunk alone
+takes about 510 ps and the budget cannot be met unless the trunk runs on M7,
+whose resistance is two thirds of M5's. The first full pass missed both the
+insertion and the skew targets (run 11).
 
 Power
 -----

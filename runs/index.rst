@@ -103,6 +103,24 @@ stage's own report. Area is the standard-cell area reported by the stage.
      - 0
      - 0
      - 7,366
+   * - 10
+     - ``tcb_bank``
+     - GDS, SIGNOFF PASS
+     - +54.6
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 7,375
+   * - 11
+     - ``tcb``
+     - detailed route, first pass
+     - -39.2
+     - -0.48
+     - -175
+     - 0
+     - 37,886 after the first pass
+     - 70,227
 
 Records:
 
@@ -117,3 +135,5 @@ Records:
    007_top_clock_trunk
    008_bank_rebuild
    009_bank_sram_hold
+   010_bank_signoff_pass
+   011_top_first_pass

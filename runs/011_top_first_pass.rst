@@ -1,0 +1,72 @@
+Run 11: the top's first pass through routing
+============================================
+
+The top was synthesized and placed on the early views of the bank of run 8
+(the refitted estimates and the scan stitch fix), with routability-driven
+placement. Its clock tree, global route and detailed route then ran stage by
+stage by hand, not through ``make``, on the hand-off views of the bank of
+run 6 (copied aside while the bank was rebuilt), so that the top could go on
+while the bank was routed again. The bank's mean register insertion was
+196.6 ps in those views and 197.4 ps in run 10's, so the balance of the two
+branches is unaffected.
+
+Placement gave +21.2 ps on the flow's constraints (worst path: the wave
+launch's new block path), at 24% of the die.
+
+The tree stage (``flow/tcb/cts.tcl``) built the trunk, tapped the top's
+tree 300 um before its end and measured the two branches::
+
+   mean insertion: top registers 814.3 ps, bank registers 768.2 ps
+   2 delay stages ahead of clock_banks
+   after balance: top registers 814.3 ps, bank registers 822.1 ps
+
+Hold repair at 10 ps found 9,978 endpoints and inserted 20,827 buffers,
+nearly all on scan paths, and left -181 ps on the hull path's scan inputs,
+whose clocks arrive up to 350 ps after their neighbours' in the chain. The
+flow's constraints time those paths at 1 GHz, so repair cannot add the delay
+that hold needs without breaking their setup. At 20 ps the same stage had
+found 15,261 endpoints.
+
+The project's clock check on the tree stage's database (``make
+clock-tree`` reads the flat netlists, so ``clock_tree_check.py --db`` was
+run on the top's database with the bank's view):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured
+     - Target
+   * - insertion over the top's registers
+     - 762 ps mean, 900 ps max
+     - 595 ps
+   * - skew over the top's registers
+     - 352 ps (549 to 900 ps)
+     - 100 ps
+   * - each bank's clock pin
+     - 587 to 590 ps
+     - 340 ps (plan)
+
+The latest sinks are the hull path's registers (828 ps on average, up to
+900 ps), behind clock gates of 530 flops each, and the earliest are the
+reset synchronizers next to the trunk's start.
+
+Global route, with the stage's script of commit 13adb17 minus the fanout
+limit that came later and with its hold repair left out in this pass
+(at the tree stage's 10 ps on 2,534 endpoints it had not ended after 40
+minutes), routed with no overflow::
+
+   Total         32890740       2471521            7.51%             0 /  0 /  0
+
+The spine's west end, which overflowed in the trial of the previous
+session, now routes, since placement spreads the cells where the wiring
+estimate runs over. Setup was -39.2 ps (TNS -0.48 ns) on the wave launch's
+block path, and hold -175 ps on the hull's scan paths. The SRAM input rounds
+added 555 hold buffers.
+
+Detailed routing on 10 threads took about an hour for its first pass and left
+37,886 violations, at 33 GB of memory; it was still converging at this
+record.
+
+Not run yet: the final stage, GDS, the top's sign-off run, the flat timing
+and the flat clock check, and the top's R and C and slack checks.

@@ -8,111 +8,142 @@ with up to 16 reads of 128 bits per cycle. It is built on ASAP7 for 1.0 GHz as
 the top `tcb`, which holds four copies of the hardened bank partition
 `tcb_bank`, with 19 SRAMs in all.
 
-![placed top](doc/images/tcb_placed.png)
+![routed bank](doc/images/tcb_bank_routed.png)
 
-The top after global placement (run 5): the four banks at the east end with
-the spine between their rows, the top's logic and SRAMs west of them. The
-bank after global placement is in `doc/images/tcb_bank_placed.png`.
+The routed bank (run 10): the four SRAMs in facing pairs at the north edge,
+the queues, arbiters and crossbar in the band above the pin edge at the
+south. The top's layout is in `doc/images/` with its run.
 
-The design is **not signed off**. The RTL, testbench, constraints and both
-levels' floorplans are complete at full size, and both levels are placed. The
-clock trees, routing, GDS and the whole `signoff run` are the next work.
+The design is **not signed off**. The bank signs off (`SIGNOFF PASS tcb_bank`,
+run 10). The top has been taken through its scripted clock tree, global
+route and detailed routing once (run 11), and the RTL is frozen (see
+below). The top's sign-off run and the checks across the hierarchy are the
+next work.
 
 ## Targets and measured results
 
-Figures are from commit 8452d9c (run 5 was placed before that commit's change to the flow's bound on the test inputs, see its record). Timing is at SS (0.63 V, 100 C) with
-5% derates and 30 ps setup uncertainty, after global placement with ideal
-clocks and placement parasitics, in the functional mode.
+Figures are from the runs named, built with the flow of commit 13adb17 (the bank) and as run 11 records (the top). Timing is at SS
+(0.63 V, 100 C) for setup and FF for hold, with 5% derates and the
+specification's uncertainties. "Sign-off" figures come from `signoff run`
+on the final database with extracted parasitics, in both modes. The top has
+been taken through global and detailed routing once (run 11); its sign-off
+run has not been made yet, so its figures are the flow's own, at the stage
+named.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Read rate without conflicts | 16 reads per cycle | 16.0 | `signoff run --only bench`, `test=workload` |
+| Read rate without conflicts | 16 reads per cycle | 16.0 | bench, `test=workload` |
 | Read latency without conflict | at most 9 cycles | 9 | same run |
-| Bank setup slack after placement | no worse than -50 ps | +83.8 ps, TNS 0 | run 4, `make place-tcb_bank` |
-| Top setup slack after placement | no worse than -50 ps | +5.6 ps, TNS 0 | run 5, `scripts/placed_timing.tcl` |
-| Spine routing (R6) | no overflow | 0 overflow, 58.4% of M4 tracks at the east end | run 3 |
-| Bank utilization at start | 53% | 53.1% | run 4 |
-| Channels between banks and to the die edge | at most 12 um | 6 um | floorplan |
-| Bank cells | about 21,000 (estimate) | 8,336 at `QUEUE_DEPTH` 12 | synthesis |
-| Top cells | about 17,000 (estimate) | 64,880 | synthesis |
-| Total cells | about 101,000 (estimate) | about 98,200 | synthesis |
-| Mutants, top and bank | 85% of 30, 70% of 20 in control | pass at both levels | `signoff run --only mutants` |
-| Hold at FF, clock insertion (595 ps) and skew (100 ps), SLVT share, IR drop, R and C correlation, post-route slack | as specified | not run yet | |
+| Bank sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/tcb_bank.toml --record`, run 10 |
+| Bank setup and hold, both modes | met | setup +54.6 ps, hold +6.6 ps | same run |
+| Bank DRC, LVS, slew, IR drop (0.7% share) | clean, 0.7% | clean, clean, clean, 0.39% | same run |
+| Top setup, func, SS | met | -39.2 ps, TNS -0.48 ns, flow constraints | global route, run 11 |
+| Top hold, FF | met | -175 ps on scan paths, flow constraints | global route, run 11 |
+| Top routing | no overflow | 0 overflow at global route | run 11 |
+| `core_clk` insertion, every register | at most 595 ps | top registers 762 ps mean, 900 ps max; bank registers about 786 ps | `clock_tree_check.py`, top's tree stage, run 11 |
+| `core_clk` skew, every register | at most 100 ps | 352 ps over the top's own registers; 35 ps inside the bank | same, and `make clock-tree-tcb_bank`, run 10 |
+| Clock to each bank pin / inside the bank (plan) | 340 ps / 200 ps | 588 ps / 214 ps | runs 11 and 10 |
+| SLVT share | at most 28% | bank 8.3%, top (placed) 11.9% | `check_vt.py`, runs 10 and 11 |
+| Bank utilization at start | 53% | 53.6% | `make check-floorplan-tcb_bank` |
+| Channels between banks and to the die edge | at most 12 um | 6.0 um | `check_floorplan.py` |
+| R and C estimates against extraction, per layer | within 5% | bank: R within 3.1%, C within 3.6%; top not yet extracted | `make check-rc-tcb_bank`, run 10 |
+| Setup endpoints within 30 ps of tree-stage slack after route | at least 95% | bank 67.1%, no failure after route that met the tree stage | `make check-slack-tcb_bank`, run 10 |
+| Scan shift through every chain | every chain | bank: 2 chains of 974 flops pass | `make check-scan-tcb_bank`, run 10 |
+| Four-state: no control output unknown after reset | none | none, both levels, RTL and synthesized netlists | `make check-four-state`, `check-four-state-netlist` |
+| Coverage (from RTL freeze) | 90% of lines and branches | bank 100% and 100%, top 100% and 99.5% | `signoff run --only coverage` |
+| Mutants | 85% overall, 70% in control | bank 96.7%; top 28 of 30 | `signoff run --only mutants` |
+| Bank cells | about 21,000 (estimate) | 8,332 after synthesis at `QUEUE_DEPTH` 12 | synthesis |
+| Top cells | about 17,000 (estimate) | 62,257 logic cells, 65,186 after synthesis | `signoff run --only size` |
+| Flat timing across the hierarchy | met | not run: needs the routed top's netlist and parasitics | `make flat-timing` |
+
+## RTL freeze
+
+The RTL is frozen at commit bc4d530, its last change, after the first full pass
+(runs 6 to 11). From here on an RTL change needs a reason from a report, a
+review or a failing test, and the change and its reason go into `runs/`.
+Coverage joined CI at the freeze: `make test` runs `signoff run --only
+lock,design,bench,coverage,mutants` at both levels. Lines and branches were
+100% and 100% in the bank and 100% and 99.5% at the top. The first full pass
+already names two reasons for later changes: the wave launch's block path
+misses setup at the top by 39 ps, and the hull path's clock gates of 530
+flops each are the latest branches of the top's tree.
 
 ## What is closed and what is open
 
 Closed:
 
-- The specification (`doc/spec.rst`), the interface specification
-  (`doc/interface.rst`), the design review table (`doc/design_review.rst`),
-  the flow and technology set-up (`doc/flow.rst`) and integration notes.
-- The RTL of both levels at full size, a Python reference model, and a
-  self-checking testbench of 12 runs that all pass under `signoff run --only
-  lock,design,bench` at both levels, with mutants passing at both levels.
-- The technology set-up generator, the constraints of both levels and modes,
-  and both levels' flows through global placement on their floorplans, with
-  the top also through one global route.
+- The specification, interface specification, design review table (now
+  with the three cases R13 to R15), flow and integration notes.
+- The RTL of both levels at full size, frozen; the reference model; the
+  self-checking testbench of 12 runs, including `wave_full` and
+  `close_order`, with a protocol assertion on the bench's own drivers.
+- The technology set-up, refitted per layer against the routed bank's
+  extraction; the constraints of both levels and modes.
+- The bank from RTL to GDS and hand-off views: `SIGNOFF PASS tcb_bank`
+  (run 10), recorded in `runs/signoff.csv`.
+- The top through global placement, its scripted clock trunk, global route
+  with no overflow, and detailed routing (run 11, see its record for where
+  it stands).
+- The project's checks: scan shift, four-state, floorplan, SLVT, R and C
+  correlation, slack correlation, clock insertion and skew, flat timing,
+  each with a target that shows it failing on a bad input.
 
-Open, each with its figure in `signoff/pending` where `signoff` measures it:
+Open, each with its figure in `signoff/pending`:
 
-- `tcb:size`: the top synthesizes to 61,976 logic cells, over the 51,000 that
-  the locked plan of 34,000 allows. The top's function needs about 15,000
-  flops. The requirements' estimates put about 17,000 cells in the top and
-  21,000 in each bank; the design has the total about right but the split the
-  other way round, as the design review (R7) expected. The candidates for
-  the next attempt, from a scratch synthesis study that is not yet part of
-  the flow: ABC's speed script in place of the area script, which maps the
-  decoded table reads far more compactly; a register polarity step before
-  flop mapping, since the kit's flops have only an inverted output and about
-  7,600 inverters only restore polarity (equivalence of such a netlist is not
-  yet shown); and a decoded read of the wave state for the register block.
-- The locked planned sizes (34,000 and 42,000 cells) are twice the
-  requirements' estimates (17,000 and 21,000). They are listed as pending
-  project items.
-- Timing is judged only after placement, with ideal clocks, at SS in the
-  functional mode. The shift mode, hold and the fast corner are not yet timed.
-- The top's placement from run 5 has not been routed in the committed flow.
-  A global route of the same flow at placement density 0.60 ended with 771
-  overflows, nearly all at the spine's west end (x 500 to 570 um, y 170 to
-  200 um), where the request paths' table reads are packed. A trial at
-  density 0.45 cleared them (1 overflow) but lost about 110 ps of setup. A
-  density limit on that cluster alone is the next attempt. The register block
-  also places near x 400 to 430 um, not in the southwest corner that the plan
-  gives it, because a placement region for it made the placer diverge
-  (GPL-0304).
-- Surviving mutants that no test catches yet: the round-robin order of the
-  sub-bank arbiter (not observable at the ports as specified), an SRAM enable
-  stuck on while idle, a chunk run that looks free for one edge after it is
-  taken, the hull entry's reset value, and a clock gate stuck open. The last
-  two change only power or unknown SRAM contents.
-- Clock trees, routing, antennas, GDS, hand-off views of the routed levels,
-  the whole `signoff run` at both levels, the scan shift simulation, the
-  four-state simulation, flat timing, and the project's checks of insertion
-  delay, SLVT share, channels, R and C correlation and post-route slack.
+- The top's final stage, GDS and whole sign-off run, and the flat timing
+  and clock checks on the routed hierarchy. `make signoff` has not yet run
+  from a clean checkout in one go; the levels were built stage by stage in
+  runs 6 to 11.
+- The clock: insertion, skew and both plan budgets are missed. The trunk
+  to the far banks takes about 510 ps on M5-estimated wires, and the tool's
+  tree of the top's 447 gated branches spreads the top's registers over
+  350 ps. A trunk on M7 and a balanced tree below the tap are the next
+  attempt.
+- Top timing after the tree: setup -39 ps on the wave launch's new block
+  path, and hold on scan paths between registers whose clocks differ by up
+  to 350 ps, which the repair cannot fix while the flow also times those
+  paths at 1 GHz.
+- The slack correlation from the tree stage to the routed bank (67.1%).
+- `tcb:size` and the two locked planned sizes, as before.
+- Surviving mutants with no test that follows from the specification: the
+  sub-bank arbiter's round-robin order and an SRAM enable stuck on while
+  idle.
+- In the `core_reset` run, no hull beat or patch-constant write is sent in
+  the first cycle after the reset, because every slot is free then and the
+  closing-order rule leaves no legal one. The other ports are tested in that
+  cycle.
 
 ## Using the repository
 
 | Command | Does |
 |---|---|
 | `make test` | the landing checks that CI runs, ending in `ci: N passed, N failed` |
-| `make place-tcb_bank` | the bank from RTL through global placement |
-| `make views-tcb_bank` | the bank's LEF, netlist and Liberty per corner from its placed database |
-| `make place-tcb`, `make grt-tcb` | the top through global placement and global route |
-| `make check-floorplan-tcb_bank`, `make check-floorplan-tcb` | the floorplan and scan check of a placed level |
+| `make signoff` | both levels from a clean checkout to GDS, then `signoff run --record` at both levels and every project check, ending in `signoff: N passed, N failed` |
+| `make gds-tcb_bank views-tcb_bank` | the bank to GDS and its hand-off views (LEF, netlist, Liberty per corner) |
+| `make gds-tcb` | the top to GDS on the bank's views |
+| `make place-tcb_bank`, `make place-tcb` | either level through global placement |
+| `make check-floorplan-tcb_bank`, `make check-floorplan-tcb` | the floorplan and scan-structure check of a placed level |
+| `make check-scan-tcb_bank`, `make check-scan-tcb` | the scan shift simulation through every chain |
+| `make check-four-state`, `make check-four-state-netlist` | no control output unknown after reset, on the RTL and on the synthesized netlists |
+| `make flat-timing`, `make clock-tree` | timing and the `core_clk` tree across the hierarchy, from each level's final netlist and parasitics |
+| `make check-vt-tcb`, `make check-rc-tcb_bank`, `make check-slack-tcb_bank` | SLVT share, R and C estimates against extraction, and slack from the tree stage to the routed database (also for the other level) |
 
 `make test` runs, in order: the reference model's self-test; `signoff run
---only lock,design,bench,mutants` at both levels; the bank through global
-placement; `signoff run --early` on the placed bank; the floorplan and scan
-check on the placed bank, once as placed and once with an SRAM moved, which
-must fail; the bank's views; the top's synthesis; and `signoff run --early` on
-the top's synthesized netlist. Stages are rebuilt when the contents of their
-inputs change.
+--only lock,design,bench,coverage,mutants` at both levels; the four-state
+check and its failing case; the bank through global placement; `signoff run
+--early` on the placed bank; the floorplan check and the scan shift check on
+the placed bank, each once as built and once on a broken input that must
+fail; the bank's early views; the top's synthesis; and `signoff run --early`
+on the top's synthesized netlist. Stages are rebuilt when the contents of
+their inputs change. Each project check has a target ending in `-fails` that
+feeds it a bad input and passes only when the check reads FAIL for it.
 
 The project needs these tools, as installed on the build machine: `signoff`,
 the sign-off command, which alone decides what is signed off; OpenROAD and
-OpenROAD-flow-scripts; Yosys with its `read_slang` frontend; Verilator; Icarus
-Verilog; KLayout; and Python 3.11. `.ci/run` installs the Debian packages that
-the scripts call and stops if one of the tools is missing.
+OpenROAD-flow-scripts; Yosys with its `read_slang` frontend; OpenSTA;
+Verilator; Icarus Verilog; KLayout; and Python 3.11. `.ci/run` installs the
+Debian packages that the scripts call and stops if one of the tools is
+missing.
 
 ## Repository
 
@@ -125,7 +156,7 @@ the scripts call and stops if one of the tools is missing.
 | `tests/cases/` | directed cases that the model generates |
 | `constraints/` | SDC per level and mode, and the flow's SDC |
 | `flow/` | technology set-up generator and the Tcl stages of both levels |
-| `signoff/` | sign-off configurations, locked limits and the pending list |
-| `scripts/` | the landing test script, the floorplan check and the layout picture |
+| `signoff/` | sign-off configurations, locked limits, bump positions and the pending list |
+| `scripts/` | the CI and sign-off scripts and the project's own checks |
 | `doc/` | specification, interface, flow, integration notes, review table |
-| `runs/` | table of runs and a record of each run that decided something |
+| `runs/` | table of runs, a record of each run that decided something, and the sign-off record |
