@@ -65,8 +65,23 @@ block path, and hold -175 ps on the hull's scan paths. The SRAM input rounds
 added 555 hold buffers.
 
 Detailed routing on 10 threads took about an hour for its first pass and left
-37,886 violations, at 33 GB of memory; it was still converging at this
-record.
+37,886 violations, at 33 GB of memory, two thirds of them on M2::
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4 ...
+   Short                0      1   3733    115    980     25    836
+   eolKeepOut           0      0  11607      0   1714      0   1408
+
+The second pass was at 29,094 violations at 40%, and the run was still
+converging at this record. Only 3,635 um of wire went on M7, so the clock
+trunk did not route there, and the trunk's delay on the placement estimate
+(M5) is what the routed top will show. The M2 violations sit where the
+20,827 hold buffers of the tree stage crowd the scan paths.
+
+The scan shift check ran on the placed top with the placed banks (``make
+check-scan-tcb``, 110 s): all 12 chains (three of 5,038 flops on
+``core_clk``, one of 57 on ``reg_clk`` and eight bank chains of 974) return
+their pattern, and all 22,963 scan flops are on a chain. The four-state check
+passed on the synthesized netlists of both levels.
 
 Not run yet: the final stage, GDS, the top's sign-off run, the flat timing
 and the flat clock check, and the top's R and C and slack checks.

@@ -48,7 +48,7 @@ named.
 | Channels between banks and to the die edge | at most 12 um | 6.0 um | `check_floorplan.py` |
 | R and C estimates against extraction, per layer | within 5% | bank: R within 3.1%, C within 3.6%; top not yet extracted | `make check-rc-tcb_bank`, run 10 |
 | Setup endpoints within 30 ps of tree-stage slack after route | at least 95% | bank 67.1%, no failure after route that met the tree stage | `make check-slack-tcb_bank`, run 10 |
-| Scan shift through every chain | every chain | bank: 2 chains of 974 flops pass | `make check-scan-tcb_bank`, run 10 |
+| Scan shift through every chain | every chain | bank: 2 chains of 974 flops; top with its banks (placed): 12 chains, 22,963 flops | `make check-scan-tcb_bank`, run 10; `make check-scan-tcb`, run 11 |
 | Four-state: no control output unknown after reset | none | none, both levels, RTL and synthesized netlists | `make check-four-state`, `check-four-state-netlist` |
 | Coverage (from RTL freeze) | 90% of lines and branches | bank 100% and 100%, top 100% and 99.5% | `signoff run --only coverage` |
 | Mutants | 85% overall, 70% in control | bank 96.7%; top 28 of 30 | `signoff run --only mutants` |
