@@ -15,15 +15,22 @@ Each level is handed over as GDS, a LEF abstract, Liberty for the slow,
 typical and fast corners, a netlist, SPEF for each corner, and the SDC of each
 mode (``constraints/LEVEL_MODE.sdc``). Each Liberty view is written in an
 OpenROAD session that has only its own corner loaded, because a session with
-several corners gives the fast view the slow clock-to-output.
+several corners gives the fast view the slow clock-to-output, and from
+constraints without a driving cell, which would be counted into every arc.
+
+The bank's hand-off views are in ``build/tcb_bank/views`` (``make
+views-tcb_bank``), from the final bank. ``build/tcb_bank/views_early`` holds
+views of the placed bank, which serve only the top's synthesis and placement.
 
 Clocks and resets
 -----------------
 
 ``core_clk`` (1.0 GHz) enters at the southwest corner, where the geometry
 engine's clock spine ends, and ``reg_clk`` (200 MHz) beside it. The two are
-asynchronous. The block balances its own tree, banks included, to an insertion
-delay of at most 595 ps and a skew of at most 100 ps, to match the launchers.
+asynchronous. The block is specified to balance its own tree, banks
+included, to an insertion delay of at most 595 ps and a skew of at most
+100 ps, to match the launchers. The first full pass does not meet either
+figure (the README's targets table has the measured ones).
 
 ``core_rst_n`` and ``reg_rst_n`` are asynchronous active-low resets. Each must
 be held for at least 16 ``reg_clk`` cycles with both clocks running. Either
@@ -36,7 +43,8 @@ Test
 ``scan_en`` shifts every chain and opens every clock gate. ``test_mode`` makes
 both resets bypass their synchronizers. Both are held low in functional
 operation. The chains are listed below. Every chain inverts at each scan flop,
-because the kit's scan flop has only an inverted output.
+because the kit's scan flop has only an inverted output, so a chain of odd
+length returns its pattern inverted.
 
 .. list-table::
    :header-rows: 1
@@ -44,11 +52,11 @@ because the kit's scan flop has only an inverted output.
    * - ``scan_in`` / ``scan_out`` bit
      - Chain
    * - 0 to 2
-     - top, ``core_clk``
+     - top, ``core_clk``, 5,038 flops each
    * - 3
-     - top, ``reg_clk``
+     - top, ``reg_clk``, 57 flops, inverted
    * - 4 + 2b, 5 + 2b
-     - bank ``b``, ``core_clk``
+     - bank ``b``, ``core_clk``, 974 flops each
 
 Port timing
 -----------
@@ -82,6 +90,11 @@ sees 5 fF.
 Power
 -----
 
-The block is fed on M9. The static drop inside it is budgeted at 1.8% at the
-top level and 0.7% inside each bank, with each SRAM counted at 4 mW. M8 and M9
-carry power only, and the block routes signals on M1 to M7.
+The block is fed on M9 through bumps at a 50 um pitch on every other M9
+strap of each rail, the VSS rows halfway between the VDD rows. Their
+positions are in ``signoff/tcb.bumps.toml`` (seven feed points on the strap
+under each 16 um pad), which the drop analysis uses and which ``make
+check-bumps-tcb`` compares with the grid as built. The static drop inside it
+is budgeted at 1.8% at the top level and 0.7% inside each bank, with each
+SRAM counted at 4 mW. M8 and M9 carry power only, and the block routes
+signals on M1 to M7.
