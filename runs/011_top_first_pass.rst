@@ -51,6 +51,23 @@ The latest sinks are the hull path's registers (828 ps on average, up to
 900 ps), behind clock gates of 530 flops each, and the earliest are the
 reset synchronizers next to the trunk's start.
 
+A trial on the same placement cloned the 127 clock gates that drive more
+than 64 flops, each clone taking a strip of 64 flops ordered by x. It
+changed nothing (skew 366 ps, insertion 915 ps, the hull's registers still
+the latest). The path to the latest flop shows why::
+
+   2   14.35   24.65   69.92 1385.96 ^ clock_logic/Y (BUFx12f_ASAP7_75t_L)
+   ...seven levels of the tool's tree, 31 to 33 ps each...
+   4   19.38   26.13   89.24 1687.91 ^ clkbuf_leaf_100_clock_logic/Y (BUFx24_ASAP7_75t_L)
+   1    1.93   27.99   36.37 1724.28 ^ u_hull.u_lookup_gate.u_icg_clone_3/GCLK (ICGx1_ASAP7_75t_L)
+   ...three levels below the gate...
+               127.68   37.20 1850.35 ^ u_hull.lookup_beat[524]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+
+The tool builds seven levels above the gates and three below, with long
+leaf wires (128 ps of slew at the latest flops), so the depth of the tree
+and its leaf wiring set the spread, not the size of the gated groups. The
+trunk costs 41 ps a stage on a rising edge.
+
 Global route, with the stage's script of commit 13adb17 minus the fanout
 limit that came later and with its hold repair left out in this pass
 (at the tree stage's 10 ps on 2,534 endpoints it had not ended after 40

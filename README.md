@@ -64,9 +64,8 @@ review or a failing test, and the change and its reason go into `runs/`.
 Coverage joined CI at the freeze: `make test` runs `signoff run --only
 lock,design,bench,coverage,mutants` at both levels. Lines and branches were
 100% and 100% in the bank and 100% and 99.5% at the top. The first full pass
-already names two reasons for later changes: the wave launch's block path
-misses setup at the top by 39 ps, and the hull path's clock gates of 530
-flops each are the latest branches of the top's tree.
+already names one reason for a later change: the wave launch's block path
+misses setup at the top by 39 ps.
 
 ## What is closed and what is open
 
@@ -95,9 +94,10 @@ Open, each with its figure in `signoff/pending`:
   from a clean checkout in one go; the levels were built stage by stage in
   runs 6 to 11.
 - The clock: insertion, skew and both plan budgets are missed. The trunk
-  to the far banks takes about 510 ps on M5-estimated wires, and the tool's
-  tree of the top's 447 gated branches spreads the top's registers over
-  350 ps. A trunk on M7 and a balanced tree below the tap are the next
+  to the far banks takes about 510 ps on M5-estimated wires and was not
+  routed on M7, and the tool's tree below the tap is seven levels deep above
+  the clock gates, which spreads the top's registers over 350 ps. A trunk
+  held on M7 and a shallower, script-built tree below the tap are the next
   attempt.
 - Top timing after the tree: setup -39 ps on the wave launch's new block
   path, and hold on scan paths between registers whose clocks differ by up
