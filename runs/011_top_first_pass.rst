@@ -68,6 +68,33 @@ leaf wires (128 ps of slew at the latest flops), so the depth of the tree
 and its leaf wiring set the spread, not the size of the gated groups. The
 trunk costs 41 ps a stage on a rising edge.
 
+The tool had clustered the 574 gates and SRAM pins below the tap in groups
+of at most 4 within 231 um (144 clusters), hence the seven levels. A second
+trial set groups of 30 within 60 um (31 clusters, two levels):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Insertion, max / mean
+     - Skew over the top's sinks
+   * - as built
+     - 900 / 762 ps
+     - 352 ps
+   * - gates of more than 64 flops cloned
+     - 915 / 787 ps
+     - 366 ps
+   * - gate groups of 30 within 60 um
+     - 878 / 761 ps
+     - 329 ps
+
+Neither comes near the targets. The earliest sinks are the two reset
+synchronizer flops beside the trunk's start (549 ps), and without them the
+top's sinks still span about 240 ps, with the hull path's registers the
+latest in every trial. A tree below the tap that the script builds itself,
+with its branches measured and balanced as the trunk's are, is the next
+attempt.
+
 Global route, with the stage's script of commit 13adb17 minus the fanout
 limit that came later and with its hold repair left out in this pass
 (at the tree stage's 10 ps on 2,534 endpoints it had not ended after 40
