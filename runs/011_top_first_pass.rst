@@ -90,7 +90,7 @@ trial set groups of 30 within 60 um (31 clusters, two levels):
 
 Neither comes near the targets. The earliest sinks are the two reset
 synchronizer flops beside the trunk's start (549 ps), and without them the
-top's sinks still span about 240 ps, with the hull path's registers the
+top's sinks still span about 260 ps, with the hull path's registers the
 latest in every trial. A tree below the tap that the script builds itself,
 with its branches measured and balanced as the trunk's are, is the next
 attempt.
@@ -102,8 +102,8 @@ minutes), routed with no overflow::
 
    Total         32890740       2471521            7.51%             0 /  0 /  0
 
-The spine's west end, which overflowed in the trial of the previous
-session, now routes, since placement spreads the cells where the wiring
+The spine's west end, where a global route of run 5's placement left 771
+overflows, now routes, since placement spreads the cells where the wiring
 estimate runs over. Setup was -39.2 ps (TNS -0.48 ns) on the wave launch's
 block path, and hold -175 ps on the hull's scan paths. The SRAM input rounds
 added 555 hold buffers.
