@@ -75,7 +75,8 @@ def openroad(script, log, **environment):
 
 
 def read_table(path):
-    table = {"flops": None, "chains": {}, "unchained": [], "block_clocks": {}, "aliases": [], "done": False}
+    table = {"flops": None, "chains": {}, "unchained": [], "block_clocks": {}, "aliases": [], "lockups": None,
+             "done": False}
     for line in path.read_text().splitlines():
         fields = line.split("\t")
         kind = fields[0]
@@ -83,6 +84,8 @@ def read_table(path):
             table["done"] = True
         elif kind == "flops":
             table["flops"] = int(fields[1])
+        elif kind == "lockups":
+            table["lockups"] = int(fields[1])
         elif kind == "unchained":
             table["unchained"].append(fields[1])
         elif kind == "alias":
@@ -99,7 +102,7 @@ def read_table(path):
                 chain["stops"].append((kind, int(fields[2]), fields[3:]))
         else:
             raise ToolError(f"{path}: cannot read the line '{line}'")
-    if not table["done"] or table["flops"] is None:
+    if not table["done"] or table["flops"] is None or table["lockups"] is None:
         raise ToolError(f"{path} is incomplete")
     return table
 
@@ -126,6 +129,7 @@ except ToolError as error:
     report("chains in the database", str(error)[:72], False)
     finish()
 print(f"{args.level}: {args.database}" + (f", banks {args.bank_database}" if bank else ""))
+print(f"lockup latches passed on the chains: {table['lockups']}" + (f", in the bank {bank['lockups']}" if bank else ""))
 
 # Chains of the level, with the banks' chains spliced in where a top chain
 # passes through a bank. A flop is (name, clock, inverters before it).

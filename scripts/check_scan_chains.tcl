@@ -5,6 +5,11 @@ proc is_buffer {inst} {
   regexp {^(BUF|HB)} [[$inst getMaster] getName]
 }
 
+# a lockup latch, open while its clock is low, between two clock branches
+proc is_lockup {inst} {
+  regexp {^DLL} [[$inst getMaster] getName]
+}
+
 proc is_inverter {inst} {
   regexp {^(INV|CKINV)} [[$inst getMaster] getName]
 }
@@ -40,6 +45,9 @@ proc scan_loads {net inversions} {
       lappend found {*}[scan_loads [output_net $inst] $inversions]
     } elseif {[is_inverter $inst]} {
       lappend found {*}[scan_loads [output_net $inst] [expr {$inversions + 1}]]
+    } elseif {[is_lockup $inst] && $pin eq "D"} {
+      incr ::lockups
+      lappend found {*}[scan_loads [output_net $inst] $inversions]
     } elseif {$pin eq "SI"} {
       lappend found [list flop [$inst getName] $inversions]
     } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
@@ -116,6 +124,7 @@ foreach net [$block getNets] {
 }
 
 set visited [dict create]
+set ::lockups 0
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} {
     continue
@@ -158,5 +167,6 @@ foreach inst $scan_flops {
     puts $table "unchained\t[$inst getName]"
   }
 }
+puts $table "lockups\t$::lockups"
 puts $table "done"
 close $table

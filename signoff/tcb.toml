@@ -21,6 +21,11 @@ lef = "build/tcb_bank/views/tcb_bank.lef"
 gds = "build/tcb_bank/results/6_final.gds"
 lib = { slow = "build/tcb_bank/views/tcb_bank_slow.lib", typical = "build/tcb_bank/views/tcb_bank_typical.lib", fast = "build/tcb_bank/views/tcb_bank_fast.lib" }
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches on the scan chains where a chain passes from one clock branch to another (flow/tcb/scan_order.tcl); they feed only scan inputs"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tcb_func.sdc"]

@@ -1,5 +1,6 @@
 source flow/common/stage.tcl
 source flow/common/checks.tcl
+source flow/tcb/clock_balance.tcl
 open_stage
 
 set block [ord::get_db_block]
@@ -138,6 +139,11 @@ read_sdc $::env(DESIGN_SDC)
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
+
+# Below the logic tap, late-enough branches are left alone and early ones
+# get buffer chains at their inputs (flow/tcb/clock_balance.tcl): four
+# rounds, branches more than 25 ps early, a stage counted at 30 ps.
+balance_tree $logic_net BUFx4_ASAP7_75t_L 4 25 30
 
 # Balance the branches. A bank's registers see its pin's arrival plus the
 # bank's own mean insertion, which its final run wrote beside its views.

@@ -1,5 +1,5 @@
 source flow/common/stage.tcl
-source flow/common/scan_stitch.tcl
+source flow/tcb/scan_order.tcl
 source flow/common/checks.tcl
 open_stage
 
@@ -58,8 +58,8 @@ foreach inst [$block getInsts] {
     dict lappend domains $port $inst
   }
 }
-stitch_chains [dict get $domains core_clk] {scan_in[0] scan_in[1] scan_in[2]} {scan_out[0] scan_out[1] scan_out[2]}
-stitch_chains [dict get $domains reg_clk] {scan_in[3]} {scan_out[3]}
+stitch_by_branch [dict get $domains core_clk] {scan_in[0] scan_in[1] scan_in[2]} {scan_out[0] scan_out[1] scan_out[2]}
+stitch_by_branch [dict get $domains reg_clk] {scan_in[3]} {scan_out[3]}
 
 estimate_parasitics -placement
 buffer_ports
