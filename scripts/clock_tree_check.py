@@ -45,12 +45,15 @@ def judge(verdict, facts, bank_design, out):
             arrivals[pin] = (early + late) / 2
             kinds[pin] = kind
     falling = next((int(fact[1]) for fact in facts if fact[0] == "falling"), None)
+    lockups = next((int(fact[1]) for fact in facts if fact[0] == "lockups"), None)
     unclocked = next((int(fact[1]) for fact in facts if fact[0] == "unclocked"), None)
     memories = sum(kind == "memory" for kind in kinds.values())
     detail = f"{len(arrivals)} reached ({len(arrivals) - memories} flops, {memories} SRAM clock pins)"
     detail += f", {len(unreached)} unreached" + (f" (e.g. {unreached[0]})" if unreached else "")
     detail += f", {falling} on the falling edge, {unclocked} registers on no clock"
-    verdict.item("sinks", bool(arrivals) and not unreached and falling == 0 and unclocked == 0, detail)
+    detail += f", {lockups} scan lockup latches (falling edge, not counted)"
+    verdict.item("sinks", bool(arrivals) and not unreached and falling == 0 and lockups is not None
+                 and unclocked == 0, detail)
     if not arrivals:
         return
 

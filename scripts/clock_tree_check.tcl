@@ -58,7 +58,20 @@ foreach pin [all_registers -clock_pins -rise_clock $clock] {
   set kind [expr {[get_property [get_lib_cells -of_objects $cell] is_memory] ? "memory" : "flop"}]
   puts "fact sink [get_full_name $pin] $kind [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]"
 }
-puts "fact falling [llength [all_registers -clock_pins -fall_clock $clock]]"
+# Scan lockup latches (flow/tcb/scan_order.tcl) open on the falling edge by
+# design; any other sink on that edge is a fault.
+set falling 0
+set lockups 0
+foreach pin [all_registers -clock_pins -fall_clock $clock] {
+  set cell [get_cells -of_objects $pin]
+  if {[string match DLL* [get_property $cell ref_name]] && [string match scan_lockup_* [get_full_name $cell]]} {
+    incr lockups
+  } else {
+    incr falling
+  }
+}
+puts "fact falling $falling"
+puts "fact lockups $lockups"
 
 set clocked [llength [all_registers -clock_pins -clock [all_clocks]]]
 puts "fact unclocked [expr {[llength [all_registers -clock_pins]] - $clocked}]"

@@ -89,7 +89,7 @@ STAMP_top_scan := $(TOP_COMMON) $(ROOT)/flow/common/scan_swap.tcl
 STAMP_top_place := $(TOP_COMMON) $(ROOT)/flow/tcb/place.tcl $(ROOT)/flow/tcb/scan_order.tcl
 STAMP_top_cts := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(BANK_VIEWS)/tcb_bank_insertion.txt $(ROOT)/flow/tcb/cts.tcl $(ROOT)/flow/tcb/clock_balance.tcl $(ROOT)/flow/common/sram_clocks.tcl
 STAMP_top_grt := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/common/global_route.tcl
-STAMP_top_route := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/common/detail_route.tcl
+STAMP_top_route := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/tcb/detail_route.tcl
 STAMP_top_final := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/common/final.tcl
 TOP_STAMPS := $(foreach stage,synth floorplan macros pins pdn scan place cts grt route final,$(STAMPS)/top_$(stage).sha)
 $(TOP_STAMPS): $(STAMPS)/top_settings.txt | $(TOP_BANK_LIB) $(TOP_BANK_LEF)
@@ -122,7 +122,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(STAMPS)/top_grt.sha $(PLA
 	export CORNERS="slow fast" MACRO_LIBS="$(TOP_ROUTED_LIBS)"; $(call top_stage,flow/common/global_route.tcl)
 
 $(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(STAMPS)/top_route.sha $(PLATFORM_CONFIG)
-	export MACRO_LIBS="$(TOP_ROUTED_LIBS)"; $(call top_stage,flow/common/detail_route.tcl)
+	export MACRO_LIBS="$(TOP_ROUTED_LIBS)"; $(call top_stage,flow/tcb/detail_route.tcl)
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_2_route.odb $(STAMPS)/top_final.sha $(PLATFORM_CONFIG)
 	export MACRO_LIBS="$(TOP_ROUTED_LIBS)"; $(call top_stage,flow/common/final.tcl)
