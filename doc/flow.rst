@@ -33,7 +33,8 @@ rebuilt when the contents of its inputs change, not their dates.
      - ``flow/common/scan_swap.tcl``
    * - global placement, chains
      - ``3_place.odb``
-     - ``flow/LEVEL/place.tcl``, ``flow/common/scan_stitch.tcl``
+     - ``flow/LEVEL/place.tcl``, ``flow/common/scan_stitch.tcl`` (bank),
+       ``flow/tcb/scan_order.tcl`` (top)
 
 Technology set-up
 -----------------
@@ -167,10 +168,17 @@ Scan
 
 ``scan_swap.tcl`` replaces every ``DFFHQN`` with ``SDFH`` by a master swap in
 the database, since the tool's own scan replacement does not run on this kit.
-``scan_stitch.tcl`` orders the flops of each chain by location after global
-placement and connects them. ``SDFH`` has only an inverted output, so each
-chain inverts at every stage. The reset synchronizers keep their non-scan
-flops.
+In the bank, ``scan_stitch.tcl`` orders the flops of each chain by location
+after global placement and connects them. At the top,
+``flow/tcb/scan_order.tcl`` keeps the flops of one clock net (one clock
+gate's, or the ungated net's) together, orders the nets nearest first and
+each net's flops by location, and puts a DLLx1 lockup latch, open while the
+clock is low and clocked from the launching flop's net, wherever a chain
+passes to another net (447 latches in run 12). The next branch may then take
+its edge up to half a period after the launching one without a hold miss on
+the shift path. A chain never ends on a synchronizer's first stage. ``SDFH``
+has only an inverted output, so each chain inverts at every stage. The reset
+synchronizers keep their non-scan flops.
 
 Constraints
 -----------
@@ -222,15 +230,23 @@ own registers, clock gates and SRAMs hang on a branch that leaves the trunk
 registers sit the bank's own mean insertion (written by the bank's slow view
 session) behind its clock pin, so the stage compares the two means and adds
 BUFx4 stages ahead of the earlier branch until they agree within half a
-stage.
+stage. Before that, ``flow/tcb/clock_balance.tcl`` balances the tree below
+the tap: walking down from the tap, a branch whose latest sink is more than
+25 ps before the target gets a chain of BUFx4 buffers at its input, a stage
+counted at 30 ps, in four rounds; the target is the 98th percentile of the
+sinks' arrivals before balancing. It delays branches, not single sinks, so a
+sink on the root net itself keeps its arrival.
 
 Routing and the final stage
 ---------------------------
 
 Global routing runs on M2 to M6 in the bank and M2 to M7 at the top, with the
 clock on M4 and above. The stage repairs design rules and timing on the
-global-route parasitics and routes again what moved. Detailed routing runs
-to no violations. The final stage places filler, writes the database, DEF,
+global-route parasitics and routes again what moved. In the bank, detailed
+routing runs to no violations. At the top (``flow/tcb/detail_route.tcl``)
+the router stops after its first iteration in this first full pass and the
+stage saves what it has, violations included, because each iteration there
+takes about an hour; the top's routing is not closed. The final stage places filler, writes the database, DEF,
 Verilog (with and without supplies) and the constraints, then extracts the
 parasitics with the kit's rules and reports timing on them. The GDS is merged
 by the flow's own KLayout step from the final DEF, with the bank's GDS for

@@ -244,7 +244,8 @@ if args.level == "tcb":
                 if box_um(inst.getBBox())[2] <= zone_x - SPILL_UM
                 and not overlaps(box_um(inst.getBBox()), pocket)
                 and not is_repeater(inst)]
-    report("far west holds only repeaters", f"{len(far_west)} other cells west of {zone_x - SPILL_UM:.1f} um",
+    example = f" (e.g. {far_west[0]})" if far_west else ""
+    report("far west holds only repeaters", f"{len(far_west)} other cells west of {zone_x - SPILL_UM:.1f} um{example}",
            not far_west)
 
     # pins by edge
@@ -397,6 +398,13 @@ def driver_of(net):
     return None
 
 
+def is_lockup(iterm):
+    """A scan lockup latch's data input, which a chain passes through."""
+    inst = iterm.getInst()
+    return (iterm.getMTerm().getName() == "D" and inst.getMaster().getName().startswith("DLL")
+            and inst.getName().startswith("scan_lockup_"))
+
+
 def fanout(net):
     """The loads and output ports that a net reaches, itself or through repeaters."""
     loads, ports, seen, pending = [], set(), set(), [net]
@@ -409,7 +417,7 @@ def fanout(net):
         for iterm in net.getITerms():
             if not iterm.isInputSignal():
                 continue
-            if is_repeater(iterm.getInst()):
+            if is_repeater(iterm.getInst()) or is_lockup(iterm):
                 pending += [out.getNet() for out in iterm.getInst().getITerms() if out.isOutputSignal()]
             else:
                 loads.append(iterm)
