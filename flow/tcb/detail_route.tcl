@@ -4,8 +4,9 @@
 # violation within one working day: at the top each iteration takes about an
 # hour (runs 11 and 12) and the violations were still falling when run 11's
 # second iteration was stopped. The bank routes clean with the same script
-# and no limit (flow/common/detail_route.tcl). TOP_ROUTE_ITERATIONS sets the
-# limit; 0 lets the router run to its own end.
+# and no limit (flow/common/detail_route.tcl). 'iterations' is the limit;
+# 0 lets the router run to its own end.
+set iterations 1
 source flow/common/stage.tcl
 set ::clock_tree_built 1
 open_stage
