@@ -44,7 +44,9 @@ Test
 both resets bypass their synchronizers. Both are held low in functional
 operation. The chains are listed below. Every chain inverts at each scan flop,
 because the kit's scan flop has only an inverted output, so a chain of odd
-length returns its pattern inverted.
+length returns its pattern inverted. The top's ``core_clk`` chains hold 447
+lockup latches (DLLx1, open while the clock is low) where a chain passes from
+one clock branch to another; they add no shift cycle and do not invert.
 
 .. list-table::
    :header-rows: 1

@@ -121,6 +121,15 @@ stage's own report. Area is the standard-cell area reported by the stage.
      - 0
      - 37,886 after the first pass
      - 70,227
+   * - 12
+     - ``tcb``
+     - global route; detailed route's first iteration unfinished
+     - -77.8
+     - -0.49
+     - -4.6
+     - 0
+     - not reached
+     - 69,940
 
 Records:
 
@@ -137,3 +146,4 @@ Records:
    009_bank_sram_hold
    010_bank_signoff_pass
    011_top_first_pass
+   012_top_lockups_balance

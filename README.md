@@ -15,20 +15,21 @@ the queues, arbiters and crossbar in the band above the pin edge at the
 south. The top's layout is in `doc/images/` with its run.
 
 The design is **not signed off**. The bank signs off (`SIGNOFF PASS tcb_bank`,
-run 10). The top has been taken through its scripted clock tree, global
-route and detailed routing once (run 11), and the RTL is frozen (see
-below). The top's sign-off run and the checks across the hierarchy are the
-next work.
+run 10). The top has been taken through placement, its clock tree and global
+route twice (runs 11 and 12); its detailed routing has not finished an
+iteration in either run, so the top has no GDS and no sign-off run yet, and
+the checks across the hierarchy, which read the routed top, have not run. The
+RTL is frozen (see below).
 
 ## Targets and measured results
 
-Figures are from the runs named, built with the flow of commit 13adb17 (the bank) and as run 11 records (the top). Timing is at SS
-(0.63 V, 100 C) for setup and FF for hold, with 5% derates and the
-specification's uncertainties. "Sign-off" figures come from `signoff run`
-on the final database with extracted parasitics, in both modes. The top has
-been taken through global and detailed routing once (run 11); its sign-off
-run has not been made yet, so its figures are the flow's own, at the stage
-named.
+Figures are from the runs named: the bank from run 10, built with the flow
+of commit 13adb17; the top from run 12, built with the flow of commit
+1d49fa8 up to global route. Timing is at SS (0.63 V, 100 C) for setup and FF
+for hold, with 5% derates and the specification's uncertainties. "Sign-off"
+figures come from `signoff run` on the final database with extracted
+parasitics, in both modes. The top's figures are the flow's own, at the
+stage named, on the flow's constraints.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -37,18 +38,20 @@ named.
 | Bank sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/tcb_bank.toml --record`, run 10 |
 | Bank setup and hold, both modes | met | setup +54.6 ps, hold +6.6 ps | same run |
 | Bank DRC, LVS, slew, IR drop (0.7% share) | clean, 0.7% | clean, clean, clean, 0.39% | same run |
-| Top setup, func, SS | met | -39.2 ps, TNS -0.48 ns, flow constraints | global route, run 11 |
-| Top hold, FF | met | -175 ps on scan paths, flow constraints | global route, run 11 |
-| Top routing | no overflow | 0 overflow at global route | run 11 |
-| `core_clk` insertion, every register | at most 595 ps | top registers 762 ps mean, 900 ps max; bank registers about 786 ps | `clock_tree_check.py`, top's tree stage, run 11 |
-| `core_clk` skew, every register | at most 100 ps | 352 ps over the top's own registers; 35 ps inside the bank | same, and `make clock-tree-tcb_bank`, run 10 |
-| Clock to each bank pin / inside the bank (plan) | 340 ps / 200 ps | 588 ps / 214 ps | runs 11 and 10 |
+| Top sign-off, every check, both modes | SIGNOFF PASS | not run: the top has no routed database yet | run 12 |
+| Top setup, func, SS | met | -77.8 ps (TNS -0.49 ns) on the hull's input clock gate's enable, flow constraints | global route, run 12 |
+| Top hold, FF | met | -4.6 ps, flow constraints, after 14,129 hold buffers at the tree stage | global route, run 12 |
+| Top routing | no overflow, no violations | 0 overflow at global route; detailed route not finished | run 12 |
+| `core_clk` insertion, every register | at most 595 ps | top registers 850 ps mean, 886 ps max; bank registers about 860 ps | `clock_tree_check.py --db`, top's tree stage, run 12 |
+| `core_clk` skew, every register | at most 100 ps | 337 ps over the top's own registers, 77.5 ps without the two reset synchronizer flops; 35 ps inside the bank | same, and `make clock-tree-tcb_bank`, run 10 |
+| Clock to each bank pin / inside the bank (plan) | 340 ps / 200 ps | 662 ps / 214 ps | runs 12 and 10 |
 | SLVT share | at most 28% | bank 8.3%, top (placed) 11.9% | `check_vt.py`, runs 10 and 11 |
 | Bank utilization at start | 53% | 53.6% | `make check-floorplan-tcb_bank` |
 | Channels between banks and to the die edge | at most 12 um | 6.0 um | `check_floorplan.py` |
+| Far west of the top holds only repeaters (plan) | only repeaters | 79 logic cells spilled there by placement | `check_floorplan.py`, placed top, run 12 |
 | R and C estimates against extraction, per layer | within 5% | bank: R within 3.1%, C within 3.6%; top not yet extracted | `make check-rc-tcb_bank`, run 10 |
-| Setup endpoints within 30 ps of tree-stage slack after route | at least 95% | bank 67.1%, no failure after route that met the tree stage | `make check-slack-tcb_bank`, run 10 |
-| Scan shift through every chain | every chain | bank: 2 chains of 974 flops; top with its banks (placed): 12 chains, 22,963 flops | `make check-scan-tcb_bank`, run 10; `make check-scan-tcb`, run 11 |
+| Setup endpoints within 30 ps of tree-stage slack after route | at least 95% | bank 67.1%, no failure after route that met the tree stage; top not routed | `make check-slack-tcb_bank`, run 10 |
+| Scan shift through every chain | every chain | bank: 2 chains of 974 flops; top with its banks (placed, 447 lockup latches): 12 chains, 22,963 flops | `make check-scan-tcb_bank`, run 10; `check_scan.py`, run 12 |
 | Four-state: no control output unknown after reset | none | none, both levels, RTL and synthesized netlists | `make check-four-state`, `check-four-state-netlist` |
 | Coverage (from RTL freeze) | 90% of lines and branches | bank 100% and 100%, top 100% and 99.5% | `signoff run --only coverage` |
 | Mutants | 85% overall, 70% in control | bank 96.7%; top 28 of 30 | `signoff run --only mutants` |
@@ -63,16 +66,20 @@ The RTL is frozen at commit bc4d530, its last change, after the first full pass
 review or a failing test, and the change and its reason go into `runs/`.
 Coverage joined CI at the freeze: `make test` runs `signoff run --only
 lock,design,bench,coverage,mutants` at both levels. Lines and branches were
-100% and 100% in the bank and 100% and 99.5% at the top. The first full pass
-already names one reason for a later change: the wave launch's block path
-misses setup at the top by 39 ps.
+100% and 100% in the bank and 100% and 99.5% at the top. Run 11 named one
+candidate for a later change, the wave launch's path from its input port
+(-39 ps at global route). It runs from the port, whose budget counts from
+the mean clock arrival, into registers that run 11's tree clocked 207 ps
+before that mean; with run 12's balanced tree the same path is at -17 ps.
+No RTL change has been made for it: whether one is needed depends on the
+tree.
 
 ## What is closed and what is open
 
 Closed:
 
-- The specification, interface specification, design review table (now
-  with the three cases R13 to R15), flow and integration notes.
+- The specification, interface specification, design review table (with
+  the cases R13 to R15), flow and integration notes.
 - The RTL of both levels at full size, frozen; the reference model; the
   self-checking testbench of 12 runs, including `wave_full` and
   `close_order`, with a protocol assertion on the bench's own drivers.
@@ -80,29 +87,42 @@ Closed:
   extraction; the constraints of both levels and modes.
 - The bank from RTL to GDS and hand-off views: `SIGNOFF PASS tcb_bank`
   (run 10), recorded in `runs/signoff.csv`.
-- The top through global placement, its scripted clock trunk, global route
-  with no overflow, and detailed routing (run 11, see its record for where
-  it stands).
+- The top's scan chains, ordered by clock branch with 447 lockup latches;
+  the scan shift check passes all 12 chains of the placed top (run 12).
+- The top through placement, its scripted trunk, a balancing pass below the
+  tap and global route with no overflow (run 12).
 - The project's checks: scan shift, four-state, floorplan, SLVT, R and C
   correlation, slack correlation, clock insertion and skew, flat timing,
   each with a target that shows it failing on a bad input.
 
-Open, each with its figure in `signoff/pending`:
+Open, each with its figure in `signoff/pending` where it has one:
 
-- The top's final stage, GDS and whole sign-off run, and the flat timing
-  and clock checks on the routed hierarchy. `make signoff` has not yet run
-  from a clean checkout in one go; the levels were built stage by stage in
-  runs 6 to 11.
-- The clock: insertion, skew and both plan budgets are missed. The trunk
-  to the far banks takes about 510 ps on M5-estimated wires and was not
-  routed on M7, and the tool's tree below the tap is seven levels deep above
-  the clock gates, which spreads the top's registers over 350 ps. A trunk
-  held on M7 and a shallower, script-built tree below the tap are the next
-  attempt.
-- Top timing after the tree: setup -39 ps on the wave launch's new block
-  path, and hold on scan paths between registers whose clocks differ by up
-  to 350 ps, which the repair cannot fix while the flow also times those
-  paths at 1 GHz.
+- The top's detailed routing. Its first iteration ran for over 90 minutes
+  in run 12 without finishing (37,886 violations after the first iteration
+  in run 11), so the top has no final stage, no GDS and no sign-off run in
+  either mode, and the flat timing, the flat clock check and the top's R/C,
+  slack and SLVT checks on the routed top have not run. The stage now stops
+  the router after its first iteration (`flow/tcb/detail_route.tcl`), so
+  that the first pass reaches the GDS with its violations.
+- `make signoff` has not run from a clean checkout in one go; the levels
+  were built stage by stage in runs 6 to 12.
+- Hold at the top's input ports: about 7,000 of the tree stage's 14,129
+  hold buffers sit on the 512 bits of `hs_data`, whose registers are
+  clocked 98 ps after the ports' reference register at FF, of which about
+  57 ps is the 5% derates on a 550 ps clock path and the rest the buffers of
+  the balancing pass speeding up more than wires from SS to FF (run 12).
+  They crowd the hull's input registers, where the router stalls.
+- The clock: insertion, skew and both plan budgets are missed (run 12:
+  886 ps, 337 ps, 662 ps). The trunk to the far banks takes about 510 ps on
+  M5-estimated wires and was not routed on M7. Without the two reset
+  synchronizer flops, which hang near the clock port, the top's registers
+  lie within 77.5 ps at the tree stage.
+- Top timing after global route: setup -77.8 ps at the hull's input clock
+  gate's enable, whose gate sees its clock 260 ps before the reference
+  register; cloning the gates recovered most of it in a trial (-29 ps, run
+  12), not yet in the flow.
+- The far west of the top holds 79 logic cells that placement spilled
+  there, against the plan's repeaters only.
 - The slack correlation from the tree stage to the routed bank (67.1%).
 - `tcb:size` and the two locked planned sizes, as before.
 - Surviving mutants with no test that follows from the specification: the
