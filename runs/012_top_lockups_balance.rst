@@ -175,6 +175,14 @@ The reset synchronizer flops of ``core_clk`` hang on
 southwest corner, fed back from the trunk through three wire buffers; the
 balancing walk starts below the tap and does not see them.
 
+.. image:: ../doc/images/tcb_global_route_run12.png
+
+The top after global route (``scripts/layout_picture.tcl`` on
+``5_1_grt.odb``): the four banks in the east, the logic in the spine and the
+zone west of the banks, the descriptor and patch-constant SRAMs at the
+zone's west side, and the far west empty but for the trunk's repeaters, as
+the plan has it.
+
 Detailed route
 --------------
 

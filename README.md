@@ -12,7 +12,8 @@ the top `tcb`, which holds four copies of the hardened bank partition
 
 The routed bank (run 10): the four SRAMs in facing pairs at the north edge,
 the queues, arbiters and crossbar in the band above the pin edge at the
-south. The top's layout is in `doc/images/` with its run.
+south. The top after global route (run 12) is in
+`doc/images/tcb_global_route_run12.png`.
 
 The design is **not signed off**. The bank signs off (`SIGNOFF PASS tcb_bank`,
 run 10). The top has been taken through placement, its clock tree and global
