@@ -194,21 +194,61 @@ first iteration on 12 threads passed 50% after 16 minutes::
    Completing 50% with 18851 violations.
    elapsed time = 00:16:24, memory = 30364.64 (MB).
 
-and then did not report again for over 90 minutes, at 35 GB of memory, when
-this record was written. The run was still going; it ends with the working
-session, so no final stage, GDS or sign-off run came out of it. A first
-attempt at the stage had stopped at once on a missing variable in the new
-script (fixed in commit 9c8c5bd), and an earlier one, without the iteration
-limit, was stopped at 50% of its first iteration to add the limit.
+and then did not report again for 100 minutes, at 35 GB of memory. It was
+stopped there, since its final stage, GDS and sign-off run could no longer
+end within the working day, and the machine went to the trial below. So the
+top has no routed database from this run. A first attempt at the stage had
+stopped at once on a missing variable in the new script (fixed in commit
+9c8c5bd), and an earlier one, without the iteration limit, was stopped at
+50% of its first iteration to add the limit.
+
+A trial balanced at FF
+----------------------
+
+To test whether the SS balance was the cause of the input ports' hold, the
+tree stage ran once more on the same placement with the balancing pass
+reading the FF arrivals (early, derated) and counting a stage at 16 ps, with
+branches more than 15 ps early padded:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Balanced at SS (this run)
+     - Balanced at FF (trial)
+   * - FF arrivals of the top's sinks below the tap, before / after
+     - not measured
+     - 406.6-574.1 ps / 496.2-561.2 ps
+   * - hold endpoints found
+     - 4,057
+     - 4,484
+   * - hold buffers
+     - 14,129
+     - 13,468
+   * - setup after repair, the hull's input gate's enable
+     - -98.6 ps
+     - -84.1 ps
+
+The count barely moved, and the endpoints that the repair's log names moved
+from the hull's input registers to the request skid registers of domain 1
+(512 of 822 samples). The hold misses therefore follow the input ports, not
+the corner the tree was balanced at: each port's budget counts from the
+reference register's early-derated clock and the capture register's clock
+is late-derated, so even with every register clocked alike a port path at
+FF starts about 10% of the insertion delay (about 55 ps of 550 ps) behind,
+plus the 8 ps uncertainty and the flop's hold time, while its own path is a
+buffer or two. About four hold buffers on each of some 4,000 port-fed
+registers is what both runs inserted. A shorter insertion is the one lever
+in the design's hands; whether the sign-off's timing credits the shared
+part of a port's reference clock path was not checked.
 
 What follows
 ------------
 
 - The hold buffers on the input ports are the largest single cause of the
-  top's crowding. A shorter clock (the trunk on M7, fewer levels below the
-  tap) shrinks the derates' share; balancing against both corners, or with
-  delay cells whose corner spread matches the branches they pad, shrinks the
-  rest.
+  top's crowding, and they scale with the insertion delay through the
+  derates. A shorter clock (the trunk on M7, fewer levels below the tap, no
+  padding of the whole tree up to its latest branch) is the lever.
 - Clone the clock gates of more than 64 registers before the tree is built,
   and delay single early registers, restricted to their own clock.
 - Judge those at global route by the hold buffer count and the crowding

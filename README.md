@@ -107,12 +107,14 @@ Open, each with its figure in `signoff/pending` where it has one:
   that the first pass reaches the GDS with its violations.
 - `make signoff` has not run from a clean checkout in one go; the levels
   were built stage by stage in runs 6 to 12.
-- Hold at the top's input ports: about 7,000 of the tree stage's 14,129
-  hold buffers sit on the 512 bits of `hs_data`, whose registers are
-  clocked 98 ps after the ports' reference register at FF, of which about
-  57 ps is the 5% derates on a 550 ps clock path and the rest the buffers of
-  the balancing pass speeding up more than wires from SS to FF (run 12).
-  They crowd the hull's input registers, where the router stalls.
+- Hold at the top's input ports: nearly all of the tree stage's 14,129
+  hold buffers sit on input ports' paths (about 7,000 on the 512 bits of
+  `hs_data`). A port's budget counts from a reference register's
+  early-derated clock and the capture's clock is late-derated, so at FF a
+  port path starts about 10% of the insertion delay behind (about 55 ps of
+  550 ps). Balancing the tree at FF instead of SS left the count at 13,468
+  (trial, run 12). They crowd the hull's input registers, where the router
+  stalls; a shorter insertion delay is the lever.
 - The clock: insertion, skew and both plan budgets are missed (run 12:
   886 ps, 337 ps, 662 ps). The trunk to the far banks takes about 510 ps on
   M5-estimated wires and was not routed on M7. Without the two reset
