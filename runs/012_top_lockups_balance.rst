@@ -106,7 +106,7 @@ Tree stage and global route
      - -4.6 ps
 
 The remaining hold endpoints are the input ports' paths. Of the endpoints
-that the hold repair's log names (one line every ten buffers), 712 of 844
+that the hold repair's log names (one line every ten iterations), 712 of 843
 are the hull's input registers ``u_hull.input_beat``, 76 the patch-constant
 write registers ``u_pc.access_data``, 25 the patch-constant SRAMs' write
 data and 27 the request skid registers; so about 7,000 of the 14,129 buffers
@@ -231,7 +231,7 @@ branches more than 15 ps early padded:
 
 The count barely moved, and the endpoints that the repair's log names moved
 from the hull's input registers to the request skid registers of domain 1
-(512 of 822 samples). The hold misses therefore follow the input ports, not
+(512 of 820 samples). The hold misses therefore follow the input ports, not
 the corner the tree was balanced at: each port's budget counts from the
 reference register's early-derated clock and the capture register's clock
 is late-derated, so even with every register clocked alike a port path at
