@@ -109,8 +109,8 @@ The remaining hold endpoints are the input ports' paths. Of the endpoints
 that the hold repair's log names (one line every ten iterations), 712 of 843
 are the hull's input registers ``u_hull.input_beat``, 76 the patch-constant
 write registers ``u_pc.access_data``, 25 the patch-constant SRAMs' write
-data and 27 the request skid registers; so about 7,000 of the 14,129 buffers
-went on the 512 bits of ``hs_data``. The port budgets count from the mean
+data and 27 the request skid registers; so most of the 14,129 buffers went
+on the 512 bits of ``hs_data``. The port budgets count from the mean
 arrival at the registers (a reference register in the middle of the tree),
 and the hull's input registers are clocked after it at FF::
 

@@ -108,8 +108,8 @@ Open, each with its figure in `signoff/pending` where it has one:
 - `make signoff` has not run from a clean checkout in one go; the levels
   were built stage by stage in runs 6 to 12.
 - Hold at the top's input ports: nearly all of the tree stage's 14,129
-  hold buffers sit on input ports' paths (about 7,000 on the 512 bits of
-  `hs_data`). A port's budget counts from a reference register's
+  hold buffers sit on input ports' paths, most of them on the 512 bits of
+  `hs_data`. A port's budget counts from a reference register's
   early-derated clock and the capture's clock is late-derated, so at FF a
   port path starts about 10% of the insertion delay behind (about 55 ps of
   550 ps). Balancing the tree at FF instead of SS left the count at 13,468
