@@ -17,8 +17,9 @@ south. The top after global route (run 12) is in
 
 The design is **not signed off**. The bank signs off (`SIGNOFF PASS tcb_bank`,
 run 10). The top has been taken through placement, its clock tree and global
-route twice (runs 11 and 12); its detailed routing has not finished an
-iteration in either run, so the top has no GDS and no sign-off run yet, and
+route twice (runs 11 and 12); its detailed routing has not run to its end
+in either (run 11 was stopped in its second iteration, run 12 in its first),
+so the top has no GDS and no sign-off run yet, and
 the checks across the hierarchy, which read the routed top, have not run. The
 RTL is frozen (see below).
 
@@ -98,7 +99,7 @@ Closed:
 
 Open, each with its figure in `signoff/pending` where it has one:
 
-- The top's detailed routing. Its first iteration ran for over 90 minutes
+- The top's detailed routing. Its first iteration ran for over 100 minutes
   in run 12 without finishing (37,886 violations after the first iteration
   in run 11), so the top has no final stage, no GDS and no sign-off run in
   either mode, and the flat timing, the flat clock check and the top's R/C,
