@@ -175,6 +175,10 @@ The reset synchronizer flops of ``core_clk`` hang on
 southwest corner, fed back from the trunk through three wire buffers; the
 balancing walk starts below the tap and does not see them.
 
+The SLVT check (``check_vt.py`` on the global-route database with the
+bank's final one) passes: 10.0% of the top's 91,735 cells, and 9.4% of the
+141,763 cells of the top with its four banks, against 28%.
+
 .. image:: ../doc/images/tcb_global_route_run12.png
 
 The top after global route (``scripts/layout_picture.tcl`` on

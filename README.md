@@ -47,7 +47,7 @@ stage named, on the flow's constraints.
 | `core_clk` insertion, every register | at most 595 ps | top registers 850 ps mean, 886 ps max; bank registers about 860 ps | `clock_tree_check.py --db`, top's tree stage, run 12 |
 | `core_clk` skew, every register | at most 100 ps | 337 ps over the top's own registers, 77.5 ps without the two reset synchronizer flops; 35 ps inside the bank | same, and `make clock-tree-tcb_bank`, run 10 |
 | Clock to each bank pin / inside the bank (plan) | 340 ps / 200 ps | 662 ps / 214 ps | runs 12 and 10 |
-| SLVT share | at most 28% | bank 8.3%, top (placed) 11.9% | `check_vt.py`, runs 10 and 11 |
+| SLVT share | at most 28% | bank 8.3%; top after global route 10.0% of 91,735 cells; top with its four banks 9.4% of 141,763 | `check_vt.py`, runs 10 and 12 |
 | Bank utilization at start | 53% | 53.6% | `make check-floorplan-tcb_bank` |
 | Channels between banks and to the die edge | at most 12 um | 6.0 um | `check_floorplan.py` |
 | Far west of the top holds only repeaters (plan) | only repeaters | 79 logic cells spilled there by placement | `check_floorplan.py`, placed top, run 12 |
