@@ -237,6 +237,23 @@ counted at 30 ps, in four rounds; the target is the 98th percentile of the
 sinks' arrivals before balancing. It delays branches, not single sinks, so a
 sink on the root net itself keeps its arrival.
 
+Before the top's tree is built, each clock gate of more than 64 registers is
+cloned, one clone for each 64 registers, each clone taking a strip of the
+registers ordered by x and standing at their centre. A gate above a deep tree
+of its own sees its clock well before its registers, and its enable loses
+that much of the period. The clones share the gate's clock, enable and test
+enable, so a scan chain that passes from one clone's registers to another's
+has no lockup latch there.
+
+The top's hold repair at the tree stage may use the kit's hold cells
+(HB1xp67 to HB4xp67 in LVT and RVT) as well as buffers; the platform's
+don't-use list bars them with every other xp67 cell, and the stage lifts the
+bar for the hold repair only. Nearly all of the top's hold misses are on
+input ports' paths, and HB4xp67 gives about twice a BUFx2's delay for its
+area, so far fewer cells crowd the pins (run 13: 5,434 in place of 14,129).
+The global-route stage, shared with the bank, repairs what is left with
+buffers.
+
 Routing and the final stage
 ---------------------------
 
@@ -246,7 +263,8 @@ global-route parasitics and routes again what moved. In the bank, detailed
 routing runs to no violations. At the top (``flow/tcb/detail_route.tcl``)
 the router stops after its first iteration in this first full pass and the
 stage saves what it has, violations included, because each iteration there
-takes about an hour; the top's routing is not closed. The final stage places filler, writes the database, DEF,
+takes close to an hour on 12 threads (run 13: 51 minutes for the first);
+the top's routing is not closed. The final stage places filler, writes the database, DEF,
 Verilog (with and without supplies) and the constraints, then extracts the
 parasitics with the kit's rules and reports timing on them. The GDS is merged
 by the flow's own KLayout step from the final DEF, with the bank's GDS for

@@ -116,6 +116,59 @@ foreach sink $sinks {
   }
 }
 
+# Clock gates that drive more than 64 flops are cloned, one clone for each
+# 64 flops, each taking a strip of its flops ordered by x, so that each gate
+# stands close to its registers in the tree. A gate above a deep tree of its
+# own sees its clock well before its registers, and its enable loses that
+# much of the period (run 12: the hull's input gate of 530 registers missed
+# its enable's setup by 98 ps after repair, and by 36 ps once cloned).
+set gate_limit 64
+set clones 0
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach term [$gated getITerms] {
+    if { [$term isInputSignal] || [[$term getMTerm] getName] == "CLK" } {
+      if { [$term getInst] ne $inst } {
+        lassign [centre [$term getInst]] sx sy
+        lappend sinks [list $term $sx $sy]
+      }
+    }
+  }
+  set count [llength $sinks]
+  if { $count <= $gate_limit } {
+    continue
+  }
+  set groups [expr {int(ceil($count / double($gate_limit)))}]
+  set size [expr {int(ceil($count / double($groups)))}]
+  set sinks [lsort -integer -index 1 $sinks]
+  for { set group 1 } { $group < $groups } { incr group } {
+    set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set name [$inst getName]_clone_$group
+    set clone [odb::dbInst_create $block [$inst getMaster] $name]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block ${name}_gclk]
+    [$clone findITerm GCLK] connect $net
+    set xs 0
+    set ys 0
+    foreach member $members {
+      lassign $member term sx sy
+      $term connect $net
+      set xs [expr {$xs + $sx}]
+      set ys [expr {$ys + $sy}]
+    }
+    $clone setLocation [expr {int($xs / [llength $members])}] [expr {int($ys / [llength $members])}]
+    $clone setPlacementStatus PLACED
+    incr clones
+  }
+}
+puts "clock gate clones: $clones"
+
 # The tree is built for the logic branch, every net behind a clock gate and
 # the register clock. Unlisted nets would get no tree.
 set tree_nets [list [$logic_net getName] [[[$block findBTerm reg_clk] getNet] getName]]
@@ -203,7 +256,16 @@ puts [format "after balance: top registers %.1f ps, bank registers %.1f ps" $top
 # Setup is repaired to the tree stage's margin, which keeps what routing may
 # take; hold to its own margin at every loaded corner.
 repair_timing -setup -setup_margin $setup_margin(cts) -verbose
+# Hold is repaired with the kit's hold buffers (HB1xp67 to HB4xp67, LVT and
+# RVT) as well, which the platform's don't-use list bars with every other
+# xp67 cell. Nearly all of the top's hold misses are on input ports, whose
+# buffers crowd the pins (run 12: 14,129 BUFx2, up to 540 in one 10 um
+# square by the north edge); HB4xp67 gives about twice the delay of BUFx2
+# for its area. They are barred again after the repair.
+set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin(cts) -max_buffer_percent 50 -verbose
+set_dont_use $hold_cells
 detailed_placement
 global_connect
 
