@@ -261,10 +261,10 @@ Global routing runs on M2 to M6 in the bank and M2 to M7 at the top, with the
 clock on M4 and above. The stage repairs design rules and timing on the
 global-route parasitics and routes again what moved. In the bank, detailed
 routing runs to no violations. At the top (``flow/tcb/detail_route.tcl``)
-the router stops after its first iteration in this first full pass and the
-stage saves what it has, violations included, because each iteration there
-takes close to an hour on 12 threads (run 13: 51 minutes for the first);
-the top's routing is not closed. The final stage places filler, writes the database, DEF,
+the router stops after its second iteration in this first full pass and
+the stage saves what it has, violations included, because each iteration
+there takes close to an hour on 12 threads (run 13: 51 minutes for the
+first); the top's routing is not closed. The final stage places filler, writes the database, DEF,
 Verilog (with and without supplies) and the constraints, then extracts the
 parasitics with the kit's rules and reports timing on them. The GDS is merged
 by the flow's own KLayout step from the final DEF, with the bank's GDS for

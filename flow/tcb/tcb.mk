@@ -90,8 +90,9 @@ STAMP_top_place := $(TOP_COMMON) $(ROOT)/flow/tcb/place.tcl $(ROOT)/flow/tcb/sca
 STAMP_top_cts := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(BANK_VIEWS)/tcb_bank_insertion.txt $(ROOT)/flow/tcb/cts.tcl $(ROOT)/flow/tcb/clock_balance.tcl $(ROOT)/flow/common/sram_clocks.tcl
 STAMP_top_grt := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/common/global_route.tcl
 STAMP_top_route := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/tcb/detail_route.tcl
+STAMP_top_names := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/tcb/net_names.tcl
 STAMP_top_final := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/common/final.tcl
-TOP_STAMPS := $(foreach stage,synth floorplan macros pins pdn scan place cts grt route final,$(STAMPS)/top_$(stage).sha)
+TOP_STAMPS := $(foreach stage,synth floorplan macros pins pdn scan place cts grt route names final,$(STAMPS)/top_$(stage).sha)
 $(TOP_STAMPS): $(STAMPS)/top_settings.txt | $(TOP_BANK_LIB) $(TOP_BANK_LEF)
 
 $(TOP_RESULTS)/2_1_floorplan.odb: $(TOP_RESULTS)/1_synth.v $(STAMPS)/top_floorplan.sha $(PLATFORM_CONFIG)
@@ -124,7 +125,12 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(STAMPS)/top_grt.sha $(PLA
 $(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(STAMPS)/top_route.sha $(PLATFORM_CONFIG)
 	export MACRO_LIBS="$(TOP_ROUTED_LIBS)"; $(call top_stage,flow/tcb/detail_route.tcl)
 
-$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_2_route.odb $(STAMPS)/top_final.sha $(PLATFORM_CONFIG)
+# nets that share an instance's name are renamed, which a Verilog netlist
+# requires
+$(TOP_RESULTS)/5_3_names.odb: $(TOP_RESULTS)/5_2_route.odb $(STAMPS)/top_names.sha $(PLATFORM_CONFIG)
+	export MACRO_LIBS="$(TOP_ROUTED_LIBS)"; $(call top_stage,flow/tcb/net_names.tcl)
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_3_names.odb $(STAMPS)/top_final.sha $(PLATFORM_CONFIG)
 	export MACRO_LIBS="$(TOP_ROUTED_LIBS)"; $(call top_stage,flow/common/final.tcl)
 
 # GDS by the flow's own KLayout merge, with the bank's GDS for its instances
