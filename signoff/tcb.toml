@@ -26,6 +26,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches on the scan chains where a chain passes from one clock branch to another (flow/tcb/scan_order.tcl); they feed only scan inputs"
 
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register map's writable fields are at most 8 bits wide, in bits 7 to 0 (interface specification, Register map); bits 31 to 8 of the write data are not stored"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tcb_func.sdc"]

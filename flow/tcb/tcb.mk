@@ -15,12 +15,16 @@ TOP_MACRO_LEFS = $(TOP_BANK_LEF) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATF
 TOP_MACRO_LIBS = $(TOP_BANK_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 TOP_ROUTED_LIBS = $(BANK_VIEWS)/tcb_bank_slow.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 
+# ADDITIONAL_LEFS on make's command line replaces the list to which the
+# platform adds the LEFs of the other threshold flavours, so they are named
+# here; without them the GDS merge left every RVT and SLVT cell out (run 13).
+TOP_VT_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/tcb/config.mk \
   TCB_ROOT=$(ROOT) \
   VERILOG_FILES="$(TOP_RTL)" \
   SDC_FILE=$(TOP_SDC) \
-  ADDITIONAL_LEFS="$(TOP_MACRO_LEFS)" \
+  ADDITIONAL_LEFS="$(TOP_MACRO_LEFS) $(TOP_VT_LEFS)" \
   ADDITIONAL_LIBS="$(TOP_MACRO_LIBS)" \
   WORK_HOME=$(TOP) \
   RESULTS_DIR=$(TOP_RESULTS) \
@@ -134,7 +138,8 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_3_names.odb $(STAMPS)/top_final.sha
 	export MACRO_LIBS="$(TOP_ROUTED_LIBS)"; $(call top_stage,flow/common/final.tcl)
 
 # GDS by the flow's own KLayout merge, with the bank's GDS for its instances
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.gds
+STAMP_top_gds := $(ROOT)/flow/tcb/tcb.mk
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.gds $(STAMPS)/top_gds.sha
 	$(TOP_ORFS) ADDITIONAL_GDS=$(BANK_RESULTS)/6_final.gds do-klayout_tech do-klayout do-gds-merged
 	cp $(TOP_RESULTS)/6_1_merged.gds $@
 
