@@ -264,11 +264,16 @@ routing runs to no violations. At the top (``flow/tcb/detail_route.tcl``)
 the router stops after its second iteration in this first full pass and
 the stage saves what it has, violations included, because each iteration
 there takes close to an hour on 12 threads (run 13: 51 minutes for the
-first); the top's routing is not closed. The final stage places filler, writes the database, DEF,
+first); the top's routing is not closed. A stage of the top's own
+(``flow/tcb/net_names.tcl``) then renames every net that shares an
+instance's name, since the scripted trunk and balancing buffers name their
+output nets after themselves and a Verilog netlist allows no such pair. The final stage places filler, writes the database, DEF,
 Verilog (with and without supplies) and the constraints, then extracts the
 parasitics with the kit's rules and reports timing on them. The GDS is merged
 by the flow's own KLayout step from the final DEF, with the bank's GDS for
-its instances at the top.
+its instances at the top. The top names the LEFs of the RVT and SLVT cells
+to that step itself, since its list of macro LEFs on make's command line
+replaces the list to which the platform adds them.
 
 Hand-off views
 --------------

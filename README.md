@@ -12,22 +12,20 @@ the top `tcb`, which holds four copies of the hardened bank partition
 
 The routed bank (run 10): the four SRAMs in facing pairs at the north edge,
 the queues, arbiters and crossbar in the band above the pin edge at the
-south. The top after global route (run 12) is in
-`doc/images/tcb_global_route_run12.png`.
+south. The routed top (run 13, 8,126 routing violations left) is in
+`doc/images/tcb_routed_run13.png`.
 
 The design is **not signed off**. The bank signs off (`SIGNOFF PASS tcb_bank`,
-run 10). The top has been taken through placement, its clock tree and global
-route twice (runs 11 and 12); its detailed routing has not run to its end
-in either (run 11 was stopped in its second iteration, run 12 in its first),
-so the top has no GDS and no sign-off run yet, and
-the checks across the hierarchy, which read the routed top, have not run. The
+run 10). The top reached GDS for the first time in run 13, with its
+detailed routing stopped after two iterations and 8,126 routing violations
+left, and had its first whole sign-off run, which fails (see below). The
 RTL is frozen (see below).
 
 ## Targets and measured results
 
 Figures are from the runs named: the bank from run 10, built with the flow
-of commit 13adb17; the top from run 12, built with the flow of commit
-1d49fa8 up to global route. Timing is at SS (0.63 V, 100 C) for setup and FF
+of commit 13adb17; the top from run 13, built with the flow of commit
+480b0fb (its placement from run 12, which that flow leaves unchanged). Timing is at SS (0.63 V, 100 C) for setup and FF
 for hold, with 5% derates and the specification's uncertainties. "Sign-off"
 figures come from `signoff run` on the final database with extracted
 parasitics, in both modes. The top's figures are the flow's own, at the
@@ -40,26 +38,26 @@ stage named, on the flow's constraints.
 | Bank sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/tcb_bank.toml --record`, run 10 |
 | Bank setup and hold, both modes | met | setup +54.6 ps, hold +6.6 ps | same run |
 | Bank DRC, LVS, slew, IR drop (0.7% share) | clean, 0.7% | clean, clean, clean, 0.39% | same run |
-| Top sign-off, every check, both modes | SIGNOFF PASS | not run: the top has no routed database yet | run 12 |
-| Top setup, func, SS | met | -77.8 ps (TNS -0.49 ns) on the hull's input clock gate's enable, flow constraints | global route, run 12 |
-| Top hold, FF | met | -4.6 ps, flow constraints, after 14,129 hold buffers at the tree stage | global route, run 12 |
-| Top routing | no overflow, no violations | 0 overflow at global route; detailed route not finished | run 12 |
-| `core_clk` insertion, every register | at most 595 ps | top registers 850 ps mean, 886 ps max; bank registers about 860 ps | `clock_tree_check.py --db`, top's tree stage, run 12 |
-| `core_clk` skew, every register | at most 100 ps | 337 ps over the top's own registers, 77.5 ps without the two reset synchronizer flops; 35 ps inside the bank | same, and `make clock-tree-tcb_bank`, run 10 |
-| Clock to each bank pin / inside the bank (plan) | 340 ps / 200 ps | 662 ps / 214 ps | runs 12 and 10 |
-| SLVT share | at most 28% | bank 8.3%; top after global route 10.0% of 91,735 cells; top with its four banks 9.4% of 141,763 | `check_vt.py`, runs 10 and 12 |
+| Top sign-off, every check, both modes | SIGNOFF PASS | fails: setup, hold, slew and the layout checks (see below and `runs/013_top_hold_cells.rst`) | `signoff run signoff/tcb.toml --record`, run 13 |
+| Top setup and hold, sign-off | met | setup -64.2 ps at SS (672 endpoints, `pc_wr_data` into `u_pc.access_data` worst); hold -56.3 ps at FF (6 endpoints, `pc_rst` worst), -11.6 ps in shift | same run |
+| Top slew | at most 320 ps | 405 pins over at SS, worst 455 ps | same run |
+| Top routing | no overflow, no violations | 0 overflow at global route; 8,126 violations left after two detailed-route iterations | run 13 |
+| `core_clk` insertion, every register | at most 595 ps | 776 ps max, 730 ps mean over all 22,927 sinks, banks included | `make clock-tree` (flat, extracted), run 13 |
+| `core_clk` skew, every register | at most 100 ps | 404 ps; 111 ps without the two reset synchronizer flops (665 to 776 ps); 37 ps inside each bank | same |
+| Clock to each bank pin / inside the bank (plan) | 340 ps / 200 ps | 548 to 560 ps / 215 to 217 ps | same |
+| SLVT share | at most 28% | bank 8.3%; routed top 10.7% of 84,176 cells; top with its four banks 9.8% of 134,204 | `make check-vt-tcb`, run 13 |
 | Bank utilization at start | 53% | 53.6% | `make check-floorplan-tcb_bank` |
 | Channels between banks and to the die edge | at most 12 um | 6.0 um | `check_floorplan.py` |
 | Far west of the top holds only repeaters (plan) | only repeaters | 79 logic cells spilled there by placement | `check_floorplan.py`, placed top, run 12 |
-| R and C estimates against extraction, per layer | within 5% | bank: R within 3.1%, C within 3.6%; top not yet extracted | `make check-rc-tcb_bank`, run 10 |
-| Setup endpoints within 30 ps of tree-stage slack after route | at least 95% | bank 67.1%, no failure after route that met the tree stage; top not routed | `make check-slack-tcb_bank`, run 10 |
-| Scan shift through every chain | every chain | bank: 2 chains of 974 flops; top with its banks (placed, 447 lockup latches): 12 chains, 22,963 flops | `make check-scan-tcb_bank`, run 10; `check_scan.py`, run 12 |
+| R and C estimates against extraction, per layer | within 5% | bank: R within 3.1%, C within 3.6%; top: R within 1.8% on every layer, C within 4.3% on M2 and M3 but -12.0% on M4, +10.2% on M5, -16.2% on M6 and +20.2% on M7 | `make check-rc-tcb_bank`, run 10; `make check-rc-tcb`, run 13 |
+| Setup endpoints within 30 ps of tree-stage slack after route | at least 95% | bank 67.1%, no failure after route that met the tree stage; top 62.8%, 197 of 216 setup failures after route had 30 ps at the tree stage, and 10 of 13 hold failures had 10 ps | `make check-slack-tcb_bank`, run 10; `make check-slack-tcb`, run 13 |
+| Scan shift through every chain | every chain | bank: 2 chains of 974 flops; routed top with its banks (447 lockup latches): 12 chains, 53 items passed | `make check-scan-tcb_bank`, run 10; `make check-scan-tcb SCAN_STAGE=6_final`, run 13 |
 | Four-state: no control output unknown after reset | none | none, both levels, RTL and synthesized netlists | `make check-four-state`, `check-four-state-netlist` |
 | Coverage (from RTL freeze) | 90% of lines and branches | bank 100% and 100%, top 100% and 99.5% | `signoff run --only coverage` |
 | Mutants | 85% overall, 70% in control | bank 96.7%; top 28 of 30 | `signoff run --only mutants` |
 | Bank cells | about 21,000 (estimate) | 8,332 after synthesis at `QUEUE_DEPTH` 12 | synthesis |
 | Top cells | about 17,000 (estimate) | 62,257 logic cells, 65,186 after synthesis | `signoff run --only size` |
-| Flat timing across the hierarchy | met | not run: needs the routed top's netlist and parasitics | `make flat-timing` |
+| Flat timing across the hierarchy | met | func: setup -73.8 ps at SS (751 endpoints, TNS -23.3 ns), hold -66.5 ps at SS and -56.3 ps at FF (6 endpoints); shift met at both corners | `make flat-timing`, run 13 |
 
 ## RTL freeze
 
@@ -92,42 +90,44 @@ Closed:
 - The top's scan chains, ordered by clock branch with 447 lockup latches;
   the scan shift check passes all 12 chains of the placed top (run 12).
 - The top through placement, its scripted trunk, a balancing pass below the
-  tap and global route with no overflow (run 12).
+  tap, cloned clock gates and global route with no overflow, and to GDS
+  with its routing unfinished (run 13).
 - The project's checks: scan shift, four-state, floorplan, SLVT, R and C
   correlation, slack correlation, clock insertion and skew, flat timing,
   each with a target that shows it failing on a bad input.
 
 Open, each with its figure in `signoff/pending` where it has one:
 
-- The top's detailed routing. Its first iteration ran for over 100 minutes
-  in run 12 without finishing (37,886 violations after the first iteration
-  in run 11), so the top has no final stage, no GDS and no sign-off run in
-  either mode, and the flat timing, the flat clock check and the top's R/C,
-  slack and SLVT checks on the routed top have not run. The stage now stops
-  the router after its first iteration (`flow/tcb/detail_route.tcl`), so
-  that the first pass reaches the GDS with its violations.
+- The top's detailed routing: the stage stops the router after two
+  iterations (81 minutes for the second), which left 8,126 violations
+  (4,219 on M2, 953 shorts) in run 13. The top's first whole sign-off run
+  therefore fails on its layout (see `runs/013_top_hold_cells.rst`), as
+  it does on timing.
 - `make signoff` has not run from a clean checkout in one go; the levels
-  were built stage by stage in runs 6 to 12.
-- Hold at the top's input ports: nearly all of the tree stage's 14,129
-  hold buffers sit on input ports' paths, most of them on the 512 bits of
-  `hs_data`. A port's budget counts from a reference register's
-  early-derated clock and the capture's clock is late-derated, so at FF a
-  port path starts about 10% of the insertion delay behind (about 55 ps of
-  550 ps). Balancing the tree at FF instead of SS left the count at 13,468
-  (trial, run 12). They crowd the hull's input registers, where the router
-  stalls; a shorter insertion delay is the lever.
-- The clock: insertion, skew and both plan budgets are missed (run 12:
-  886 ps, 337 ps, 662 ps). The trunk to the far banks takes about 510 ps on
-  M5-estimated wires and was not routed on M7. Without the two reset
-  synchronizer flops, which hang near the clock port, the top's registers
-  lie within 77.5 ps at the tree stage.
-- Top timing after global route: setup -77.8 ps at the hull's input clock
-  gate's enable, whose gate sees its clock 260 ps before the reference
-  register; cloning the gates recovered most of it in a trial (-29 ps, run
-  12), not yet in the flow.
+  were built stage by stage in runs 6 to 13.
+- Top timing at sign-off (run 13): setup -64.2 ps at SS over 672
+  endpoints, most on input ports' paths (`pc_wr_data` into
+  `u_pc.access_data` worst); hold -56.3 ps at FF over 6 endpoints, worst
+  at `pc_rst`, whose reset synchronizer flops hang near the clock port,
+  about 400 ps before it; hold -11.6 ps in shift over 5 endpoints; 405
+  pins over the 320 ps slew limit at SS. The input ports' hold now takes
+  5,434 hold cells at the tree stage (HB4xp67; 14,129 BUFx2 in run 12),
+  and a hold cell slows by about twice from FF to SS, which costs the same
+  paths setup.
+- The clock: insertion, skew and both plan budgets are missed (run 13,
+  flat and extracted: 776 ps, 404 ps, 560 ps to a bank pin and 217 ps
+  inside). The trunk was not routed on M7. Without the two reset
+  synchronizer flops every sink lies within 111 ps.
+- Flat timing across the hierarchy: func setup -73.8 ps (751 endpoints),
+  hold -66.5 ps; shift met (run 13).
+- The per-layer R and C fit, made on the routed bank, misses the routed
+  top's C by 10% to 20% on M4 to M7 (run 13); the cause has not been
+  examined.
+- The slack correlation from the tree stage to the routed bank (67.1%) and
+  to the routed top (62.8%, with 197 setup and 10 hold failures after
+  route that met the tree stage with margin).
 - The far west of the top holds 79 logic cells that placement spilled
   there, against the plan's repeaters only.
-- The slack correlation from the tree stage to the routed bank (67.1%).
 - `tcb:size` and the two locked planned sizes, as before.
 - Surviving mutants with no test that follows from the specification: the
   sub-bank arbiter's round-robin order and an SRAM enable stuck on while
