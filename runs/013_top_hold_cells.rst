@@ -259,3 +259,30 @@ unstored, were listed as unread inputs after the second attempt named them.
    * - electrical
      - fail, 7 of 13 items: slew over 320 ps at 405 pins at SS, 28 at TT
        and 15 at FF in each mode, worst 455 ps at SS
+   * - clocks
+     - fail, 14 of 16 items: clock-pin slew at TT up to 165.8 ps against
+       60 ps, at 620 of 15,622 clock pins in each mode (worst
+       ``u_control.u_base.east_table[402]``)
+   * - exceptions, constrained, sdc, power
+     - pass
+   * - lvs, drc, ir and the checks after them
+     - not finished: the run was stopped 51 minutes in, at the end of the
+       working session, while KLayout's DRC tiles and an OpenROAD session
+       were still running; so the run has no verdict and ``--record``
+       wrote nothing to ``runs/signoff.csv``
+
+What follows
+------------
+
+- Route the top clean: the remaining violations are mostly end-of-line
+  keep-out and spacing on M2 and M3 in the west zone and the spine; the
+  router needs more iterations than a working day's pass allowed, or less
+  crowding at the input ports.
+- The reset synchronizer flops of ``core_clk`` on the tree's root, about
+  400 ps before their output registers: the worst hold miss and most of
+  the clock skew.
+- The input ports' paths: their hold cells cost setup at SS (the worst
+  setup endpoint at sign-off is on ``pc_wr_data``; how the 672 failing
+  endpoints spread over paths was not read); a shorter insertion narrows
+  what the derates take from both.
+- The 405 slew misses and the per-layer C fit at the top.

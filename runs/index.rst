@@ -130,6 +130,15 @@ stage's own report. Area is the standard-cell area reported by the stage.
      - 0
      - not reached
      - 69,940
+   * - 13
+     - ``tcb``
+     - GDS, routing stopped after two iterations; first whole sign-off run
+     - -64.2
+     - -16.44
+     - -56.3
+     - 0
+     - 8,126 router violations
+     - 69,499
 
 Records:
 
@@ -147,3 +156,4 @@ Records:
    010_bank_signoff_pass
    011_top_first_pass
    012_top_lockups_balance
+   013_top_hold_cells

@@ -18,14 +18,18 @@ south. The routed top (run 13, 8,126 routing violations left) is in
 The design is **not signed off**. The bank signs off (`SIGNOFF PASS tcb_bank`,
 run 10). The top reached GDS for the first time in run 13, with its
 detailed routing stopped after two iterations and 8,126 routing violations
-left, and had its first whole sign-off run, which fails (see below). The
-RTL is frozen (see below).
+left, and had its first whole sign-off run in both modes. That run was
+stopped at the end of the working session before its LVS, DRC and IR
+checks had finished, so it has no verdict and wrote no record; of the
+checks that finished, slack, slew and clock slew fail. The RTL is frozen
+(see below).
 
 ## Targets and measured results
 
 Figures are from the runs named: the bank from run 10, built with the flow
 of commit 13adb17; the top from run 13, built with the flow of commit
-480b0fb (its placement from run 12, which that flow leaves unchanged). Timing is at SS (0.63 V, 100 C) for setup and FF
+480b0fb and the GDS step of commit 2a5ca7b (its placement from run 12,
+which that flow leaves unchanged). Timing is at SS (0.63 V, 100 C) for setup and FF
 for hold, with 5% derates and the specification's uncertainties. "Sign-off"
 figures come from `signoff run` on the final database with extracted
 parasitics, in both modes. The top's figures are the flow's own, at the
@@ -38,7 +42,7 @@ stage named, on the flow's constraints.
 | Bank sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/tcb_bank.toml --record`, run 10 |
 | Bank setup and hold, both modes | met | setup +54.6 ps, hold +6.6 ps | same run |
 | Bank DRC, LVS, slew, IR drop (0.7% share) | clean, 0.7% | clean, clean, clean, 0.39% | same run |
-| Top sign-off, every check, both modes | SIGNOFF PASS | fails: setup, hold, slew and the layout checks (see below and `runs/013_top_hold_cells.rst`) | `signoff run signoff/tcb.toml --record`, run 13 |
+| Top sign-off, every check, both modes | SIGNOFF PASS | no verdict: stopped before LVS, DRC and IR finished; slack, electrical (slew) and clocks (clock-pin slew) fail, 19 other checks pass and size is open as listed (`runs/013_top_hold_cells.rst`) | `signoff run signoff/tcb.toml --record`, run 13 |
 | Top setup and hold, sign-off | met | setup -64.2 ps at SS (672 endpoints, `pc_wr_data` into `u_pc.access_data` worst); hold -56.3 ps at FF (6 endpoints, `pc_rst` worst), -11.6 ps in shift | same run |
 | Top slew | at most 320 ps | 405 pins over at SS, worst 455 ps | same run |
 | Top routing | no overflow, no violations | 0 overflow at global route; 8,126 violations left after two detailed-route iterations | run 13 |
@@ -100,14 +104,16 @@ Open, each with its figure in `signoff/pending` where it has one:
 
 - The top's detailed routing: the stage stops the router after two
   iterations (81 minutes for the second), which left 8,126 violations
-  (4,219 on M2, 953 shorts) in run 13. The top's first whole sign-off run
-  therefore fails on its layout (see `runs/013_top_hold_cells.rst`), as
-  it does on timing.
+  (4,219 on M2, 953 shorts) in run 13.
+- The top's sign-off run: the first whole run (run 13) was stopped before
+  its LVS, DRC and IR checks finished, after 51 minutes on 8 cores, and
+  recorded nothing. The sign-off's clock-pin slew check fails: 620 clock
+  pins over 60 ps at TT, up to 166 ps.
 - `make signoff` has not run from a clean checkout in one go; the levels
   were built stage by stage in runs 6 to 13.
 - Top timing at sign-off (run 13): setup -64.2 ps at SS over 672
-  endpoints, most on input ports' paths (`pc_wr_data` into
-  `u_pc.access_data` worst); hold -56.3 ps at FF over 6 endpoints, worst
+  endpoints (worst `pc_wr_data` into `u_pc.access_data`; how the 672
+  spread over paths was not read); hold -56.3 ps at FF over 6 endpoints, worst
   at `pc_rst`, whose reset synchronizer flops hang near the clock port,
   about 400 ps before it; hold -11.6 ps in shift over 5 endpoints; 405
   pins over the 320 ps slew limit at SS. The input ports' hold now takes
