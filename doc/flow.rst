@@ -267,7 +267,23 @@ there takes close to an hour on 12 threads (run 13: 51 minutes for the
 first); the top's routing is not closed. A stage of the top's own
 (``flow/tcb/net_names.tcl``) then renames every net that shares an
 instance's name, since the scripted trunk and balancing buffers name their
-output nets after themselves and a Verilog netlist allows no such pair. The final stage places filler, writes the database, DEF,
+output nets after themselves and a Verilog netlist allows no such pair.
+
+The top then has an ECO stage on its routed database (``flow/tcb/eco.tcl``,
+procedures in ``flow/tcb/eco_edits.tcl``; run 14). On parasitics that it
+extracts itself, read at the slow and fast corners, it puts a chain of
+clock buffers at the clock pins of the ``core_clk`` reset synchronizer,
+added one stage at a time until its flops reach the mean arrival of the
+top's registers; splits every clock net whose register clock pins see more
+than 65 ps of slew at SS into groups of at most 60 um, each other than the
+driver's own group getting a BUFx6f fed from the driver's input; and runs
+``repair_design`` and setup and hold repair (hold cells allowed). New and
+resized cells are legalized with every other cell locked, and each net
+whose pins changed or moved loses its wires. The whole top is then routed
+again (``flow/tcb/eco_route.tcl``), with global-route adjustments of 0.65 on
+M2, 0.5 on M3 and 0.2 above in place of the platform's 0.25, since the first
+route's violations were M2's and M3's while M7 carried almost nothing, and
+its nets are renamed as before. The final stage places filler, writes the database, DEF,
 Verilog (with and without supplies) and the constraints, then extracts the
 parasitics with the kit's rules and reports timing on them. The GDS is merged
 by the flow's own KLayout step from the final DEF, with the bank's GDS for

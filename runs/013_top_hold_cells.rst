@@ -271,6 +271,65 @@ unstored, were listed as unread inputs after the second attempt named them.
        were still running; so the run has no verdict and ``--record``
        wrote nothing to ``runs/signoff.csv``
 
+The top's second whole sign-off run
+-----------------------------------
+
+``signoff run signoff/tcb.toml --record -j 13`` on the same final database
+and GDS, both modes, ran to its end in 2 hours 18 minutes (peak memory
+34 GB) and ended::
+
+   SIGNOFF FAIL tcb (not signed off): 21 passed; failed: routing, ir, drc,
+   lvs, slack, clocks, electrical; open: size
+
+It wrote 17 figures to ``runs/signoff.csv`` (setup -0.064161 ns, hold
+-0.066549 ns, 70,148 timed endpoints, 190.3 mW). Slack, electrical and
+clocks read as in the first run above, to the picosecond. The checks that
+the first run had not reached:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - routing
+     - fail, 4 of 36 items: the sign-off's own router check found 6,736
+       violations (the route stage's report had 8,126): end-of-line
+       keep-out 2,523 on M2, 493 on M3 and 413 on M4; metal spacing 896 on
+       M3; shorts 457 on M2, 275 on M3 and 120 on M4; cut spacing 144 on V3
+       and 123 on V4; the rest below 100 a rule. 1,496,399 um of wire, of
+       which 400,387 um on M2, 506,953 on M3 and 5,867 on M7
+   * - drc
+     - fail, 3 of 15 items: on the 570 of 2,850 windows that the deck ran
+       on, 12 rules that stock blocks do not break: M4 spacing (184
+       horizontal, 102 vertical) and M4 bends (114), most of them at the
+       east edge's pins (x 740 to 745 um); V4 spacing (75); M5 spacing
+       (24); M6 spacing, V5 and V6 spacing (8, 8, 7, between x 489 and
+       564 um); V3 spacing (2 and 4), M5 bends (2), M2 corner spacing (1)
+   * - lvs
+     - fail, 6 of 7 items: 508 shorts between nets (the router's shorts),
+       among them hs_data[325], VDD and VSS with signal nets; the GDS's
+       cells match the database's, which the GDS fix above had restored
+   * - ir
+     - fail, 0 of 2 items: VDD 2.70% (18.9 mV at the descriptor SRAM,
+       ``u_control.u_desc.u_sram.u_ram``), VSS 2.90% (20.3 mV at
+       ``output15606`` by the east edge), against 1.8%; static, with the
+       feed at the 735 bump points of each rail
+   * - levels, goals
+     - pass
+   * - record
+     - 17 figures written
+
+The drop: the mean drop is 1.06 mV on VDD; 209 cells lie under 98.2% of
+VDD and 9,634 over 1.8% on VSS, nearly all of the latter in two patches by
+the east edge (x 710 to 746 um, y 120 to 150 and 220 to 240 um): the
+domain ports' output buffers and the return paths' last registers, 25 to
+40 um east of the last column of VSS bumps (x 707 um; the last VDD column
+is at x 720 um, the die's edge at 746 um). On VDD the worst cell is the
+descriptor SRAM (4 mW in 16.7 by 21.6 um), whose current the analysis
+draws through one node: the largest current in one resistor of the VDD
+grid is 4.91 mA, nearly the SRAM's whole 5.7 mA, and a bump column passes
+over the SRAM's corner.
+
 What follows
 ------------
 
@@ -286,3 +345,10 @@ What follows
   endpoints spread over paths was not read); a shorter insertion narrows
   what the derates take from both.
 - The 405 slew misses and the per-layer C fit at the top.
+- The static drop: the bump columns leave the east edge's output buffers
+  25 to 40 um from the nearest VSS bump; the descriptor SRAM's pins meet
+  only the core grid's M5 straps (three a rail over it), under M6 straps
+  at twice the bank's pitch.
+
+Run 14 (``runs/014_top_eco.rst``) takes the timing, slew and clock-slew
+misses by an ECO stage on this run's routed database.

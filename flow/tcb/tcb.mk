@@ -95,8 +95,11 @@ STAMP_top_cts := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(BANK_VIEWS)/tcb_bank_insertio
 STAMP_top_grt := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/common/global_route.tcl
 STAMP_top_route := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/tcb/detail_route.tcl
 STAMP_top_names := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/tcb/net_names.tcl
+STAMP_top_eco := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/tcb/eco.tcl $(ROOT)/flow/tcb/eco_edits.tcl
+STAMP_top_eco_route := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/tcb/eco_route.tcl
+STAMP_top_eco_names := $(STAMP_top_names)
 STAMP_top_final := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/common/final.tcl
-TOP_STAMPS := $(foreach stage,synth floorplan macros pins pdn scan place cts grt route names final,$(STAMPS)/top_$(stage).sha)
+TOP_STAMPS := $(foreach stage,synth floorplan macros pins pdn scan place cts grt route names eco eco_route eco_names final,$(STAMPS)/top_$(stage).sha)
 $(TOP_STAMPS): $(STAMPS)/top_settings.txt | $(TOP_BANK_LIB) $(TOP_BANK_LEF)
 
 $(TOP_RESULTS)/2_1_floorplan.odb: $(TOP_RESULTS)/1_synth.v $(STAMPS)/top_floorplan.sha $(PLATFORM_CONFIG)
@@ -134,7 +137,18 @@ $(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(STAMPS)/top_route.sha
 $(TOP_RESULTS)/5_3_names.odb: $(TOP_RESULTS)/5_2_route.odb $(STAMPS)/top_names.sha $(PLATFORM_CONFIG)
 	export MACRO_LIBS="$(TOP_ROUTED_LIBS)"; $(call top_stage,flow/tcb/net_names.tcl)
 
-$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_3_names.odb $(STAMPS)/top_final.sha $(PLATFORM_CONFIG)
+# ECO on the routed top (flow/tcb/eco.tcl), then the whole top is routed
+# again (flow/tcb/eco_route.tcl) and its nets renamed as before.
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_names.odb $(STAMPS)/top_eco.sha $(PLATFORM_CONFIG)
+	export CORNERS="slow fast" MACRO_LIBS="$(TOP_ROUTED_LIBS)"; $(call top_stage,flow/tcb/eco.tcl)
+
+$(TOP_RESULTS)/5_5_eco_route.odb: $(TOP_RESULTS)/5_4_eco.odb $(STAMPS)/top_eco_route.sha $(PLATFORM_CONFIG)
+	export MACRO_LIBS="$(TOP_ROUTED_LIBS)"; $(call top_stage,flow/tcb/eco_route.tcl)
+
+$(TOP_RESULTS)/5_6_eco_names.odb: $(TOP_RESULTS)/5_5_eco_route.odb $(STAMPS)/top_eco_names.sha $(PLATFORM_CONFIG)
+	export MACRO_LIBS="$(TOP_ROUTED_LIBS)"; $(call top_stage,flow/tcb/net_names.tcl)
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_6_eco_names.odb $(STAMPS)/top_final.sha $(PLATFORM_CONFIG)
 	export MACRO_LIBS="$(TOP_ROUTED_LIBS)"; $(call top_stage,flow/common/final.tcl)
 
 # GDS by the flow's own KLayout merge, with the bank's GDS for its instances

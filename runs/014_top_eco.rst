@@ -1,0 +1,84 @@
+Run 14: an ECO stage on the routed top
+======================================
+
+Run 13's whole sign-off run named the top's timing, slew and clock misses
+(``runs/013_top_hold_cells.rst``). This run adds an ECO stage on run 13's
+routed database (``flow/tcb/eco.tcl``, with its procedures in
+``flow/tcb/eco_edits.tcl``; ``5_4_eco.odb``), routes the whole top again
+with the unchanged route stage (``5_5_eco_route.odb``), renames nets as
+before (``5_6_eco_names.odb``), and runs the final stage and GDS on it. The
+flow is that of the commit that adds this record.
+
+What the sign-off run read, and what the stage does
+---------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Miss (run 13, sign-off)
+     - Cause, as read
+     - Edit
+   * - hold -66.5 ps (SS) to -56.3 ps (FF) at ``pc_rst``; clock skew
+       404 ps
+     - ``u_core_reset_sync.meta`` and ``.held`` hang on a copy of the tap
+       buffer at the southwest corner (``clonenet_1_clock_logic``), clocked
+       at 398 ps (SS), against a mean of 771 ps over the top's registers
+       (read on run 13's extracted database)
+     - a chain of BUFx4 clock buffers at their clock pins, added one stage
+       at a time until the two flops are within half a stage of that mean:
+       15 stages, 778 ps on the stage's extracted parasitics
+   * - clock-pin slew at TT: 620 pins over 60 ps, up to 166 ps
+     - 149 leaf drivers, 144 of them BUFx12f on the base table's slot
+       clocks, each driving nine or ten registers spread over a box of
+       about 100 by 95 um (half perimeter 130 um); the driver's own output
+       slew is 25 to 40 ps and the far registers' 100 to 166 ps
+     - every clock net with a register clock pin over 65 ps at SS (which
+       stood for about 55 ps at TT on the worst nets) has its sinks halved
+       along the longer side until each group spans at most 60 um; the
+       group nearest the driver keeps it, and each other group gets a
+       BUFx6f fed from the driver's input, at its centre: 188 nets, 571
+       buffers, and one repeater (the register clock's synchronizer, whose
+       two flops were 150 um from their driver)
+   * - slew over 320 ps at 405 pins (SS)
+     - 39 nets: BUFx2 fanout buffers driving 33 loads over 40 to 120 um
+       (most of the pins), INVx1 cells driving the hull's bank data over
+       up to 200 um, the slot gates' enables
+     - ``repair_design -slew_margin 10`` on the extracted parasitics: 132
+       violations found, 27 cells resized, 211 buffers in 131 nets
+   * - setup -64.2 ps over 672 endpoints (SS)
+     - input-port paths through hold cells (``pc_wr_data`` into
+       ``u_pc.access_data``, ``hs_data`` into ``u_hull.input_beat``)
+     - ``repair_timing -setup`` (margin 15 ps): 439 cells resized, 436 of
+       them to another threshold flavour
+   * - hold after the edits
+     - 787 endpoints under the 5 ps margin, worst -18.7 ps
+     - ``repair_timing -hold`` with the HB cells allowed: 241 hold
+       buffers; -14.8 ps left at ``u_hull.input_beat[467]`` within the
+       margin's reckoning
+
+New and resized cells are legalized with the others locked (83,713 cells
+locked; total displacement 1,176 um, at most 19.2 um). 2,911 nets whose
+pins changed or moved lose their wires; the route stage then routes the
+whole top again, since the router's first iteration rips up every net of
+each of its windows whatever the database holds (seen on the routed bank:
+a route of the clean database found 76 violations 30% into iteration 0,
+at the pace of a route from scratch).
+
+The stage's own report after the edits (``report_stage 5_4_eco``, flow
+constraints, extracted parasitics for the unchanged nets and none for the
+2,911 changed ones) read setup +0.35 ps; at its start, on the same
+parasitics, -60.44 ps. The changed nets carry no parasitics until the
+route, so that figure is optimistic.
+
+Second route
+------------
+
+The route stage after the ECO (``flow/tcb/eco_route.tcl``) is the first
+route's with other global-route adjustments: 0.65 on M2, 0.5 on M3 and 0.2
+on M4 to M7, in place of the platform's 0.25 on every layer. Run 13's global
+route had used 12.1% of M2's resources, 11.2% of M3's and 0.3% of M7's, and
+its detailed route's violations were M2's and M3's (31,403 of 39,126 after
+iteration 0). The first attempt at this stage, with the unchanged route
+script, was stopped two minutes in for this change. The route runs on 12
+threads; its results are not in at this commit.

@@ -17,12 +17,13 @@ south. The routed top (run 13, 8,126 routing violations left) is in
 
 The design is **not signed off**. The bank signs off (`SIGNOFF PASS tcb_bank`,
 run 10). The top reached GDS for the first time in run 13, with its
-detailed routing stopped after two iterations and 8,126 routing violations
-left, and had its first whole sign-off run in both modes. That run was
-stopped at the end of the working session before its LVS, DRC and IR
-checks had finished, so it has no verdict and wrote no record; of the
-checks that finished, slack, slew and clock slew fail. The RTL is frozen
-(see below).
+detailed routing stopped after two iterations, and its whole sign-off run in
+both modes ran to its end and was recorded: `SIGNOFF FAIL tcb: 21 passed;
+failed: routing, ir, drc, lvs, slack, clocks, electrical; open: size`. Each
+of those misses stands in `signoff/pending` with its figure. Run 14 adds an
+ECO stage on the routed top for the timing, slew and clock-slew misses and
+routes the top again; it is not finished at this commit (see
+`runs/014_top_eco.rst`). The RTL is frozen (see below).
 
 ## Targets and measured results
 
@@ -42,10 +43,12 @@ stage named, on the flow's constraints.
 | Bank sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/tcb_bank.toml --record`, run 10 |
 | Bank setup and hold, both modes | met | setup +54.6 ps, hold +6.6 ps | same run |
 | Bank DRC, LVS, slew, IR drop (0.7% share) | clean, 0.7% | clean, clean, clean, 0.39% | same run |
-| Top sign-off, every check, both modes | SIGNOFF PASS | no verdict: stopped before LVS, DRC and IR finished; slack, electrical (slew) and clocks (clock-pin slew) fail, 19 other checks pass and size is open as listed (`runs/013_top_hold_cells.rst`) | `signoff run signoff/tcb.toml --record`, run 13 |
+| Top sign-off, every check, both modes | SIGNOFF PASS | SIGNOFF FAIL: 21 passed; routing, ir, drc, lvs, slack, clocks and electrical fail; size open as listed (`runs/013_top_hold_cells.rst`) | `signoff run signoff/tcb.toml --record`, run 13 (second run) |
 | Top setup and hold, sign-off | met | setup -64.2 ps at SS (672 endpoints, `pc_wr_data` into `u_pc.access_data` worst); hold -56.3 ps at FF (6 endpoints, `pc_rst` worst), -11.6 ps in shift | same run |
 | Top slew | at most 320 ps | 405 pins over at SS, worst 455 ps | same run |
-| Top routing | no overflow, no violations | 0 overflow at global route; 8,126 violations left after two detailed-route iterations | run 13 |
+| Top routing | no overflow, no violations | 0 overflow at global route; 8,126 violations left after two detailed-route iterations; the sign-off's router check finds 6,736 | run 13; same sign-off run |
+| Top DRC and LVS | clean | DRC: 12 rules broken on the 570 of 2,850 windows that the deck ran on (M4 spacing and bends at the east edge's pins, via spacing); LVS: 508 shorts, the cells match | same sign-off run |
+| Top static IR drop (1.8% share) | at most 1.8% a rail | VDD 2.70% (the descriptor SRAM), VSS 2.90% (output buffers by the east edge) | same sign-off run |
 | `core_clk` insertion, every register | at most 595 ps | 776 ps max, 730 ps mean over all 22,927 sinks, banks included | `make clock-tree` (flat, extracted), run 13 |
 | `core_clk` skew, every register | at most 100 ps | 404 ps; 111 ps without the two reset synchronizer flops (665 to 776 ps); 37 ps inside each bank | same |
 | Clock to each bank pin / inside the bank (plan) | 340 ps / 200 ps | 548 to 560 ps / 215 to 217 ps | same |
@@ -96,6 +99,8 @@ Closed:
 - The top through placement, its scripted trunk, a balancing pass below the
   tap, cloned clock gates and global route with no overflow, and to GDS
   with its routing unfinished (run 13).
+- The top's whole sign-off run in both modes, to its verdict, recorded in
+  `runs/signoff.csv` (run 13): every class of violation is known.
 - The project's checks: scan shift, four-state, floorplan, SLVT, R and C
   correlation, slack correlation, clock insertion and skew, flat timing,
   each with a target that shows it failing on a bad input.
@@ -105,10 +110,13 @@ Open, each with its figure in `signoff/pending` where it has one:
 - The top's detailed routing: the stage stops the router after two
   iterations (81 minutes for the second), which left 8,126 violations
   (4,219 on M2, 953 shorts) in run 13.
-- The top's sign-off run: the first whole run (run 13) was stopped before
-  its LVS, DRC and IR checks finished, after 51 minutes on 8 cores, and
-  recorded nothing. The sign-off's clock-pin slew check fails: 620 clock
-  pins over 60 ps at TT, up to 166 ps.
+- The top's sign-off: the whole run (run 13) fails routing, DRC and LVS
+  (the unfinished route), IR drop, slack, slew and clock-pin slew (620
+  clock pins over 60 ps at TT, up to 166 ps); run 14's ECO stage and second
+  route are in progress.
+- The top's static IR drop: 2.70% on VDD at the descriptor SRAM and 2.90%
+  on VSS by the east edge, where the output buffers lie 25 to 40 um from
+  the last column of VSS bumps.
 - `make signoff` has not run from a clean checkout in one go; the levels
   were built stage by stage in runs 6 to 13.
 - Top timing at sign-off (run 13): setup -64.2 ps at SS over 672
