@@ -280,10 +280,9 @@ driver's own group getting a BUFx6f fed from the driver's input; and runs
 ``repair_design`` and setup and hold repair (hold cells allowed). New and
 resized cells are legalized with every other cell locked, and each net
 whose pins changed or moved loses its wires. The whole top is then routed
-again (``flow/tcb/eco_route.tcl``), with global-route adjustments of 0.65 on
-M2, 0.5 on M3 and 0.2 above in place of the platform's 0.25, since the first
-route's violations were M2's and M3's while M7 carried almost nothing, and
-its nets are renamed as before. The final stage places filler, writes the database, DEF,
+again (``flow/tcb/eco_route.tcl``): every signal net loses its wires, since
+global routing skips a net that has them, and the route runs as the first
+one; the nets are renamed as before. The final stage places filler, writes the database, DEF,
 Verilog (with and without supplies) and the constraints, then extracts the
 parasitics with the kit's rules and reports timing on them. The GDS is merged
 by the flow's own KLayout step from the final DEF, with the bank's GDS for

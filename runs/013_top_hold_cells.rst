@@ -325,10 +325,11 @@ the east edge (x 710 to 746 um, y 120 to 150 and 220 to 240 um): the
 domain ports' output buffers and the return paths' last registers, 25 to
 40 um east of the last column of VSS bumps (x 707 um; the last VDD column
 is at x 720 um, the die's edge at 746 um). On VDD the worst cell is the
-descriptor SRAM (4 mW in 16.7 by 21.6 um), whose current the analysis
-draws through one node: the largest current in one resistor of the VDD
-grid is 4.91 mA, nearly the SRAM's whole 5.7 mA, and a bump column passes
-over the SRAM's corner.
+descriptor SRAM, counted at 4 mW in 16.7 by 21.6 um, the densest load on
+the grid, with a column of VDD bumps over its corner; how the analysis
+spreads a macro's current over its pins was not read. With the VDD bumps
+moved to the other straps (x 44.6 um and every 50 um on), a trial of the
+check alone (``--only ir`` on the same database) read 2.84% there.
 
 What follows
 ------------

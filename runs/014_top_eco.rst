@@ -5,7 +5,7 @@ Run 13's whole sign-off run named the top's timing, slew and clock misses
 (``runs/013_top_hold_cells.rst``). This run adds an ECO stage on run 13's
 routed database (``flow/tcb/eco.tcl``, with its procedures in
 ``flow/tcb/eco_edits.tcl``; ``5_4_eco.odb``), routes the whole top again
-with the unchanged route stage (``5_5_eco_route.odb``), renames nets as
+with a route stage of its own (``5_5_eco_route.odb``), renames nets as
 before (``5_6_eco_names.odb``), and runs the final stage and GDS on it. The
 flow is that of the commit that adds this record.
 
@@ -59,11 +59,11 @@ What the sign-off run read, and what the stage does
 
 New and resized cells are legalized with the others locked (83,713 cells
 locked; total displacement 1,176 um, at most 19.2 um). 2,911 nets whose
-pins changed or moved lose their wires; the route stage then routes the
-whole top again, since the router's first iteration rips up every net of
-each of its windows whatever the database holds (seen on the routed bank:
-a route of the clean database found 76 violations 30% into iteration 0,
-at the pace of a route from scratch).
+pins changed or moved lose their wires; the route stage after it removes
+the others' too and routes the whole top again (below). A route that starts
+from a routed database costs as much as one from scratch in any case: on
+the routed bank, a route with the clean database as its start found 76
+violations 30% into iteration 0, at the pace of a route from scratch.
 
 The stage's own report after the edits (``report_stage 5_4_eco``, flow
 constraints, extracted parasitics for the unchanged nets and none for the
@@ -74,11 +74,34 @@ route, so that figure is optimistic.
 Second route
 ------------
 
-The route stage after the ECO (``flow/tcb/eco_route.tcl``) is the first
-route's with other global-route adjustments: 0.65 on M2, 0.5 on M3 and 0.2
-on M4 to M7, in place of the platform's 0.25 on every layer. Run 13's global
-route had used 12.1% of M2's resources, 11.2% of M3's and 0.3% of M7's, and
-its detailed route's violations were M2's and M3's (31,403 of 39,126 after
-iteration 0). The first attempt at this stage, with the unchanged route
-script, was stopped two minutes in for this change. The route runs on 12
-threads; its results are not in at this commit.
+The route stage after the ECO (``flow/tcb/eco_route.tcl``) removes the
+wires of every signal net, then routes the top as the first route stage
+does: global routing with the platform's adjustment of 0.25 on every
+layer, and the router stopped after its iterations 0 and 1, on 12 threads.
+It took four attempts to get there:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Attempt
+     - What happened
+   * - the first route's script, unchanged
+     - stopped two minutes in, to try other global-route adjustments
+   * - adjustments of 0.65 on M2, 0.5 on M3 and 0.2 on M4 to M7, run 13's
+       wires kept on the nets that the ECO left alone
+     - global routing routed only the 2,909 nets without wires (it skips a
+       net that has them); the router's iteration 0 then stood at 3,483
+       violations at 10% and 2,213,265 at 40%, and was stopped
+   * - the same adjustments, every signal net's wires removed (84,900 nets)
+     - global routing was still in its 22nd extra iteration against
+       overflow after 20 minutes (run 13's needed 4), and was stopped for
+       want of time
+   * - the platform's adjustments, every signal net's wires removed
+     - the run whose results follow
+
+The adjustments were meant to move connections off M2 and M3: run 13's
+global route had used 12.1% of M2's resources, 11.2% of M3's and 0.3% of
+M7's, and its detailed route's violations were M2's and M3's (31,403 of
+39,126 after iteration 0). They stay to be tried with time for global
+routing to end; they were not judged here.

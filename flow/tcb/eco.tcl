@@ -12,7 +12,7 @@
 #   through hold cells.
 # The edits are made on extracted parasitics at the slow and fast corners;
 # every net whose pins changed or moved loses its wires, and the route
-# stage that follows (flow/tcb/detail_route.tcl) routes the whole top again.
+# stage that follows (flow/tcb/eco_route.tcl) routes the whole top again.
 source flow/common/stage.tcl
 source flow/common/checks.tcl
 source flow/tcb/eco_edits.tcl

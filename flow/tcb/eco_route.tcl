@@ -1,13 +1,6 @@
-# The top's route after the ECO stage (run 14). As the first route
-# (flow/tcb/detail_route.tcl), it stops the router after iterations 0 and 1
-# and saves what it has, but global routing leaves fewer of M2's and M3's
-# tracks to the router's guides. Run 13's global route put 730,661 units of
-# demand on M2 and 859,230 on M3 and 10,500 on M7 (12.1%, 11.2% and 0.3% of
-# their resources), with the platform's adjustment of 0.25 on every layer,
-# and the detailed route's violations were M2 and M3's: 31,403 of 39,126
-# after iteration 0, 6,725 of 8,126 after iteration 1, most of them
-# end-of-line keep-outs between cells' pins. Adjustments of 0.65 on M2, 0.5
-# on M3 and 0.2 above move the longer connections up.
+# The top's route after the ECO stage (run 14), as the first route
+# (flow/tcb/detail_route.tcl): the router stops after iterations 0 and 1 and
+# the stage saves what it has.
 set iterations 1
 source flow/common/stage.tcl
 set ::clock_tree_built 1
@@ -15,9 +8,23 @@ open_stage
 
 set_propagated_clock [all_clocks]
 
-set_global_routing_layer_adjustment M2 0.65
-set_global_routing_layer_adjustment M3 0.5
-set_global_routing_layer_adjustment M4-M7 0.2
+# Every signal net loses its wires. Global routing skips a net that has
+# them, and a first attempt that kept run 13's wires on all but the 2,909
+# nets that the ECO changed had 2.2 million violations 30% into the
+# router's iteration 0, where run 13's own route had 39,126 after it.
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+    incr unrouted
+  }
+}
+puts "nets whose wires were removed: $unrouted"
+
 global_route -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/5_5_grt_congestion.rpt
 
