@@ -105,3 +105,11 @@ global route had used 12.1% of M2's resources, 11.2% of M3's and 0.3% of
 M7's, and its detailed route's violations were M2's and M3's (31,403 of
 39,126 after iteration 0). They stay to be tried with time for global
 routing to end; they were not judged here.
+
+Global routing routed 87,809 nets (84,900 of them had lost their wires)
+with no overflow after 5 extra iterations (run 13: 84,299 nets, 4).
+Iteration 0 of the route took 60.5 minutes and left 45,206 violations
+(run 13: 51 minutes, 39,126): M2 23,258, M3 9,860, M4 7,149 (end-of-line
+keep-out 16,672, metal spacing 7,777, shorts 8,096, cut spacing 1,948).
+The ECO's 571 clock buffers, 211 repair buffers and 241 hold buffers are
+the change from run 13's placement.

@@ -132,13 +132,24 @@ stage's own report. Area is the standard-cell area reported by the stage.
      - 69,940
    * - 13
      - ``tcb``
-     - GDS, routing stopped after two iterations; first whole sign-off run
+     - GDS, routing stopped after two iterations; whole sign-off run to its
+       verdict (SIGNOFF FAIL), recorded
      - -64.2
      - -16.44
      - -56.3
      - 0
-     - 8,126 router violations
+     - 8,126 router violations; 6,736 at sign-off
      - 69,499
+   * - 14
+     - ``tcb``
+     - ECO stage on run 13's routed top; second route in progress at the
+       commit that adds this row
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 45,206 after iteration 0
+     - 69,661 after the ECO stage
 
 Records:
 
@@ -157,3 +168,4 @@ Records:
    011_top_first_pass
    012_top_lockups_balance
    013_top_hold_cells
+   014_top_eco
