@@ -113,3 +113,50 @@ Iteration 0 of the route took 60.5 minutes and left 45,206 violations
 keep-out 16,672, metal spacing 7,777, shorts 8,096, cut spacing 1,948).
 The ECO's 571 clock buffers, 211 repair buffers and 241 hold buffers are
 the change from run 13's placement.
+
+Iteration 1 took 96 minutes and left 8,357 violations (run 13: 81
+minutes, 8,126); the stage's peak memory was 39.3 GB. The net-name stage
+renamed no net. The final stage's report (flow constraints, extracted)::
+
+   worst slack max -134.40     (u_control.u_wave.retire_low[11], setup, SS)
+   tns max -10512.88
+   worst slack min -11.52
+
+Sign-off's timing checks
+------------------------
+
+``signoff run signoff/tcb.toml --only slack,electrical,clocks -j 8`` on
+this run's final database (a partial run: no verdict, nothing recorded):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run 13 (whole run)
+     - Run 14
+   * - setup, func, SS
+     - -64.2 ps, 672 endpoints, 16.44 ns in all
+     - -133.1 ps, 393 endpoints, 9.99 ns in all; worst ``wave_retire_slot[3]``
+       into ``u_control.u_wave.retire_low[11]``
+   * - hold, func, SS / FF
+     - -66.5 ps (1 endpoint) / -56.3 ps (6), at ``pc_rst``
+     - -11.5 ps (4) / -14.7 ps (13), worst ``u_control.u_alloc.stride4_q[2]``
+       into ``u_control.u_base.east_table[1764]``
+   * - hold, shift, FF
+     - -11.6 ps, 5 endpoints
+     - -14.7 ps, 13 endpoints (the same paths as func)
+   * - slew over 320 ps, SS / TT / FF
+     - 405 / 28 / 15 pins, worst 455 ps
+     - 23 / 10 / 10 pins, worst 362 ps
+
+The reset synchronizer's hold miss is gone, and the slew misses fell from
+405 pins to 23. Setup got worse at its worst: the path from
+``wave_retire_slot[3]`` now runs through ``hold26155``, an HB4xp67 that
+the ECO's hold repair put in front of seven loads, which the route made
+226 ps at SS with a 273 ps output slew. The ECO's hold repair ran with
+extracted parasitics on the unchanged nets and none on the new ones, and
+warned so (EST-0027, "no estimated parasitics. Using wire load models"):
+it could not see what a hold cell before seven loads would cost once
+routed. The input budget counts from the registers' mean arrival, 783.9 ps
+in this path's report, and the capturing registers' clock arrives at about
+661 ps, 123 ps before that mean, which the path loses.

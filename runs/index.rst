@@ -142,13 +142,13 @@ stage's own report. Area is the standard-cell area reported by the stage.
      - 69,499
    * - 14
      - ``tcb``
-     - ECO stage on run 13's routed top; second route in progress at the
-       commit that adds this row
-     - not reached
-     - not reached
-     - not reached
+     - ECO stage on run 13's routed top, routed again (two iterations),
+       final stage and GDS; sign-off's timing checks only
+     - -133.1
+     - -9.99
+     - -14.7
      - 0
-     - 45,206 after iteration 0
+     - 8,357 router violations
      - 69,661 after the ECO stage
 
 Records:

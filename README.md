@@ -20,17 +20,22 @@ run 10). The top reached GDS for the first time in run 13, with its
 detailed routing stopped after two iterations, and its whole sign-off run in
 both modes ran to its end and was recorded: `SIGNOFF FAIL tcb: 21 passed;
 failed: routing, ir, drc, lvs, slack, clocks, electrical; open: size`. Each
-of those misses stands in `signoff/pending` with its figure. Run 14 adds an
-ECO stage on the routed top for the timing, slew and clock-slew misses and
-routes the top again; it is not finished at this commit (see
-`runs/014_top_eco.rst`). The RTL is frozen (see below).
+of those misses stands in `signoff/pending` with its figure. Run 14 put an
+ECO stage on the routed top and routed it again (`runs/014_top_eco.rst`):
+its partial sign-off run (slack, electrical, clocks) cleared the reset
+synchronizer's hold miss and cut the slew misses from 405 pins to 23, but
+its worst setup went from -64.2 to -133.1 ps (393 endpoints in place of
+672), through a hold cell that its hold repair placed before seven loads
+without parasitics for the new nets. Its whole sign-off run has not been
+made. The RTL is frozen (see below).
 
 ## Targets and measured results
 
 Figures are from the runs named: the bank from run 10, built with the flow
 of commit 13adb17; the top from run 13, built with the flow of commit
 480b0fb and the GDS step of commit 2a5ca7b (its placement from run 12,
-which that flow leaves unchanged). Timing is at SS (0.63 V, 100 C) for setup and FF
+which that flow leaves unchanged); run 14 from run 13's routed top with the
+ECO and route stages of commit b4676e3. Timing is at SS (0.63 V, 100 C) for setup and FF
 for hold, with 5% derates and the specification's uncertainties. "Sign-off"
 figures come from `signoff run` on the final database with extracted
 parasitics, in both modes. The top's figures are the flow's own, at the
@@ -44,8 +49,8 @@ stage named, on the flow's constraints.
 | Bank setup and hold, both modes | met | setup +54.6 ps, hold +6.6 ps | same run |
 | Bank DRC, LVS, slew, IR drop (0.7% share) | clean, 0.7% | clean, clean, clean, 0.39% | same run |
 | Top sign-off, every check, both modes | SIGNOFF PASS | SIGNOFF FAIL: 21 passed; routing, ir, drc, lvs, slack, clocks and electrical fail; size open as listed (`runs/013_top_hold_cells.rst`) | `signoff run signoff/tcb.toml --record`, run 13 (second run) |
-| Top setup and hold, sign-off | met | setup -64.2 ps at SS (672 endpoints, `pc_wr_data` into `u_pc.access_data` worst); hold -56.3 ps at FF (6 endpoints, `pc_rst` worst), -11.6 ps in shift | same run |
-| Top slew | at most 320 ps | 405 pins over at SS, worst 455 ps | same run |
+| Top setup and hold, sign-off | met | run 13: setup -64.2 ps at SS (672 endpoints, `pc_wr_data` into `u_pc.access_data` worst); hold -56.3 ps at FF (6 endpoints, `pc_rst` worst), -11.6 ps in shift. Run 14: setup -133.1 ps (393 endpoints, `wave_retire_slot[3]` into `u_control.u_wave.retire_low[11]`), hold -14.7 ps at FF (13 endpoints) in each mode | same run; run 14, `signoff run --only slack,electrical,clocks` |
+| Top slew | at most 320 ps | run 13: 405 pins over at SS, worst 455 ps; run 14: 23 pins, worst 362 ps | same runs |
 | Top routing | no overflow, no violations | 0 overflow at global route; 8,126 violations left after two detailed-route iterations; the sign-off's router check finds 6,736 | run 13; same sign-off run |
 | Top DRC and LVS | clean | DRC: 12 rules broken on the 570 of 2,850 windows that the deck ran on (M4 spacing and bends at the east edge's pins, via spacing); LVS: 508 shorts, the cells match | same sign-off run |
 | Top static IR drop (1.8% share) | at most 1.8% a rail | VDD 2.70% (the descriptor SRAM), VSS 2.90% (output buffers by the east edge) | same sign-off run |
@@ -113,7 +118,8 @@ Open, each with its figure in `signoff/pending` where it has one:
 - The top's sign-off: the whole run (run 13) fails routing, DRC and LVS
   (the unfinished route), IR drop, slack, slew and clock-pin slew (620
   clock pins over 60 ps at TT, up to 166 ps); run 14's ECO stage and second
-  route are in progress.
+  route changed the slack and slew figures (above) and have had only a
+  partial sign-off run.
 - The top's static IR drop: 2.70% on VDD at the descriptor SRAM and 2.90%
   on VSS by the east edge, where the output buffers lie 25 to 40 um from
   the last column of VSS bumps.
