@@ -160,3 +160,8 @@ it could not see what a hold cell before seven loads would cost once
 routed. The input budget counts from the registers' mean arrival, 783.9 ps
 in this path's report, and the capturing registers' clock arrives at about
 661 ps, 123 ps before that mean, which the path loses.
+
+.. image:: ../doc/images/tcb_routed_run14.png
+
+The routed top of run 14 (``scripts/layout_picture.tcl`` on
+``6_final.odb``, routing shown, 0.46 um a pixel).

@@ -12,8 +12,9 @@ the top `tcb`, which holds four copies of the hardened bank partition
 
 The routed bank (run 10): the four SRAMs in facing pairs at the north edge,
 the queues, arbiters and crossbar in the band above the pin edge at the
-south. The routed top (run 13, 8,126 routing violations left) is in
-`doc/images/tcb_routed_run13.png`.
+south. The routed top is in `doc/images/tcb_routed_run13.png` (run 13,
+8,126 routing violations left) and `doc/images/tcb_routed_run14.png` (run
+14, 8,357).
 
 The design is **not signed off**. The bank signs off (`SIGNOFF PASS tcb_bank`,
 run 10). The top reached GDS for the first time in run 13, with its
