@@ -165,3 +165,49 @@ in this path's report, and the capturing registers' clock arrives at about
 
 The routed top of run 14 (``scripts/layout_picture.tcl`` on
 ``6_final.odb``, routing shown, 0.46 um a pixel).
+
+The project's flat checks
+-------------------------
+
+On this run's final netlist and parasitics with the bank's
+(``scripts/clock_tree_check.py`` and ``scripts/flat_timing.py``, the
+commands of ``make clock-tree`` and ``make flat-timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 13
+     - Run 14
+     - Target
+   * - ``core_clk`` insertion, max / mean
+     - 776.0 / 729.6 ps
+     - 808.5 / 731.6 ps (max at ``u_control.u_base.east_table[324]``)
+     - 595 ps
+   * - skew over every sink
+     - 404.4 ps (110.9 without the reset synchronizer)
+     - 149.0 ps, 659.5 to 808.5 ps
+     - 100 ps
+   * - each bank's clock pin / inside
+     - 548.4 to 560.0 / 215.2 to 216.8 ps
+     - 542.5 to 553.1 / 214.2 to 219.1 ps
+     - 340 / 200 ps (plan)
+   * - flat func, SS: setup / hold at the top
+     - -73.8 ps (751) / -66.5 ps
+     - -134.0 ps (403 endpoints, TNS -10.4 ns) / -11.5 ps (4)
+     - met
+   * - flat func, FF: hold at the top / bank to top
+     - -56.3 ps (6) / +0.6 ps
+     - -14.7 ps (11) / -10.4 ps (6)
+     - met
+   * - flat shift
+     - met
+     - met (hold +2.2 ps at FF)
+     - met
+
+The skew fell from 404 to 149 ps with the reset synchronizer at the
+registers' mean; without it, run 13's sinks had spanned 111 ps. The latest
+sink is now a base-table register on a slot clock that the ECO split;
+whether it hangs on a copy or on the original leaf buffer was not read.
+The banks' inside timing and the bank-to-top setup meet; six bank-to-top
+hold paths, at +0.6 ps in run 13, miss by up to 10.4 ps at FF.

@@ -55,9 +55,9 @@ stage named, on the flow's constraints.
 | Top routing | no overflow, no violations | 0 overflow at global route; 8,126 violations left after two detailed-route iterations; the sign-off's router check finds 6,736 | run 13; same sign-off run |
 | Top DRC and LVS | clean | DRC: 12 rules broken on the 570 of 2,850 windows that the deck ran on (M4 spacing and bends at the east edge's pins, via spacing); LVS: 508 shorts, the cells match | same sign-off run |
 | Top static IR drop (1.8% share) | at most 1.8% a rail | VDD 2.70% (the descriptor SRAM), VSS 2.90% (output buffers by the east edge) | same sign-off run |
-| `core_clk` insertion, every register | at most 595 ps | 776 ps max, 730 ps mean over all 22,927 sinks, banks included | `make clock-tree` (flat, extracted), run 13 |
-| `core_clk` skew, every register | at most 100 ps | 404 ps; 111 ps without the two reset synchronizer flops (665 to 776 ps); 37 ps inside each bank | same |
-| Clock to each bank pin / inside the bank (plan) | 340 ps / 200 ps | 548 to 560 ps / 215 to 217 ps | same |
+| `core_clk` insertion, every register | at most 595 ps | run 13: 776 ps max, 730 ps mean over all 22,927 sinks, banks included; run 14: 808.5 ps max, 731.6 ps mean | `make clock-tree` (flat, extracted), runs 13 and 14 |
+| `core_clk` skew, every register | at most 100 ps | run 13: 404 ps, 111 ps without the two reset synchronizer flops; run 14: 149 ps (659.5 to 808.5 ps); 37 ps inside each bank | same |
+| Clock to each bank pin / inside the bank (plan) | 340 ps / 200 ps | run 13: 548 to 560 ps / 215 to 217 ps; run 14: 543 to 553 ps / 214 to 219 ps | same |
 | SLVT share | at most 28% | bank 8.3%; routed top 10.7% of 84,176 cells; top with its four banks 9.8% of 134,204 | `make check-vt-tcb`, run 13 |
 | Bank utilization at start | 53% | 53.6% | `make check-floorplan-tcb_bank` |
 | Channels between banks and to the die edge | at most 12 um | 6.0 um | `check_floorplan.py` |
@@ -70,7 +70,7 @@ stage named, on the flow's constraints.
 | Mutants | 85% overall, 70% in control | bank 96.7%; top 28 of 30 | `signoff run --only mutants` |
 | Bank cells | about 21,000 (estimate) | 8,332 after synthesis at `QUEUE_DEPTH` 12 | synthesis |
 | Top cells | about 17,000 (estimate) | 62,257 logic cells, 65,186 after synthesis | `signoff run --only size` |
-| Flat timing across the hierarchy | met | func: setup -73.8 ps at SS (751 endpoints, TNS -23.3 ns), hold -66.5 ps at SS and -56.3 ps at FF (6 endpoints); shift met at both corners | `make flat-timing`, run 13 |
+| Flat timing across the hierarchy | met | run 13, func: setup -73.8 ps at SS (751 endpoints, TNS -23.3 ns), hold -66.5 ps at SS and -56.3 ps at FF (6 endpoints). Run 14, func: setup -134.0 ps at SS (403 endpoints, TNS -10.4 ns), hold -14.7 ps at FF (11 endpoints) and -10.4 ps from the banks to the top (6). Shift met at both corners in both runs | `make flat-timing`, runs 13 and 14 |
 
 ## RTL freeze
 
