@@ -148,9 +148,14 @@ this run's final database (a partial run: no verdict, nothing recorded):
    * - slew over 320 ps, SS / TT / FF
      - 405 / 28 / 15 pins, worst 455 ps
      - 23 / 10 / 10 pins, worst 362 ps
+   * - clock-pin slew at TT over 60 ps (each mode)
+     - 620 of 15,622 pins, worst 165.8 ps
+     - 38 pins, worst 112.0 ps at ``u_hull.entry_beat[522]``
 
-The reset synchronizer's hold miss is gone, and the slew misses fell from
-405 pins to 23. Setup got worse at its worst: the path from
+The run ended ``SIGNOFF PARTIAL`` with slack, clocks and electrical open
+(failing, and listed in ``signoff/pending``). The reset synchronizer's hold
+miss is gone, the slew misses fell from 405 pins to 23, and the clock pins
+over 60 ps at TT from 620 to 38. Setup got worse at its worst: the path from
 ``wave_retire_slot[3]`` now runs through ``hold26155``, an HB4xp67 that
 the ECO's hold repair put in front of seven loads, which the route made
 226 ps at SS with a 273 ps output slew. The ECO's hold repair ran with

@@ -24,7 +24,8 @@ failed: routing, ir, drc, lvs, slack, clocks, electrical; open: size`. Each
 of those misses stands in `signoff/pending` with its figure. Run 14 put an
 ECO stage on the routed top and routed it again (`runs/014_top_eco.rst`):
 its partial sign-off run (slack, electrical, clocks) cleared the reset
-synchronizer's hold miss and cut the slew misses from 405 pins to 23, but
+synchronizer's hold miss, cut the slew misses from 405 pins to 23 and the
+clock pins over 60 ps at TT from 620 to 38, but
 its worst setup went from -64.2 to -133.1 ps (393 endpoints in place of
 672), through a hold cell that its hold repair placed before seven loads
 without parasitics for the new nets. Its whole sign-off run has not been
@@ -118,7 +119,7 @@ Open, each with its figure in `signoff/pending` where it has one:
   (4,219 on M2, 953 shorts) in run 13.
 - The top's sign-off: the whole run (run 13) fails routing, DRC and LVS
   (the unfinished route), IR drop, slack, slew and clock-pin slew (620
-  clock pins over 60 ps at TT, up to 166 ps); run 14's ECO stage and second
+  clock pins over 60 ps at TT, up to 166 ps; 38 and 112 ps in run 14); run 14's ECO stage and second
   route changed the slack and slew figures (above) and have had only a
   partial sign-off run.
 - The top's static IR drop: 2.70% on VDD at the descriptor SRAM and 2.90%
