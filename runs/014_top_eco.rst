@@ -216,3 +216,19 @@ sink is now a base-table register on a slot clock that the ECO split;
 whether it hangs on a copy or on the original leaf buffer was not read.
 The banks' inside timing and the bank-to-top setup meet; six bank-to-top
 hold paths, at +0.6 ps in run 13, miss by up to 10.4 ps at FF.
+
+What follows
+------------
+
+- The ECO's hold repair placed hold cells on nets that had no parasitics
+  (the changed nets, whose wires it had removed): a second round, on the
+  routed and extracted result of this one, or hold repair kept to cells
+  before one load, would see what they cost.
+- The whole sign-off run on this run's database, with LVS, DRC, routing and
+  IR, has not been made; run 13's figures stand for those checks.
+- The route is no cleaner (8,357 violations after two iterations); the
+  global-route adjustments that would move connections off M2 and M3 need
+  a run in which global routing may take its time.
+- The static drop needs a change to the top's power grid (over the
+  descriptor SRAM) and its bump columns (by the east edge), which means a
+  rebuild from the grid stage.
