@@ -266,9 +266,8 @@ unstored, were listed as unread inputs after the second attempt named them.
    * - exceptions, constrained, sdc, power
      - pass
    * - lvs, drc, ir and the checks after them
-     - not finished: the run was stopped 51 minutes in, at the end of the
-       working session, while KLayout's DRC tiles and an OpenROAD session
-       were still running; so the run has no verdict and ``--record``
+     - not finished: the run was stopped 51 minutes in, while KLayout's
+       DRC tiles and an OpenROAD run were still going; so the run has no verdict and ``--record``
        wrote nothing to ``runs/signoff.csv``
 
 The top's second whole sign-off run
