@@ -1,51 +1,74 @@
 #!/usr/bin/env bash
 # Rebuilds both levels to GDS and runs the sign-off command and the project's
 # own checks on them. Every step runs, whatever failed before it, so that one
-# run lists every miss. Logs go to build/signoff_logs/.
+# run lists every miss. Logs go to build/signoff_logs/, and each step's
+# verdict to build/signoff_logs/steps.txt.
+#
+# The top's synthesis and placement read the placed bank's early views, so
+# they run beside the bank's route; the bank's sign-off and checks run beside
+# the top's later stages. Steps that run side by side build no common target.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 logs=build/signoff_logs
 mkdir -p "$logs"
-passed=0
-failed=0
+verdicts=$logs/steps.txt
+: > "$verdicts"
 
 step() {
   local name=$1
   shift
   local start=$SECONDS
   if "$@" > "$logs/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS  $name ($((SECONDS - start)) s)"
+    echo "PASS  $name ($((SECONDS - start)) s)" | tee -a "$verdicts"
   else
-    failed=$((failed + 1))
-    echo "FAIL  $name ($((SECONDS - start)) s), log $logs/$name.log"
+    echo "FAIL  $name ($((SECONDS - start)) s), log $logs/$name.log" | tee -a "$verdicts"
     tail -n 15 "$logs/$name.log" | sed 's/^/      /'
   fi
 }
 
-# bank to GDS and its hand-off views, then its sign-off
-step build_tcb_bank make gds-tcb_bank views-tcb_bank
-step signoff_tcb_bank signoff run signoff/tcb_bank.toml --record
+bank_build() {
+  step build_tcb_bank make gds-tcb_bank views-tcb_bank
+}
 
-# the bank's own checks
-step scan_tcb_bank make check-scan-tcb_bank SCAN_STAGE=6_final
-step scan_tcb_bank_fails make check-scan-tcb_bank-fails SCAN_STAGE=6_final
-step clock_tree_tcb_bank make clock-tree-tcb_bank
-step vt_tcb_bank make check-vt-tcb_bank
-step vt_tcb_bank_fails make check-vt-tcb_bank-fails
-step rc_tcb_bank make check-rc-tcb_bank
-step rc_tcb_bank_fails make check-rc-tcb_bank-fails
-step slack_tcb_bank make check-slack-tcb_bank
-step slack_tcb_bank_fails make check-slack-tcb_bank-fails
-step floorplan_tcb_bank make check-floorplan-tcb_bank
+top_place() {
+  step place_tcb make place-tcb
+}
 
-# top to GDS on the bank's views, then its sign-off
-step build_tcb make gds-tcb
+bank_signoff() {
+  step signoff_tcb_bank signoff run signoff/tcb_bank.toml --record
+  step scan_tcb_bank make check-scan-tcb_bank SCAN_STAGE=6_final
+  step scan_tcb_bank_fails make check-scan-tcb_bank-fails SCAN_STAGE=6_final
+  step clock_tree_tcb_bank make clock-tree-tcb_bank
+  step vt_tcb_bank make check-vt-tcb_bank
+  step vt_tcb_bank_fails make check-vt-tcb_bank-fails
+  step rc_tcb_bank make check-rc-tcb_bank
+  step rc_tcb_bank_fails make check-rc-tcb_bank-fails
+  step slack_tcb_bank make check-slack-tcb_bank
+  step slack_tcb_bank_fails make check-slack-tcb_bank-fails
+  step floorplan_tcb_bank make check-floorplan-tcb_bank
+}
+
+top_build() {
+  step build_tcb make gds-tcb
+}
+
+# the placed bank and its early views
+step early_views_tcb_bank make early-views-tcb_bank
+
+# the bank to GDS beside the top to placement
+bank_build &
+top_place &
+wait
+
+# the bank's sign-off and checks beside the top's tree, route and GDS
+bank_signoff &
+top_build &
+wait
+
+# the top's sign-off, its own checks and those across the hierarchy
 step bumps_tcb make check-bumps-tcb
 step signoff_tcb signoff run signoff/tcb.toml --record
-
-# the top's own checks, and those across the hierarchy
 step scan_tcb make check-scan-tcb SCAN_STAGE=6_final
 step floorplan_tcb make check-floorplan-tcb
 step vt_tcb make check-vt-tcb
@@ -58,5 +81,7 @@ step four_state make check-four-state
 step four_state_fails make check-four-state-fails
 step four_state_netlist make check-four-state-netlist
 
+passed=$(grep -c '^PASS' "$verdicts")
+failed=$(grep -c '^FAIL' "$verdicts")
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,15 +1,9 @@
-# The top's detailed route for its first full pass. The router stops after
-# its second iteration (-droute_end_iter 1 ends it after iterations 0 and 1)
-# and the stage saves what it has, violations and all, so that the final
-# stage, the GDS and the sign-off run see every class of violation within
-# one working day. In runs 11 and 12, with 20,827 and 14,129 BUFx2 hold
-# buffers crowding the input ports, the first iteration took an hour or
-# never finished. With hold cells (run 13: 5,434 buffers at the tree stage)
-# it took 51 minutes on 12 threads and left 39,126 violations. The bank
-# routes clean with the same router and no limit
-# (flow/common/detail_route.tcl). 'iterations' is the value given to
-# -droute_end_iter; 0 lets the router run to its own end.
-set iterations 1
+# The top's first detailed route serves the ECO stage's extraction, after
+# which flow/tcb/eco_route.tcl routes the whole top again. Iteration 0 lays
+# every net (run 14's ECO route: 45,206 violations after 60.5 minutes on 12
+# threads), and the later iterations, which only repair, are left to the
+# second route (run 13 spent 81 more minutes here on its iteration 1).
+set last_iteration 0
 source flow/common/stage.tcl
 set ::clock_tree_built 1
 open_stage
@@ -19,16 +13,12 @@ set_propagated_clock [all_clocks]
 global_route -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/5_2_grt_congestion.rpt
 
-set limit {}
-if { $iterations > 0 } {
-  set limit [list -droute_end_iter $iterations]
-}
 detailed_route \
   -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/5_2_maze.log \
   -drc_report_iter_step 1 \
   -verbose 1 \
-  {*}$limit
+  -droute_end_iter $last_iteration
 
 check_antennas -report_file $::env(REPORTS_DIR)/5_2_antennas.rpt
 if { ![design_is_routed] } {

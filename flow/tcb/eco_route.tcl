@@ -1,7 +1,9 @@
-# The top's route after the ECO stage (run 14), as the first route
-# (flow/tcb/detail_route.tcl): the router stops after iterations 0 and 1 and
-# the stage saves what it has.
-set iterations 1
+# The top's route after the ECO stage. The router stops after its fourth
+# iteration and the stage saves what it has, so that the stage ends within
+# a working day: in run 14, iterations 0 and 1 took 60.5 and 96 minutes on
+# 12 threads and left 8,357 violations, and the later iterations work only
+# where violations remain.
+set last_iteration 3
 source flow/common/stage.tcl
 set ::clock_tree_built 1
 open_stage
@@ -33,7 +35,7 @@ detailed_route \
   -output_maze $::env(RESULTS_DIR)/5_5_maze.log \
   -drc_report_iter_step 1 \
   -verbose 1 \
-  -droute_end_iter $iterations
+  -droute_end_iter $last_iteration
 
 check_antennas -report_file $::env(REPORTS_DIR)/5_5_antennas.rpt
 if { ![design_is_routed] } {
