@@ -260,11 +260,14 @@ Routing and the final stage
 Global routing runs on M2 to M6 in the bank and M2 to M7 at the top, with the
 clock on M4 and above. The stage repairs design rules and timing on the
 global-route parasitics and routes again what moved. In the bank, detailed
-routing runs to no violations. At the top (``flow/tcb/detail_route.tcl``)
-the router stops after its second iteration in this first full pass and
-the stage saves what it has, violations included, because each iteration
-there takes close to an hour on 12 threads (run 13: 51 minutes for the
-first); the top's routing is not closed. A stage of the top's own
+routing runs to no violations. The top is routed twice. The first route
+(``flow/tcb/detail_route.tcl``) only gives the ECO stage below its wires to
+extract, so the router stops after iteration 0, which lays every net (run
+14: 60.5 minutes on 12 threads, 45,206 violations left). The second route
+stops after iteration 1 and saves what it has, violations included, so that
+it, the final stage and a whole sign-off run fit in one working day (run
+14: 96 more minutes, 8,357 violations left); the top's routing is not
+closed. A stage of the top's own
 (``flow/tcb/net_names.tcl``) then renames every net that shares an
 instance's name, since the scripted trunk and balancing buffers name their
 output nets after themselves and a Verilog netlist allows no such pair.
@@ -281,8 +284,8 @@ driver's own group getting a BUFx6f fed from the driver's input; and runs
 resized cells are legalized with every other cell locked, and each net
 whose pins changed or moved loses its wires. The whole top is then routed
 again (``flow/tcb/eco_route.tcl``): every signal net loses its wires, since
-global routing skips a net that has them, and the route runs as the first
-one; the nets are renamed as before. The final stage places filler, writes the database, DEF,
+global routing skips a net that has them, and the nets are renamed as
+before. The final stage places filler, writes the database, DEF,
 Verilog (with and without supplies) and the constraints, then extracts the
 parasitics with the kit's rules and reports timing on them. The GDS is merged
 by the flow's own KLayout step from the final DEF, with the bank's GDS for

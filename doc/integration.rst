@@ -92,9 +92,12 @@ sees 5 fF.
 Power
 -----
 
-The block is fed on M9 through bumps at a 50 um pitch on every other M9
-strap of each rail, the VSS rows halfway between the VDD rows. Their
-positions are in ``signoff/tcb.bumps.toml`` (seven feed points on the strap
+The block is fed on M9 through bumps at a 50 um pitch, on every fifth M9
+strap of each rail (the rails' straps alternate every 5 um). Each VSS column
+stands on the strap just west of a VDD column, one VDD column runs over the
+SRAMs at the spine's west end, and the VSS rows lie halfway between the VDD
+rows. No pad crosses the die's edge. The bump positions are in
+``signoff/tcb.bumps.toml`` (seven feed points on the strap
 under each 16 um pad), which the drop analysis uses and which ``make
 check-bumps-tcb`` compares with the grid as built. The static drop inside it
 is budgeted at 1.8% at the top level and 0.7% inside each bank, with each

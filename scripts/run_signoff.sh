@@ -13,6 +13,7 @@ cd "$(dirname "$0")/.."
 logs=build/signoff_logs
 mkdir -p "$logs"
 verdicts=$logs/steps.txt
+jobs=${CORES:-4}
 : > "$verdicts"
 
 step() {
@@ -36,7 +37,7 @@ top_place() {
 }
 
 bank_signoff() {
-  step signoff_tcb_bank signoff run signoff/tcb_bank.toml --record
+  step signoff_tcb_bank signoff run signoff/tcb_bank.toml --record -j "$jobs"
   step scan_tcb_bank make check-scan-tcb_bank SCAN_STAGE=6_final
   step scan_tcb_bank_fails make check-scan-tcb_bank-fails SCAN_STAGE=6_final
   step clock_tree_tcb_bank make clock-tree-tcb_bank
@@ -68,7 +69,7 @@ wait
 
 # the top's sign-off, its own checks and those across the hierarchy
 step bumps_tcb make check-bumps-tcb
-step signoff_tcb signoff run signoff/tcb.toml --record
+step signoff_tcb signoff run signoff/tcb.toml --record -j "$jobs"
 step scan_tcb make check-scan-tcb SCAN_STAGE=6_final
 step floorplan_tcb make check-floorplan-tcb
 step vt_tcb make check-vt-tcb

@@ -1,9 +1,8 @@
-# The top's route after the ECO stage. The router stops after its fourth
-# iteration and the stage saves what it has, so that the stage ends within
-# a working day: in run 14, iterations 0 and 1 took 60.5 and 96 minutes on
-# 12 threads and left 8,357 violations, and the later iterations work only
-# where violations remain.
-set last_iteration 3
+# The top's route after the ECO stage. The router stops after iterations 0
+# and 1 and the stage saves what it has, so that the stage, the final stage
+# and a whole sign-off run fit in one working day (run 14: 60.5 and 96
+# minutes on 12 threads, 8,357 violations left).
+set last_iteration 1
 source flow/common/stage.tcl
 set ::clock_tree_built 1
 open_stage
