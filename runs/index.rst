@@ -150,6 +150,17 @@ stage's own report. Area is the standard-cell area reported by the stage.
      - 0
      - 8,357 router violations
      - 69,661 after the ECO stage
+   * - 15
+     - ``tcb_bank``, ``tcb``
+     - ``make signoff`` from a clean checkout: the bank to GDS and its
+       sign-off (run 10's figures again); the top with a new grid through
+       global route, in its first detailed route; not ended
+     - bank +54.6
+     - 0
+     - bank +6.6
+     - 0
+     - bank 0
+     - not recorded
 
 Records:
 
@@ -169,3 +180,4 @@ Records:
    012_top_lockups_balance
    013_top_hold_cells
    014_top_eco
+   015_top_grid_make_signoff

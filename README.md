@@ -29,7 +29,11 @@ clock pins over 60 ps at TT from 620 to 38, but
 its worst setup went from -64.2 to -133.1 ps (393 endpoints in place of
 672), through a hold cell that its hold repair placed before seven loads
 without parasitics for the new nets. Its whole sign-off run has not been
-made. The RTL is frozen (see below).
+made. Run 15 (`runs/015_top_grid_make_signoff.rst`) changes the top's grid
+and bumps after drop trials on run 14's database (the chosen grid read
+1.62% on VDD and 1.77% on VSS there) and is the first `make signoff` from a
+clean checkout; it has reached the top's first detailed route and has not ended. The RTL is
+frozen (see below).
 
 ## Targets and measured results
 
@@ -55,7 +59,7 @@ stage named, on the flow's constraints.
 | Top slew | at most 320 ps | run 13: 405 pins over at SS, worst 455 ps; run 14: 23 pins, worst 362 ps | same runs |
 | Top routing | no overflow, no violations | 0 overflow at global route; 8,126 violations left after two detailed-route iterations; the sign-off's router check finds 6,736 | run 13; same sign-off run |
 | Top DRC and LVS | clean | DRC: 12 rules broken on the 570 of 2,850 windows that the deck ran on (M4 spacing and bends at the east edge's pins, via spacing); LVS: 508 shorts, the cells match | same sign-off run |
-| Top static IR drop (1.8% share) | at most 1.8% a rail | VDD 2.70% (the descriptor SRAM), VSS 2.90% (output buffers by the east edge) | same sign-off run |
+| Top static IR drop (1.8% share) | at most 1.8% a rail | run 13: VDD 2.70% (the descriptor SRAM), VSS 2.90% (output buffers by the east edge); run 15's grid on run 14's database: VDD 1.62%, VSS 1.77% (both at the east edge's output buffers) | same sign-off run; `signoff run --only ir`, trial E in `runs/015_top_grid_make_signoff.rst` |
 | `core_clk` insertion, every register | at most 595 ps | run 13: 776 ps max, 730 ps mean over all 22,927 sinks, banks included; run 14: 808.5 ps max, 731.6 ps mean | `make clock-tree` (flat, extracted), runs 13 and 14 |
 | `core_clk` skew, every register | at most 100 ps | run 13: 404 ps, 111 ps without the two reset synchronizer flops; run 14: 149 ps (659.5 to 808.5 ps); 37 ps inside each bank | same |
 | Clock to each bank pin / inside the bank (plan) | 340 ps / 200 ps | run 13: 548 to 560 ps / 215 to 217 ps; run 14: 543 to 553 ps / 214 to 219 ps | same |
@@ -123,10 +127,17 @@ Open, each with its figure in `signoff/pending` where it has one:
   route changed the slack and slew figures (above) and have had only a
   partial sign-off run.
 - The top's static IR drop: 2.70% on VDD at the descriptor SRAM and 2.90%
-  on VSS by the east edge, where the output buffers lie 25 to 40 um from
-  the last column of VSS bumps.
-- `make signoff` has not run from a clean checkout in one go; the levels
-  were built stage by stage in runs 6 to 13.
+  on VSS by the east edge in run 13. Run 15's grid (M8 and M9 straps 1.92
+  um wide every 10 um, M5 to M7 doubled over the SRAMs, a VDD bump column
+  over the SRAMs) read 1.62% and 1.77% on run 14's database, 0.03% inside
+  the limit on VSS at the east edge's output buffers; run 15's own drop is
+  not yet measured.
+- `make signoff` from a clean checkout (run 15) has reached the top's first detailed route.
+  Its bank steps reproduced run 10 (`SIGNOFF PASS tcb_bank`, the same slack,
+  and the same two project-check misses). The top's second route, final
+  stage, GDS, both sign-off runs at the top and the checks across the
+  hierarchy are still to run; the stages already saved are not rebuilt
+  when it is run again.
 - Top timing at sign-off (run 13): setup -64.2 ps at SS over 672
   endpoints (worst `pc_wr_data` into `u_pc.access_data`; how the 672
   spread over paths was not read); hold -56.3 ps at FF over 6 endpoints, worst
