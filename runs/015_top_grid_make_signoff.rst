@@ -178,3 +178,23 @@ so far:
      - 49 min
      - no overflow, 84,549 nets; setup -48.8 ps, TNS -0.42 ns; hold +3.8
        ps; 127 SRAM input hold buffers (run 13: -36.7 ps)
+   * - first detailed route (iteration 0)
+     - 61 min (54 min in the router, peak 36.9 GB)
+     - 39,428 violations left (run 14's second route after its iteration
+       0: 45,206); no antenna violation
+   * - net names
+     - 21 s
+     -
+   * - ECO stage
+     - 5.3 min
+     - on its own extraction, setup -25.1 ps before the edits and +0.3 ps
+       after; reset synchronizer 16 stages, from 395.3 to 800.6 ps
+       (registers' mean 789.3 ps); 214 clock nets split, 646 driver
+       copies, 5 repeaters; 122 slew violations, 197 buffers; 235 cells
+       resized for setup; 595 hold endpoints, 219 hold buffers; 84,031
+       cells locked while the rest were legalized; 2,655 nets lose their
+       wires
+
+The run was stopped in the ECO route. Run again in the same checkout, it
+starts there, since every stage before it is saved and its inputs are
+unchanged.

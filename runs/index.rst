@@ -154,7 +154,7 @@ stage's own report. Area is the standard-cell area reported by the stage.
      - ``tcb_bank``, ``tcb``
      - ``make signoff`` from a clean checkout: the bank to GDS and its
        sign-off (run 10's figures again); the top with a new grid through
-       global route, in its first detailed route; not ended
+       the ECO stage, first route 39,428 violations; not ended
      - bank +54.6
      - 0
      - bank +6.6

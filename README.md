@@ -32,7 +32,7 @@ without parasitics for the new nets. Its whole sign-off run has not been
 made. Run 15 (`runs/015_top_grid_make_signoff.rst`) changes the top's grid
 and bumps after drop trials on run 14's database (the chosen grid read
 1.62% on VDD and 1.77% on VSS there) and is the first `make signoff` from a
-clean checkout; it has reached the top's first detailed route and has not ended. The RTL is
+clean checkout; it has reached the top's ECO stage and has not ended. The RTL is
 frozen (see below).
 
 ## Targets and measured results
@@ -41,7 +41,9 @@ Figures are from the runs named: the bank from run 10, built with the flow
 of commit 13adb17; the top from run 13, built with the flow of commit
 480b0fb and the GDS step of commit 2a5ca7b (its placement from run 12,
 which that flow leaves unchanged); run 14 from run 13's routed top with the
-ECO and route stages of commit b4676e3. Timing is at SS (0.63 V, 100 C) for setup and FF
+ECO and route stages of commit b4676e3; run 15 from a clean checkout of
+commit 4dd7fc5, and its drop trials from that commit's grid on run 14's
+database. Timing is at SS (0.63 V, 100 C) for setup and FF
 for hold, with 5% derates and the specification's uncertainties. "Sign-off"
 figures come from `signoff run` on the final database with extracted
 parasitics, in both modes. The top's figures are the flow's own, at the
@@ -132,7 +134,8 @@ Open, each with its figure in `signoff/pending` where it has one:
   over the SRAMs) read 1.62% and 1.77% on run 14's database, 0.03% inside
   the limit on VSS at the east edge's output buffers; run 15's own drop is
   not yet measured.
-- `make signoff` from a clean checkout (run 15) has reached the top's first detailed route.
+- `make signoff` from a clean checkout (run 15) has reached the top's ECO
+  stage (its second route was stopped after a few minutes).
   Its bank steps reproduced run 10 (`SIGNOFF PASS tcb_bank`, the same slack,
   and the same two project-check misses). The top's second route, final
   stage, GDS, both sign-off runs at the top and the checks across the
