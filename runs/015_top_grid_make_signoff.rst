@@ -198,3 +198,8 @@ so far:
 The run was stopped in the ECO route. Run again in the same checkout, it
 starts there, since every stage before it is saved and its inputs are
 unchanged.
+
+The build machine was replaced before the run could be started again, and
+its saved stages went with it. A new clean checkout of the same flow
+reproduced the early views and the top's placement (setup +15.6 ps) before
+it was stopped for run 16's change.

@@ -161,6 +161,16 @@ stage's own report. Area is the standard-cell area reported by the stage.
      - 0
      - bank 0
      - not recorded
+   * - 16
+     - ``tcb_bank``, ``tcb``
+     - ``make signoff`` from a clean checkout with the top's M2 and M3
+       adjustments: the bank to GDS and its sign-off (run 10's figures); the top to its first detailed route, whose iteration 0 had not ended after 70 minutes
+     - -53.0 (global route)
+     - -1.99
+     - -17.4
+     - 0
+     - 14,798 at 50% of iteration 0
+     - not recorded
 
 Records:
 
@@ -181,3 +191,4 @@ Records:
    013_top_hold_cells
    014_top_eco
    015_top_grid_make_signoff
+   016_top_routing_adjustment
