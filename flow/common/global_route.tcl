@@ -2,9 +2,6 @@ source flow/common/stage.tcl
 set ::clock_tree_built 1
 source flow/common/checks.tcl
 open_stage
-if { $::env(LEVEL) eq "top" } {
-  source flow/tcb/routing_layers.tcl
-}
 
 set_propagated_clock [all_clocks]
 

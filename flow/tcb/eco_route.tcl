@@ -6,7 +6,6 @@ set last_iteration 1
 source flow/common/stage.tcl
 set ::clock_tree_built 1
 open_stage
-source flow/tcb/routing_layers.tcl
 
 set_propagated_clock [all_clocks]
 

@@ -2,7 +2,6 @@ source flow/common/stage.tcl
 source flow/tcb/scan_order.tcl
 source flow/common/checks.tcl
 open_stage
-source flow/tcb/routing_layers.tcl
 
 set block [ord::get_db_block]
 
