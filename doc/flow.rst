@@ -258,12 +258,10 @@ Routing and the final stage
 ---------------------------
 
 Global routing runs on M2 to M6 in the bank and M2 to M7 at the top, with the
-clock on M4 and above. The platform offers global routing 75% of every
-layer's tracks. At the top, whose router left most of its violations on M2
-and M3 in the flop tables west of the spine (run 14: 33,118 of 45,206 after
-iteration 0), global routing is offered half of M2 and 60% of M3
-(``flow/tcb/routing_layers.tcl``, from run 16), in every stage that routes
-globally. The stage repairs design rules and timing on the
+clock on M4 and above, and is offered 75% of every layer's tracks (the
+platform's adjustment). Offering the top half of M2 and 60% of M3 cost
+time and slack and slowed the router (run 16), and was taken back. The
+stage repairs design rules and timing on the
 global-route parasitics and routes again what moved. In the bank, detailed
 routing runs to no violations. The top is routed twice. The first route
 (``flow/tcb/detail_route.tcl``) only gives the ECO stage below its wires to

@@ -133,17 +133,29 @@ run 15's on the same floorplan:
      - 61 minutes; iteration 0 left 39,428 violations
      - global routing again in 6 minutes (6 extra iterations); the router's
        iteration 0 stood at 3,324 violations at 20%, 8,481 at 40% and
-       14,798 at 50% (32 minutes in), and had not reached 60% 40 minutes
+       14,798 at 50% (32 minutes in), and had not reached 60% 55 minutes
        later, at 35 GB
 
-Reading so far
---------------
+Result
+------
 
-The change costs the stages before detailed routing: 44 more minutes of
-global route, 4.2 ps of setup and 1.57 ns of TNS at global route, hold
-buffers at the SRAMs' inputs in place of 127, and a hold miss of 17.4 ps left at
-that stage. The router's iteration 0 slowed in the band of rows that holds
-the tables, which is where run 15's violations stood too. Whether it ends
-with fewer violations than run 15's 39,428 is not yet known, so the change
-stays on trial: it is kept only if iteration 0 ends well below run 15's
-count, and reverted otherwise. Run 15's flow without it is the fallback.
+The router was stopped about 85 minutes into iteration 0, still between 50% and
+60%, so the run has no count of violations to set against run 15's 39,428.
+The change cost the stages before detailed routing 44 more minutes of
+global route, 4.2 ps of setup and 1.57 ns of TNS at global route, 428 hold
+buffers at the SRAMs' inputs in place of 127, and a hold miss of 17.4 ps
+left at that stage, and iteration 0 took longer than all of run 15's, in
+the band of rows that holds the tables. It was taken back, and ``make
+signoff`` was started again in the same checkout on run 15's flow.
+
+A last placement trial on run 15's flow put a partial placement blockage
+(at most 40% of its area for cells) over the western tiles, x 402 to 505
+um and y 115 to 255 um. Their cell area fell from 5,110 to 3,640 um2, but
+the cells gathered just east of it: the densest tile (500 to 550, 124 to
+186) then held 39,004 pins, more than run 15's densest, and setup at
+placement fell to -17.6 ps.
+
+The tables' wiring stays the cause to remove. What was not tried: padding
+the tables' cells alone, a blockage that reaches over the tables' whole
+spread, and giving the tables' read muxes a structure that needs fewer
+long connections.

@@ -164,7 +164,7 @@ stage's own report. Area is the standard-cell area reported by the stage.
    * - 16
      - ``tcb_bank``, ``tcb``
      - ``make signoff`` from a clean checkout with the top's M2 and M3
-       adjustments: the bank to GDS and its sign-off (run 10's figures); the top to its first detailed route, whose iteration 0 had not ended after 70 minutes
+       adjustments: the bank to GDS and its sign-off (run 10's figures); the top to its first detailed route, stopped about 85 minutes into iteration 0; the change taken back
      - -53.0 (global route)
      - -1.99
      - -17.4

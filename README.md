@@ -34,10 +34,13 @@ and bumps after drop trials on run 14's database (the chosen grid read
 1.62% on VDD and 1.77% on VSS there) and is the first `make signoff` from a
 clean checkout; it reached the top's ECO stage, and its saved stages were
 lost with the build machine before it ended. Run 16
-(`runs/016_top_routing_adjustment.rst`) offers the top's placement and
+(`runs/016_top_routing_adjustment.rst`) offered the top's placement and
 global routing half of M2 and 60% of M3, since the router had left most of
-its violations on those layers in the flop tables west of the spine, and is
-`make signoff` from a clean checkout again: its top reached global route with no overflow, but with worse timing than run 15 (setup -53.0 ps, TNS -1.99 ns, hold -17.4 ps), and its first detailed route had not finished iteration 0 after 70 minutes (run 15: 54), which leaves the change on trial. The RTL is
+its violations on those layers in the flop tables west of the spine. It
+cost 44 minutes and 4.2 ps of setup at global route and left a hold miss of
+17.4 ps there, and the first route's iteration 0 had not ended after 85
+minutes (run 15: 54), so the change was taken back. `make signoff` was
+started again on run 15's flow. The RTL is
 frozen (see below).
 
 ## Targets and measured results
@@ -49,7 +52,8 @@ which that flow leaves unchanged); run 14 from run 13's routed top with the
 ECO and route stages of commit b4676e3; run 15 from a clean checkout of
 commit 4dd7fc5, and its drop trials from that commit's grid on run 14's
 database; run 16 from a clean checkout of commit 7f2acf0 (the stages before
-the top's placement are run 15's, which that commit leaves unchanged). Timing is at SS (0.63 V, 100 C) for setup and FF
+the top's placement are run 15's, which that commit leaves unchanged), a
+change that commit 89a524a takes back. Timing is at SS (0.63 V, 100 C) for setup and FF
 for hold, with 5% derates and the specification's uncertainties. "Sign-off"
 figures come from `signoff run` on the final database with extracted
 parasitics, in both modes. The top's figures are the flow's own, at the
@@ -141,12 +145,21 @@ Open, each with its figure in `signoff/pending` where it has one:
   the limit on VSS at the east edge's output buffers; run 15's own drop is
   not yet measured.
 - `make signoff` from a clean checkout has not yet run to its end. Run
-  15's attempt reached the top's ECO stage; run 16's first route was still in its iteration 0 when this was written (14,798 violations at 50%, after 32 minutes). Its bank
-  steps reproduced run 10 in both runs (`SIGNOFF PASS tcb_bank`, the same
-  slack, and the same two project-check misses). On this machine the
-  whole run takes longer than a working session (runs 14 and 15's stage times add
-  up to about 8.5 hours at 12 threads), and a saved stage is not rebuilt
-  when the run is started again in the same checkout.
+  15's attempt reached the top's ECO stage before its saved stages were
+  lost with the build machine; run 16 was stopped in its first route; the
+  attempt on commit 89a524a (run 15's flow) was rebuilding the bank and placing the top when this was written. Its bank steps
+  reproduced run 10 each time (`SIGNOFF PASS tcb_bank`, the same slack,
+  and the same two project-check misses). On this machine the whole run
+  takes longer than a working session (runs 14 and 15's stage times add up
+  to about 8.5 hours at 12 threads), and a saved stage is not rebuilt when
+  the run is started again in the same checkout.
+- The top's routing in the tables west of the spine: the per-slot base
+  table and wave counters put 1,003 scan flops and about 35,000 cell pins
+  in one 50 by 62 um tile at 28% of its area, and most of the router's
+  violations there. Lower placement density, padding of every cell and a
+  partial placement blockage over those tiles (run 16) did not spread
+  them; padding of those cells alone and a read-mux structure with fewer
+  long connections are untried.
 - Top timing at sign-off (run 13): setup -64.2 ps at SS over 672
   endpoints (worst `pc_wr_data` into `u_pc.access_data`; how the 672
   spread over paths was not read); hold -56.3 ps at FF over 6 endpoints, worst
