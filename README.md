@@ -149,10 +149,10 @@ Open, each with its figure in `signoff/pending` where it has one:
   lost with the build machine; run 16 was stopped in its first route; the
   attempt on commit 89a524a (run 15's flow) was rebuilding the bank and placing the top when this was written. Its bank steps
   reproduced run 10 each time (`SIGNOFF PASS tcb_bank`, the same slack,
-  and the same two project-check misses). On this machine the whole run
-  takes longer than a working session (runs 14 and 15's stage times add up
-  to about 8.5 hours at 12 threads), and a saved stage is not rebuilt when
-  the run is started again in the same checkout.
+  and the same two project-check misses). On the build machine the whole
+  run takes about 8.5 hours at 12 threads (runs 14 and 15's stage times),
+  and a saved stage is not rebuilt when the run is started again in the
+  same checkout.
 - The top's routing in the tables west of the spine: the per-slot base
   table and wave counters put 1,003 scan flops and about 35,000 cell pins
   in one 50 by 62 um tile at 28% of its area, and most of the router's
