@@ -20,7 +20,7 @@ cells only):
 
    * - Tile (x, y from the die's origin, 50 by 62 um)
      - Cell area (um2)
-     - Cell pins
+     - Cell pins (supply pins included)
      - Largest flop groups
    * - 450 to 500, 124 to 186
      - 854 (28%)
@@ -76,10 +76,11 @@ Global routing alone (no repair, 3 threads) on run 15's placement with 0.6
 on M2 and 0.5 on M3 ended with no overflow after 10 extra iterations, in 9
 minutes. On run 15's tree stage with 0.5 and 0.4 it still overflowed after
 9 extra iterations, took the non-default rule off a clock net of the base
-table (``GRT-0273``) and started over, and was stopped 11 minutes in. The
-tables need more room than the placement gave them once the tree and hold
-buffers are in, and the placer had not seen the shortage, since it reads
-the platform's 0.25 on every layer.
+table (``GRT-0273``) and started over, and was stopped 11 minutes in. Where
+it overflowed was not read. The likely reading is that the tables need
+more room than the placement gave them once the tree is in, and that the
+placer had not seen the shortage, since it reads the platform's 0.25 on
+every layer.
 
 With the adjustments below in place, the placer's estimate still reverted
 its inflation to the round with the least overflow (``GPL-0055``), so it
@@ -94,7 +95,8 @@ Placement and global routing at the top are offered half of M2's tracks
 and 60% of M3's (adjustments 0.5 and 0.4, the platform's 0.25 elsewhere),
 in the placement stage, whose routability-driven mode then inflates the
 cells where the estimate overflows, in the global route stage and in both
-route stages (``flow/tcb/routing_layers.tcl``). The bank keeps the
+route stages (``flow/tcb/routing_layers.tcl`` of commit 7f2acf0, since
+taken back). The bank keeps the
 platform's adjustments. The run is ``CORES=12 make signoff`` in the clean
 checkout of run 15, moved to the commit that makes the change; the stages
 before the top's placement are run 15's.
