@@ -256,6 +256,23 @@ check-slack-tcb_bank-fails: $(BANK)/reports/slack_4_cts.txt $(BANK)/reports/slac
 
 -include $(ROOT)/flow/tcb/tcb.mk
 
+# A diagnosis of the top's detailed routing: the router on one window of the
+# global-routed top (by default the tables west of the spine), then its
+# violations sorted by the cells and pins under them. No stage reads it.
+CLIP_WINDOW ?= 445 118 505 254
+CLIP_ITERS ?= 0
+CLIP_SMALL_DIE ?= 1
+CLIP_OUT := $(TOP)/route_clip
+.PHONY: route-clip-tcb
+route-clip-tcb: $(TOP_RESULTS)/5_1_grt.odb
+	mkdir -p $(CLIP_OUT) $(TOP)/logs
+	export CLIP_WINDOW="$(CLIP_WINDOW)" CLIP_ITERS=$(CLIP_ITERS) CLIP_SMALL_DIE=$(CLIP_SMALL_DIE) \
+	  CLIP_OUT=$(CLIP_OUT) MACRO_LIBS="$(TOP_ROUTED_LIBS)"; \
+	  $(call top_stage,scripts/route_clip.tcl)
+	cd $(ROOT) && STAGE_INPUT=$(CLIP_OUT)/clip.odb ROUTE_DRC=$(CLIP_OUT)/route_drc.rpt \
+	  CLIP_WINDOW="$(CLIP_WINDOW)" VIOLATIONS_OUT=$(CLIP_OUT)/violations.txt \
+	  openroad -exit -no_init -no_splash scripts/route_violations.tcl
+
 # both levels to GDS, the sign-off command and the project's checks
 .PHONY: signoff
 signoff:

@@ -270,7 +270,12 @@ extract, so the router stops after iteration 0, which lays every net (run
 stops after iteration 1 and saves what it has, violations included, so that
 it, the final stage and a whole sign-off run fit in one working day (run
 14: 96 more minutes, 8,357 violations left); the top's routing is not
-closed. A stage of the top's own
+closed. ``make route-clip-tcb`` routes one window of the global-routed top
+on its own and sorts its violations by the cells and pins under them; no
+stage reads its result. On the tables west of the spine (run 17) most lie
+between neighbouring inputs of the AND-OR cells and at the scan flops'
+pins, and a quarter name the clock nets of the trees below the tables'
+clock gates. A stage of the top's own
 (``flow/tcb/net_names.tcl``) then renames every net that shares an
 instance's name, since the scripted trunk and balancing buffers name their
 output nets after themselves and a Verilog netlist allows no such pair.

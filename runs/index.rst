@@ -171,6 +171,17 @@ stage's own report. Area is the standard-cell area reported by the stage.
      - 0
      - 14,798 at 50% of iteration 0
      - not recorded
+   * - 17
+     - ``tcb_bank``, ``tcb``
+     - ``make signoff`` again on run 15's flow: the bank to GDS and its
+       sign-off (run 10's figures), the top to its ECO route with run 15's
+       figures at every stage; the router on windows of the tables
+     - -48.8 (global route)
+     - -0.42
+     - +3.8 (global route)
+     - 0
+     - 39,428 after the first route's iteration 0
+     - not recorded
 
 Records:
 
@@ -192,3 +203,4 @@ Records:
    014_top_eco
    015_top_grid_make_signoff
    016_top_routing_adjustment
+   017_top_route_window

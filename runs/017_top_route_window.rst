@@ -1,0 +1,259 @@
+Run 17: ``make signoff`` again on run 15's flow, and the router on a window of the tables
+==========================================================================================
+
+Two pieces of work on the flow of commit 89a524a (run 15's): ``make signoff``
+run again in the clean checkout of runs 15 and 16, and a diagnosis of the
+top's detailed routing in the tables west of the spine, where runs 14 to 16
+left most of the router's violations and most of its time. Neither changes
+the flow.
+
+``make signoff`` in the clean checkout
+--------------------------------------
+
+The checkout of run 16 survived on the build machine, so ``CORES=12 make
+signoff`` was started there on commit 89a524a. The stages that run 16 had
+changed were built again: the bank from its global route, the top from its
+placement. Its steps (``build/signoff_logs/steps.txt``) and the top's stage
+reports, against run 15's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Step or stage
+     - This run
+     - Run 15
+   * - bank to GDS and views
+     - 2,278 s, beside the top's placement
+     - 1,251 s (from its floorplan, without a placement beside it)
+   * - bank sign-off
+     - ``SIGNOFF PASS tcb_bank: 26 passed`` (408 s), setup +54.6 ps, hold +6.6 ps
+     - the same
+   * - bank checks
+     - the same two misses: 214.2 ps inside the bank against 200, and
+       67.09% of setup endpoints within 30 ps of the tree stage; every other
+       check and every ``-fails`` target passed
+     - the same
+   * - top placement
+     - 1,385 s; setup +15.61 ps
+     - +15.6 ps
+   * - top clock tree
+     - setup -35.36 ps, TNS -0.83 ns
+     - -35.4 ps, -0.83 ns
+   * - top global route
+     - no overflow; setup -48.81 ps, TNS -0.42 ns; 127 SRAM input hold
+       buffers
+     - -48.8 ps, -0.42 ns, 127
+   * - top first detailed route
+     - 39,428 violations left after iteration 0, run 15's count; 114
+       minutes in the router, beside the window runs below
+     - 61 minutes, 39,428 violations left after iteration 0
+   * - top ECO stage
+     - on its own extraction, setup -25.05 ps before the edits and +0.26
+       ps after
+     - -25.1 ps and +0.3 ps
+
+The run was in the top's ECO route when this record was written. Every
+stage that it had finished gave run 15's figures, so runs at a fixed thread
+count repeat here, stage times apart.
+
+The router on a window
+----------------------
+
+A whole detailed route of the top takes about an hour an iteration, so the
+tables' routing was studied on a window of the global-routed top
+(``make route-clip-tcb``: ``scripts/route_clip.tcl``, then
+``scripts/route_violations.tcl``). The window keeps the cells whose centres
+lie inside it; nets that crossed its edge keep only their part inside, so
+wiring that only passes over the window is missing, and the figures are a
+lower bound for the window's share of a whole route. Every window run used
+3 threads beside the ``make signoff`` run above. Windows B and C were routed
+by the committed script; window A and its padded form by an earlier form of
+it with the same steps, the whole die, and a padding option that the
+committed script leaves out. The tables below come from
+``scripts/route_violations.tcl`` on window A's routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Window
+     - Database
+     - Result
+   * - A: x 445 to 505 um, y 118 to 254 um (the two densest tiles and a
+       margin), 17,120 cells, the whole die and grid
+     - run 16's global route
+     - iteration 0 in 67 minutes (200 CPU minutes, 10.5 GB); 6,947
+       violations, 4,824 when each place is counted once
+   * - A, with each of the tables' 1,986 named flops and clock gates padded
+       by one site on each side before legalization (57 um of moves in all)
+     - run 16's global route
+     - 3,315 violations at 60% of iteration 0 (A: 3,471) after 18 minutes;
+       stopped there, since the padding hardly moved the cells
+   * - B: as A, the die cut to the window, M2 to M6
+     - run 15's global route (this run's)
+     - stopped at 70% of iteration 0 after 42 minutes (18,299 cells), to
+       keep memory for the ``make signoff`` route
+   * - C: x 450 to 500 um, y 124 to 186 um (the densest tile), the die cut
+       to the window
+     - run 15's global route
+     - iteration 0 in 33 minutes (90 CPU minutes, 5.8 GB): 2,857
+       violations; stopped 10% into iteration 1, to leave the machine to
+       the ``make signoff`` route
+
+For comparison, the whole bank (12,507 cells) took 8 minutes and 70 CPU
+minutes for its iteration 0 at 12 threads, with 3,349 violations left,
+and 399 after iteration 1 (run 10's flow, this run's log). Window A's
+17,120 cells took three times the CPU time for twice the violations,
+though beside a whole route, which also slows a thread's work (see Time).
+
+What lies under window A's violations, each place once (4,824):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Rule and layer
+     - Over a pin's cell
+     - Elsewhere
+   * - end-of-line keep-out, M2
+     - 1,335
+     - 121
+   * - short, M2
+     - 481
+     - 85
+   * - metal spacing, M3
+     - 395
+     - 112
+   * - to be checked again (``Recheck``), M2
+     - 254
+     - 274
+   * - metal spacing, M4
+     - 81
+     - 159
+   * - the 30 largest classes (4,727)
+     - 3,125
+     - 1,602
+
+Two causes stand out.
+
+The first is pin access on cells with several inputs side by side. Most
+M2 end-of-line conflicts lie between two neighbouring inputs of one cell,
+the wires that reach them ending too close to each other:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Cell
+     - Violations over it
+     - Instances in the window
+     - Per instance
+   * - AO221x1
+     - 209
+     - 182
+     - 1.15
+   * - AO32x1
+     - 643
+     - 968
+     - 0.66
+   * - BUFx12f
+     - 423
+     - 704
+     - 0.60
+   * - OA211x2
+     - 32
+     - 73
+     - 0.44
+   * - SDFHx1
+     - 863
+     - 2,192
+     - 0.39
+   * - ICGx1
+     - 78
+     - 203
+     - 0.38
+   * - OR5x1
+     - 23
+     - 66
+     - 0.35
+   * - AO21x1
+     - 215
+     - 971
+     - 0.22
+   * - AND3x1
+     - 125
+     - 685
+     - 0.18
+   * - INVx1
+     - 63
+     - 2,778
+     - 0.02
+
+The largest pin pairs: AO32x1 B1 and B2 (153), AO21x1 A2 and B (144), AO32x1
+A1 and A2 (135), AO32x1 A1 and B1 (90), AO32x1 A2 and A3 (73); on the scan
+flops, 284 rechecks at the scan enable (SE), 64 shorts between CLK and SE
+and 90 conflicts between D and SI. On run 16's placed top, the inputs of
+the window's 1,150 AO32x1 and AO221x1 cells are driven by the INVx1 cells
+behind the scan flops' QN outputs (2,055 pins) and by placement's buffers
+(2,792), as the tables' AND-OR reads would be; which read each one serves
+was not traced. The bank's densest tile holds few of them (none among its
+25 commonest cells).
+
+The second is the clock. The densest tile holds 242 BUFx12f clock buffers
+(81 of them with two loads): a tree below each of the 78 clock gates of the
+tables there, each net with the tree's non-default rule (double spacing).
+1,806 of window A's 6,947 violations name a clock net: metal spacing on M3
+(366) and M4 (239), shorts on M2 to M4 (437) and 126 end-of-line conflicts
+on M2; 177 places of M3 spacing lie over a BUFx12f's input.
+
+What it is not:
+
+- Pin density. The bank's densest ten-micron bins hold 2,400 to 2,488 cell
+  pins at 59% to 80% of their area, and route clean; the top's bins in the
+  window hold at most 1,870 (run 16's global route, the same binning).
+- The supply grid. The bank has the same rails and M2 to M5 via stacks,
+  and a V1 cut every 36 nm along each rail at both levels. Of window A's
+  violations, 18 places of metal spacing lie between a scan flop's SE pin
+  and VSS.
+
+Time
+----
+
+Each of the router's progress lines closes a tenth of its work areas. In
+the whole top's first route (iteration 0, this run) the steps that hold the
+tables' rows took most of the time: 40% to 50% took 20 minutes, 60% to 70%
+27 minutes and 90% to 100% 34 minutes, of 114, while all 12 threads were
+busy at 98 minutes in. Window C, one 50 by 62 um tile of the tables with
+7,196 cells, took 90 CPU minutes for its iteration 0 (beside the whole
+route), more than the whole bank's 70 for 12,507 cells.
+
+The same route took 54 minutes in run 15 and 114 here, with the same count
+of violations, while the window runs took 3 of the 15 cores and 4 to 10 GB
+beside it; so trials beside a whole route of the top cost that route about
+as much time as they take. They were stopped before the ECO route.
+
+What follows
+------------
+
+The window gives a way to judge a change to the tables' routing in half
+an hour on 3 threads, against a whole route of about two hours, and the two
+causes to act on:
+
+- The clock below the tables' gates. The tree builder is given every
+  gated clock net as a root, so each of the tables' gates (three a slot)
+  drives a tree of its own, with a BUFx12f and its non-default rule, for 10
+  to 17 registers. A gate that drives its registers directly, upsized where
+  its slew needs it (ICGx2 to ICGx8DC exist in the kit), or the trees'
+  rule kept to the trunk, would take most of those buffers and wide nets
+  out of the tables. The clock slew limit and the skew across the gated
+  branches must then be read again.
+- The AND-OR cells. Synthesis at the top without AO221x1 and AO32x1
+  would give the tables' reads cells whose inputs lie further apart (AO21x1
+  had 0.22 violations an instance, INVx1 0.02); its cost in cells and
+  setup is not known.
+- The scan flops' pins (0.39 an instance) are the kit's only scan flop
+  and stay.
+
+Neither change has been made: each needs the window routed on the changed
+top, then the whole route.

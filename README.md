@@ -39,9 +39,14 @@ global routing half of M2 and 60% of M3, since the router had left most of
 its violations on those layers in the flop tables west of the spine. It
 cost 44 minutes and 4.2 ps of setup at global route and left a hold miss of
 17.4 ps there, and the first route's iteration 0 had not ended after 85
-minutes (run 15: 54), so the change was taken back. `make signoff` was
-started again on run 15's flow. The RTL is
-frozen (see below).
+minutes (run 15: 54), so the change was taken back. Run 17
+(`runs/017_top_route_window.rst`) ran `make signoff` again on run 15's
+flow, whose bank and top stages repeated run 15's figures, and routed a
+window of the tables on its own (`make route-clip-tcb`): most of the
+router's violations there lie over cells, between neighbouring inputs of
+the tables' AND-OR cells (AO32x1, AO221x1) and at the scan flops' pins,
+and a quarter name the clock nets of the trees that the tree builder puts
+below each of the tables' clock gates. The RTL is frozen (see below).
 
 ## Targets and measured results
 
@@ -53,7 +58,9 @@ ECO and route stages of commit b4676e3; run 15 from a clean checkout of
 commit 4dd7fc5, and its drop trials from that commit's grid on run 14's
 database; run 16 from a clean checkout of commit 7f2acf0 (the stages before
 the top's placement are run 15's, which that commit leaves unchanged), a
-change that commit 89a524a takes back. Timing is at SS (0.63 V, 100 C) for setup and FF
+change that commit 89a524a takes back; run 17 from the same clean
+checkout moved to commit 89a524a, and its router windows from run 15's and
+run 16's global-routed tops. Timing is at SS (0.63 V, 100 C) for setup and FF
 for hold, with 5% derates and the specification's uncertainties. "Sign-off"
 figures come from `signoff run` on the final database with extracted
 parasitics, in both modes. The top's figures are the flow's own, at the
@@ -146,20 +153,33 @@ Open, each with its figure in `signoff/pending` where it has one:
   not yet measured.
 - `make signoff` from a clean checkout has not yet run to its end. Run
   15's attempt reached the top's ECO stage before its saved stages were
-  lost with the build machine; run 16 was stopped in its first route; the
-  attempt on commit 89a524a (run 15's flow) was rebuilding the bank and placing the top when this was written. Its bank steps
-  reproduced run 10 each time (`SIGNOFF PASS tcb_bank`, the same slack,
-  and the same two project-check misses). On the build machine the whole
-  run takes about 8.5 hours at 12 threads (runs 14 and 15's stage times),
-  and a saved stage is not rebuilt when the run is started again in the
-  same checkout.
+  lost with the build machine; run 16 was stopped in its first route. Run
+  17, on commit 89a524a (run 15's flow) in the same checkout, repeated
+  run 15's figures at every stage that it reached (the bank's sign-off and
+  checks, the top's placement, tree, global route, first route and ECO
+  stage) and
+  was in the top's ECO route when this was written. Its bank steps have reproduced run 10 each time
+  (`SIGNOFF PASS tcb_bank`, the same slack, and the same two
+  project-check misses). On the build machine the whole run takes about
+  8.5 hours at 12 threads with nothing beside it (runs 14 and 15's stage
+  times; run 17's first route took 114 minutes in place of 54 with router
+  trials beside it), and a saved stage is not rebuilt when the run is
+  started again in the same checkout.
 - The top's routing in the tables west of the spine: the per-slot base
   table and wave counters put 1,003 scan flops and about 35,000 cell pins
   in one 50 by 62 um tile at 28% of its area, and most of the router's
-  violations there. Lower placement density, padding of every cell and a
-  partial placement blockage over those tiles (run 16) did not spread
-  them; padding of those cells alone and a read-mux structure with fewer
-  long connections are untried.
+  violations and time there. Lower placement density, padding of every
+  cell and a partial placement blockage over those tiles (run 16) did not
+  spread them, and padding the tables' flops by a site hardly moved them
+  (run 17). Routed on its own (run 17), a window of the tables shows two
+  causes: pin access between neighbouring inputs of the AND-OR cells
+  (AO221x1 1.15 violations an instance after the router's iteration 0,
+  AO32x1 0.66, INVx1 0.02) and at the scan flops' pins, and the clock trees
+  that the tree builder puts below each of the tables' clock gates (1,806
+  of 6,947 violations name a clock net; 242 BUFx12f in the densest tile).
+  Untried: those gates driving their registers without trees of their own,
+  synthesis at the top without AO221x1 and AO32x1, and a read-mux
+  structure with fewer long connections.
 - Top timing at sign-off (run 13): setup -64.2 ps at SS over 672
   endpoints (worst `pc_wr_data` into `u_pc.access_data`; how the 672
   spread over paths was not read); hold -56.3 ps at FF over 6 endpoints, worst
@@ -204,6 +224,7 @@ Open, each with its figure in `signoff/pending` where it has one:
 | `make check-floorplan-tcb_bank`, `make check-floorplan-tcb` | the floorplan and scan-structure check of a placed level |
 | `make check-scan-tcb_bank`, `make check-scan-tcb` | the scan shift simulation through every chain |
 | `make check-four-state`, `make check-four-state-netlist` | no control output unknown after reset, on the RTL and on the synthesized netlists |
+| `make route-clip-tcb` | a diagnosis: the router on one window of the global-routed top (`CLIP_WINDOW`, `CLIP_ITERS`), and its violations sorted by the cells and pins under them |
 | `make flat-timing`, `make clock-tree` | timing and the `core_clk` tree across the hierarchy, from each level's final netlist and parasitics |
 | `make check-vt-tcb`, `make check-rc-tcb_bank`, `make check-slack-tcb_bank` | SLVT share, R and C estimates against extraction, and slack from the tree stage to the routed database (also for the other level) |
 
