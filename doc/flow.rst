@@ -274,7 +274,7 @@ closed. ``make route-clip-tcb`` routes one window of the global-routed top
 on its own and sorts its violations by the cells and pins under them; no
 stage reads its result. On the tables west of the spine (run 17) most lie
 between neighbouring inputs of the AND-OR cells and at the scan flops'
-pins, and a quarter name the clock nets of the trees below the tables'
+pins, and nearly a third name the clock nets of the trees below the tables'
 clock gates. A stage of the top's own
 (``flow/tcb/net_names.tcl``) then renames every net that shares an
 instance's name, since the scripted trunk and balancing buffers name their

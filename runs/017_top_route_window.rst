@@ -107,33 +107,43 @@ and 399 after iteration 1 (run 10's flow, this run's log). Window A's
 17,120 cells took three times the CPU time for twice the violations,
 though beside a whole route, which also slows a thread's work (see Time).
 
-What lies under window A's violations, each place once (4,824):
+What lies under window A's violations, each place once (4,824). A
+violation lies over a cell when one of its nets has a pin on a cell whose
+outline holds it; one that names a supply net is counted apart. A class
+outside the 30 largest has fewer than 28 places:
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 20 20 20
 
    * - Rule and layer
      - Over a pin's cell
      - Elsewhere
+     - Naming a supply net
    * - end-of-line keep-out, M2
      - 1,335
      - 121
+     - fewer than 28
    * - short, M2
      - 481
      - 85
-   * - metal spacing, M3
-     - 395
-     - 112
+     - fewer than 28
    * - to be checked again (``Recheck``), M2
      - 254
      - 274
+     - fewer than 28
+   * - metal spacing, M3
+     - 188
+     - 40
+     - 279
    * - metal spacing, M4
-     - 81
-     - 159
-   * - the 30 largest classes (4,727)
-     - 3,125
-     - 1,602
+     - 67
+     - 154
+     - fewer than 28
+   * - the 30 largest classes (4,571)
+     - 2,786
+     - 1,478
+     - 307
 
 Two causes stand out.
 
@@ -150,43 +160,43 @@ the wires that reach them ending too close to each other:
      - Instances in the window
      - Per instance
    * - AO221x1
-     - 209
+     - 205
      - 182
-     - 1.15
+     - 1.13
    * - AO32x1
-     - 643
+     - 626
      - 968
-     - 0.66
+     - 0.65
    * - BUFx12f
-     - 423
+     - 400
      - 704
-     - 0.60
+     - 0.57
    * - OA211x2
-     - 32
+     - 27
      - 73
-     - 0.44
+     - 0.37
    * - SDFHx1
-     - 863
+     - 809
      - 2,192
-     - 0.39
+     - 0.37
    * - ICGx1
-     - 78
+     - 70
      - 203
-     - 0.38
+     - 0.34
    * - OR5x1
-     - 23
+     - 21
      - 66
-     - 0.35
+     - 0.32
    * - AO21x1
-     - 215
+     - 208
      - 971
-     - 0.22
+     - 0.21
    * - AND3x1
-     - 125
+     - 121
      - 685
      - 0.18
    * - INVx1
-     - 63
+     - 47
      - 2,778
      - 0.02
 
@@ -200,22 +210,56 @@ behind the scan flops' QN outputs (2,055 pins) and by placement's buffers
 was not traced. The bank's densest tile holds few of them (none among its
 25 commonest cells).
 
-The second is the clock. The densest tile holds 242 BUFx12f clock buffers
-(81 of them with two loads): a tree below each of the 78 clock gates of the
-tables there, each net with the tree's non-default rule (double spacing).
-1,806 of window A's 6,947 violations name a clock net: metal spacing on M3
-(366) and M4 (239), shorts on M2 to M4 (437) and 126 end-of-line conflicts
-on M2; 177 places of M3 spacing lie over a BUFx12f's input.
+The second is the clock. The densest tile (x 450 to 500, y 124 to 186)
+holds 267 BUFx12f cells, 242 of which drive clock nets (run 16's global
+route): a tree below each of the tables' 78 clock gates there. The gates'
+own nets and 79 of the buffers' nets carry the tree's non-default rule
+(double spacing). 1,444 of window A's 4,824 places name a clock net: metal spacing on M3
+(254) and M4 (232), shorts on M2 to M5 (475) and 83 end-of-line conflicts
+on M2; 197 places of metal spacing lie over a BUFx12f's input pin.
 
 What it is not:
 
 - Pin density. The bank's densest ten-micron bins hold 2,400 to 2,488 cell
   pins at 59% to 80% of their area, and route clean; the top's bins in the
   window hold at most 1,870 (run 16's global route, the same binning).
-- The supply grid. The bank has the same rails and M2 to M5 via stacks,
-  and a V1 cut every 36 nm along each rail at both levels. Of window A's
-  violations, 18 places of metal spacing lie between a scan flop's SE pin
-  and VSS.
+- The supply grid, mostly. 279 places of M3 spacing name a supply net,
+  the landing pads of the M2 to M5 via stacks (6% of the window's places);
+  the bank has the same rails and stacks, and a V1 cut every 36 nm along
+  each rail at both levels.
+
+The whole top's first route
+---------------------------
+
+The same sorting on this run's whole first route (``5_2_route_drc.rpt``
+after iteration 0, on ``5_2_route.odb``) gives the same picture. Its report
+holds 33,898 entries, which the router counted as 39,428 violations, at
+25,250 places. Grouped in tiles of 50 by 62 um, the most places lie at x
+550 to 600, y 186 to 248 (3,282) and x 450 to 500, y 124 to 186 (2,838),
+then 2,706 and 2,458 in the tiles beside them; that first tile holds 1,067
+AO32x1 among its 4,342 cells, with 743 scan flops and 705 INVx1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Places (25,250), the 30 largest classes (23,463)
+     - Over a pin's cell
+     - Elsewhere
+     - Naming a supply net
+   * - count
+     - 13,353
+     - 8,113
+     - 1,997
+
+6,527 places name a clock net (26%): metal spacing on M3 (1,138) and M4
+(953), shorts on M2 (1,019), M4 (527) and M3 (467). Per instance over the
+whole top: AO221x1 1.10 (694 over 631), AO32x1 0.69 (3,851 over 5,602),
+ICGx1 0.57, BUFx12f 0.55 (1,236 over 2,246), SDFHx1 0.33 (5,000 over
+15,171), AO21x1 0.20, BUFx2 0.03, INVx1 0.02. The largest pin classes:
+1,978 rechecks at a scan flop's SE, 774 end-of-line conflicts between
+AO32x1's B1 and B2, 590 places of metal spacing at a BUFx12f's input, and
+440, 432 and 313 between AO32x1's other neighbouring inputs.
 
 Time
 ----
@@ -242,18 +286,18 @@ causes to act on:
 
 - The clock below the tables' gates. The tree builder is given every
   gated clock net as a root, so each of the tables' gates (three a slot)
-  drives a tree of its own, with a BUFx12f and its non-default rule, for 10
-  to 17 registers. A gate that drives its registers directly, upsized where
+  drives a tree of its own, of BUFx12f buffers, for 10 to 17 registers,
+  and its own net carries the tree's non-default rule. A gate that drives its registers directly, upsized where
   its slew needs it (ICGx2 to ICGx8DC exist in the kit), or the trees'
   rule kept to the trunk, would take most of those buffers and wide nets
   out of the tables. The clock slew limit and the skew across the gated
   branches must then be read again.
 - The AND-OR cells. Synthesis at the top without AO221x1 and AO32x1
   would give the tables' reads cells whose inputs lie further apart (AO21x1
-  had 0.22 violations an instance, INVx1 0.02); its cost in cells and
+  had 0.21 violations an instance, INVx1 0.02); its cost in cells and
   setup is not known.
-- The scan flops' pins (0.39 an instance) are the kit's only scan flop
-  and stay.
+- The scan flops' pins (0.37 an instance) belong to the kit's only scan
+  flop, which stays.
 
 Neither change has been made: each needs the window routed on the changed
 top, then the whole route.

@@ -5,7 +5,10 @@
 # of sources (the router gives an end-of-line conflict up to three boxes).
 # A violation lies "on a cell" when one of its nets has a pin on a cell
 # whose outline holds the violation, give or take 40 nm across the row; the
-# cells' masters are then counted against their instances in the window.
+# cells' masters are then counted against their instances in the window. A
+# supply net's pins are not looked at: it is only marked. Violations that
+# name a clock net are counted apart as well, and the places by tile, with
+# the cells of the tile that holds the most.
 #
 # Environment: STAGE_INPUT (the routed database), ROUTE_DRC (the report),
 # CLIP_WINDOW ("x0 y0 x1 y1" in um, the cells counted), VIOLATIONS_OUT (the
@@ -43,6 +46,9 @@ array set seen {}
 array set by_type {}
 array set by_master {}
 array set by_pins {}
+array set by_clock {}
+array set by_tile {}
+set clocked 0
 while {[gets $report line] >= 0} {
   set line [string trim $line]
   if {$line eq ""} {
@@ -72,9 +78,16 @@ while {[gets $report line] >= 0} {
   }
   set seen($key) 1
   incr parsed
+  set tile "[expr {int($x / $dbu / 50) * 50}] [expr {int($y / $dbu / 62) * 62}]"
+  if {![info exists by_tile($tile)]} {
+    set by_tile($tile) 0
+  }
+  incr by_tile($tile)
 
   set cells {}
   set pins {}
+  set supply 0
+  set clock 0
   foreach source $sources {
     if {![string match "net:*" $source]} {
       continue
@@ -82,6 +95,15 @@ while {[gets $report line] >= 0} {
     set net [$block findNet [string range $source 4 end]]
     if {$net eq "NULL"} {
       continue
+    }
+    # a supply net reaches every cell by its rails, so its pins say nothing
+    # of where the violation lies
+    if {[$net getSigType] in {POWER GROUND}} {
+      set supply 1
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+      set clock 1
     }
     foreach term [$net getITerms] {
       set box [[$term getInst] getBBox]
@@ -94,11 +116,22 @@ while {[gets $report line] >= 0} {
   }
   set cells [lsort -unique $cells]
   set where [expr {[llength $cells] > 0 ? "on a cell" : "elsewhere"}]
+  if {$supply} {
+    append where ", with a supply net"
+  }
   set k "$type $layer $where"
   if {![info exists by_type($k)]} {
     set by_type($k) 0
   }
   incr by_type($k)
+  if {$clock} {
+    set k "$type $layer"
+    if {![info exists by_clock($k)]} {
+      set by_clock($k) 0
+    }
+    incr by_clock($k)
+    incr clocked
+  }
   foreach cell $cells {
     if {![info exists by_master($cell)]} {
       set by_master($cell) 0
@@ -133,6 +166,10 @@ puts $out "\nby rule, layer and place:"
 foreach row [ranked by_type 30] {
   puts $out [format "  %-50s %6d" [lindex $row 0] [lindex $row 1]]
 }
+puts $out "\nnaming a clock net: $clocked, by rule and layer:"
+foreach row [ranked by_clock 12] {
+  puts $out [format "  %-50s %6d" [lindex $row 0] [lindex $row 1]]
+}
 puts $out "\nby master under the violation (violations, instances in the window, per instance):"
 foreach row [ranked by_master 30] {
   lassign $row master count
@@ -143,6 +180,33 @@ foreach row [ranked by_master 30] {
 puts $out "\nby the pins under the violation:"
 foreach row [ranked by_pins 30] {
   puts $out [format "  %-60s %6d" [lindex $row 0] [lindex $row 1]]
+}
+puts $out "\nby tile of 50 by 62 um (x, y of its lower left corner):"
+set tiles [ranked by_tile 8]
+foreach row $tiles {
+  puts $out [format "  %-20s %6d" [lindex $row 0] [lindex $row 1]]
+}
+# the cells of the tile with the most violations
+lassign [lindex $tiles 0 0] tx ty
+array set in_tile {}
+set tile_cells 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  if {$x < $tx || $x >= $tx + 50 || $y < $ty || $y >= $ty + 62} {
+    continue
+  }
+  set name [short_name [$inst getMaster]]
+  if {![info exists in_tile($name)]} {
+    set in_tile($name) 0
+  }
+  incr in_tile($name)
+  incr tile_cells
+}
+puts $out "\ncells in the tile $tx $ty: $tile_cells, the commonest:"
+foreach row [ranked in_tile 10] {
+  puts $out [format "  %-14s %6d" [lindex $row 0] [lindex $row 1]]
 }
 close $out
 puts [read [open $::env(VIOLATIONS_OUT)]]

@@ -45,7 +45,7 @@ flow, whose bank and top stages repeated run 15's figures, and routed a
 window of the tables on its own (`make route-clip-tcb`): most of the
 router's violations there lie over cells, between neighbouring inputs of
 the tables' AND-OR cells (AO32x1, AO221x1) and at the scan flops' pins,
-and a quarter name the clock nets of the trees that the tree builder puts
+and nearly a third name the clock nets of the trees that the tree builder puts
 below each of the tables' clock gates. The RTL is frozen (see below).
 
 ## Targets and measured results
@@ -173,10 +173,10 @@ Open, each with its figure in `signoff/pending` where it has one:
   spread them, and padding the tables' flops by a site hardly moved them
   (run 17). Routed on its own (run 17), a window of the tables shows two
   causes: pin access between neighbouring inputs of the AND-OR cells
-  (AO221x1 1.15 violations an instance after the router's iteration 0,
-  AO32x1 0.66, INVx1 0.02) and at the scan flops' pins, and the clock trees
-  that the tree builder puts below each of the tables' clock gates (1,806
-  of 6,947 violations name a clock net; 242 BUFx12f in the densest tile).
+  (AO221x1 1.13 violations an instance after the router's iteration 0,
+  AO32x1 0.65, INVx1 0.02) and at the scan flops' pins, and the clock trees
+  that the tree builder puts below each of the tables' clock gates (1,444
+  of 4,824 places name a clock net; 242 BUFx12f clock buffers in the densest tile).
   Untried: those gates driving their registers without trees of their own,
   synthesis at the top without AO221x1 and AO32x1, and a read-mux
   structure with fewer long connections.
