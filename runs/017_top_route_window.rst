@@ -53,9 +53,12 @@ reports, against run 15's:
        ps after
      - -25.1 ps and +0.3 ps
 
-The run was in the top's ECO route when this record was written. Every
-stage that it had finished gave run 15's figures, so runs at a fixed thread
-count repeat here, stage times apart.
+The run was stopped in the top's ECO route, about 10 minutes into its router,
+since it could not end before this record had to be written (its router
+needs about 2.6 hours, and the final stage and the top's sign-off 2.6 more).
+Every stage that it had finished gave run 15's figures, so runs at a fixed
+thread count repeat here, stage times apart, and those stages stay saved in
+the checkout.
 
 The router on a window
 ----------------------
@@ -274,30 +277,88 @@ route), more than the whole bank's 70 for 12,507 cells.
 
 The same route took 54 minutes in run 15 and 114 here, with the same count
 of violations, while the window runs took 3 of the 15 cores and 4 to 10 GB
-beside it; so trials beside a whole route of the top cost that route about
-as much time as they take. They were stopped before the ECO route.
+beside it. The likely reading is that the trials slowed the route's
+slowest work areas, which decide its time; it was not measured apart. The
+trials were stopped before the ECO route.
+
+A trial: the tables' gates without trees of their own
+-----------------------------------------------------
+
+The ``make signoff`` run was stopped in its ECO route, which could not end
+before this record had to be written, and the machine went to one trial of
+the second cause above. ``flow/tcb/cts.tcl`` with the change in
+``runs/017_cts_direct_gates.diff`` (run by hand on the saved placement;
+the flow is unchanged) left the 384 clock gates of the base table and the wave counters (three a slot)
+out of the tree builder's roots, so that each drives its 10 to 17
+registers itself, and gave those gates ICGx2 (up to 12 loads) or ICGx3 in
+place of ICGx1. It ran on run 15's placement (this run's), and the
+densest tile was then routed from each tree stage's database (window D: x
+450 to 500 um, y 124 to 186 um, the die cut to it, iteration 0, 3
+threads).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Run 15's tree stage
+     - The trial's
+   * - tree stage: setup, TNS
+     - -35.36 ps, -0.83 ns
+     - -49.72 ps, -2.48 ns
+   * - tree stage: hold
+     - -44.24 ps
+     - -30.43 ps
+   * - balancing buffers below the tap; mean insertion of the top's
+       registers
+     - 404; 871.8 ps
+     - 879; 905.0 ps
+   * - window D: cells
+     - 7,102
+     - 6,920
+   * - window D: violations after iteration 0 (router's count; places)
+     - 2,797; 1,932
+     - 2,103; 1,408
+   * - window D: places naming a clock net
+     - 551
+     - 226
+   * - window D: BUFx12f cells, and violations over them
+     - 279; 124
+     - not among the tile's ten commonest cells
+   * - window D: router time
+     - 1,381 s (1,531 s in a first run beside the trial's tree stage)
+     - 505 s (503 s in a first run)
+
+Both databases were routed twice, the second time side by side on 3
+threads each, with the same counts. The trial took three fifths of the
+clock's violations and a quarter of all of them out of the tile, and cut
+the router's time there from 23 to 8.4 minutes; the AND-OR cells'
+violations stayed (AO32x1 0.62 and 0.54 an instance, AO221x1 1.04 and
+1.05). It cost 14 ps of setup and
+1.65 ns of TNS at the tree stage, 475 more balancing buffers and 33 ps more
+mean insertion, where the specification's insertion limit is already
+missed; the slew at the registers that the gates now drive, and the whole
+route, were not read.
 
 What follows
 ------------
 
-The window gives a way to judge a change to the tables' routing in half
-an hour on 3 threads, against a whole route of about two hours, and the two
-causes to act on:
+The window gives a way to judge a change to the tables' routing in a
+quarter to half an hour on 3 threads, against about two hours for a whole
+first route, and two causes to act on:
 
-- The clock below the tables' gates. The tree builder is given every
-  gated clock net as a root, so each of the tables' gates (three a slot)
-  drives a tree of its own, of BUFx12f buffers, for 10 to 17 registers,
-  and its own net carries the tree's non-default rule. A gate that drives its registers directly, upsized where
-  its slew needs it (ICGx2 to ICGx8DC exist in the kit), or the trees'
-  rule kept to the trunk, would take most of those buffers and wide nets
-  out of the tables. The clock slew limit and the skew across the gated
-  branches must then be read again.
+- The clock below the tables' gates. The trial above shows the gain in
+  the densest tile and its cost at the tree stage. What it needs before it
+  can enter the flow: the slew at the directly driven registers against
+  the clock-pin limit, a balance that does not add the 475 buffers (the
+  trial left the balancing pass as it is), and a whole route.
 - The AND-OR cells. Synthesis at the top without AO221x1 and AO32x1
   would give the tables' reads cells whose inputs lie further apart (AO21x1
-  had 0.21 violations an instance, INVx1 0.02); its cost in cells and
-  setup is not known.
+  had 0.21 violations an instance in window A, INVx1 0.02); its cost in
+  cells and setup is not known.
 - The scan flops' pins (0.37 an instance) belong to the kit's only scan
   flop, which stays.
 
-Neither change has been made: each needs the window routed on the changed
-top, then the whole route.
+No change has entered the flow: ``make signoff`` is to be run to its end on
+commit 89a524a's flow first, from the stages that this run saved (both
+levels through the top's ECO stage).

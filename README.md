@@ -46,7 +46,10 @@ window of the tables on its own (`make route-clip-tcb`): most of the
 router's violations there lie over cells, between neighbouring inputs of
 the tables' AND-OR cells (AO32x1, AO221x1) and at the scan flops' pins,
 and nearly a third name the clock nets of the trees that the tree builder puts
-below each of the tables' clock gates. The RTL is frozen (see below).
+below each of the tables' clock gates; a trial in which those gates drive
+their registers directly took 27% of the densest tile's violations and
+nearly two thirds of its router time away.
+The RTL is frozen (see below).
 
 ## Targets and measured results
 
@@ -157,8 +160,10 @@ Open, each with its figure in `signoff/pending` where it has one:
   17, on commit 89a524a (run 15's flow) in the same checkout, repeated
   run 15's figures at every stage that it reached (the bank's sign-off and
   checks, the top's placement, tree, global route, first route and ECO
-  stage) and
-  was in the top's ECO route when this was written. Its bank steps have reproduced run 10 each time
+  stage), and was stopped in the top's ECO route, which with the final
+  stage and the top's sign-off needed about 5 more hours; its stages up to
+  the ECO stage stay saved in that checkout. Its bank steps have
+  reproduced run 10 each time
   (`SIGNOFF PASS tcb_bank`, the same slack, and the same two
   project-check misses). On the build machine the whole run takes about
   8.5 hours at 12 threads with nothing beside it (runs 14 and 15's stage
@@ -177,9 +182,13 @@ Open, each with its figure in `signoff/pending` where it has one:
   AO32x1 0.65, INVx1 0.02) and at the scan flops' pins, and the clock trees
   that the tree builder puts below each of the tables' clock gates (1,444
   of 4,824 places name a clock net; 242 BUFx12f clock buffers in the densest tile).
-  Untried: those gates driving their registers without trees of their own,
-  synthesis at the top without AO221x1 and AO32x1, and a read-mux
-  structure with fewer long connections.
+  A trial tree stage in which the tables' 384 gates drive their registers
+  directly (run 17) took 27% of the densest tile's violations away, and 59%
+  of those on clock nets, and cut the router's time there from 23 to 8.4
+  minutes, for 14 ps of setup and 475 more balancing buffers at the tree
+  stage; it has not entered the flow. Untried: synthesis at the
+  top without AO221x1 and AO32x1, and a read-mux structure with fewer long
+  connections.
 - Top timing at sign-off (run 13): setup -64.2 ps at SS over 672
   endpoints (worst `pc_wr_data` into `u_pc.access_data`; how the 672
   spread over paths was not read); hold -56.3 ps at FF over 6 endpoints, worst
