@@ -41,7 +41,8 @@ cost 44 minutes and 4.2 ps of setup at global route and left a hold miss of
 17.4 ps there, and the first route's iteration 0 had not ended after 85
 minutes (run 15: 54), so the change was taken back. Run 17
 (`runs/017_top_route_window.rst`) ran `make signoff` again on run 15's
-flow, whose bank and top stages repeated run 15's figures, and routed a
+flow, whose bank and top stages repeated run 15's figures up to the top's
+ECO route, where it was stopped, and routed a
 window of the tables on its own (`make route-clip-tcb`): most of the
 router's violations there lie over cells, between neighbouring inputs of
 the tables' AND-OR cells (AO32x1, AO221x1) and at the scan flops' pins,
@@ -62,8 +63,9 @@ commit 4dd7fc5, and its drop trials from that commit's grid on run 14's
 database; run 16 from a clean checkout of commit 7f2acf0 (the stages before
 the top's placement are run 15's, which that commit leaves unchanged), a
 change that commit 89a524a takes back; run 17 from the same clean
-checkout moved to commit 89a524a, and its router windows from run 15's and
-run 16's global-routed tops. Timing is at SS (0.63 V, 100 C) for setup and FF
+checkout moved to commit 89a524a, its router windows from run 15's and
+run 16's global-routed tops, and its tree-stage trial from run 15's
+placement with the change in `runs/017_cts_direct_gates.diff`. Timing is at SS (0.63 V, 100 C) for setup and FF
 for hold, with 5% derates and the specification's uncertainties. "Sign-off"
 figures come from `signoff run` on the final database with extracted
 parasitics, in both modes. The top's figures are the flow's own, at the
