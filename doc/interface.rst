@@ -193,7 +193,13 @@ find no credit, are sent in later cycles and ``dom{d}_req_ready`` is low
 meanwhile. Without conflicts the word returns exactly 9 cycles after the
 request is accepted: the return port register is loaded at edge 9. A conflict
 in a bank (two ports, or a hull write, on one sub-bank in one cycle) delays a
-lane by whole cycles. Words of one port that return on one lane keep the order
+lane by whole cycles. Each sub-bank serves one word a cycle, and a hull write
+to it goes first. The reads that wait for a sub-bank are served in
+round-robin order of the ports. Once the oldest of a port's words waiting in
+a bank is ready for its sub-bank, no other port is served by that sub-bank
+twice before it. While ``P`` ports keep words waiting for one sub-bank, its
+reads go to each of them in turn, so each receives one of every ``P`` words
+that the sub-bank returns. Words of one port that return on one lane keep the order
 of their requests. Words of one request can return in different cycles.
 
 Addressing

@@ -208,6 +208,9 @@ comes back at edge 6 at the earliest, so four queue entries sustain one
 request per cycle per queue and the peak rate holds at every allowed depth.
 Depth above four only adds tolerance to bank conflicts.
 
+A bank's SRAM is enabled only in a cycle in which it takes a hull write or
+serves a read of a domain port. An idle SRAM keeps its enable low.
+
 Write pipeline
 --------------
 
