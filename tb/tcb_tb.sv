@@ -245,6 +245,13 @@ module tcb_tb;
   int unplaced_reads = 0;
   int beats_written = 0;
 
+  // sub-bank turns under sustained contention
+  localparam int TURN_MARGIN = 8;
+  bit turns_armed = 1'b0;
+  int turns_judged = 0;
+  int words_waiting [4][4][4];
+  int last_served [4][4];
+
   // return ports hold their last value while not valid
   logic [127:0] held_data [4][4];
   logic [7:0] held_tag [4][4];
@@ -388,8 +395,13 @@ module tcb_tb;
       for (int bank = 0; bank < 4; bank++) begin
         expected[port][bank].delete();
         held_known[port][bank] = 1'b0;
+        for (int subbank = 0; subbank < 4; subbank++)
+          words_waiting[port][bank][subbank] = 0;
       end
     end
+    for (int bank = 0; bank < 4; bank++)
+      for (int subbank = 0; subbank < 4; subbank++)
+        last_served[bank][subbank] = -1;
     held_constant_known = 1'b0;
   endfunction
 
@@ -559,6 +571,34 @@ module tcb_tb;
     wave_retire_slot = retire_current.slot;
   endfunction
 
+  // A port counts as waiting for a sub-bank while more of its words for it are outstanding than the
+  // request and return pipelines outside the bank's queue can hold, so that some are queued.
+  function automatic void check_turn(int port, int bank, int subbank);
+    int previous;
+    int expected_port;
+    int count;
+    bit waiting [4];
+    previous = last_served[bank][subbank];
+    last_served[bank][subbank] = port;
+    if (!turns_armed || previous < 0)
+      return;
+    count = 0;
+    for (int other = 0; other < 4; other++) begin
+      waiting[other] = words_waiting[other][bank][subbank] > TURN_MARGIN;
+      count += int'(waiting[other]);
+    end
+    if (count < 2 || !waiting[port] || !waiting[previous])
+      return;
+    expected_port = previous;
+    do
+      expected_port = (expected_port + 1) % 4;
+    while (!waiting[expected_port]);
+    turns_judged++;
+    if (port != expected_port)
+      fail($sformatf("bank %0d sub-bank %0d served port %0d after port %0d while %0d ports had words waiting, expected port %0d",
+                     bank, subbank, port, previous, count, expected_port));
+  endfunction
+
   // a return on lane bank of a port, loaded at edge_count
   function automatic void take_return(int port, int bank, logic [7:0] tag, logic [127:0] data);
     int found;
@@ -599,6 +639,10 @@ module tcb_tb;
 
     lanes_returned++;
     bank_returns[bank]++;
+    if (entry.subbank < 4) begin
+      check_turn(port, bank, entry.subbank);
+      words_waiting[port][bank][entry.subbank]--;
+    end
     if (returned_at.exists(edge_count))
       returned_at[edge_count]++;
     else
@@ -634,6 +678,7 @@ module tcb_tb;
         entry.request = requests;
         entry.tag = request.tag;
         entry.lane = lane[1:0];
+        entry.subbank = request.subbank[lane];
         entry.known = request.known[lane];
         entry.value = request.value[lane];
         entry.accepted = at;
@@ -1201,6 +1246,7 @@ module tcb_tb;
       request.attrs[5 * lane +: 5] = 5'(attrs[lane]);
       locate(patch[slot], cps[lane], attrs[lane], row, position, in_run);
       request.bank[lane] = {1'b0, bank_of(position, row, slot, patch[slot].mode)};
+      request.subbank[lane] = {1'b0, subbank_of(position, row, slot, patch[slot].mode)};
       request.known[lane] = shadow_known[16 * row + position];
       request.value[lane] = shadow[16 * row + position];
     end
@@ -1208,7 +1254,12 @@ module tcb_tb;
   endfunction
 
   function automatic void push_read(int port, int slot, logic [3:0] lanes, int cps [4], int attrs [4], bit exact);
-    port_queue[port].push_back(make_read(port, slot, lanes, cps, attrs, exact));
+    read_t request;
+    request = make_read(port, slot, lanes, cps, attrs, exact);
+    for (int lane = 0; lane < 4; lane++)
+      if (lanes[lane])
+        words_waiting[port][request.bank[lane]][request.subbank[lane]]++;
+    port_queue[port].push_back(request);
   endfunction
 
   // four attributes of one control point, on sub-bank group in mode 0
@@ -1293,8 +1344,13 @@ module tcb_tb;
     int seed;
     for (int port = 0; port < 4; port++) begin
       next_tag[port] = '0;
-      for (int bank = 0; bank < 4; bank++)
+      for (int bank = 0; bank < 4; bank++) begin
         held_known[port][bank] = 1'b0;
+        for (int subbank = 0; subbank < 4; subbank++) begin
+          words_waiting[port][bank][subbank] = 0;
+          last_served[bank][subbank] = -1;
+        end
+      end
     end
     mirror_reset();
     if (!$value$plusargs("test=%s", test))
@@ -1317,7 +1373,12 @@ module tcb_tb;
       "reg_reset": test_reg_reset();
       "wave_full": test_wave_full();
       "close_order": test_close_order();
-      "waves", "patches", "swizzle", "burst", "slots", "registers": play_case($sformatf("tests/cases/%s.case", test));
+      "swizzle": begin
+        play_case("tests/cases/swizzle.case");
+        restart();
+        test_subbank_turns();
+      end
+      "waves", "patches", "burst", "slots", "registers": play_case($sformatf("tests/cases/%s.case", test));
       default: fail($sformatf("unknown test %s", test));
     endcase
     drain(1'b1, "end of run");

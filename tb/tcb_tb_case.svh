@@ -94,6 +94,7 @@ task automatic play_case(string path);
           request.attrs = number[4][19:0];
           for (int lane = 0; lane < 4; lane++) begin
             request.bank[lane] = {1'b0, number[5][2 * lane +: 2]};
+            request.subbank[lane] = 3'd4;
             request.value[lane] = number[7 + lane];
           end
           request.known = number[6][3:0];

@@ -159,6 +159,7 @@ task automatic first_cycle_transfers();
     request.first = 0;
     for (int lane = 0; lane < 4; lane++) begin
       request.bank[lane] = 3'd4;
+      request.subbank[lane] = 3'd4;
       request.value[lane] = '0;
     end
     port_queue[port].push_back(request);
@@ -831,5 +832,80 @@ task automatic test_close_order();
       close_patch(slot);
   drain(1'b1, "close_order end");
   reg_check(STATUS, status_word());
+  reg_check(ERROR, 32'h0);
+endtask
+
+// four words of a patch, lane l in bank l and sub-bank l + shift, the choice-th such word of each bank
+function automatic void push_subbank_read(int port, int slot, int shift, int choice);
+  int words [4][$];
+  int cps [4];
+  int attrs [4];
+  int row;
+  int position;
+  bit in_run;
+  int bank;
+  int word;
+  for (int cp = 0; cp < patch[slot].cps; cp++)
+    for (int attr = 0; attr < stride_of(patch[slot].attrs); attr++) begin
+      locate(patch[slot], cp, attr, row, position, in_run);
+      bank = bank_of(position, row, slot, patch[slot].mode);
+      if (subbank_of(position, row, slot, patch[slot].mode) == 2'(bank + shift))
+        words[bank].push_back(32 * cp + attr);
+    end
+  for (int lane = 0; lane < 4; lane++) begin
+    if (words[lane].size() == 0) begin
+      fail($sformatf("bench: slot %0d has no word in bank %0d sub-bank %0d", slot, lane, (lane + shift) % 4));
+      return;
+    end
+    word = words[lane][choice % words[lane].size()];
+    cps[lane] = word / 32;
+    attrs[lane] = word % 32;
+  end
+  push_read(port, slot, 4'hF, cps, attrs, 1'b0);
+endfunction
+
+// one sub-bank of every bank kept busy by several ports at once
+task automatic contend(int ports [$], int shift, int slot, int requests);
+  int judged;
+  string which;
+  which = $sformatf("%0d ports, bank q on sub-bank q + %0d", ports.size(), shift);
+  judged = turns_judged;
+  for (int bank = 0; bank < 4; bank++)
+    for (int subbank = 0; subbank < 4; subbank++)
+      last_served[bank][subbank] = -1;
+  turns_armed = 1'b1;
+  for (int step = 0; step < requests; step++)
+    foreach (ports[index])
+      push_subbank_read(ports[index], slot, shift, step + 3 * index);
+  drain(1'b1, which);
+  turns_armed = 1'b0;
+
+  // the last words of each port return after it stops counting as waiting
+  judged = turns_judged - judged;
+  $display("%s: %0d of %0d returns judged", which, judged, 4 * requests * ports.size());
+  if (judged < 2 * requests * ports.size())
+    fail($sformatf("%s: only %0d returns judged", which, judged));
+endtask
+
+// sub-bank turns on a patch placed by swizzle mode 3, at a slot with both slot fields nonzero
+task automatic test_subbank_turns();
+  int slot;
+  int ports [$];
+  reg_write_word(SWIZZLE, 32'd3);
+  swizzle_mode = 3;
+  for (int filler = 0; filler < 6; filler++)
+    allocate(1, 4, slot);
+  allocate(8, 16, slot);
+  if (slot != 6)
+    fail($sformatf("bench: the contended patch predicted at slot %0d, not 6", slot));
+  write_patch(slot);
+  drain(1'b1, "contended patch written");
+
+  // bank q is read on sub-bank q + shift alone, so every sub-bank of every bank is contended once
+  ports = '{0, 1, 2, 3};
+  for (int shift = 0; shift < 4; shift++)
+    contend(ports, shift, slot, 32);
+  ports = '{0, 2, 3};
+  contend(ports, 1, slot, 24);
   reg_check(ERROR, 32'h0);
 endtask
