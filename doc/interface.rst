@@ -197,10 +197,12 @@ lane by whole cycles. Each sub-bank serves one word a cycle, and a hull write
 to it goes first. The reads that wait for a sub-bank are served in
 round-robin order of the ports. Once the oldest of a port's words waiting in
 a bank is ready for its sub-bank, no other port is served by that sub-bank
-twice before it. While ``P`` ports keep words waiting for one sub-bank, its
-reads go to each of them in turn, so each receives one of every ``P`` words
-that the sub-bank returns. Words of one port that return on one lane keep the order
-of their requests. Words of one request can return in different cycles.
+twice before it. The pipelines outside the queue hold at most 8 of one port's
+words for a sub-bank that another port also reads. So while two or more ports
+each have more than 8 words for one sub-bank accepted and not returned, that
+sub-bank's words return to those ports in turn, in port order. Words of one
+port that return on one lane keep the order of their requests. Words of one
+request can return in different cycles.
 
 Addressing
 ~~~~~~~~~~
