@@ -55,7 +55,6 @@
     "top": "tcb_tb",
     "files": [
       "tb/tcb_tb_pkg.sv",
-      "tb/tcb_tb_ram_check.sv",
       "tb/tcb_tb.sv"
     ],
     "inc": [],

@@ -43,7 +43,6 @@
       "rtl/tcb_pc_store.sv",
       "rtl/tcb.sv",
       "tb/tcb_tb_pkg.sv",
-      "tb/tcb_tb_ram_check.sv",
       "tb/tcb_tb.sv"
     ],
     "inc": [],

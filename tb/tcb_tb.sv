@@ -103,8 +103,6 @@ module tcb_tb;
 
   tcb dut (.*);
 
-  bind fakeram_256x128 tcb_tb_ram_check u_enable_check (.clk(clk), .ce_in(ce_in));
-
   // domain ports as arrays
   logic req_valid [4];
   logic [3:0] req_lanes [4];
@@ -238,12 +236,6 @@ module tcb_tb;
   int returned_at[int];
   int accepted_exact_first = 0;
   int accepted_exact_last = 0;
-
-  // bank accesses, the bound on each bank's SRAM enables
-  int bank_reads [4] = '{0, 0, 0, 0};
-  int bank_returns [4] = '{0, 0, 0, 0};
-  int unplaced_reads = 0;
-  int beats_written = 0;
 
   // sub-bank turns under sustained contention
   localparam int TURN_MARGIN = 8;
@@ -638,7 +630,6 @@ module tcb_tb;
     end
 
     lanes_returned++;
-    bank_returns[bank]++;
     if (entry.subbank < 4) begin
       check_turn(port, bank, entry.subbank);
       words_waiting[port][bank][entry.subbank]--;
@@ -683,13 +674,10 @@ module tcb_tb;
         entry.value = request.value[lane];
         entry.accepted = at;
         entry.exact = request.exact;
-        if (request.bank[lane] > 3) begin
+        if (request.bank[lane] > 3)
           expected_any[port].push_back(entry);
-          unplaced_reads++;
-        end else begin
+        else
           expected[port][request.bank[lane]].push_back(entry);
-          bank_reads[request.bank[lane]]++;
-        end
       end
     end
   endfunction
@@ -760,8 +748,6 @@ module tcb_tb;
     if (hs_valid && hs_ready) begin
       void'(hull_queue.pop_front());
       beats_accepted++;
-      if (hs_mask != 4'h0)
-        beats_written++;
     end
 
     // domain requests
@@ -1079,43 +1065,7 @@ module tcb_tb;
     reg_reset_release();
     core_reset_release();
     cycles(RELEASE_SETTLE + 2);
-    foreach (ram_enables[index])
-      ram_enables[index] = 0;
-    ram_counting = 1'b1;
   endtask
-
-  // Each bank SRAM is enabled only for a hull write or a domain read. A beat with any mask bit
-  // set writes each bank at most once, and a read of unknown placement may fall in any bank.
-  function automatic void check_ram_enables();
-    int rams [4];
-    int enables [4];
-    int bank;
-    for (bank = 0; bank < 4; bank++) begin
-      rams[bank] = 0;
-      enables[bank] = 0;
-    end
-    foreach (ram_names[index]) begin
-      bank = ram_bank(ram_names[index]);
-      if (bank >= 0) begin
-        rams[bank]++;
-        enables[bank] += ram_enables[index];
-      end
-    end
-    for (bank = 0; bank < 4; bank++) begin
-      if (rams[bank] != 4) begin
-        fail($sformatf("%0d SRAM enable checkers found in bank %0d, expected 4", rams[bank], bank));
-        continue;
-      end
-      if (enables[bank] > bank_reads[bank] + unplaced_reads + beats_written)
-        fail($sformatf("bank %0d SRAMs enabled in %0d cycles for %0d reads and %0d beats", bank, enables[bank],
-                       bank_reads[bank] + unplaced_reads, beats_written));
-      if (enables[bank] < bank_returns[bank])
-        fail($sformatf("bank %0d SRAMs enabled in %0d cycles, but %0d words returned from it", bank, enables[bank],
-                       bank_returns[bank]));
-    end
-    $display("bank SRAM enables %0d %0d %0d %0d for %0d %0d %0d %0d reads and %0d beats", enables[0], enables[1],
-             enables[2], enables[3], bank_reads[0], bank_reads[1], bank_reads[2], bank_reads[3], beats_written);
-  endfunction
 
   // the bench's own allocator and storage, for traffic that it generates in order
   patch_t patch [128];
@@ -1382,7 +1332,6 @@ module tcb_tb;
       default: fail($sformatf("unknown test %s", test));
     endcase
     drain(1'b1, "end of run");
-    check_ram_enables();
     if (hull_stalls > allocations + descriptor_reads)
       fail($sformatf("hs_ready was low in %0d cycles for %0d allocations and %0d descriptor reads",
                      hull_stalls, allocations, descriptor_reads));

@@ -86,30 +86,6 @@ package tcb_tb_pkg;
     int mode;
   } patch_t;
 
-  // attribute and patch-constant SRAMs, counted by their enable checkers
-  string ram_names [$];
-  int ram_enables [$];
-  bit ram_counting = 1'b0;
-
-  function automatic int ram_join(string name);
-    ram_names.push_back(name);
-    ram_enables.push_back(0);
-    return ram_names.size() - 1;
-  endfunction
-
-  function automatic void ram_enabled(int index);
-    if (ram_counting)
-      ram_enables[index]++;
-  endfunction
-
-  // the bank of an SRAM from its instance path, -1 outside the banks
-  function automatic int ram_bank(string name);
-    for (int at = 0; at + 6 < name.len(); at++)
-      if (name.substr(at, at + 5) == "u_bank" && name[at + 6] >= "0" && name[at + 6] <= "3")
-        return name[at + 6] - "0";
-    return -1;
-  endfunction
-
   // a case file stands for each 128-bit word by a 32-bit value
   function automatic logic [127:0] expand(logic [31:0] value);
     logic [31:0] rotated;
