@@ -96,7 +96,7 @@ stage named, on the flow's constraints.
 | Scan shift through every chain | every chain | bank: 2 chains of 974 flops; routed top with its banks (447 lockup latches): 12 chains, 53 items passed | `make check-scan-tcb_bank`, run 10; `make check-scan-tcb SCAN_STAGE=6_final`, run 13 |
 | Four-state: no control output unknown after reset | none | none, both levels, RTL and synthesized netlists | `make check-four-state`, `check-four-state-netlist` |
 | Coverage (from RTL freeze) | 90% of lines and branches | bank 100% and 100%, top 100% and 99.5% | `signoff run --only coverage` |
-| Mutants | 85% overall, 70% in control | bank 96.7%; top 28 of 30 | `signoff run --only mutants` |
+| Mutants | 85% overall, 70% in control | bank 100% (30 of 30) overall and 95% (19 of 20) in control; top 96.7% (29 of 30) and 100% | `signoff run --only mutants`, commit 015bd96 |
 | Bank cells | about 21,000 (estimate) | 8,332 after synthesis at `QUEUE_DEPTH` 12 | synthesis |
 | Top cells | about 17,000 (estimate) | 62,257 logic cells, 65,186 after synthesis | `signoff run --only size` |
 | Flat timing across the hierarchy | met | run 13, func: setup -73.8 ps at SS (751 endpoints, TNS -23.3 ns), hold -66.5 ps at SS and -56.3 ps at FF (6 endpoints). Run 14, func: setup -134.0 ps at SS (403 endpoints, TNS -10.4 ns), hold -14.7 ps at FF (11 endpoints) and -10.4 ps from the banks to the top (6). Shift met at both corners in both runs | `make flat-timing`, runs 13 and 14 |
@@ -215,9 +215,12 @@ Open, each with its figure in `signoff/pending` where it has one:
 - The far west of the top holds 79 logic cells that placement spilled
   there, against the plan's repeaters only.
 - `tcb:size` and the two locked planned sizes, as before.
-- Surviving mutants with no test that follows from the specification: the
-  sub-bank arbiter's round-robin order and an SRAM enable stuck on while
-  idle.
+- One surviving mutant, at both levels: a bank SRAM's enable stuck at 1 in
+  idle cycles. The specification holds an idle SRAM's enable low, but an
+  idle read changes nothing at the ports, and a testbench check on the
+  macros' enables (tried) fails the sign-off's design check, which forbids a
+  bench that reaches inside the design. The arbiter's round-robin mutant is
+  killed by the sub-bank turns that the `swizzle` run now checks.
 - In the `core_reset` run, no hull beat or patch-constant write is sent in
   the first cycle after the reset, because every slot is free then and the
   closing-order rule leaves no legal one. The other ports are tested in that
