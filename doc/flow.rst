@@ -267,15 +267,19 @@ routing runs to no violations. The top is routed twice. The first route
 (``flow/tcb/detail_route.tcl``) only gives the ECO stage below its wires to
 extract, so the router stops after iteration 0, which lays every net (run
 14: 60.5 minutes on 12 threads, 45,206 violations left). The second route
-stops after iteration 1 and saves what it has, violations included, so that
-it, the final stage and a whole sign-off run fit in one working day (run
+stops after iteration 1 and saves what it has, violations included (run
 14: 96 more minutes, 8,357 violations left); the top's routing is not
-closed. ``make route-clip-tcb`` routes one window of the global-routed top
+closed. In run 18 the second route's iteration 0 alone took 140 minutes on
+the same thread count, so the whole of ``make signoff`` no longer fits in
+one working day. ``make route-clip-tcb`` routes one window of the global-routed top
 on its own and sorts its violations by the cells and pins under them; no
 stage reads its result. On the tables west of the spine (run 17) most lie
 between neighbouring inputs of the AND-OR cells and at the scan flops'
 pins, and nearly a third name the clock nets of the trees below the tables'
-clock gates. A stage of the top's own
+clock gates. Letting those gates drive their registers directly took a
+quarter of the violations away (run 17) but put the tables' clock pins at
+168 ps of mean slew at SS, 488 ps at worst (run 18), since each gate's
+registers lie spread over about 100 by 95 um. A stage of the top's own
 (``flow/tcb/net_names.tcl``) then renames every net that shares an
 instance's name, since the scripted trunk and balancing buffers name their
 output nets after themselves and a Verilog netlist allows no such pair.

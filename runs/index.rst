@@ -182,6 +182,19 @@ stage's own report. Area is the standard-cell area reported by the stage.
      - 0
      - 39,428 after the first route's iteration 0
      - not recorded
+   * - 18
+     - ``tcb_bank``, ``tcb``
+     - ``make signoff`` resumed on run 15's flow: the bank's sign-off
+       again (run 10's figures), the top's ECO route to 60% of its iteration 1; the
+       clock-pin slew of run 17's trial and the top's synthesis without
+       AO32x1 and AO221x1
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - 44,881 after the ECO route's iteration 0, 25,897 at 60% of
+       iteration 1
+     - not recorded
 
 Records:
 
@@ -204,3 +217,4 @@ Records:
    015_top_grid_make_signoff
    016_top_routing_adjustment
    017_top_route_window
+   018_make_signoff_eco_route

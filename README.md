@@ -16,41 +16,19 @@ south. The routed top is in `doc/images/tcb_routed_run13.png` (run 13,
 8,126 routing violations left) and `doc/images/tcb_routed_run14.png` (run
 14, 8,357).
 
-The design is **not signed off**. The bank signs off (`SIGNOFF PASS tcb_bank`,
-run 10). The top reached GDS for the first time in run 13, with its
-detailed routing stopped after two iterations, and its whole sign-off run in
-both modes ran to its end and was recorded: `SIGNOFF FAIL tcb: 21 passed;
-failed: routing, ir, drc, lvs, slack, clocks, electrical; open: size`. Each
-of those misses stands in `signoff/pending` with its figure. Run 14 put an
-ECO stage on the routed top and routed it again (`runs/014_top_eco.rst`):
-its partial sign-off run (slack, electrical, clocks) cleared the reset
-synchronizer's hold miss, cut the slew misses from 405 pins to 23 and the
-clock pins over 60 ps at TT from 620 to 38, but
-its worst setup went from -64.2 to -133.1 ps (393 endpoints in place of
-672), through a hold cell that its hold repair placed before seven loads
-without parasitics for the new nets. Its whole sign-off run has not been
-made. Run 15 (`runs/015_top_grid_make_signoff.rst`) changes the top's grid
-and bumps after drop trials on run 14's database (the chosen grid read
-1.62% on VDD and 1.77% on VSS there) and is the first `make signoff` from a
-clean checkout; it reached the top's ECO stage, and its saved stages were
-lost with the build machine before it ended. Run 16
-(`runs/016_top_routing_adjustment.rst`) offered the top's placement and
-global routing half of M2 and 60% of M3, since the router had left most of
-its violations on those layers in the flop tables west of the spine. It
-cost 44 minutes and 4.2 ps of setup at global route and left a hold miss of
-17.4 ps there, and the first route's iteration 0 had not ended after 85
-minutes (run 15: 54), so the change was taken back. Run 17
-(`runs/017_top_route_window.rst`) ran `make signoff` again on run 15's
-flow, whose bank and top stages repeated run 15's figures up to the top's
-ECO route, where it was stopped, and routed a
-window of the tables on its own (`make route-clip-tcb`): most of the
-router's violations there lie over cells, between neighbouring inputs of
-the tables' AND-OR cells (AO32x1, AO221x1) and at the scan flops' pins,
-and nearly a third name the clock nets of the trees that the tree builder puts
-below each of the tables' clock gates; a trial in which those gates drive
-their registers directly took 27% of the densest tile's violations and
-nearly two thirds of its router time away.
-The RTL is frozen (see below).
+The design is **not signed off**. The bank signs off (`SIGNOFF PASS
+tcb_bank`, run 10, and again in every `make signoff` since). The top
+reaches GDS with its routing unfinished. Its one whole sign-off run (run
+13) read `SIGNOFF FAIL tcb: 21 passed; failed: routing, ir, drc, lvs,
+slack, clocks, electrical; open: size`, and each miss stands in
+`signoff/pending` with its figure. The main open item is the top's
+routing: the router leaves thousands of violations in the flop tables west
+of the spine, where pin access between the inputs of the AND-OR cells and
+at the scan flops, and the clock trees below the tables' clock gates, take
+most of them (runs 16 to 18). `make signoff` from a clean checkout has not yet run to its end: run 18
+resumed it at the top's ECO route, which was still in its second router
+iteration when these figures were written. Every run and its record
+are listed in `runs/index.rst`. The RTL is frozen (see below).
 
 ## Targets and measured results
 
@@ -65,7 +43,9 @@ the top's placement are run 15's, which that commit leaves unchanged), a
 change that commit 89a524a takes back; run 17 from the same clean
 checkout moved to commit 89a524a, its router windows from run 15's and
 run 16's global-routed tops, and its tree-stage trial from run 15's
-placement with the change in `runs/017_cts_direct_gates.diff`. Timing is at SS (0.63 V, 100 C) for setup and FF
+placement with the change in `runs/017_cts_direct_gates.diff`; run 18 from the same checkout, with its
+readings on run 17's tree-stage databases and on scratch synthesis runs of
+the top. Timing is at SS (0.63 V, 100 C) for setup and FF
 for hold, with 5% derates and the specification's uncertainties. "Sign-off"
 figures come from `signoff run` on the final database with extracted
 parasitics, in both modes. The top's figures are the flow's own, at the
@@ -156,22 +136,17 @@ Open, each with its figure in `signoff/pending` where it has one:
   over the SRAMs) read 1.62% and 1.77% on run 14's database, 0.03% inside
   the limit on VSS at the east edge's output buffers; run 15's own drop is
   not yet measured.
-- `make signoff` from a clean checkout has not yet run to its end. Run
-  15's attempt reached the top's ECO stage before its saved stages were
-  lost with the build machine; run 16 was stopped in its first route. Run
-  17, on commit 89a524a (run 15's flow) in the same checkout, repeated
-  run 15's figures at every stage that it reached (the bank's sign-off and
-  checks, the top's placement, tree, global route, first route and ECO
-  stage), and was stopped in the top's ECO route, which with the final
-  stage and the top's sign-off needed about 5 more hours; its stages up to
-  the ECO stage stay saved in that checkout. Its bank steps have
-  reproduced run 10 each time
-  (`SIGNOFF PASS tcb_bank`, the same slack, and the same two
-  project-check misses). On the build machine the whole run takes about
-  8.5 hours at 12 threads with nothing beside it (runs 14 and 15's stage
-  times; run 17's first route took 114 minutes in place of 54 with router
-  trials beside it), and a saved stage is not rebuilt when the run is
-  started again in the same checkout.
+- `make signoff` from a clean checkout has not yet run to its end. Runs
+  15 to 18 ran it on commit 89a524a (run 15's flow), in one checkout whose
+  saved stages each later start skips. Every step that ran repeated the
+  earlier figures: the bank's `SIGNOFF PASS tcb_bank` with the same slack
+  and the same two project-check misses, and the top's placement, tree,
+  global route, first route and ECO stage. Run 18 resumed at the top's ECO
+  route, whose router needed 140 minutes for iteration 0 (run 14: 60.5)
+  had reached 60% of iteration 1 (25,897 violations) after 113 more
+  minutes when this README was written. The final stage, the top's sign-off run and the
+  checks across the hierarchy remain, about 3 hours with nothing beside
+  them.
 - The top's routing in the tables west of the spine: the per-slot base
   table and wave counters put 1,003 scan flops and about 35,000 cell pins
   in one 50 by 62 um tile at 28% of its area, and most of the router's
@@ -188,9 +163,14 @@ Open, each with its figure in `signoff/pending` where it has one:
   directly (run 17) took 27% of the densest tile's violations away, and 59%
   of those on clock nets, and cut the router's time there from 23 to 8.4
   minutes, for 14 ps of setup and 475 more balancing buffers at the tree
-  stage; it has not entered the flow. Untried: synthesis at the
-  top without AO221x1 and AO32x1, and a read-mux structure with fewer long
-  connections.
+  stage. It cannot enter the flow as it is: read at the tree stage (run
+  18), the tables' clock pins see 168 ps of slew at SS on average and up
+  to 487 ps, against the sign-off's 60 ps at TT, since each gate's
+  registers lie spread over about 100 by 95 um. The top's synthesis
+  without the AO32, AO33, AO221 and AO222 families (run 18) maps that
+  logic to AO22x1 and AO21x1 (0.20 violations an instance in run 17's
+  first route) for 135 more cells; its timing and routing are untried, as
+  is a read-mux structure with fewer long connections.
 - Top timing at sign-off (run 13): setup -64.2 ps at SS over 672
   endpoints (worst `pc_wr_data` into `u_pc.access_data`; how the 672
   spread over paths was not read); hold -56.3 ps at FF over 6 endpoints, worst
