@@ -41,9 +41,15 @@ stage logs):
      - 44,881 violations in 140 minutes (26.2 CPU hours)
      - run 14: 45,206 in 60.5 minutes
    * - top ECO route, detailed iteration 1
-     - 25,897 violations at 60% of the iteration after 113 minutes, and
-       no further report in the next hour
+     - 9,075 violations left, iteration 1 in 234 minutes (router 6 h 15 min
+       in all); antennas clean
      - run 14: 8,357 in 96 minutes
+   * - top final stage and GDS
+     - ``build_tcb`` passed (23,465 s from the ECO route on); the flow's
+       own report on its extraction: setup -96.65 ps at SS, TNS -0.42 ns,
+       worst ``wave_retire_slot[6]`` into ``u_control.u_wave.retire_high[6]``
+       through a hold cell (HB4xp67) that drives four loads at 156 ps of slew
+     - run 14: -133.1 ps at sign-off, the same class of path
 
 The router's iteration 0 took 2.3 times as long as run 14's on the same
 thread count, with about the same violations left, while run 15's first
@@ -51,10 +57,39 @@ route (54 minutes for its iteration 0) had run at run 14's pace. The
 readings below and the testbench's sign-off runs (``--only`` at two
 threads, about two hours in all) ran beside it at low priority, which does
 not account for the difference. Its cause was not found.
-The figures after iteration 1, the final stage and the top's sign-off run
-are not part of this record: the route was still in its iteration 1 when
-it had to be written, and the stages up to the ECO stage stay saved in the
-checkout, where a later ``make signoff`` resumes.
+
+The top's sign-off run was started and then stopped after 4 minutes, since
+it needs about 138 minutes and could not end in the time left. The project's
+checks on the final top were run by hand in its place (``make`` targets in
+the same checkout, two at a time):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - ``check-scan-tcb SCAN_STAGE=6_final``
+     - pass, 53 items, every chain of 974 bits shifted without error
+   * - ``flat-timing``
+     - fail: func setup -115.1 ps at SS (54 endpoints, TNS -1.07 ns), hold
+       -59.8 ps at SS and -83.4 ps at FF (26 endpoints), all in the top
+   * - ``clock-tree``
+     - fail: insertion 841.8 ps (mean 723.1) against 595, skew 192.2 ps
+       against 100; 37.3 ps inside each bank
+   * - ``check-slack-tcb``
+     - fail: 61.80% of setup endpoints within 30 ps of the tree stage; 1 of
+       21 setup failures and 74 of 92 hold failures met the tree stage with
+       margin
+   * - ``check-rc-tcb``
+     - fail: R within 1.8% on every layer; C -4.62% on M2, -0.08% on M3,
+       -10.35% on M4, +13.54% on M5, -13.69% on M6, +21.22% on M7
+   * - ``check-floorplan-tcb``
+     - fail: 84 logic cells west of 393.2 um, against repeaters only;
+       every other item passed
+   * - ``check-vt-tcb``
+     - not run: it stopped on a stamp file that the two parallel ``make``
+       calls wrote at once, not on the check
 
 The readings
 ------------
@@ -148,8 +183,9 @@ window routed again, about three hours beside nothing else.
 Not done
 --------
 
-- The top's ECO route, final stage, sign-off run and checks of this
-  ``make signoff`` (above).
+- The top's sign-off run, the SLVT check and the checks of the whole
+  ``make signoff`` script in one run; the top's stages are saved through
+  GDS, so a later start runs only those.
 - Timing and routing of the netlist without the AND-OR families, and a tree
   for the tables that both meets the clock slew limit and leaves the
   tables' rows less crowded.

@@ -185,15 +185,14 @@ stage's own report. Area is the standard-cell area reported by the stage.
    * - 18
      - ``tcb_bank``, ``tcb``
      - ``make signoff`` resumed on run 15's flow: the bank's sign-off
-       again (run 10's figures), the top's ECO route to 60% of its iteration 1; the
+       again (run 10's figures), the top to GDS again, its sign-off run not made; the
        clock-pin slew of run 17's trial and the top's synthesis without
        AO32x1 and AO221x1
-     - not recorded
-     - not recorded
-     - not recorded
+     - -96.65 (final stage)
+     - -0.42
+     - -83.4 (flat, FF)
      - 0
-     - 44,881 after the ECO route's iteration 0, 25,897 at 60% of
-       iteration 1
+     - 9,075 after the ECO route's iteration 1
      - not recorded
 
 Records:

@@ -26,8 +26,8 @@ routing: the router leaves thousands of violations in the flop tables west
 of the spine, where pin access between the inputs of the AND-OR cells and
 at the scan flops, and the clock trees below the tables' clock gates, take
 most of them (runs 16 to 18). `make signoff` from a clean checkout has not yet run to its end: run 18
-resumed it at the top's ECO route, which was still in its second router
-iteration when these figures were written. Every run and its record
+took the top to GDS again (9,075 routing violations left, setup -96.65 ps
+in the flow's final report), and the top's sign-off run remains. Every run and its record
 are listed in `runs/index.rst`. The RTL is frozen (see below).
 
 ## Targets and measured results
@@ -143,8 +143,9 @@ Open, each with its figure in `signoff/pending` where it has one:
   and the same two project-check misses, and the top's placement, tree,
   global route, first route and ECO stage. Run 18 resumed at the top's ECO
   route, whose router needed 140 minutes for iteration 0 (run 14: 60.5)
-  had reached 60% of iteration 1 (25,897 violations) after 113 more
-  minutes when this README was written. The final stage, the top's sign-off run and the
+  left 9,075 violations after iteration 1 (234 minutes). The top reached
+  GDS; its project checks were run by hand (`runs/018_make_signoff_eco_route.rst`).
+  The top's sign-off run, the top's sign-off run and the
   checks across the hierarchy remain, about 3 hours with nothing beside
   them.
 - The top's routing in the tables west of the spine: the per-slot base
