@@ -145,7 +145,7 @@ Open, each with its figure in `signoff/pending` where it has one:
   route, whose router needed 140 minutes for iteration 0 (run 14: 60.5)
   left 9,075 violations after iteration 1 (234 minutes). The top reached
   GDS; its project checks were run by hand (`runs/018_make_signoff_eco_route.rst`).
-  The top's sign-off run, the top's sign-off run and the
+  The top's sign-off run and the
   checks across the hierarchy remain, about 3 hours with nothing beside
   them.
 - The top's routing in the tables west of the spine: the per-slot base
