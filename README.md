@@ -142,7 +142,7 @@ Open, each with its figure in `signoff/pending` where it has one:
   earlier figures: the bank's `SIGNOFF PASS tcb_bank` with the same slack
   and the same two project-check misses, and the top's placement, tree,
   global route, first route and ECO stage. Run 18 resumed at the top's ECO
-  route, whose router needed 140 minutes for iteration 0 (run 14: 60.5)
+  route, whose router needed 140 minutes for iteration 0 (run 14: 60.5) and
   left 9,075 violations after iteration 1 (234 minutes). The top reached
   GDS; its project checks were run by hand (`runs/018_make_signoff_eco_route.rst`).
   The top's sign-off run and the
