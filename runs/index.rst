@@ -194,6 +194,16 @@ stage's own report. Area is the standard-cell area reported by the stage.
      - 0
      - 9,075 after the ECO route's iteration 1
      - not recorded
+   * - 19
+     - ``tcb_bank``, ``tcb``
+     - ``make signoff`` from a clean checkout to its end, on run 18's
+       databases: both sign-off runs in both modes and every project check
+     - -102.9
+     - -0.58
+     - -83.4
+     - 0
+     - 7,358 (sign-off's router check)
+     - not recorded
 
 Records:
 
@@ -217,3 +227,4 @@ Records:
    016_top_routing_adjustment
    017_top_route_window
    018_make_signoff_eco_route
+   019_make_signoff_end

@@ -18,16 +18,19 @@ south. The routed top is in `doc/images/tcb_routed_run13.png` (run 13,
 
 The design is **not signed off**. The bank signs off (`SIGNOFF PASS
 tcb_bank`, run 10, and again in every `make signoff` since). The top
-reaches GDS with its routing unfinished. Its one whole sign-off run (run
-13) read `SIGNOFF FAIL tcb: 21 passed; failed: routing, ir, drc, lvs,
-slack, clocks, electrical; open: size`, and each miss stands in
-`signoff/pending` with its figure. The main open item is the top's
+reaches GDS with its routing unfinished. Its latest whole sign-off run (run
+19, both modes, on run 18's route) read `SIGNOFF FAIL tcb (not signed off):
+20 passed; failed: ir; open: size, routing, drc, lvs, slack, clocks,
+electrical`; the one failure asked for the pending row `tcb:ir` to be
+removed, since the drop now meets its share, and the row was removed. Each
+open miss stands in `signoff/pending` with its figure. The main open item is the top's
 routing: the router leaves thousands of violations in the flop tables west
 of the spine, where pin access between the inputs of the AND-OR cells and
 at the scan flops, and the clock trees below the tables' clock gates, take
-most of them (runs 16 to 18). `make signoff` from a clean checkout has not yet run to its end: run 18
-took the top to GDS again (9,075 routing violations left, setup -96.65 ps
-in the flow's final report), and the top's sign-off run remains. Every run and its record
+most of them (runs 16 to 18). `make signoff` from a clean checkout has run
+to its end (run 19, commit bcdf5fa, on the stages saved from run 18): the
+bank signs off, the top's sign-off run reads the verdict above, and every
+project check ran, with the results in the table below. Every run and its record
 are listed in `runs/index.rst`. The RTL is frozen (see below).
 
 ## Targets and measured results
@@ -45,7 +48,8 @@ checkout moved to commit 89a524a, its router windows from run 15's and
 run 16's global-routed tops, and its tree-stage trial from run 15's
 placement with the change in `runs/017_cts_direct_gates.diff`; run 18 from the same checkout, with its
 readings on run 17's tree-stage databases and on scratch synthesis runs of
-the top. Timing is at SS (0.63 V, 100 C) for setup and FF
+the top; run 19 from the same checkout moved to commit bcdf5fa, with every
+stage saved from run 18 (`runs/019_make_signoff_end.rst`). Timing is at SS (0.63 V, 100 C) for setup and FF
 for hold, with 5% derates and the specification's uncertainties. "Sign-off"
 figures come from `signoff run` on the final database with extracted
 parasitics, in both modes. The top's figures are the flow's own, at the
@@ -58,28 +62,28 @@ stage named, on the flow's constraints.
 | Bank sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/tcb_bank.toml --record`, run 10 |
 | Bank setup and hold, both modes | met | setup +54.6 ps, hold +6.6 ps | same run |
 | Bank DRC, LVS, slew, IR drop (0.7% share) | clean, 0.7% | clean, clean, clean, 0.39% | same run |
-| Top sign-off, every check, both modes | SIGNOFF PASS | SIGNOFF FAIL: 21 passed; routing, ir, drc, lvs, slack, clocks and electrical fail; size open as listed (`runs/013_top_hold_cells.rst`) | `signoff run signoff/tcb.toml --record`, run 13 (second run) |
-| Top setup and hold, sign-off | met | run 13: setup -64.2 ps at SS (672 endpoints, `pc_wr_data` into `u_pc.access_data` worst); hold -56.3 ps at FF (6 endpoints, `pc_rst` worst), -11.6 ps in shift. Run 14: setup -133.1 ps (393 endpoints, `wave_retire_slot[3]` into `u_control.u_wave.retire_low[11]`), hold -14.7 ps at FF (13 endpoints) in each mode | same run; run 14, `signoff run --only slack,electrical,clocks` |
-| Top slew | at most 320 ps | run 13: 405 pins over at SS, worst 455 ps; run 14: 23 pins, worst 362 ps | same runs |
-| Top routing | no overflow, no violations | 0 overflow at global route; 8,126 violations left after two detailed-route iterations; the sign-off's router check finds 6,736 | run 13; same sign-off run |
-| Top DRC and LVS | clean | DRC: 12 rules broken on the 570 of 2,850 windows that the deck ran on (M4 spacing and bends at the east edge's pins, via spacing); LVS: 508 shorts, the cells match | same sign-off run |
-| Top static IR drop (1.8% share) | at most 1.8% a rail | run 13: VDD 2.70% (the descriptor SRAM), VSS 2.90% (output buffers by the east edge); run 15's grid on run 14's database: VDD 1.62%, VSS 1.77% (both at the east edge's output buffers) | same sign-off run; `signoff run --only ir`, trial E in `runs/015_top_grid_make_signoff.rst` |
-| `core_clk` insertion, every register | at most 595 ps | run 13: 776 ps max, 730 ps mean over all 22,927 sinks, banks included; run 14: 808.5 ps max, 731.6 ps mean | `make clock-tree` (flat, extracted), runs 13 and 14 |
-| `core_clk` skew, every register | at most 100 ps | run 13: 404 ps, 111 ps without the two reset synchronizer flops; run 14: 149 ps (659.5 to 808.5 ps); 37 ps inside each bank | same |
+| Top sign-off, every check, both modes | SIGNOFF PASS | SIGNOFF FAIL: 21 passed; routing, ir, drc, lvs, slack, clocks and electrical fail; size open as listed (`runs/013_top_hold_cells.rst`); run 19: SIGNOFF FAIL: 20 passed; ir failed only on its pending row, now removed; size, routing, drc, lvs, slack, clocks and electrical open | `signoff run signoff/tcb.toml --record`, run 13 (second run) and run 19 (in `make signoff`) |
+| Top setup and hold, sign-off | met | run 13: setup -64.2 ps at SS (672 endpoints, `pc_wr_data` into `u_pc.access_data` worst); hold -56.3 ps at FF (6 endpoints, `pc_rst` worst), -11.6 ps in shift. Run 14: setup -133.1 ps (393 endpoints, `wave_retire_slot[3]` into `u_control.u_wave.retire_low[11]`), hold -14.7 ps at FF (13 endpoints) in each mode. Run 19: setup -102.9 ps (30 endpoints, `wave_retire_slot[6]` into `u_control.u_wave.retire_high[6]`), hold -83.4 ps at FF (33 endpoints in func, 40 in shift, a scan path in `u_control.u_base` worst) | same run; run 14, `signoff run --only slack,electrical,clocks` |
+| Top slew | at most 320 ps | run 13: 405 pins over at SS, worst 455 ps; run 14: 23 pins, worst 362 ps; run 19: 37 pins, worst 508.6 ps | same runs |
+| Top routing | no overflow, no violations | 0 overflow at global route; 8,126 violations left after two detailed-route iterations; the sign-off's router check finds 6,736; run 19 on run 18's ECO route: 7,358, no net open | run 13; same sign-off run |
+| Top DRC and LVS | clean | DRC: 12 rules broken on the 570 of 2,850 windows that the deck ran on (M4 spacing and bends at the east edge's pins, via spacing); LVS: 508 shorts, the cells match. Run 19: 622 markers in 12 rules on the same 570 windows; 467 shorts | same sign-off run |
+| Top static IR drop (1.8% share) | at most 1.8% a rail | run 13: VDD 2.70% (the descriptor SRAM), VSS 2.90% (output buffers by the east edge); run 15's grid on run 14's database: VDD 1.62%, VSS 1.77% (both at the east edge's output buffers); run 19 on run 18's route: VDD 1.49%, VSS 1.67%, met | same sign-off run; `signoff run --only ir`, trial E in `runs/015_top_grid_make_signoff.rst` |
+| `core_clk` insertion, every register | at most 595 ps | run 13: 776 ps max, 730 ps mean over all 22,927 sinks, banks included; run 14: 808.5 ps max, 731.6 ps mean; run 19: 841.8 ps max, 723.1 ps mean | `make clock-tree` (flat, extracted), runs 13, 14 and 19 |
+| `core_clk` skew, every register | at most 100 ps | run 13: 404 ps, 111 ps without the two reset synchronizer flops; run 14: 149 ps (659.5 to 808.5 ps); run 19: 192.2 ps (649.6 to 841.8 ps); 37 ps inside each bank | same |
 | Clock to each bank pin / inside the bank (plan) | 340 ps / 200 ps | run 13: 548 to 560 ps / 215 to 217 ps; run 14: 543 to 553 ps / 214 to 219 ps | same |
-| SLVT share | at most 28% | bank 8.3%; routed top 10.7% of 84,176 cells; top with its four banks 9.8% of 134,204 | `make check-vt-tcb`, run 13 |
+| SLVT share | at most 28% | bank 8.3%; routed top 10.7% of 84,176 cells; top with its four banks 9.8% of 134,204; run 19: top 11.39% of 85,581, with its banks 10.23% of 135,609 | `make check-vt-tcb`, runs 13 and 19 |
 | Bank utilization at start | 53% | 53.6% | `make check-floorplan-tcb_bank` |
 | Channels between banks and to the die edge | at most 12 um | 6.0 um | `check_floorplan.py` |
-| Far west of the top holds only repeaters (plan) | only repeaters | 79 logic cells spilled there by placement | `check_floorplan.py`, placed top, run 12 |
-| R and C estimates against extraction, per layer | within 5% | bank: R within 3.1%, C within 3.6%; top: R within 1.8% on every layer, C within 4.3% on M2 and M3 but -12.0% on M4, +10.2% on M5, -16.2% on M6 and +20.2% on M7 | `make check-rc-tcb_bank`, run 10; `make check-rc-tcb`, run 13 |
-| Setup endpoints within 30 ps of tree-stage slack after route | at least 95% | bank 67.1%, no failure after route that met the tree stage; top 62.8%, 197 of 216 setup failures after route had 30 ps at the tree stage, and 10 of 13 hold failures had 10 ps | `make check-slack-tcb_bank`, run 10; `make check-slack-tcb`, run 13 |
+| Far west of the top holds only repeaters (plan) | only repeaters | 79 logic cells spilled there by placement; run 19 (routed top): 84 | `check_floorplan.py`, placed top, run 12 |
+| R and C estimates against extraction, per layer | within 5% | bank: R within 3.1%, C within 3.6%; top: R within 1.8% on every layer, C within 4.3% on M2 and M3 but -12.0% on M4, +10.2% on M5, -16.2% on M6 and +20.2% on M7; run 19: C -10.35% on M4, +13.54% on M5, -13.69% on M6, +21.22% on M7 | `make check-rc-tcb_bank`, run 10; `make check-rc-tcb`, run 13 |
+| Setup endpoints within 30 ps of tree-stage slack after route | at least 95% | bank 67.1%, no failure after route that met the tree stage; top 62.8%, 197 of 216 setup failures after route had 30 ps at the tree stage, and 10 of 13 hold failures had 10 ps; run 19: top 61.80%, 1 of 21 setup and 74 of 92 hold failures had the margin | `make check-slack-tcb_bank`, run 10; `make check-slack-tcb`, run 13 |
 | Scan shift through every chain | every chain | bank: 2 chains of 974 flops; routed top with its banks (447 lockup latches): 12 chains, 53 items passed | `make check-scan-tcb_bank`, run 10; `make check-scan-tcb SCAN_STAGE=6_final`, run 13 |
 | Four-state: no control output unknown after reset | none | none, both levels, RTL and synthesized netlists | `make check-four-state`, `check-four-state-netlist` |
 | Coverage (from RTL freeze) | 90% of lines and branches | bank 100% and 100%, top 100% and 99.5% | `signoff run --only coverage` |
 | Mutants | 85% overall, 70% in control | bank 100% (30 of 30) overall and 95% (19 of 20) in control; top 96.7% (29 of 30) and 100% | `signoff run --only mutants`, commit 015bd96 |
 | Bank cells | about 21,000 (estimate) | 8,332 after synthesis at `QUEUE_DEPTH` 12 | synthesis |
 | Top cells | about 17,000 (estimate) | 62,257 logic cells, 65,186 after synthesis | `signoff run --only size` |
-| Flat timing across the hierarchy | met | run 13, func: setup -73.8 ps at SS (751 endpoints, TNS -23.3 ns), hold -66.5 ps at SS and -56.3 ps at FF (6 endpoints). Run 14, func: setup -134.0 ps at SS (403 endpoints, TNS -10.4 ns), hold -14.7 ps at FF (11 endpoints) and -10.4 ps from the banks to the top (6). Shift met at both corners in both runs | `make flat-timing`, runs 13 and 14 |
+| Flat timing across the hierarchy | met | run 13, func: setup -73.8 ps at SS (751 endpoints, TNS -23.3 ns), hold -66.5 ps at SS and -56.3 ps at FF (6 endpoints). Run 14, func: setup -134.0 ps at SS (403 endpoints, TNS -10.4 ns), hold -14.7 ps at FF (11 endpoints) and -10.4 ps from the banks to the top (6). Shift met at both corners in both runs. Run 19, func: setup -115.1 ps at SS (54 endpoints, TNS -1.07 ns), hold -59.8 ps at SS and -83.4 ps at FF (26 endpoints), all inside the top; every group inside and across the banks met | `make flat-timing`, runs 13, 14 and 19 |
 
 ## RTL freeze
 
@@ -115,7 +119,11 @@ Closed:
   tap, cloned clock gates and global route with no overflow, and to GDS
   with its routing unfinished (run 13).
 - The top's whole sign-off run in both modes, to its verdict, recorded in
-  `runs/signoff.csv` (run 13): every class of violation is known.
+  `runs/signoff.csv` (runs 13 and 19): every class of violation is known.
+- `make signoff` from a clean checkout to its end (run 19, commit
+  bcdf5fa): both levels to GDS, both sign-off runs and every project check
+  in one script, `signoff: 20 passed, 8 failed` (the eight are the
+  misses listed under Open).
 - The project's checks: scan shift, four-state, floorplan, SLVT, R and C
   correlation, slack correlation, clock insertion and skew, flat timing,
   each with a target that shows it failing on a bad input.
@@ -125,29 +133,17 @@ Open, each with its figure in `signoff/pending` where it has one:
 - The top's detailed routing: the stage stops the router after two
   iterations (81 minutes for the second), which left 8,126 violations
   (4,219 on M2, 953 shorts) in run 13.
-- The top's sign-off: the whole run (run 13) fails routing, DRC and LVS
-  (the unfinished route), IR drop, slack, slew and clock-pin slew (620
-  clock pins over 60 ps at TT, up to 166 ps; 38 and 112 ps in run 14); run 14's ECO stage and second
-  route changed the slack and slew figures (above) and have had only a
-  partial sign-off run.
-- The top's static IR drop: 2.70% on VDD at the descriptor SRAM and 2.90%
-  on VSS by the east edge in run 13. Run 15's grid (M8 and M9 straps 1.92
-  um wide every 10 um, M5 to M7 doubled over the SRAMs, a VDD bump column
-  over the SRAMs) read 1.62% and 1.77% on run 14's database, 0.03% inside
-  the limit on VSS at the east edge's output buffers; run 15's own drop is
-  not yet measured.
-- `make signoff` from a clean checkout has not yet run to its end. Runs
-  15 to 18 ran it on commit 89a524a (run 15's flow), in one checkout whose
-  saved stages each later start skips. Every step that ran repeated the
-  earlier figures: the bank's `SIGNOFF PASS tcb_bank` with the same slack
-  and the same two project-check misses, and the top's placement, tree,
-  global route, first route and ECO stage. Run 18 resumed at the top's ECO
-  route, whose router needed 140 minutes for iteration 0 (run 14: 60.5) and
-  left 9,075 violations after iteration 1 (234 minutes). The top reached
-  GDS; its project checks were run by hand (`runs/018_make_signoff_eco_route.rst`).
-  The top's sign-off run and the
-  checks across the hierarchy remain, about 3 hours with nothing beside
-  them.
+- The top's sign-off: the whole run of run 19 (both modes, on run 18's
+  ECO route) leaves routing (7,358 router violations), DRC (622 markers)
+  and LVS (467 shorts) open as the unfinished route's work, with slack
+  (setup -102.9 ps, hold -83.4 ps at FF), slew (37 pins over at SS) and
+  clock-pin slew (20 pins over 60 ps at TT, up to 94.9 ps) and the size
+  row. Its IR drop meets the top's share (1.49% VDD, 1.67% VSS).
+- The project checks across the top that fail in run 19: flat timing,
+  clock insertion (841.8 ps) and skew (192.2 ps), R and C correlation
+  (C on M4 to M7), slack correlation (61.80%) and the far west's 84 logic
+  cells; the bank's 214.2 ps inside against 200 and its 67.09% slack
+  correlation.
 - The top's routing in the tables west of the spine: the per-slot base
   table and wave counters put 1,003 scan flops and about 35,000 cell pins
   in one 50 by 62 um tile at 28% of its area, and most of the router's
