@@ -105,7 +105,43 @@ What follows
 Nothing of the design changed in this run; its misses are those of run 18,
 now with their sign-off lines. The top's routing (7,358 violations, most of
 them over the tables' AND-OR cells and scan flops west of the spine) is the
-item on which slack, slew, DRC and LVS depend. A top netlist without the
-AO32, AO33, AO221 and AO222 families (run 18's reading) was started on a
-scratch checkout beside this run and had not reached global route when the
-run ended; it is not a result.
+item on which slack, slew, DRC and LVS depend. The top's reading beside this run is below.
+
+Reading: the top without the AND-OR families, to a routed window
+-----------------------------------------------------------------
+
+On a scratch copy of commit bcdf5fa, with run 18's change
+(``runs/018_top_synth_dont_use.diff``) and ``EXTRA_DONT_USE="AO32* AO33*
+AO221* AO222*"``, the top was synthesized, placed, its tree built and
+globally routed by the flow's stages on the saved bank (4 threads, beside
+this run's sign-off), and window C of run 17 (x 450 to 500 um, y 124 to
+186 um, the die cut to it) routed by ``make route-clip-tcb`` for one
+iteration. Compared with run 17's window C on run 15's global route (the
+flow's netlist, 3 threads):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Flow's netlist (run 15, run 17's window)
+     - Without the families (this reading)
+   * - Cells in window C
+     - 7,196
+     - 6,657
+   * - Violations after iteration 0
+     - 2,857 (0.40 a cell)
+     - 1,673 (0.25 a cell); 1,159 places, 356 of them end-of-line
+       keep-out on M2 over a cell
+   * - Iteration 0
+     - 33 minutes
+     - 9.5 minutes
+   * - Global route, whole top
+     - no overflow; setup -48.81 ps, TNS -0.42 ns
+     - no overflow, 1,623,518 um; setup -38.13 ps, TNS -0.51 ns
+
+The change takes 41% of the window's violations away (37% a cell) with
+no overflow and no setup loss at global route. It is one window and one
+iteration, read beside another run, and the whole top was not routed with
+it; it is a candidate for the flow, not a result. The run was stopped
+after the window's route, with the session's time.
