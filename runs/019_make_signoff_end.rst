@@ -144,4 +144,4 @@ The change takes 41% of the window's violations away (37% a cell) with
 no overflow and no setup loss at global route. It is one window and one
 iteration, read beside another run, and the whole top was not routed with
 it; it is a candidate for the flow, not a result. The run was stopped
-after the window's route, with the session's time.
+after the window's route.

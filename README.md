@@ -144,6 +144,11 @@ Open, each with its figure in `signoff/pending` where it has one:
   (C on M4 to M7), slack correlation (61.80%) and the far west's 84 logic
   cells; the bank's 214.2 ps inside against 200 and its 67.09% slack
   correlation.
+- A candidate for the top's routing, not yet in the flow: synthesized
+  without the AO32, AO33, AO221 and AO222 families, the top routed its
+  densest window with 1,673 violations after one iteration against 2,857,
+  with no overflow and setup -38.1 ps at global route (run 19's reading);
+  the whole top has not been routed with it.
 - The top's routing in the tables west of the spine: the per-slot base
   table and wave counters put 1,003 scan flops and about 35,000 cell pins
   in one 50 by 62 um tile at 28% of its area, and most of the router's
