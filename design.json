@@ -16,6 +16,7 @@
     "rtl/tcb_alloc.sv",
     "rtl/tcb_wave.sv",
     "rtl/tcb_desc.sv",
+    "rtl/tcb_east_table.sv",
     "rtl/tcb_base.sv",
     "rtl/tcb_reg_port.sv",
     "rtl/tcb_reg_file.sv",

@@ -273,8 +273,10 @@ Allocation port
      - allocated slot, valid with ``alloc_rsp_valid``
 
 The allocator holds one request at a time. ``alloc_req_ready`` is high when it
-holds none, and falls at the edge that accepts a request. A request
-accepted at edge ``A`` is committed at the first edge ``C >= A + 2`` at which a
+holds none, and falls at the edge that accepts a request. The request's
+count fields are captured at that edge in a port register beside the pins,
+which adds one cycle to the allocator's earlier timing. A request
+accepted at edge ``A`` is committed at the first edge ``C >= A + 3`` at which a
 slot and a chunk run are free in the state left by edge ``C - 1``. The commit
 marks the slot allocated with count 0 and closed clear, takes the chunks, and
 copies the current swizzle mode into the slot. ``alloc_rsp_valid`` and
@@ -322,13 +324,18 @@ Wave launch and retire ports
      - in
      - slot
 
-A launch and a retire accepted at edge ``T`` are applied at edge ``T + 1``,
-except for a launch that waits as described below. For a slot with count
+Every input of the wave ports is captured at each edge in a port register
+beside its pin, so a transfer reaches the counters one cycle after it is
+accepted. A launch and a retire accepted at edge ``T`` are applied at edge
+``T + 2``, except for a launch that waits as described below. The count
+update and the zero test of the applied transfers complete in that one
+cycle, so a slot freed at edge ``T + 2`` can be reallocated at the next
+edge. For a slot with count
 ``n``, the next count is ``n + L - R``, where ``L`` is 1 for an applied launch
 without ``wave_launch_empty`` and ``R`` is 1 for an applied retire. A launch
 with ``wave_launch_last`` or ``wave_launch_empty`` sets the closed flag. The
 slot is freed at the first edge at which three things hold together: it is
-allocated, its next closed flag is set and its next count is 0. A launch and a retire of one slot in one cycle are
+allocated, its next closed flag is set and its next count is 0. A launch and a retire of one slot applied at one edge are
 both applied. Its chunks return to the free map one edge later. Launches are
 applied in the order in which they are accepted. ``wave_retire_ready`` does not
 depend on launches.
@@ -355,17 +362,19 @@ Launch at count 255
 ~~~~~~~~~~~~~~~~~~~
 
 A launch without ``wave_launch_empty`` that is accepted at edge ``T`` for an
-allocated slot at count 255 waits, unless a retire of the same slot was also
-accepted at edge ``T``. In that case both are applied at ``T + 1`` and the
-count stays 255. A waiting launch is applied at edge ``R + 1``, where ``R`` is the first edge
-after ``T`` that accepts a retire of its slot, and the count again stays 255.
-``wave_launch_ready`` falls at edge ``T + 1`` and rises at edge ``R + 1``.
+allocated slot whose count in the state left by edge ``T + 1`` is 255 waits,
+unless a retire of the same slot was also accepted at edge ``T``. In that
+case both are applied at ``T + 2`` and the count stays 255. A waiting launch
+is applied at edge ``R + 2``, where ``R`` is the first edge after ``T`` that
+accepts a retire of its slot, and the count again stays 255.
+``wave_launch_ready`` falls at edge ``T + 2`` and rises at edge ``R + 2``.
 
-A launch accepted at edge ``T + 1``, while ``wave_launch_ready`` was still
-high, is held behind the waiting one and is treated as a launch accepted at
-edge ``R + 1``. It is applied at ``R + 2`` or waits in its turn. A launch with
-``wave_launch_empty`` adds no wave and never waits, and a launch of a slot that
-is not allocated is ignored as listed above.
+Launches accepted at edges ``T + 1`` and ``T + 2``, while
+``wave_launch_ready`` was still high, are held behind the waiting one, in
+order, and are treated as launches accepted at edges ``R + 1`` and ``R + 2``:
+they are applied at ``R + 3`` and ``R + 4``, or wait in their turn. A launch
+with ``wave_launch_empty`` adds no wave and never waits, and a launch of a
+slot that is not allocated is ignored as listed above.
 
 Closing a slot
 ~~~~~~~~~~~~~~

@@ -126,8 +126,13 @@ def case_waves():
     w.check_error()
     wave_state(w, 121)
 
-    # at count 255 a launch beside a retire of its slot is applied, and a launch alone waits with a
-    # closing launch behind it, each released by a retire
+    # At count 255 a launch beside a retire of its slot is applied, and a launch alone waits. The
+    # two launches taken in the next two cycles are held behind it: one of another slot, applied
+    # after it, and a closing one of the full slot, which waits again.
+    other = w.allocate(1, 1)
+    w.launch(other)
+    w.step(3)
+    w.mark()
     for _ in range(255):
         w.launch(slot)
         w.step()
@@ -136,20 +141,27 @@ def case_waves():
     w.step()
     w.launch(slot)
     w.step()
+    w.launch(other)
+    w.step()
     w.launch(slot, last=True)
     w.step(4)
     w.mark(waiting=True)
     wave_state(w, slot)
+    wave_state(w, other)
     w.check_error()
     w.retire(slot)
-    w.step(4)
+    w.step(5)
     w.mark(waiting=True)
     wave_state(w, slot)
+    wave_state(w, other)
     w.retire(slot)
     w.step(3)
     w.mark()
     wave_state(w, slot)
     w.check_error()
+    close(w, other)
+    w.step(3)
+    w.mark()
 
     # an empty close at count 255 is applied at once
     w.launch(slot, empty=True)
@@ -166,11 +178,13 @@ def case_waves():
     w.check_status()
     w.check_error()
 
-    # a launch applied at the commit edge sees the slot free
+    # a launch applied at the commit edge sees the slot free, and one applied at the next edge counts
     w.alloc(1, 1)
     w.step()
     w.launch(0)
     w.retire(0)
+    w.step()
+    w.launch(0)
     response = w.run_until_response()
     w.step(3)
     w.mark()
@@ -209,6 +223,23 @@ def case_waves():
     w.step(2)
     w.mark()
     w.check_status()
+
+    # closes taken one edge before the request, with it and one edge after it free the slot at
+    # A + 1, A + 2 and A + 3, and the request is committed at A + 3, A + 3 and A + 4
+    for lead, delay in ((1, 4), (0, 4), (-1, 5)):
+        victim = next(slot for slot in live if w.model.count[slot] == 0 and not w.model.closed[slot])
+        accepted = w.time + 1
+        while w.time <= accepted - min(lead, 0):
+            if w.time == accepted - lead:
+                w.launch(victim, empty=True)
+            if w.time == accepted:
+                w.alloc(1, 4)
+            w.step()
+        assert w.run_until_response() == victim
+        assert w.time - 1 == accepted + delay
+        w.step(2)
+        w.mark()
+        w.check_status()
 
     # a waiting allocation that needs the freed chunks commits one edge later
     w.reg_write(SLOT_LIMIT, 128)
@@ -469,7 +500,7 @@ def case_slots():
         for slot in low:
             if bit % 2:
                 w.launch(slot, last=True)
-                w.step(2)
+                w.step(3)
             close(w, slot)
         w.step(4)
         w.mark()
@@ -616,7 +647,9 @@ def case_slots():
 def close(w, slot):
     """Free a slot whatever its count and closed flag. Waves of the last edge must have been applied."""
     assert w.launch_hold is None
-    assert slot not in [launch[0] for launch in w.model.launches] and w.model.retire_pending != slot
+    model = w.model
+    launches = model.launches + ([model.launch_port] if model.launch_port else [])
+    assert slot not in [launch[0] for launch in launches] and slot not in (model.retire_port, model.retire_pending)
     count = w.model.count[slot]
     assert count < 255
     if w.model.closed[slot]:

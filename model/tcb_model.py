@@ -7,6 +7,7 @@ LANES = 4
 BANKS = 4
 READ_LATENCY = 9
 PC_LATENCY = 3
+COMMIT_DELAY = 3
 MAX_COUNT = 255
 
 # register addresses
@@ -164,6 +165,8 @@ class Tcb:
         self.error = 0
         self.slot_select = 0
         self.pc_grant_write = True
+        self.launch_port = None
+        self.retire_port = None
         self.launches = []
         self.retire_pending = None
         self.pc_reads = []
@@ -203,7 +206,7 @@ class Tcb:
 
         # commit against the state left by the previous edge
         commit = None
-        if self.held is not None and edge >= self.held[2] + 2:
+        if self.held is not None and edge >= self.held[2] + COMMIT_DELAY:
             cps, attrs, _ = self.held
             slot = self.free_slot()
             base = self.free_run(order_of(cps, attrs))
@@ -216,17 +219,23 @@ class Tcb:
                 self.chunk_free[chunk] = True
         self.release = []
 
-        # The oldest launch accepted before this edge is tried, against the allocated flags before
-        # this edge. One at count 255 stays at the head and is tried again at the next edge.
+        # The oldest launch that has passed the port register is tried, against the allocated flags
+        # before this edge. One at count 255 stays at the head and is tried again at the next edge.
         launch = self.launches[0] if self.launches else None
         events.freed, waiting = self.apply_waves(launch, self.retire_pending)
         if launch is not None and not waiting:
             self.launches.pop(0)
-        self.retire_pending = inputs.retire_slot if inputs.retire_valid else None
+
+        # port registers, so a transfer accepted now is applied two edges later
+        if self.launch_port is not None:
+            self.launches.append(self.launch_port)
+        self.retire_pending = self.retire_port
+        self.launch_port = None
+        self.retire_port = inputs.retire_slot if inputs.retire_valid else None
         if inputs.launch_valid and before.wave_launch_ready:
-            self.launches.append((inputs.launch_slot, inputs.launch_last, inputs.launch_empty))
+            self.launch_port = (inputs.launch_slot, inputs.launch_last, inputs.launch_empty)
             events.launch_accepted = True
-        assert len(self.launches) <= 2
+        assert len(self.launches) <= 3
         out.wave_launch_ready = not waiting
 
         if self.responding is not None:
@@ -396,7 +405,8 @@ class Tcb:
         held = self.held is None
         if waiting and self.held is not None:
             cps, attrs, accepted = self.held
-            held = self.edge_number >= accepted + 2 and (self.free_slot() is None or self.free_run(order_of(cps, attrs)) is None)
+            held = self.edge_number >= accepted + COMMIT_DELAY and (self.free_slot() is None or self.free_run(order_of(cps, attrs)) is None)
         launches = not self.launches or (waiting and not self.out.wave_launch_ready)
-        return (held and launches and self.responding is None and not self.release
-                and self.retire_pending is None and not self.pc_reads)
+        return (held and launches and self.launch_port is None and self.retire_port is None
+                and self.retire_pending is None and self.responding is None and not self.release
+                and not self.pc_reads)

@@ -65,20 +65,26 @@ class Addressing(unittest.TestCase):
 
 class Allocation(unittest.TestCase):
 
-    def test_commit_two_edges_after_accept(self):
+    def test_commit_three_edges_after_accept(self):
         tcb = Tcb()
-        accepted, responded, slot = allocate(tcb, 1, 1)
-        self.assertEqual(responded, accepted + 3)
-        self.assertEqual(slot, 0)
+        tcb.edge(Inputs(alloc_valid=True))
+        self.assertIsNone(tcb.edge().commit_slot)
+        self.assertIsNone(tcb.edge().commit_slot)
+        self.assertEqual(tcb.edge().commit_slot, 0)
+        self.assertFalse(tcb.out.alloc_rsp_valid)
+        tcb.edge()
+        self.assertTrue(tcb.out.alloc_rsp_valid)
+        self.assertEqual(tcb.out.alloc_rsp_slot, 0)
         self.assertTrue(tcb.out.alloc_req_ready)
 
     def test_ready_low_until_response(self):
         tcb = Tcb()
         tcb.edge(Inputs(alloc_valid=True))
         self.assertFalse(tcb.out.alloc_req_ready)
-        tcb.edge(Inputs(alloc_valid=True))
-        tcb.edge(Inputs(alloc_valid=True))
-        self.assertFalse(tcb.out.alloc_req_ready)
+        for _ in range(3):
+            self.assertFalse(tcb.edge(Inputs(alloc_valid=True)).alloc_accepted)
+            self.assertFalse(tcb.out.alloc_req_ready)
+            self.assertFalse(tcb.out.alloc_rsp_valid)
         tcb.edge(Inputs(alloc_valid=True))
         self.assertTrue(tcb.out.alloc_rsp_valid)
         self.assertTrue(tcb.out.alloc_req_ready)
@@ -98,10 +104,21 @@ class Allocation(unittest.TestCase):
         tcb.edge(Inputs(alloc_valid=True))
         tcb.edge()
         tcb.edge(Inputs(launch_valid=True, launch_slot=slot, launch_empty=True))
+        self.assertEqual(tcb.edge().freed, [])
         events = tcb.edge()
         self.assertEqual(events.freed, [slot])
         events = tcb.edge()
         self.assertEqual(events.commit_slot, slot)
+
+    def test_slot_freed_early_is_committed_at_three_edges(self):
+        tcb = Tcb()
+        tcb.reg_write(SLOT_LIMIT, 1)
+        _, _, slot = allocate(tcb, 1, 1)
+        tcb.edge(Inputs(launch_valid=True, launch_slot=slot, launch_empty=True))
+        tcb.edge(Inputs(alloc_valid=True))
+        self.assertEqual(tcb.edge().freed, [slot])
+        self.assertIsNone(tcb.edge().commit_slot)
+        self.assertEqual(tcb.edge().commit_slot, slot)
 
     def test_freed_chunks_come_back_one_edge_later(self):
         tcb = Tcb()
@@ -110,6 +127,7 @@ class Allocation(unittest.TestCase):
         tcb.edge(Inputs(alloc_valid=True, alloc_cps_m1=31, alloc_attrs_m1=31))
         tcb.edge()
         tcb.edge(Inputs(launch_valid=True, launch_slot=2, launch_empty=True))
+        self.assertEqual(tcb.edge().freed, [])
         self.assertEqual(tcb.edge().freed, [2])
         self.assertIsNone(tcb.edge().commit_slot)
         self.assertEqual(tcb.edge().commit_slot, 2)
@@ -131,11 +149,34 @@ class Waves(unittest.TestCase):
 
     def wave(self, **inputs):
         self.tcb.edge(Inputs(**inputs))
+        self.tcb.edge()
         return self.tcb.edge()
 
     def state(self):
         self.tcb.reg_write(SLOT_SELECT, self.slot)
         return self.tcb.reg_read(WAVE_STATE)
+
+    def test_applied_two_edges_after_accept(self):
+        self.tcb.edge(Inputs(launch_valid=True, launch_slot=self.slot))
+        self.tcb.edge(Inputs(launch_valid=True, launch_slot=self.slot, retire_valid=True, retire_slot=self.slot))
+        self.assertEqual(self.tcb.count[self.slot], 0)
+        self.tcb.edge(Inputs(retire_valid=True, retire_slot=self.slot))
+        self.assertEqual(self.tcb.count[self.slot], 1)
+        self.tcb.edge()
+        self.assertEqual(self.tcb.count[self.slot], 1)
+        self.tcb.edge()
+        self.assertEqual(self.tcb.count[self.slot], 0)
+        self.assertEqual(self.tcb.error, 0)
+
+    def test_launch_at_the_commit_edge_sees_the_slot_free(self):
+        tcb = Tcb()
+        tcb.edge(Inputs(alloc_valid=True))
+        tcb.edge(Inputs(launch_valid=True, launch_slot=0))
+        tcb.edge(Inputs(launch_valid=True, launch_slot=0))
+        self.assertEqual(tcb.edge().commit_slot, 0)
+        self.assertEqual(tcb.error, 1 << 4)
+        tcb.edge()
+        self.assertEqual(tcb.count[0], 1)
 
     def test_close_at_count_zero(self):
         events = self.wave(launch_valid=True, launch_slot=self.slot, launch_empty=True)
@@ -169,11 +210,15 @@ class Waves(unittest.TestCase):
         for _ in range(255):
             self.tcb.edge(Inputs(launch_valid=True, launch_slot=slot))
         self.tcb.edge()
+        self.tcb.edge()
         self.assertTrue(self.tcb.out.wave_launch_ready)
+        self.assertEqual(self.tcb.count[slot], 255)
 
     def test_launch_at_255_waits(self):
         self.fill()
         self.tcb.edge(Inputs(launch_valid=True, launch_slot=self.slot))
+        self.assertTrue(self.tcb.out.wave_launch_ready)
+        self.tcb.edge()
         self.assertTrue(self.tcb.out.wave_launch_ready)
         for _ in range(20):
             self.tcb.edge()
@@ -185,17 +230,22 @@ class Waves(unittest.TestCase):
 
     def test_launch_refused_while_waiting(self):
         self.fill()
-        self.tcb.edge(Inputs(launch_valid=True, launch_slot=self.slot))
-        self.tcb.edge(Inputs(launch_valid=True, launch_slot=self.slot))
+        for _ in range(3):
+            events = self.tcb.edge(Inputs(launch_valid=True, launch_slot=self.slot))
+            self.assertTrue(events.launch_accepted)
         events = self.tcb.edge(Inputs(launch_valid=True, launch_slot=self.slot))
         self.assertFalse(events.launch_accepted)
-        self.assertEqual(len(self.tcb.launches), 2)
+        self.assertEqual(len(self.tcb.launches), 3)
 
     def test_retire_releases_waiting_launch(self):
         self.fill()
         self.tcb.edge(Inputs(launch_valid=True, launch_slot=self.slot))
         self.tcb.edge()
+        self.tcb.edge()
+        self.assertFalse(self.tcb.out.wave_launch_ready)
         self.tcb.edge(Inputs(retire_valid=True, retire_slot=self.slot))
+        self.assertFalse(self.tcb.out.wave_launch_ready)
+        self.tcb.edge()
         self.assertFalse(self.tcb.out.wave_launch_ready)
         self.tcb.edge()
         self.assertTrue(self.tcb.out.wave_launch_ready)
@@ -210,61 +260,98 @@ class Waves(unittest.TestCase):
         self.tcb.edge(Inputs(launch_valid=True, launch_slot=self.slot))
         self.tcb.edge(Inputs(retire_valid=True, retire_slot=other))
         self.tcb.edge()
+        self.tcb.edge()
         self.assertFalse(self.tcb.out.wave_launch_ready)
         self.assertEqual(self.tcb.count[other], 0)
 
     def test_launch_and_retire_at_255_in_one_cycle(self):
         self.fill()
         self.tcb.edge(Inputs(launch_valid=True, launch_slot=self.slot, retire_valid=True, retire_slot=self.slot))
+        for _ in range(3):
+            self.tcb.edge()
+            self.assertTrue(self.tcb.out.wave_launch_ready)
+        self.assertEqual(self.state(), 0x2FF)
+        self.assertEqual(self.tcb.error, 0)
+
+    def test_retire_one_cycle_after_the_launch_at_255(self):
+        self.fill()
+        self.tcb.edge(Inputs(launch_valid=True, launch_slot=self.slot))
+        self.tcb.edge(Inputs(retire_valid=True, retire_slot=self.slot))
+        self.assertTrue(self.tcb.out.wave_launch_ready)
+        self.tcb.edge()
+        self.assertFalse(self.tcb.out.wave_launch_ready)
         self.tcb.edge()
         self.assertTrue(self.tcb.out.wave_launch_ready)
         self.assertEqual(self.state(), 0x2FF)
         self.assertEqual(self.tcb.error, 0)
 
+    def test_retire_before_the_launch_at_254(self):
+        self.fill()
+        self.tcb.edge(Inputs(retire_valid=True, retire_slot=self.slot))
+        self.tcb.edge(Inputs(launch_valid=True, launch_slot=self.slot))
+        for _ in range(3):
+            self.tcb.edge()
+            self.assertTrue(self.tcb.out.wave_launch_ready)
+        self.assertEqual(self.state(), 0x2FF)
+
     def test_empty_at_255_is_applied(self):
         self.fill()
         self.tcb.edge(Inputs(launch_valid=True, launch_slot=self.slot, launch_empty=True))
+        self.tcb.edge()
         self.tcb.edge()
         self.assertTrue(self.tcb.out.wave_launch_ready)
         self.assertEqual(self.state(), 0x3FF)
         for _ in range(255):
             self.tcb.edge(Inputs(retire_valid=True, retire_slot=self.slot))
-        events = self.tcb.edge()
-        self.assertEqual(events.freed, [self.slot])
+        self.assertEqual(self.tcb.edge().freed, [])
+        self.assertEqual(self.tcb.edge().freed, [self.slot])
         self.assertEqual(self.state(), 0x100)
 
     def test_waiting_last_closes_when_applied(self):
         self.fill()
         self.tcb.edge(Inputs(launch_valid=True, launch_slot=self.slot, launch_last=True))
         self.tcb.edge()
+        self.tcb.edge()
         self.assertEqual(self.state(), 0x2FF)
         self.tcb.edge(Inputs(retire_valid=True, retire_slot=self.slot))
         self.tcb.edge()
+        self.assertEqual(self.state(), 0x2FF)
+        self.tcb.edge()
         self.assertEqual(self.state(), 0x3FF)
 
-    def test_skid_keeps_order(self):
+    def test_two_held_launches_keep_order(self):
         _, _, other = allocate(self.tcb, 1, 1)
         _, _, culled = allocate(self.tcb, 1, 1)
         self.fill()
-        # the second launch is taken in the cycle where the first is seen full
-        self.tcb.edge(Inputs(launch_valid=True, launch_slot=self.slot))
-        events = self.tcb.edge(Inputs(launch_valid=True, launch_slot=other))
-        self.assertTrue(events.launch_accepted)
+
+        # taken at T, T + 1 and T + 2, refused from T + 3
+        for slot, empty in ((self.slot, False), (other, False), (culled, True)):
+            events = self.tcb.edge(Inputs(launch_valid=True, launch_slot=slot, launch_empty=empty))
+            self.assertTrue(events.launch_accepted)
         self.assertFalse(self.tcb.out.wave_launch_ready)
+        events = self.tcb.edge(Inputs(launch_valid=True, launch_slot=other))
+        self.assertFalse(events.launch_accepted)
         for _ in range(5):
             self.tcb.edge()
         self.assertEqual(self.tcb.count[other], 0)
+        self.assertTrue(self.tcb.allocated[culled])
+
+        # released by the retire at R, then applied at R + 3 and R + 4
         self.tcb.edge(Inputs(retire_valid=True, retire_slot=self.slot))
+        self.tcb.edge()
+        self.assertFalse(self.tcb.out.wave_launch_ready)
         self.tcb.edge()
         self.assertTrue(self.tcb.out.wave_launch_ready)
         self.assertEqual(self.tcb.count[other], 0)
-        # the empty close taken now waits behind the launch of the other slot
-        events = self.tcb.edge(Inputs(launch_valid=True, launch_slot=culled, launch_empty=True))
+        events = self.tcb.edge(Inputs(launch_valid=True, launch_slot=other))
         self.assertTrue(events.launch_accepted)
         self.assertEqual(self.tcb.count[other], 1)
         self.assertTrue(self.tcb.allocated[culled])
         events = self.tcb.edge()
         self.assertEqual(events.freed, [culled])
+        self.assertEqual(self.tcb.count[other], 1)
+        self.tcb.edge()
+        self.assertEqual(self.tcb.count[other], 2)
         self.assertEqual(self.tcb.count[self.slot], 255)
         self.assertEqual(self.tcb.error, 0)
 
@@ -273,6 +360,8 @@ class Waves(unittest.TestCase):
         self.tcb.edge(Inputs(launch_valid=True, launch_slot=self.slot))
         self.tcb.edge(Inputs(launch_valid=True, launch_slot=self.slot))
         self.tcb.edge(Inputs(retire_valid=True, retire_slot=self.slot))
+        self.tcb.edge()
+        self.assertFalse(self.tcb.out.wave_launch_ready)
         self.tcb.edge()
         self.assertTrue(self.tcb.out.wave_launch_ready)
         self.tcb.edge()
@@ -286,16 +375,23 @@ class Waves(unittest.TestCase):
         self.tcb.edge(Inputs(retire_valid=True, retire_slot=self.slot))
         self.tcb.edge()
         self.tcb.edge()
+        self.assertEqual(self.tcb.error, 0)
+        self.tcb.edge()
         self.assertEqual(self.tcb.error, 1 << 4)
         self.assertEqual(self.tcb.launches, [])
 
     def test_reset_clears_waiting_launch(self):
         self.fill()
         self.tcb.edge(Inputs(launch_valid=True, launch_slot=self.slot))
-        self.tcb.edge()
+        self.tcb.edge(Inputs(launch_valid=True, launch_slot=self.slot))
+        self.tcb.edge(Inputs(launch_valid=True, launch_slot=self.slot, retire_valid=True, retire_slot=self.slot))
+        self.assertFalse(self.tcb.out.wave_launch_ready)
         self.tcb.reset()
         self.assertTrue(self.tcb.out.wave_launch_ready)
         self.assertEqual(self.tcb.launches, [])
+        self.assertIsNone(self.tcb.launch_port)
+        self.assertIsNone(self.tcb.retire_port)
+        self.assertIsNone(self.tcb.retire_pending)
 
 
 class PatchConstants(unittest.TestCase):

@@ -143,7 +143,9 @@ module tcb
   end
 
   // control
-  base_entry_t [SLOTS-1:0] east_table;
+  logic east_write;
+  logic [6:0] east_write_slot;
+  base_entry_t east_write_entry;
   descriptor_t desc_entry;
   logic desc_lookup_valid;
   logic [6:0] desc_lookup_slot;
@@ -176,7 +178,9 @@ module tcb
     .reg_addr          (reg_addr),
     .reg_wdata         (reg_wdata),
     .reg_rdata         (reg_rdata),
-    .east_table        (east_table),
+    .east_write        (east_write),
+    .east_write_slot   (east_write_slot),
+    .east_write_entry  (east_write_entry),
     .hs_ready          (hs_ready),
     .desc_lookup_valid (desc_lookup_valid),
     .desc_lookup_slot  (desc_lookup_slot),
@@ -212,6 +216,25 @@ module tcb
     .err_hull_range    (err_hull_range)
   );
 
+  // Every copy of the east base table takes the same writes. Each pair of request paths reads its
+  // own copy, so that no table bit drives the read trees of all four ports. One, two or four
+  // copies serve.
+  localparam int EAST_TABLE_COPIES = 2;
+  localparam int PORTS_PER_COPY = PORTS / EAST_TABLE_COPIES;
+
+  base_entry_t [EAST_TABLE_COPIES-1:0][SLOTS-1:0] east_tables;
+
+  for (genvar copy = 0; copy < EAST_TABLE_COPIES; copy++) begin : g_east
+    tcb_east_table u_east (
+      .clk         (core_clk),
+      .scan_en     (scan_en),
+      .write       (east_write),
+      .write_slot  (east_write_slot),
+      .write_entry (east_write_entry),
+      .entries     (east_tables[copy])
+    );
+  end
+
   // domain requests, indexed [port][bank]
   logic [PORTS-1:0][BANKS-1:0] req_valid;
   logic [PORTS-1:0][BANKS-1:0][7:0] req_row;
@@ -233,7 +256,7 @@ module tcb
     .req_tag        (dom0_req_tag),
     .req_cp         (dom0_req_cp),
     .req_attr       (dom0_req_attr),
-    .east_table     (east_table),
+    .east_table     (east_tables[0 / PORTS_PER_COPY]),
     .bank_valid     (req_valid[0]),
     .bank_row       (req_row[0]),
     .bank_sub       (req_sub[0]),
@@ -253,7 +276,7 @@ module tcb
     .req_tag        (dom1_req_tag),
     .req_cp         (dom1_req_cp),
     .req_attr       (dom1_req_attr),
-    .east_table     (east_table),
+    .east_table     (east_tables[1 / PORTS_PER_COPY]),
     .bank_valid     (req_valid[1]),
     .bank_row       (req_row[1]),
     .bank_sub       (req_sub[1]),
@@ -273,7 +296,7 @@ module tcb
     .req_tag        (dom2_req_tag),
     .req_cp         (dom2_req_cp),
     .req_attr       (dom2_req_attr),
-    .east_table     (east_table),
+    .east_table     (east_tables[2 / PORTS_PER_COPY]),
     .bank_valid     (req_valid[2]),
     .bank_row       (req_row[2]),
     .bank_sub       (req_sub[2]),
@@ -293,7 +316,7 @@ module tcb
     .req_tag        (dom3_req_tag),
     .req_cp         (dom3_req_cp),
     .req_attr       (dom3_req_attr),
-    .east_table     (east_table),
+    .east_table     (east_tables[3 / PORTS_PER_COPY]),
     .bank_valid     (req_valid[3]),
     .bank_row       (req_row[3]),
     .bank_sub       (req_sub[3]),

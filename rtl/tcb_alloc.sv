@@ -38,19 +38,37 @@ module tcb_alloc
   output logic             waiting
 );
 
-  // request
+  // port register
   logic       accept;
+  logic       port_valid;
+  logic [4:0] port_cps;
+  logic [4:0] port_attrs;
+
+  assign accept = alloc_req_valid & alloc_req_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_cps <= alloc_req_cps;
+    port_attrs <= alloc_req_attrs;
+  end
+
+  // request
   logic       sizing;
   logic       armed;
   logic [4:0] request_cps;
   logic [4:0] request_attrs;
 
-  assign accept = alloc_req_valid & alloc_req_ready;
-
   always_ff @(posedge clk) begin
-    if (accept) begin
-      request_cps <= alloc_req_cps;
-      request_attrs <= alloc_req_attrs;
+    if (port_valid) begin
+      request_cps <= port_cps;
+      request_attrs <= port_attrs;
     end
   end
 
@@ -61,8 +79,8 @@ module tcb_alloc
       armed <= 1'b0;
       committed <= 1'b0;
     end else begin
-      alloc_req_ready <= ~(accept | sizing | armed);
-      sizing <= accept;
+      alloc_req_ready <= ~(accept | port_valid | sizing | armed);
+      sizing <= port_valid;
       armed <= sizing | (armed & ~commit);
       committed <= commit;
     end
@@ -206,7 +224,7 @@ module tcb_alloc
       counted_launch <= freed_launch;
       counted_retire <= freed_retire;
       allocated_count <= allocated_count + 8'(counted_commit) - 8'(counted_launch) - 8'(counted_retire);
-      waiting_early <= sizing | armed;
+      waiting_early <= port_valid | sizing | armed;
       waiting <= waiting_early;
     end
   end

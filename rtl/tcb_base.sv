@@ -9,9 +9,8 @@ module tcb_base
   input  logic                         write,
   input  logic [SLOTS-1:0]             write_slots,
   input  logic [6:0]                   write_slot,
-  input  base_entry_t                  write_entry,
-
-  output base_entry_t [SLOTS-1:0]      east_table,
+  input  logic [7:0]                   write_base,
+  input  logic [2:0]                   write_order,
 
   // west reads for chunk release, selected by the wave apply stage
   input  logic [6:0]                   launch_slot,
@@ -28,25 +27,9 @@ module tcb_base
 
   // entries have no reset, because a slot's entry is written at its allocation before any use
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
-    logic        east_clk;
-    logic        west_clk;
-    base_entry_t east_entry;
-    logic [7:0]  base;
-    logic [2:0]  order;
-
-    tcb_clock_gate u_east_gate (
-      .clk         (clk),
-      .enable      (write_slots[i]),
-      .reset       (rst),
-      .test_enable (scan_en),
-      .gclk        (east_clk)
-    );
-
-    always_ff @(posedge east_clk) begin
-      east_entry <= write_entry;
-    end
-
-    assign east_table[i] = east_entry;
+    logic       west_clk;
+    logic [7:0] base;
+    logic [2:0] order;
 
     tcb_clock_gate u_west_gate (
       .clk         (clk),
@@ -57,8 +40,8 @@ module tcb_base
     );
 
     always_ff @(posedge west_clk) begin
-      base <= write_entry.base;
-      order <= write_entry.order;
+      base <= write_base;
+      order <= write_order;
     end
 
     assign west_base[i] = base;
@@ -83,8 +66,8 @@ module tcb_base
 
   assign launch_bypass = write & (launch_slot == write_slot);
 
-  assign launch_base = launch_bypass ? write_entry.base : launch_entry[7:0];
-  assign launch_order = launch_bypass ? write_entry.order : launch_entry[10:8];
+  assign launch_base = launch_bypass ? write_base : launch_entry[7:0];
+  assign launch_order = launch_bypass ? write_order : launch_entry[10:8];
   assign retire_base = retire_entry[7:0];
   assign retire_order = retire_entry[10:8];
 

@@ -30,7 +30,10 @@ module tcb_control
   input  logic [31:0]             reg_wdata,
   output logic [31:0]             reg_rdata,
 
-  output base_entry_t [SLOTS-1:0] east_table,
+  // east base table write
+  output logic                    east_write,
+  output logic [6:0]              east_write_slot,
+  output base_entry_t             east_write_entry,
 
   output logic                    hs_ready,
   input  logic                    desc_lookup_valid,
@@ -121,14 +124,15 @@ module tcb_control
     .waiting         (waiting)
   );
 
-  // base tables
-  base_entry_t table_entry;
+  // east base table write
+  assign east_write = committed;
+  assign east_write_slot = slot;
+  assign east_write_entry.mode = descriptor.mode;
+  assign east_write_entry.stride4 = descriptor.stride4;
+  assign east_write_entry.order = descriptor.order;
+  assign east_write_entry.base = descriptor.base;
 
-  assign table_entry.mode = descriptor.mode;
-  assign table_entry.stride4 = descriptor.stride4;
-  assign table_entry.order = descriptor.order;
-  assign table_entry.base = descriptor.base;
-
+  // west base table
   tcb_base u_base (
     .clk           (core_clk),
     .rst           (core_rst),
@@ -136,8 +140,8 @@ module tcb_control
     .write         (committed),
     .write_slots   (new_slots),
     .write_slot    (slot),
-    .write_entry   (table_entry),
-    .east_table    (east_table),
+    .write_base    (descriptor.base),
+    .write_order   (descriptor.order),
     .launch_slot   (launch_slot),
     .launch_select (launch_select),
     .retire_select (retire_select),

@@ -39,9 +39,83 @@ module tcb_wave
   localparam int GROUPS = 4;
   localparam int GROUP_SLOTS = SLOTS / GROUPS;
 
+  typedef struct packed {
+    logic [6:0] slot;
+    logic       last;
+    logic       empty;
+  } launch_t;
+
+  logic launch_ready;
+  logic retire_ready;
+  logic blocked;
+
+  assign wave_launch_ready = launch_ready;
+  assign wave_retire_ready = retire_ready;
+
+  // port registers
+  logic       port_launch;
+  launch_t    port_entry;
+  logic       port_retire;
+  logic [6:0] port_retire_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_launch <= 1'b0;
+      port_retire <= 1'b0;
+    end else begin
+      port_launch <= wave_launch_valid & launch_ready;
+      port_retire <= wave_retire_valid & retire_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_entry.slot <= wave_launch_slot;
+    port_entry.last <= wave_launch_last;
+    port_entry.empty <= wave_launch_empty;
+    port_retire_slot <= wave_retire_slot;
+  end
+
+  // holding queue
+  // The ready falls two edges after a blocked launch was accepted, so the launches accepted at
+  // those two edges wait here, the older in entry 0. The queue drains ahead of the port
+  // register, which keeps the launches in order.
+  logic [1:0]    held_valid;
+  launch_t [1:0] held;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_valid <= 2'b00;
+    end else if (blocked) begin
+      held_valid[0] <= held_valid[0] | port_launch;
+      held_valid[1] <= held_valid[1] | (held_valid[0] & port_launch);
+    end else begin
+      held_valid[0] <= held_valid[0] & (held_valid[1] | port_launch);
+      held_valid[1] <= held_valid[1] & port_launch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (blocked) begin
+      if (!held_valid[0]) begin
+        held[0] <= port_entry;
+      end
+      if (!held_valid[1]) begin
+        held[1] <= port_entry;
+      end
+    end else begin
+      held[0] <= held_valid[1] ? held[1] : port_entry;
+      held[1] <= port_entry;
+    end
+  end
+
+  // next launch, the queue first
+  logic    next_launch;
+  launch_t next;
+
+  assign next_launch = held_valid[0] | port_launch;
+  assign next = held_valid[0] ? held[0] : port_entry;
+
   // apply stage, with the slot numbers predecoded in two fields
-  logic        launch_ready;
-  logic        retire_ready;
   logic        launch;
   logic        retire;
   logic        launch_last;
@@ -51,46 +125,12 @@ module tcb_wave
   logic [15:0] launch_low;
   logic [7:0]  retire_high;
   logic [15:0] retire_low;
-  logic        blocked;
 
-  assign wave_launch_ready = launch_ready;
-  assign wave_retire_ready = retire_ready;
-
-  // skid entry for the launch accepted at the edge where a block is first seen
-  logic       accept;
-  logic       skid_valid;
-  logic [6:0] skid_slot;
-  logic       skid_last;
-  logic       skid_empty;
-
-  assign accept = wave_launch_valid & launch_ready;
-
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      skid_slot <= wave_launch_slot;
-      skid_last <= wave_launch_last;
-      skid_empty <= wave_launch_empty;
-    end
-  end
-
-  // next launch, the skid entry first
-  logic       next_launch;
-  logic [6:0] next_slot;
-  logic       next_last;
-  logic       next_empty;
-
-  assign next_launch = skid_valid | accept;
-  assign next_slot = skid_valid ? skid_slot : wave_launch_slot;
-  assign next_last = skid_valid ? skid_last : wave_launch_last;
-  assign next_empty = skid_valid ? skid_empty : wave_launch_empty;
-
-  // A blocked launch stays in the apply stage and is tried again at every edge. The skid entry
-  // is only filled while blocked, so the ready can simply follow the block.
+  // A blocked launch stays in the apply stage and is tried again at every edge.
   always_ff @(posedge clk) begin
     if (rst) begin
       launch_ready <= 1'b0;
       retire_ready <= 1'b0;
-      skid_valid <= 1'b0;
       launch <= 1'b0;
       retire <= 1'b0;
       launch_high <= 8'd0;
@@ -99,25 +139,24 @@ module tcb_wave
     end else begin
       launch_ready <= ~blocked;
       retire_ready <= 1'b1;
-      skid_valid <= blocked & next_launch;
       if (!blocked) begin
         launch <= next_launch;
-        launch_high <= {8{next_launch}} & (8'd1 << next_slot[6:4]);
-        adding_high <= {8{next_launch & ~next_empty}} & (8'd1 << next_slot[6:4]);
+        launch_high <= {8{next_launch}} & (8'd1 << next.slot[6:4]);
+        adding_high <= {8{next_launch & ~next.empty}} & (8'd1 << next.slot[6:4]);
       end
-      retire <= wave_retire_valid & retire_ready;
-      retire_high <= {8{wave_retire_valid & retire_ready}} & (8'd1 << wave_retire_slot[6:4]);
+      retire <= port_retire;
+      retire_high <= {8{port_retire}} & (8'd1 << port_retire_slot[6:4]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!blocked) begin
-      launch_slot <= next_slot;
-      launch_last <= next_last;
-      launch_empty <= next_empty;
-      launch_low <= 16'd1 << next_slot[3:0];
+      launch_slot <= next.slot;
+      launch_last <= next.last;
+      launch_empty <= next.empty;
+      launch_low <= 16'd1 << next.slot[3:0];
     end
-    retire_low <= 16'd1 << wave_retire_slot[3:0];
+    retire_low <= 16'd1 << port_retire_slot[3:0];
   end
 
   // each slot updates itself, so no slot multiplexer lies on the count path

@@ -270,8 +270,10 @@ module tcb_tb;
   bit wave_closed [128];
   bit wave_live [128];
   wave_t launch_pending [$];
+  wave_t launch_captured [$];
   wave_t launch_taken [$];
   int retire_pending = -1;
+  int retire_captured = -1;
   int retire_taken = -1;
   bit launch_waiting = 1'b0;
 
@@ -284,8 +286,12 @@ module tcb_tb;
   int close_accepted_at [128];
   int launch_accepted_at [$];
   int retire_accepted_at = -1;
+  int alloc_accepted_at = -1;
   int alloc_response_at = -1;
   int launch_ready_low = 0;
+  int launch_ready_fell_at = -1;
+  int launch_ready_rose_at = -1;
+  bit launch_ready_was = 1'b0;
 
   function automatic void waves_reset();
     for (int slot = 0; slot < 128; slot++) begin
@@ -295,8 +301,10 @@ module tcb_tb;
       slot_open[slot] = 1'b0;
     end
     launch_pending.delete();
+    launch_captured.delete();
     launch_taken.delete();
     retire_pending = -1;
+    retire_captured = -1;
     retire_taken = -1;
     launch_waiting = 1'b0;
   endfunction
@@ -306,9 +314,9 @@ module tcb_tb;
       wave_live[slot] = 1'b0;
   endfunction
 
-  // The edge just taken, with the waves accepted before it. A commit at the edge before shows now
-  // as alloc_rsp_valid, and waves at this edge already see it. Only the oldest launch is tried,
-  // and at count 255 it waits.
+  // The edge just taken, with the waves accepted two or more edges before it, which have passed the
+  // port register. A commit at the edge before shows now as alloc_rsp_valid, and waves at this
+  // edge already see it. Only the oldest launch is tried, and at count 255 it waits.
   function automatic void waves_edge();
     wave_t launch;
     int slot;
@@ -344,11 +352,13 @@ module tcb_tb;
     if (retire >= 0)
       free_when_done(retire);
 
-    // taken at this edge, applied from the next
-    foreach (launch_taken[index])
-      launch_pending.push_back(launch_taken[index]);
+    // port register: taken at the edge before, applied from the next
+    foreach (launch_captured[index])
+      launch_pending.push_back(launch_captured[index]);
+    launch_captured = launch_taken;
     launch_taken.delete();
-    retire_pending = retire_taken;
+    retire_pending = retire_captured;
+    retire_captured = retire_taken;
     retire_taken = -1;
   endfunction
 
@@ -380,6 +390,7 @@ module tcb_tb;
     retire_plan.delete();
     alloc_expect.delete();
     alloc_any.delete();
+    alloc_accepted_at = -1;
     pc_expect.delete();
     for (int port = 0; port < 4; port++) begin
       port_queue[port].delete();
@@ -729,6 +740,13 @@ module tcb_tb;
       fail("wave_retire_ready is low outside reset");
     if (running && !wave_launch_ready)
       launch_ready_low++;
+    if (running && wave_launch_ready !== launch_ready_was) begin
+      if (wave_launch_ready)
+        launch_ready_rose_at = edge_count;
+      else
+        launch_ready_fell_at = edge_count;
+    end
+    launch_ready_was = wave_launch_ready;
     if (running && !hs_ready)
       hull_stalls++;
     check_protocol(next);
@@ -755,8 +773,16 @@ module tcb_tb;
       if (req_valid[port] && req_ready[port])
         accept_read(port, next);
 
-    // allocation
+    // allocation, one request held from the edge that accepts it until its response
+    if (alloc_rsp_valid && alloc_accepted_at >= 0) begin
+      if (edge_count < alloc_accepted_at + COMMIT_DELAY + 1)
+        fail($sformatf("allocation accepted at edge %0d responded at %0d, before the earliest commit", alloc_accepted_at, edge_count));
+      alloc_accepted_at = -1;
+    end
+    if (running && alloc_req_ready !== (alloc_accepted_at < 0))
+      fail($sformatf("alloc_req_ready is %b, expected %b", alloc_req_ready, alloc_accepted_at < 0));
     if (alloc_req_valid && alloc_req_ready) begin
+      alloc_accepted_at = next;
       request = alloc_queue.pop_front();
       if (request.accept >= 0 && request.accept != next)
         fail($sformatf("allocation accepted at edge %0d, expected %0d", next, request.accept));
@@ -1133,6 +1159,7 @@ module tcb_tb;
       chunk_used[chunk] = 1'b0;
   endfunction
 
+  // with room the request commits at the earliest edge, A + 3
   task automatic allocate(int cps, int attrs, output int slot);
     alloc_t request;
     slot = predict_alloc(cps, attrs);
@@ -1140,7 +1167,7 @@ module tcb_tb;
       fail("the bench asked for an allocation without room");
       return;
     end
-    request = '{cps_m1: 5'(cps - 1), attrs_m1: 5'(attrs - 1), start: 0, accept: -1, slot: slot, response: 0};
+    request = '{cps_m1: 5'(cps - 1), attrs_m1: 5'(attrs - 1), start: 0, accept: -1, slot: slot, response: COMMIT_DELAY + 1};
     alloc_queue.push_back(request);
     for (int waited = 0; waited < 200 && (alloc_queue.size() > 0 || alloc_any.size() > 0 || alloc_expect.size() > 0); waited++)
       @(negedge core_clk);

@@ -2,6 +2,8 @@ package tcb_tb_pkg;
 
   localparam int READ_LATENCY = 9;
   localparam int PC_LATENCY = 3;
+  localparam int WAVE_DELAY = 2;
+  localparam int COMMIT_DELAY = 3;
 
   // register addresses
   localparam logic [7:0] SLOT_LIMIT = 8'h00;

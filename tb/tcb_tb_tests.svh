@@ -166,7 +166,7 @@ task automatic first_cycle_transfers();
   end
 
   void'(predict_alloc(1, 1));
-  alloc_queue.push_back('{cps_m1: 5'd0, attrs_m1: 5'd0, start: 0, accept: -1, slot: 0, response: 3});
+  alloc_queue.push_back('{cps_m1: 5'd0, attrs_m1: 5'd0, start: 0, accept: -1, slot: 0, response: COMMIT_DELAY + 1});
   launch_queue.push_back('{slot: 7'd5, last: 1'b0, empty: 1'b0});
   retire_queue.push_back('{slot: 7'd6, last: 1'b0, empty: 1'b0});
   pc_read(3, 1'b1, '0, 1'b0);
@@ -564,9 +564,12 @@ task automatic test_wave_full();
   int full;
   int other;
   int culled;
+  int reused;
   int fresh;
   int later;
   int ready_low;
+  int first;
+  logic [31:0] waiting_status;
 
   allocate(2, 4, full);
   allocate(1, 4, other);
@@ -579,17 +582,25 @@ task automatic test_wave_full();
   check_wave(full, 32'h2FF);
   check_wave(other, 32'h202);
 
-  // the launch at 255 waits, the next one is taken behind it and a third is refused
+  // The launch at 255 taken at T waits, and wave_launch_ready falls at T + 2. The launches taken
+  // at T + 1 and T + 2 are held behind it, and a fourth is refused.
   launch_accepted_at.delete();
   ready_low = launch_ready_low;
+  align();
+  first = edge_count + 1;
   launch(full);
   launch(other);
   launch(culled, 1'b0, 1'b1);
+  launch(other);
   cycles(40);
-  if (launch_accepted_at.size() != 2)
-    fail($sformatf("%0d launches taken while the slot was full, expected 2", launch_accepted_at.size()));
-  else if (launch_accepted_at[1] != launch_accepted_at[0] + 1)
-    fail($sformatf("launches taken at edges %0d and %0d, expected consecutive edges", launch_accepted_at[0], launch_accepted_at[1]));
+  if (launch_accepted_at.size() != 3)
+    fail($sformatf("%0d launches taken while the slot was full, expected 3", launch_accepted_at.size()));
+  else if (launch_accepted_at[0] != first || launch_accepted_at[1] != first + 1 || launch_accepted_at[2] != first + 2)
+    fail($sformatf("launches taken at edges %0d, %0d and %0d, expected %0d to %0d",
+                   launch_accepted_at[0], launch_accepted_at[1], launch_accepted_at[2], first, first + 2));
+  if (launch_ready_fell_at != first + WAVE_DELAY)
+    fail($sformatf("wave_launch_ready fell at edge %0d for a launch at count 255 taken at %0d, expected %0d",
+                   launch_ready_fell_at, first, first + WAVE_DELAY));
   if (!launch_held || launch_ready_low - ready_low < 36)
     fail($sformatf("wave_launch_ready was low in %0d of 40 cycles behind a full slot", launch_ready_low - ready_low));
   check_wave(full, 32'h2FF);
@@ -604,22 +615,54 @@ task automatic test_wave_full();
     fail("a retire of another slot released the launch at count 255");
   check_wave(other, 32'h201);
 
-  // a retire of the slot releases it, and the two behind follow in order
+  // an allocation waits for the slot of the held empty close
+  reg_write_word(SLOT_LIMIT, 32'd3);
+  slot_limit = 3;
+  waiting_status = status_word() | 32'h0100_0000;
+  reused = predict_reuse(culled, 1, 4);
+  if (reused != culled)
+    fail($sformatf("bench: the waiting allocation predicted at slot %0d, not %0d", reused, culled));
+  alloc_queue.push_back('{cps_m1: 5'd0, attrs_m1: 5'd3, start: 0, accept: -1, slot: reused, response: 0});
+  cycles(10);
+  reg_check(STATUS, waiting_status);
+
+  // A retire of the full slot at R releases its launch at R + 2. The held launch of the other
+  // slot follows at R + 3 and the empty close at R + 4, so the allocation commits at R + 5. The
+  // refused launch is taken at R + 3.
+  launch_accepted_at.delete();
+  align();
+  first = edge_count + 1;
   retire(full);
+  response_seen("slot closed behind a launch at count 255");
   waves_taken();
   cycles(4);
+  if (retire_accepted_at != first)
+    fail($sformatf("retire taken at edge %0d, expected %0d", retire_accepted_at, first));
+  if (launch_ready_rose_at != first + WAVE_DELAY)
+    fail($sformatf("wave_launch_ready rose at edge %0d for a retire at %0d, expected %0d",
+                   launch_ready_rose_at, first, first + WAVE_DELAY));
+  if (alloc_response_at != first + WAVE_DELAY + 4)
+    fail($sformatf("allocation response at edge %0d behind a retire at %0d, expected %0d",
+                   alloc_response_at, first, first + WAVE_DELAY + 4));
+  if (launch_accepted_at.size() != 1 || launch_accepted_at[0] != first + WAVE_DELAY + 1)
+    fail($sformatf("the refused launch was not taken at edge %0d", first + WAVE_DELAY + 1));
   check_wave(full, 32'h2FF);
-  check_wave(other, 32'h202);
-  check_wave(culled, 32'h100);
-  release_slot(culled);
+  check_wave(other, 32'h203);
+  check_wave(reused, 32'h200);
+  check_descriptor(reused);
   reg_check(ERROR, 32'h0);
 
-  // the launch behind a released one waits again
+  // the launch behind a released one waits again: ready is up at R + 2 and down at R + 3
   launch(full);
   launch(full);
   cycles(10);
+  align();
+  first = edge_count + 1;
   retire(full);
   cycles(10);
+  if (launch_ready_rose_at != first + WAVE_DELAY || launch_ready_fell_at != first + WAVE_DELAY + 1)
+    fail($sformatf("wave_launch_ready rose at edge %0d and fell at %0d for a retire at %0d, expected %0d and %0d",
+                   launch_ready_rose_at, launch_ready_fell_at, first, first + WAVE_DELAY, first + WAVE_DELAY + 1));
   if (wave_launch_ready)
     fail("the second launch at count 255 did not wait");
   check_wave(full, 32'h2FF);
@@ -636,6 +679,18 @@ task automatic test_wave_full();
   cycles(4);
   if (launch_ready_low != ready_low)
     fail("a launch beside a retire of its full slot waited");
+  check_wave(full, 32'h2FF);
+
+  // a retire one cycle after the launch releases it at once: ready is down at T + 2 and up at T + 3
+  align();
+  first = edge_count + 1;
+  launch(full);
+  retire_plan[first + 1] = '{slot: 7'(full), last: 1'b0, empty: 1'b0};
+  launched[full]--;
+  cycles(10);
+  if (launch_ready_fell_at != first + WAVE_DELAY || launch_ready_rose_at != first + WAVE_DELAY + 1)
+    fail($sformatf("wave_launch_ready fell at edge %0d and rose at %0d for a launch at %0d and a retire at %0d, expected %0d and %0d",
+                   launch_ready_fell_at, launch_ready_rose_at, first, first + 1, first + WAVE_DELAY, first + WAVE_DELAY + 1));
   check_wave(full, 32'h2FF);
 
   // a last launch waits and closes when applied, an empty close never waits
@@ -667,16 +722,16 @@ task automatic test_wave_full();
   cycles(10);
   reg_check(STATUS, status_word() | 32'h0100_0000);
 
-  // the last retire frees it, and the waiting allocation takes it at the next edge
+  // the last retire at R frees it at R + 2, and the waiting allocation takes it at the next edge
   retire(full);
   fresh = predict_reuse(full, 1, 4);
   if (fresh != full)
     fail($sformatf("bench: the waiting allocation predicted at slot %0d, not %0d", fresh, full));
   waves_taken();
   response_seen("slot freed by its last retire");
-  if (alloc_response_at != retire_accepted_at + 3)
+  if (alloc_response_at != retire_accepted_at + WAVE_DELAY + 2)
     fail($sformatf("allocation response at edge %0d for a retire at %0d, expected %0d",
-                   alloc_response_at, retire_accepted_at, retire_accepted_at + 3));
+                   alloc_response_at, retire_accepted_at, retire_accepted_at + WAVE_DELAY + 2));
   check_wave(fresh, 32'h200);
   check_descriptor(fresh);
 
@@ -696,6 +751,7 @@ task automatic test_wave_full();
   close_patch(fresh);
   close_patch(later);
   close_patch(other);
+  close_patch(reused);
   drain(1'b1, "wave_full end");
   reg_check(STATUS, status_word());
   reg_check(ERROR, 32'h0);
@@ -710,6 +766,7 @@ task automatic test_close_order();
   int filler;
   int used;
   int first;
+  int again;
 
   // a culled patch between two live ones, with an allocation waiting for its slot
   allocate(4, 8, left);
@@ -740,9 +797,9 @@ task automatic test_close_order();
   if (beat_accepted_at[culled] != first + 3 || close_accepted_at[culled] != first + 3)
     fail($sformatf("last beat at edge %0d and close at %0d, expected both at %0d",
                    beat_accepted_at[culled], close_accepted_at[culled], first + 3));
-  if (alloc_response_at != close_accepted_at[culled] + 3)
+  if (alloc_response_at != close_accepted_at[culled] + WAVE_DELAY + 2)
     fail($sformatf("allocation response at edge %0d for a close at %0d, expected %0d",
-                   alloc_response_at, close_accepted_at[culled], close_accepted_at[culled] + 3));
+                   alloc_response_at, close_accepted_at[culled], close_accepted_at[culled] + WAVE_DELAY + 2));
 
   // the new patch written and read back beside the live ones
   write_patch(fresh);
@@ -812,9 +869,9 @@ task automatic test_close_order();
     fail($sformatf("bench: the waiting allocation predicted at slot %0d base %0d", fresh, patch[fresh].base));
   waves_taken();
   response_seen("patch closed by its last wave");
-  if (alloc_response_at != retire_accepted_at + 4)
+  if (alloc_response_at != retire_accepted_at + WAVE_DELAY + 3)
     fail($sformatf("allocation response at edge %0d for a retire at %0d, expected %0d",
-                   alloc_response_at, retire_accepted_at, retire_accepted_at + 4));
+                   alloc_response_at, retire_accepted_at, retire_accepted_at + WAVE_DELAY + 3));
 
   write_patch(fresh);
   drain(1'b0, "second new patch written");
@@ -824,6 +881,24 @@ task automatic test_close_order();
   read_back(right);
   drain(1'b1, "second new patch read back");
   check_descriptor(fresh);
+  reg_check(STATUS, status_word());
+  reg_check(ERROR, 32'h0);
+
+  // A close taken one edge before a request frees the slot at A + 1 and its chunk, the only free
+  // one, at A + 2. The request still commits no earlier than A + 3.
+  align();
+  first = edge_count + 1;
+  launch(fresh, 1'b0, 1'b1);
+  release_slot(fresh);
+  again = predict_alloc(4, 4);
+  if (again != fresh || patch[again].base != 2)
+    fail($sformatf("bench: the request beside the close predicted at slot %0d base %0d", again, patch[again].base));
+  alloc_queue.push_back('{cps_m1: 5'd3, attrs_m1: 5'd3, start: first + 1, accept: first + 1, slot: again, response: COMMIT_DELAY + 1});
+  drain(1'b1, "request beside a close");
+  if (close_accepted_at[fresh] != first)
+    fail($sformatf("close taken at edge %0d, expected %0d", close_accepted_at[fresh], first));
+  check_descriptor(again);
+  check_wave(again, 32'h200);
   reg_check(STATUS, status_word());
   reg_check(ERROR, 32'h0);
 
