@@ -282,3 +282,4 @@ signoff:
 .PHONY: test
 test:
 	scripts/run_tests.sh
+-include $(ROOT)/flow/views.mk

@@ -1,75 +1,220 @@
 Implementation flow
 ===================
 
-Both levels are built by one flow from a clean checkout with ``make``.
-Synthesis is OpenROAD-flow-scripts' Yosys step. Every later stage is a Tcl
-script of the project's own, run by ``openroad`` on the database of the stage
-before and saving its own database in ``build/LEVEL/results``. A stage is
-rebuilt when the contents of its inputs change, not their dates.
+Both levels are built by one flow from a clean checkout with ``make``. The
+bank ``tcb_bank`` is built first, and the top ``tcb`` is built on the bank's
+views. Synthesis is OpenROAD-flow-scripts' Yosys step. Every later stage is a
+Tcl script of the project's own, run by ``openroad`` in a session of its own
+on the database of the stage before, and it saves its own database in
+``build/LEVEL/results``. Logs go to ``build/LEVEL/logs`` and reports to
+``build/LEVEL/reports``. ``make signoff`` builds both levels to GDS, the bank
+beside the top's synthesis and placement, and then runs the sign-off and the
+project's checks.
+
+Stages
+------
 
 .. list-table::
    :header-rows: 1
+   :widths: 20 20 30 30
 
    * - Stage
-     - Database
-     - Script
+     - Saved as
+     - Bank
+     - Top
    * - synthesis
      - ``1_synth.v``
-     - ORFS Yosys, ``flow/LEVEL/config.mk``
+     - ORFS Yosys, ``flow/tcb_bank/config.mk``
+     - ORFS Yosys, ``flow/tcb/config.mk``, on the placed bank's views
    * - floorplan
      - ``2_1_floorplan.odb``
-     - ``flow/LEVEL/floorplan.tcl``
+     - ``flow/tcb_bank/floorplan.tcl``
+     - ``flow/tcb/floorplan.tcl``
    * - macro placement
      - ``2_2_macros.odb``
-     - ``flow/LEVEL/macros.tcl``
+     - ``flow/tcb_bank/macros.tcl``
+     - ``flow/tcb/macros.tcl``
    * - pin placement
      - ``2_3_pins.odb``
-     - ``flow/LEVEL/pins.tcl``
+     - ``flow/tcb_bank/pins.tcl``
+     - ``flow/tcb/pins.tcl``
    * - power grid
      - ``2_4_pdn.odb``
-     - ``flow/LEVEL/pdn.tcl``
+     - ``flow/tcb_bank/pdn.tcl``
+     - ``flow/tcb/pdn.tcl``
    * - scan flop replacement
      - ``2_5_scan.odb``
      - ``flow/common/scan_swap.tcl``
-   * - global placement, chains
+     - ``flow/common/scan_swap.tcl``
+   * - global placement and chains
      - ``3_place.odb``
-     - ``flow/LEVEL/place.tcl``, ``flow/common/scan_stitch.tcl`` (bank),
-       ``flow/tcb/scan_order.tcl`` (top)
+     - ``flow/tcb_bank/place.tcl``, ``flow/common/scan_stitch.tcl``
+     - ``flow/tcb/place.tcl``, ``flow/tcb/scan_order.tcl``
+   * - clock tree
+     - ``4_cts.odb``
+     - ``flow/common/cts.tcl``
+     - ``flow/tcb/cts.tcl``, ``flow/tcb/clock_balance.tcl``, on the final
+       bank's views
+   * - global route
+     - ``5_1_grt.odb``
+     - ``flow/common/global_route.tcl``
+     - ``flow/common/global_route.tcl``
+   * - detailed route
+     - ``5_2_route.odb``
+     - ``flow/common/detail_route.tcl``
+     - ``flow/tcb/detail_route.tcl``, iteration 0 only
+   * - net names
+     - ``5_3_names.odb``
+     -
+     - ``flow/tcb/net_names.tcl``
+   * - ECO
+     - ``5_4_eco.odb``
+     -
+     - ``flow/tcb/eco.tcl``, ``flow/tcb/eco_edits.tcl``
+   * - ECO route
+     - ``5_5_eco_route.odb``
+     -
+     - ``flow/tcb/eco_route.tcl``
+   * - net names
+     - ``5_6_eco_names.odb``
+     -
+     - ``flow/tcb/net_names.tcl``
+   * - final
+     - ``6_final.odb``
+     - ``flow/common/final.tcl``
+     - ``flow/common/final.tcl``
+   * - GDS
+     - ``6_final.gds``
+     - ORFS KLayout merge
+     - ORFS KLayout merge, with the bank's GDS
+
+The final stage also writes ``6_final.def``, ``6_final.v`` (and
+``6_final_pg.v`` with supplies), ``6_final.sdc`` and ``6_final.spef``. The
+bank's views for the top are written from the placed bank (early views, for
+the top's synthesis and placement) and from the final bank (``make
+views-tcb_bank``, for every later stage of the top). The hand-off views of both
+levels are built by ``make views``, as the integration notes describe.
+
+Each stage has a target, ``floorplan-LEVEL``, ``macros-LEVEL`` and so on
+through ``place-``, ``cts-``, ``grt-``, ``route-``, ``final-`` and
+``gds-LEVEL``. The top's net-name and ECO stages are built on the way to
+``final-tcb``.
+
+Restarting from a stage
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A stage depends on the database before it and on a content stamp in
+``build/stamps``, which holds the SHA-256 of the stage's scripts and
+constraints, and for synthesis of the RTL. At the top the stamp also covers
+the floorplan settings of ``flow/tcb/tcb.mk`` and the bank's early views, and
+from the clock tree on the bank's final views. A stamp is rewritten only when
+those contents change, so a new checkout with fresh file dates rebuilds
+nothing whose inputs are the same, and an edit to a stage's script rebuilds
+that stage and every stage after it. Each stamp is
+written to a file of its own first, so two ``make`` runs in one checkout can
+share the stamps.
+
+To run a stage again with unchanged inputs, its database is removed, for
+example ``rm build/tcb/results/4_cts.odb`` followed by ``make gds-tcb``. The
+stage is rebuilt from the saved database before it, and every later stage
+follows because its input is then newer. A stage that fails leaves no
+database, and the next ``make`` starts there.
 
 Technology set-up
 -----------------
 
 ``flow/platform/make_platform.py`` generates the flow's platform in
 ``build/platform/asap7`` from the installed kit at build time. It links the
-kit's libraries, LEF, GDS and rule files, and writes the configuration,
-``setRC.tcl`` and ``platform.tcl`` that both levels use without change. It
-only removes cells or tightens figures relative to the kit. Every figure is
-listed with its source in ``derivation.txt`` beside the generated files.
+kit's libraries, LEF, GDS, Yosys and Verilog files, KLayout files, DRC deck,
+extraction rules and its track, tap and grid scripts as they are, and writes
+the configuration, ``setRC.tcl``, ``fastroute.tcl`` and ``platform.tcl``. Beside them, ``derivation.txt`` lists every generated
+figure with its source.
 
-.. list-table:: Layers
+Both levels read the generated files unchanged. The platform differs between
+them only through the level (``LEVEL`` is ``partition`` or ``top``), which
+selects the top routing layer and the supply pin layer from the generator's
+own table. Another block on this kit would change nothing in the generator.
+It would choose its level and keep any setting of its own in its own make
+fragment, as the top does with the cells that its synthesis leaves out
+(Synthesis).
+
+.. list-table:: What the set-up changes against the kit
    :header-rows: 1
+   :widths: 22 22 30 26
 
-   * - Level
-     - Signal layers
-     - Supply pins
-   * - ``tcb_bank``
-     - M2 to M6
-     - M6
-   * - ``tcb``
-     - M2 to M7
-     - M9
+   * - Item
+     - Kit
+     - Set-up
+     - Source
+   * - don't-use cells
+     - ``*x1p*``, ``*xp*``, ``SDF*``, ``ICG*``
+     - the kit's, plus ``DFFHQx4`` (no scan twin), ``DFFLQ*`` (falling edge),
+       ``DHL*`` and ``DLL*`` (latches)
+     - the kit's configuration, and the flop types of the design
+   * - routing layers
+     - M2 to M7, clock from M4
+     - bank M2 to M6, top M2 to M7, clock from M4
+     - the specification, Floorplan
+   * - supply pins
+     - none set
+     - bank M6, top M9
+     - the specification, Power
+   * - synthesis corner
+     - fast (BC)
+     - slow (WC)
+     - sign-off corner SS
+   * - threshold flavours
+     - RVT
+     - LVT, RVT and SLVT, LVT first, so flops, clock gates and clock cells
+       are LVT
+     - the kit's own ``ASAP7_USE_VT``
+   * - clock cells
+     - the tool's choice
+     - BUFx4 to BUFx24 and CKINVDC, LVT
+     - the flavour order above
+   * - setup margin
+     - 0 (the flow's default)
+     - 100 ps at synthesis to 0 ps at detailed route (table below)
+     - the generator's table
+   * - hold margin
+     - 0 (the flow's default)
+     - 10 ps at the tree stage and global route, 5 ps at detailed route
+     - run 8
+   * - cut pitch on V6 and V7
+     - pdngen's 34 nm
+     - 0.078 um, the cut width (0.032 um) plus the deck's spacing
+       (0.045 um), on the 2 nm grid
+     - the kit's KLayout DRC deck
+   * - cut pitch on V8
+     - pdngen's default
+     - 0.114 um
+     - GDS stream-out merges cuts at the deck's minimum of 0.097 um
+   * - global-route adjustment
+     - 0.25 on every layer
+     - 0.25, unchanged
+     - the kit's ``fastroute.tcl``
+   * - via resistance
+     - the kit's ``setRC.tcl``
+     - unchanged
+     - the rules and the LEF give none
+   * - wire R and C per layer
+     - the kit's ``setRC.tcl``
+     - derived from the kit's extraction rules (below)
+     - the kit's extraction rules and technology LEF
 
-M8 and M9 carry power only.
+The wire estimates are the one item that is not a removal or a tightening.
+They are matched to the extraction that sign-off uses, so they lie both above
+and below the kit's estimates (R is lower on M2 to M5), and clock wires are
+estimated on M5 instead of at the kit's 51 ohm/um. M8 and M9 get the rules'
+resistance, which the kit leaves out, so that the drop analysis can run on
+them.
 
-Per-layer R and C for placement and global-route estimates are derived from
-the kit's extraction rules. R is the rules' resistance table at the layer's
-drawn width. C is the rules' coupling and fringe capacitance on both sides,
-with each neighbouring track and crossing layer taken as occupied with a
-probability fitted for each layer against the extraction of the routed bank
-(M2 0.33, M3 0.46, M4 0.33, M5 0.38, M6 0.29, and 0.4 on the layers that the
-bank does not route). Widths, pitches and directions come from the technology
-LEF. Via resistances are the kit's own, because neither the rules nor the LEF
-give them.
+R is the rules' resistance table at the layer's drawn width. C is the rules'
+coupling and fringe capacitance on both sides, with each neighbouring track
+and crossing layer taken as occupied with a probability fitted for each layer
+against the extraction of the routed bank (run 6): M2 0.33, M3 0.46, M4 0.33,
+M5 0.38, M6 0.29, and 0.4 on the layers that the bank does not route. Widths,
+pitches and directions come from the technology LEF.
 
 .. list-table:: Derived wire parasitics
    :header-rows: 1
@@ -120,19 +265,11 @@ give them.
      - none
      - none
 
-Signal wires at placement are estimated with the mean of M2 to M5. Clock wires
-use M5 (19 ohm/um), not the kit's 51 ohm/um, because the clock is routed on M4
-and above. The fit holds each layer's C within 0.5% of the bank's extraction
-(run 6). ``scripts/check_rc.py`` compares the estimates with each routed
-level's extraction again, where the specification requires 5%.
+Signal wires at placement are estimated with the mean of M2 to M5 in each
+direction (23.9 and 25.1 ohm/um, 0.171 and 0.172 fF/um). Clock wires use M5
+(19 ohm/um), because the clock is routed on M4 and above.
 
-The don't-use list is the kit's, plus ``DFFHQx4`` (no scan twin), the
-falling-edge flops and the latches. Clock buffers and inverters are LVT. The Vt
-order is LVT, RVT, SLVT, so flops, clock gates and clock cells are LVT.
-Power-grid vias use cut pitches of 0.078 um on V6 and V7 and 0.114 um on V8,
-the cut width plus the deck's spacing.
-
-.. list-table:: Setup margin per stage
+.. list-table:: Margins per stage
    :header-rows: 1
 
    * - Stage
@@ -154,14 +291,34 @@ the cut width plus the deck's spacing.
      - 0
      - 5
 
+Synthesis maps to a 900 ps clock. The tree stage keeps the 30 ps that routing
+may take from an endpoint, and global routing the 15 ps that detailed routing
+may take. Hold margins of 20 ps at the tree stage and 30 ps at global route,
+meant for the bank's SRAM write-data pins, took the bank's hold buffers from
+about 2,000 to over 5,000 and stopped its global route on congestion (run 8),
+so the margins stayed at 10 ps.
+
 Synthesis
 ---------
 
 Synthesis runs at the slow corner with an empty adder map and a single ABC
-pass, because the kit's adder map and the default script give slow logic at
-SS. Flops are mapped to ``DFFHQNx1``, whose scan twin ``SDFHx1`` replaces it
-after the power grid. The RTL's clock-gate instances are kept as they are. The
-SRAMs and, at the top, the banks are macros.
+pass by ABC's area script, which maps for delay, because the kit's adder map
+and the default script give slow logic at SS. Flops are mapped to
+``DFFHQNx1``, whose scan twin ``SDFHx1`` replaces it after the power grid. The
+RTL's clock-gate instances are kept as they are. The SRAMs and, at the top,
+the banks are macros.
+
+The top is mapped without the AND-OR families AO32, AO33, AO221 and AO222.
+This is a setting of the top's make fragment (``flow/tcb/tcb.mk``), which adds
+them to the platform's don't-use list for the top's synthesis only. The
+generator and the bank are unchanged. Those cells' neighbouring inputs took
+most of the router's pin-access violations in the tables west of the spine
+(run 17: AO221x1 1.10 and AO32x1 0.69 violations an instance in the whole
+top's first route, against 0.20 for AO21x1). Without them the top
+synthesized to 65,321 cells against 65,186 (run 18), and a routed window of
+the densest tables left 1,673 violations after one iteration against 2,857,
+with no overflow and setup -38.1 ps at global route against -48.8 ps (run 19).
+The whole top has not yet been routed with this mapping.
 
 Scan
 ----
@@ -169,29 +326,30 @@ Scan
 ``scan_swap.tcl`` replaces every ``DFFHQN`` with ``SDFH`` by a master swap in
 the database, since the tool's own scan replacement does not run on this kit.
 In the bank, ``scan_stitch.tcl`` orders the flops of each chain by location
-after global placement and connects them. At the top,
-``flow/tcb/scan_order.tcl`` keeps the flops of one clock net (one clock
-gate's, or the ungated net's) together, orders the nets nearest first and
-each net's flops by location, and puts a DLLx1 lockup latch, open while the
-clock is low and clocked from the launching flop's net, wherever a chain
-passes to another net (447 latches in run 12). The next branch may then take
-its edge up to half a period after the launching one without a hold miss on
-the shift path. A chain never ends on a synchronizer's first stage. ``SDFH``
-has only an inverted output, so each chain inverts at every stage. The reset
-synchronizers keep their non-scan flops.
+after global placement and connects them. At the top, ``scan_order.tcl``
+keeps the flops of one clock net (one clock gate's, or the ungated net's)
+together, orders the nets nearest first and each net's flops by location,
+and puts a DLLx1 lockup latch, open while the clock is low and clocked from
+the launching flop's net, wherever a chain passes to another net (447
+latches, run 12). The next branch may then take its edge up to half a period
+after the launching one without a hold miss on the shift path. The don't-use
+list bars latches from synthesis and repair only. A chain never ends on a
+synchronizer's first stage, and the reset synchronizers keep their non-scan
+flops. ``SDFH`` has only an inverted output, so each chain inverts at every
+stage.
 
 Constraints
 -----------
 
-The constraints are in ``constraints/``, one file per level and mode, arranged
-by clock and interface. ``tcb_func.sdc`` and ``tcb_shift.sdc`` carry the
-specification's port budgets and clocks. The flow reads ``tcb_flow.sdc`` and
-``tcb_bank_flow.sdc``, which leave ``scan_en`` and ``test_mode`` free so that
-repair sees both modes. Port delays count from the mean clock arrival at the
-registers. Cells and nets carry 5% derates early and late, and the SRAMs,
-which have only a typical view, 10%.
+The constraints are in ``constraints/``, one file per level and mode,
+arranged by clock and interface. ``tcb_func.sdc`` and ``tcb_shift.sdc`` carry
+the specification's port budgets and clocks, and the bank's files its own.
+The flow reads ``tcb_flow.sdc`` and ``tcb_bank_flow.sdc``, which leave
+``scan_en`` and ``test_mode`` free so that repair sees both modes. Port delays
+count from the mean clock arrival at the registers. Cells and nets carry 5%
+derates early and late, and the SRAMs, which have only a typical view, 10%.
 
-The two clocks are asynchronous. Every path between them is bounded with a
+The two clocks are asynchronous. Every path between them is bounded by a
 maximum delay of one ``core_clk`` period that ignores clock latency, and has
 no hold check. Every exception has its reason in a comment above it.
 
@@ -201,116 +359,193 @@ between the levels) is about 350 ps at SS, and 650 ps is given to it. The
 remaining 320 ps covers the port buffer, the wire to the bank's edge register
 and its setup.
 
-Hold margins of 20 ps at the tree stage and 30 ps at global route, meant for
-the SRAM write-data pins of the bank, took the bank's hold buffers from about
-2,000 to over 5,000 and stopped its global route on congestion (run 8), so
-the margins stayed at 10 ps.
-
 Clock tree
 ----------
 
 Every clock tree stage takes the SRAMs' clock pins off their net before the
 tree is built and connects each to the leaf net of the nearest flop that
-shared its net (``sram_clocks.tcl``). Left on the net, they would get a
-macro tree of their own, clocked well before the flops beside them. Once the
-tree is built, the stage reads the constraints again with the tree taken as
-built, so that port budgets count from the mean clock arrival, and repairs
+shared its net (``flow/common/sram_clocks.tcl``). Left on the net, they would
+get a macro tree of their own, clocked well before the flops beside them. Once
+the tree is built, the stage reads the constraints again with the tree taken
+as built, so that port budgets count from the mean clock arrival, and repairs
 setup and hold at SS and FF. Hold repair may add buffers up to half the
 design's cell count, because the scan paths between neighbouring flops and
 the input ports need about one buffer an endpoint.
 
-The bank's tree is the tool's own (``flow/common/cts.tcl``). The top's
-(``flow/tcb/cts.tcl``) starts with a trunk that the script builds:
-``core_clk`` enters at the southwest corner, runs north through the far west,
-east below the descriptor SRAM to the west zone and along the spine to the
-channel between the bank columns, with a BUFx12f repeater every 90 um. At the
-channel one buffer a bank drives each bank's clock pin from halfway. The top's
-own registers, clock gates and SRAMs hang on a branch that leaves the trunk
-300 um before its end, and the tool builds their tree below it. The bank's
-registers sit the bank's own mean insertion (written by the bank's slow view
-session) behind its clock pin, so the stage compares the two means and adds
-BUFx4 stages ahead of the earlier branch until they agree within half a
-stage. Before that, ``flow/tcb/clock_balance.tcl`` balances the tree below
-the tap: walking down from the tap, a branch whose latest sink is more than
-25 ps before the target gets a chain of BUFx4 buffers at its input, a stage
-counted at 30 ps, in four rounds; the target is the 98th percentile of the
-sinks' arrivals before balancing. It delays branches, not single sinks, so a
-sink on the root net itself keeps its arrival.
+The bank's tree is the tool's own. The top's starts with a trunk that the
+script builds. ``core_clk`` enters at the southwest corner, runs north through
+the far west, east below the descriptor SRAM to the west zone and along the
+spine to the channel between the bank columns, with a BUFx12f repeater every
+90 um. At the channel one buffer a bank drives each bank's clock pin from
+halfway. The top's own registers, clock gates and SRAMs hang on a branch that
+leaves the trunk 300 um before its end, and the tool builds their tree below
+it. The bank's registers sit the bank's own mean insertion (written by the
+bank's slow view session) behind its clock pin, so the stage compares the two
+means and adds BUFx4 stages ahead of the earlier branch until they agree
+within half a stage.
+
+Before that, ``clock_balance.tcl`` balances the tree below the tap. Walking
+down from the tap, a branch whose latest sink is more than 25 ps before the
+target gets a chain of BUFx4 buffers at its input, a stage counted at 30 ps,
+in four rounds. The target is the 98th percentile of the sinks' arrivals
+before balancing. It delays branches, not single sinks, so a sink on the root
+net itself keeps its arrival.
 
 Before the top's tree is built, each clock gate of more than 64 registers is
 cloned, one clone for each 64 registers, each clone taking a strip of the
 registers ordered by x and standing at their centre. A gate above a deep tree
 of its own sees its clock well before its registers, and its enable loses
 that much of the period. The clones share the gate's clock, enable and test
-enable, so a scan chain that passes from one clone's registers to another's
-has no lockup latch there.
+enable, so a chain that passes from one clone's registers to another's has no
+lockup latch there.
 
-The top's hold repair at the tree stage may use the kit's hold cells
-(HB1xp67 to HB4xp67 in LVT and RVT) as well as buffers; the platform's
-don't-use list bars them with every other xp67 cell, and the stage lifts the
-bar for the hold repair only. Nearly all of the top's hold misses are on
-input ports' paths, and HB4xp67 gives about twice a BUFx2's delay for its
-area, so far fewer cells crowd the pins (run 13: 5,434 in place of 14,129).
-The global-route stage, shared with the bank, repairs what is left with
-buffers.
+The top's hold repair at the tree stage may use the kit's hold cells (HB1xp67
+to HB4xp67 in LVT and RVT) as well as buffers. The platform's don't-use list
+bars them with every other xp67 cell, and the stage lifts the bar for the
+hold repair only. Nearly all of the top's hold misses are on input ports'
+paths, and HB4xp67 gives about twice a BUFx2's delay for its area, so far
+fewer cells crowd the pins (run 13: 5,434 in place of 14,129). The
+global-route stage, shared with the bank, repairs what is left with buffers.
 
 Routing and the final stage
 ---------------------------
 
 Global routing runs on M2 to M6 in the bank and M2 to M7 at the top, with the
-clock on M4 and above, and is offered 75% of every layer's tracks (the
-platform's adjustment). Offering the top half of M2 and 60% of M3 cost
-time and slack and slowed the router (run 16), and was taken back. The
-stage repairs design rules and timing on the
-global-route parasitics and routes again what moved. In the bank, detailed
-routing runs to no violations. The top is routed twice. The first route
-(``flow/tcb/detail_route.tcl``) only gives the ECO stage below its wires to
-extract, so the router stops after iteration 0, which lays every net (run
-14: 60.5 minutes on 12 threads, 45,206 violations left). The second route
-stops after iteration 1 and saves what it has, violations included (run
-14: 96 more minutes, 8,357 violations left); the top's routing is not
-closed. In run 18 the second route's iteration 0 alone took 140 minutes on
-the same thread count, so the whole of ``make signoff`` no longer fits in
-one working day. ``make route-clip-tcb`` routes one window of the global-routed top
-on its own and sorts its violations by the cells and pins under them; no
-stage reads its result. On the tables west of the spine (run 17) most lie
-between neighbouring inputs of the AND-OR cells and at the scan flops'
-pins, and nearly a third name the clock nets of the trees below the tables'
-clock gates. Letting those gates drive their registers directly took a
-quarter of the violations away (run 17) but put the tables' clock pins at
-168 ps of mean slew at SS, 488 ps at worst (run 18), since each gate's
-registers lie spread over about 100 by 95 um. A stage of the top's own
-(``flow/tcb/net_names.tcl``) then renames every net that shares an
+clock on M4 and above, and is offered 75% of every layer's tracks. Offering
+the top only half of M2's tracks and 60% of M3's cost time and slack and
+slowed the router (run 16), and was taken back. The stage sets the sign-off's slew limit of
+320 ps and a fanout limit of 32, repairs design rules and timing on the
+global-route parasitics, gives each SRAM input under 30 ps of hold a hold
+buffer, and routes again what moved.
+
+In the bank, detailed routing runs to no violations. The top is routed
+twice. The first route only gives the ECO stage wires to extract, so the
+router stops after iteration 0, which lays every net. The ECO stage
+(run 14), on parasitics that it extracts itself at the slow and fast corners,
+puts a chain of clock buffers at the clock pins of the ``core_clk`` reset
+synchronizer until its flops reach the mean arrival of the top's registers,
+splits every clock net whose register clock pins see more than 65 ps of slew
+at SS into groups of at most 60 um, and repairs slew, setup and hold. New and
+resized cells are legalized with every other cell locked. The ECO route then
+removes every signal net's wires, since global routing skips a net that has
+them, and routes the whole top again, stopping after iteration 1 with its
+violations saved. Both net-name stages rename every net that shares an
 instance's name, since the scripted trunk and balancing buffers name their
 output nets after themselves and a Verilog netlist allows no such pair.
 
-The top then has an ECO stage on its routed database (``flow/tcb/eco.tcl``,
-procedures in ``flow/tcb/eco_edits.tcl``; run 14). On parasitics that it
-extracts itself, read at the slow and fast corners, it puts a chain of
-clock buffers at the clock pins of the ``core_clk`` reset synchronizer,
-added one stage at a time until its flops reach the mean arrival of the
-top's registers; splits every clock net whose register clock pins see more
-than 65 ps of slew at SS into groups of at most 60 um, each other than the
-driver's own group getting a BUFx6f fed from the driver's input; and runs
-``repair_design`` and setup and hold repair (hold cells allowed). New and
-resized cells are legalized with every other cell locked, and each net
-whose pins changed or moved loses its wires. The whole top is then routed
-again (``flow/tcb/eco_route.tcl``): every signal net loses its wires, since
-global routing skips a net that has them, and the nets are renamed as
-before. The final stage places filler, writes the database, DEF,
-Verilog (with and without supplies) and the constraints, then extracts the
-parasitics with the kit's rules and reports timing on them. The GDS is merged
-by the flow's own KLayout step from the final DEF, with the bank's GDS for
-its instances at the top. The top names the LEFs of the RVT and SLVT cells
-to that step itself, since its list of macro LEFs on make's command line
-replaces the list to which the platform adds them.
+The final stage places filler, writes the database, DEF, netlists and
+constraints, then extracts the parasitics with the kit's rules and reports
+timing on them. The GDS is merged by the flow's own KLayout step from the
+final DEF, with the bank's GDS for its instances at the top. The top names
+the LEFs of the RVT and SLVT cells to that step itself, since its list of
+macro LEFs on make's command line replaces the list to which the platform
+adds them (run 13).
 
-Hand-off views
---------------
+``make route-clip-tcb`` routes one window of the global-routed top on its own
+and sorts its violations by the cells and pins under them. No stage reads its
+result.
 
-The bank's Liberty views are written one corner a session
-(``flow/tcb_bank/views.tcl``), from constraints without a driving cell, on
-the extracted parasitics of the final bank. The slow session also writes the
-abstract LEF, the netlist and the bank's mean register insertion. A second
-set of early views, from the placed bank, serves the top's synthesis and
-placement and CI.
+Correlation
+-----------
+
+The specification asks for per-layer R and C estimates within 5% of
+extraction on both routed levels (``make check-rc-LEVEL``), and for at least
+95% of endpoints within 30 ps of their tree-stage slack after route, with no
+failure after route that passed the tree stage with its margin (``make
+check-slack-LEVEL``).
+
+.. list-table:: Estimate against extraction, per layer (%)
+   :header-rows: 1
+
+   * - Layer
+     - Bank R, run 10
+     - Bank C, run 10
+     - Top R, runs 13 and 18
+     - Top C, run 13
+     - Top C, runs 18 and 19
+   * - M2
+     - -3.1
+     - +0.1
+     - within 1.8
+     - within 4.3
+     - -4.62
+   * - M3
+     - -1.5
+     - -0.1
+     - within 1.8
+     - within 4.3
+     - -0.08
+   * - M4
+     - -1.5
+     - -3.6
+     - within 1.8
+     - -11.98
+     - -10.35
+   * - M5
+     - -0.4
+     - +0.5
+     - within 1.8
+     - +10.23
+     - +13.54
+   * - M6
+     - -0.2
+     - -1.1
+     - within 1.8
+     - -16.22
+     - -13.69
+   * - M7
+     -
+     -
+     - within 1.8
+     - +20.18
+     - +21.22
+
+Before the per-layer fit the bank's C was off by up to 12.8% on M6 (run 6),
+and after it within 1.8% (run 8). The fit was made on the bank, whose M4 to M6
+carry dense short routing. On the top's longer and sparser wires it misses C
+on M4 to M7 by 10% to 21%, and the cause has not been examined.
+
+.. list-table:: Slack from the tree stage to the routed database
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Level and run
+     - Setup endpoints within 30 ps
+     - Hold endpoints within 30 ps
+     - Failures after route that met the tree stage with margin
+   * - bank, run 6
+     - 82.9%
+     - not recorded
+     - 9 hold (SRAM write data at FF)
+   * - bank, run 8
+     - 76.6%
+     - not recorded
+     - 21 hold
+   * - bank, run 10 (and runs 15 to 19)
+     - 67.1%
+     - not recorded
+     - none
+   * - top, run 13
+     - 62.77% of 50,830
+     - 80.64% of 50,769
+     - 197 of 216 setup, 10 of 13 hold
+   * - top, run 19
+     - 61.80%
+     - not recorded
+     - 1 of 21 setup, 74 of 92 hold
+
+In the bank the global-route stage adds the fanout buffers and the SRAM
+input hold buffers after the tree stage's figures are taken, so the setup
+slack moves by more than 30 ps on many endpoints, none of which fails (run
+10). At the top the ECO stage's edits and the unfinished route come on top
+of that.
+
+Open
+----
+
+Both correlation targets are missed at the top, and the slack target in the
+bank. The top's routing is not finished (7,358 violations in run 19's
+sign-off), and the top has not been routed with the mapping without the
+AND-OR families. Insertion delay and skew miss their limits (run 19: 841.8 ps
+and 192.2 ps). Each open item stands in the sign-off's pending list with its
+figure.
