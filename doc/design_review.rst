@@ -6,8 +6,11 @@ working concrete cases through it: pin and area counts against the floorplan,
 timing budgets across the levels, the clock and power plans, and the design's
 own hazards. Each finding up to R12 was fixed in the plan before the RTL was
 written. R13 to R15 came from a second review, after the RTL was written, and
-were fixed in the RTL and the interface specification. The last column names
-the testbench run or flow run that covers each finding.
+were fixed in the RTL and the interface specification. R16 to R21 came from a
+review of the first full layout pass (runs 11 to 19) and changed the
+floorplan, the per-slot tables, the wave and allocation ports, the clock plan
+and the planned sizes. The last column names the testbench run or flow run
+that covers each finding.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +140,70 @@ the testbench run or flow run that covers each finding.
      - The launch waits with ``wave_launch_ready`` low until a retire of its
        slot is applied with it. Error bit 5 is now reserved.
      - bench run ``test=wave_full``
+   * - R16
+     - The top's 62,000 logic cells are packed into a 100 um strip west of
+       the bank group and into the spine, with the far west kept empty. One
+       50 by 62 um tile holds 1,003 scan flops and about 35,000 cell pins,
+       and the router leaves 7,000 to 9,000 violations there after six hours.
+     - serious
+     - Every top unit gets a placement region of its own over the whole west
+       part, beside the interface that it serves, sized from its cells at the
+       density derived in the specification.
+     - the placed top with its regions drawn and the global-route congestion
+       map (``runs/``), a window route of the densest tiles, then the whole
+       top's route
+   * - R17
+     - Every bit of the 128-entry east base table drives four one-hot AND-OR
+       read trees, and each of the 384 per-slot clock gates drives 8 to 17
+       registers spread over about 100 by 95 um. AO221 and AO32 inputs, scan
+       flop pins and the gated clock trees crowd the same tiles beyond the
+       router's pin access.
+     - serious
+     - Each request path reads its own copy of the east table, placed with
+       it, and the top is mapped without the AO32, AO33, AO221 and AO222
+       families. The RTL change after freeze is recorded in ``runs/`` with
+       the routing reports as its reason.
+     - window routes (``make route-clip-tcb``) and global routes before and
+       after, then the whole top's route
+   * - R18
+     - The NE bank's clock pin is 934 um from the clock port, 683 um of it
+       east-west. A plain LVT trunk takes about 370 ps and the bank 214 ps
+       inside, 613 ps with the late derate against 595 ps. The first pass
+       measured 548 to 560 ps at the bank pins and 842 ps at the latest sink.
+     - serious
+     - At most 340 ps to each bank's clock pin on an M6 and M7 trunk with a
+       wide and spaced rule, and at most 200 ps inside the bank with the SRAM
+       clock pins on the earliest branch. The bank's views are written
+       without a driving cell on the clock port.
+     - the flat clock check on the extracted hierarchy (``make clock-tree``)
+       and the bank's own tree report
+   * - R19
+     - A retire for slot 70 reaches the per-slot counters through the pin, a
+       decode and the wire to about 1,280 registers behind 128 clock gates,
+       within 470 ps of the 500 ps budget. The path missed setup by 103 ps,
+       and the gated registers cannot all be held near the mean clock
+       arrival that the port budgets count from.
+     - serious
+     - The wave and allocation ports are captured in ungated registers beside
+       their pins. Transfers reach the counters one cycle later, as the
+       interface specification states, and the count update and zero test
+       still complete in one cycle.
+     - bench runs ``test=waves`` and ``test=wave_full``, and sign-off's slack
+       and clocks checks
+   * - R20
+     - The locked planned sizes (34,000 cells for the top, 42,000 for the
+       bank) do not follow the first synthesis: the top synthesizes to 62,257
+       logic cells and fails the size check, the bank to 8,332.
+     - serious
+     - The planned sizes are twice the measured counts, 126,000 and 17,000.
+       Nothing is padded or cut.
+     - sign-off's size check at both levels
+   * - R21
+     - The per-layer C fit, made on the bank's dense M4 to M6 routing, is 10%
+       to 21% off on the top's longer and sparser wires on M4 to M7, which
+       would put a trunk sized from it 5% to 10% off in delay.
+     - minor
+     - One set-up serves both levels, and the fit is checked on both routed
+       levels before the trunk is sized from it.
+     - the R and C check at both levels (``make check-rc-tcb_bank`` and
+       ``make check-rc-tcb``)

@@ -113,8 +113,9 @@ Units
        register block
    * - Base tables
      - top
-     - flop copies of base, order, stride and mode: the east table for the four
-       request paths, the west table for chunk release
+     - flop copies of base, order, stride and mode: two copies of the east
+       table, each read by a pair of request paths, and the west table for
+       chunk release
    * - Hull write path
      - top
      - descriptor lookup, word address and swizzle for four words, one word to
@@ -226,23 +227,33 @@ read accepted after the beat's cycle sees the beat.
 Wave counters
 -------------
 
-The wave port input registers are the apply stage. They hold each slot number
-decoded into an 8-bit and a 16-bit one-hot field, and every slot updates its
-own count, closed flag and allocated flag from these fields at the next edge,
-so no slot multiplexer lies on the count path. A second copy of the 8-bit
-launch field holds only launches that add a wave, which keeps
-``wave_launch_empty`` and its fanout of 128 off the count path.
+Every wave port input is captured at each edge in an ungated port register
+beside its pin. The apply stage behind it holds each slot number decoded into
+an 8-bit and a 16-bit one-hot field, and every slot updates its own count,
+closed flag and allocated flag from these fields at the next edge, so no slot
+multiplexer lies on the count path. A second copy of the 8-bit launch field
+holds only launches that add a wave, which keeps ``wave_launch_empty`` and its
+fanout of 128 off the count path. The port register adds one cycle, so a
+transfer accepted at edge ``T`` is applied at ``T + 2``. The count update and
+the zero test still complete in the one cycle after the apply stage, so a
+freed slot is reallocated at the next edge as before.
 
 A launch that adds a wave to a slot at count 255 is blocked unless a retire of
 the same slot is applied with it. The block is the OR of one term per slot,
 reduced in four groups of 32 within the cycle. While it is high the launch
 fields of the apply stage hold their value, so the launch is tried again at
 every edge and keeps its slot's clock gate open. ``wave_launch_ready`` is
-registered from the block and falls one edge late, so a launch accepted at the
-edge at which the block is first seen goes into a one-entry skid register. It
-enters the apply stage at the edge that applies the held launch, and the ready
-rises at that edge. The skid is filled only while the block is high, so the
-ready needs no other term. The retire side never waits.
+registered from the block. The block is seen two edges after the launch was
+accepted, so the launches accepted at the next two edges are still in
+flight. They go, in order, into a two-entry holding queue in front of the
+apply stage, which feeds the apply stage ahead of the port register. Once
+the block clears, the queue drains one launch an edge while the ready is high
+again, so it never needs a third entry. The retire side never waits.
+
+The allocation port has an ungated port register too. ``alloc_req_ready``
+falls at the edge that accepts a request, because it is registered from the
+port's transfer as well as from the allocator's state, and the commit moves
+from ``A + 2`` to ``A + 3``.
 
 Slot reuse
 ----------
@@ -330,12 +341,66 @@ Floorplan
 The top is a 2:1 rectangle that fills the slot left in the geometry engine. A
 horizontal spine runs from the west end of the bank group to the east edge.
 The north banks stand above the spine, placed R0 with their pin edge (south)
-facing it, and the south banks stand below it, placed MX. The request paths,
-return stage and east base table sit in the spine. The allocator, wave
-counters, descriptor table, patch-constant store and hull write path sit
-directly west of the group. The register block sits at the southwest corner
-beside its pins and the clock entry. The far west of the die holds only the
-power grid, the clock trunk, taps and filler.
+facing it, and the south banks stand below it, placed MX.
+
+Every top unit is placed in a region of its own, beside the interface that
+it serves. The south band, below the spine's height, holds from west to east
+the register port at the southwest corner beside its pins and the clock
+entry, the patch-constant store with its two SRAMs at the south edge, the
+west base table, the wave counters and the allocator with the core side of
+the register block. The wave counters stand between the west table, which
+their selects read, and the allocator, which reads their allocated flags.
+The descriptor SRAM stands above the allocator, between it and the hull
+write path, which stands at the north edge next to the spine. The request
+paths, the return stage and the two east table copies fill the spine and
+run west into the middle of the west part as far as their cells need. The
+rest of the west part carries the clock trunk, repeaters and filler.
+
+A region is a fence during global placement only. Its area is the unit's
+cell area, every register counted at the scan flop's area, times 1.15 for
+the buffers that repair and the clock tree add, at a cell density of 15%.
+The top maps to about 23 signal pins per um2 of cell area, so a region holds
+about 4 pins per um2. The tile of the per-slot tables that the router could
+not finish in the first full pass held 35,000 pins in 50 by 62 um, 11 pins
+per um2. Once the units are spread, the fences are removed, so that repair
+and clock buffers can be legalized beside their loads. The boxes stay in the
+database for the floorplan check.
+
+.. list-table:: Regions (run 20)
+   :header-rows: 1
+
+   * - Region
+     - Units
+     - Cell area
+     - Box
+   * - ``reg``
+     - register port (``reg_clk`` side), reset synchronizers
+     - 34 um2
+     - 40 x 40 um, the minimum for the corner's pins
+   * - ``pc``
+     - patch-constant store and its two SRAMs
+     - 330 um2
+     - 75 x 118 um, the minimum for its 532 pins
+   * - ``west``
+     - west base table
+     - 700 um2
+     - 45 x 118 um
+   * - ``wave``
+     - wave counters
+     - 2,121 um2
+     - 137 x 118 um
+   * - ``alloc``
+     - allocator, descriptor table, core side of the register block
+     - 920 um2
+     - 60 x 118 um
+   * - ``hull``
+     - hull write path
+     - 1,291 um2
+     - 84 x 118 um
+   * - ``spine``
+     - four request paths, four return paths, two east table copies
+     - 5,451 um2
+     - 332 x 126 um, 242 um of it between the bank rows
 
 .. list-table:: Port edges
    :header-rows: 1
@@ -383,8 +448,10 @@ a global route of the top (runs 1 to 4 in ``runs/``).
      - synthesis at depth 12, including 1,948 flops, 53 clock gates and 4
        SRAMs; 7,472 at depth 8
    * - Top cells
-     - about 65,000
-     - synthesis with the banks as macros, about 15,000 flops
+     - 70,328
+     - synthesis with the banks as macros and without the AO32, AO33, AO221
+       and AO222 families (run 20), 17,390 flops; 62,257 before the port
+       registers and the second east table copy (run 19)
    * - Bank side P
      - 115.56 um
      - 6,893 um2 of cells (counted as scan flops) and SRAMs over a
@@ -406,31 +473,51 @@ opposite directions. The bank's units need about 2,000 flops, so the bank
 synthesizes to 8,336 cells against about 21,000. The top's units need about
 15,000 flops (the two base tables, the per-slot wave counters, the four
 return pipelines of 2,048 data bits each and the hull write path), so the top
-synthesizes to about 65,000 cells against about 17,000. The whole design,
-about 98,000 cells with its four banks, is near the estimated total of
-101,000.
+synthesizes to about 70,000 cells against about 17,000. The whole design,
+about 104,000 cells with its four banks, is near the estimated total of
+101,000. The planned sizes in the sign-off limits are twice the measured
+counts, 126,000 for the top and 17,000 for the bank.
 
 Clock
 -----
 
-``core_clk`` enters at the southwest corner. A buffered trunk runs north
-through the far west, east below the descriptor SRAM to the west zone and
-along the spine to the channel between the bank columns, where one buffer a
-bank drives each bank's clock pin from halfway. The banks' clock pins sit at
-the middle of each pin edge. The top's own registers, clock gates and SRAMs
-hang on a branch that leaves the trunk 300 um before its end, so that they
-see about the same insertion as the banks' registers, which sit about 200 ps
-behind their clock pin. Every register, including the banks' registers and
-the SRAM clock pins, must see an insertion delay of at most 595 ps and a skew
-of at most 100 ps. The budget is 340 ps from the clock port to each bank's
-clock pin and 200 ps inside the bank, with 55 ps left for skew between the
-branches. Clock cells and flops are LVT.
+``core_clk`` enters at the southwest corner. A buffered trunk runs north to
+the spine's height, east through the middle of the west part, which holds no
+region, and along the spine to the channel between the bank columns, where
+one buffer a bank drives each bank's clock pin from halfway. The banks' clock
+pins sit at the middle of each pin edge. The top's own registers, clock gates
+and SRAMs hang on a branch that leaves the trunk 300 um before its end, and
+a delay chain ahead of the earlier branch brings the top's registers to the
+banks' mean arrival. Every register, including the banks' registers and the
+SRAM clock pins, must see an insertion delay of at most 595 ps and a skew of
+at most 100 ps. The budget is 340 ps from the clock port to each bank's clock
+pin and 200 ps inside the bank, 567 ps with the 5% late derate.
 
-The trunk to the far banks is about 930 um long. With repeated BUFx12f on
-wires estimated on M5, each 90 um costs about 49 ps at SS, so the trunk alone
-takes about 510 ps and the budget cannot be met unless the trunk runs on M7,
-whose resistance is two thirds of M5's. The first full pass missed both the
-insertion and the skew targets (run 11).
+.. list-table:: Clock budget
+   :header-rows: 1
+
+   * - Segment
+     - Budget
+     - Basis
+   * - Port to the far (NE) bank's clock pin
+     - 340 ps
+     - 934 um, 683 um of it east-west
+   * - Bank clock pin to latest sink
+     - 200 ps
+     - the LVT tree took 221 ps in the routed bank (run 20), so the bank's
+       tree is built of SLVT buffers and its SRAMs join one buffer above
+       their neighbours' leaf
+   * - Latest sink with the late derate
+     - 567 ps
+     - (340 + 200) x 1.05, under 595 ps
+
+Repeated BUFx12f costs about 405 ps/mm on M6 and 380 ps/mm on M7 in LVT at
+SS, so an LVT trunk on the default rule needs about 370 ps to the far bank.
+The trunk's repeaters are therefore SLVT BUFx12f every 90 um, and its nets
+take a rule of twice the width and spacing on M6 and M7. The top's clock nets
+above the leaves are routed on M6 and M7 only, east-west on M6 and
+north-south on M7. The first full pass, with an LVT trunk off those layers,
+measured 548 to 560 ps at the banks' pins (run 13).
 
 Power
 -----

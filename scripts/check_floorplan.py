@@ -14,6 +14,17 @@ POWER_ONLY_LAYERS = ("M8", "M9")
 PLATFORM_LEVEL = {"tcb": "top", "tcb_bank": "partition"}
 
 EDGE_TOLERANCE_UM = 0.5
+REGION_SHARE = 0.95
+# registers of each placement region, by instance name
+REGION_REGISTERS = {
+    "reg": ("u_control.u_reg_port.", "u_reg_reset_sync.", "u_core_reset_sync."),
+    "pc": ("u_pc.",),
+    "alloc": ("u_control.u_alloc.", "u_control.u_desc.", "u_control.u_reg_file."),
+    "west": ("u_control.u_base.",),
+    "wave": ("u_control.u_wave.",),
+    "hull": ("u_hull.",),
+    "spine": ("u_request", "u_return", "g_east"),
+}
 SPILL_UM = 10.0
 PHYSICAL_PREFIXES = ("TAPCELL", "FILLER", "DECAP")
 
@@ -23,16 +34,13 @@ parser.add_argument("odb")
 parser.add_argument("--platform", required=True, help="the flow's platform.tcl, for its layer settings")
 parser.add_argument("--start", help="the level's first floorplan database, for the starting utilization")
 parser.add_argument("--spine", type=float, help="the flow's spine width, um")
-parser.add_argument("--west-zone", type=float, help="the flow's logic zone west of the banks, um")
-parser.add_argument("--pocket", type=float, nargs=2, metavar=("X", "Y"),
-                    help="the flow's register corner at the southwest, um")
 parser.add_argument("--density", type=float, help="the flow's placement density")
 parser.add_argument("--stitched", action="store_true", help="scan chains must be stitched")
 parser.add_argument("--move", nargs=3, metavar=("NAME", "DX", "DY"),
                     help="move an instance or port by DX, DY um before checking")
 args = parser.parse_args()
-if args.level == "tcb" and None in (args.spine, args.west_zone, args.pocket, args.density):
-    parser.error("the top needs --spine, --west-zone, --pocket and --density")
+if args.level == "tcb" and None in (args.spine, args.density):
+    parser.error("the top needs --spine and --density")
 if args.level == "tcb_bank" and args.start is None:
     parser.error("the bank needs --start")
 
@@ -236,17 +244,24 @@ if args.level == "tcb":
     site_rows = [row.getName() for row in block.getRows()
                  if any(overlaps(box_um(row.getBBox()), band) for band in bands)]
     report("no rows in bank channels or margins", f"{len(site_rows)} rows", not site_rows)
-    zone_x = group_x - args.west_zone
-    pocket = (die[0], die[1], args.pocket[0], args.pocket[1])
-    # Cells that legalization spills a few microns across the zone's edge
-    # are allowed; logic drawn into the far west is not.
-    far_west = [inst.getName() for inst in logic
-                if box_um(inst.getBBox())[2] <= zone_x - SPILL_UM
-                and not overlaps(box_um(inst.getBBox()), pocket)
-                and not is_repeater(inst)]
-    example = f" (e.g. {far_west[0]})" if far_west else ""
-    report("far west holds only repeaters", f"{len(far_west)} other cells west of {zone_x - SPILL_UM:.1f} um{example}",
-           not far_west)
+
+    # every unit in its region, read from the boxes that placement kept
+    regions = {}
+    for name in REGION_REGISTERS:
+        found = odb.dbStringProperty.find(block, f"region_{name}")
+        if found is None:
+            report(f"region {name} recorded", "missing", False)
+            continue
+        regions[name] = tuple(float(value) for value in found.getValue().split())
+    registers = [inst for inst in logic if inst.getMaster().getName().startswith("SDFH")]
+    for name, box in regions.items():
+        members = [inst for inst in registers if inst.getName().startswith(REGION_REGISTERS[name])]
+        grown = (box[0] - SPILL_UM, box[1] - SPILL_UM, box[2] + SPILL_UM, box[3] + SPILL_UM)
+        inside = [inst for inst in members if overlaps(box_um(inst.getBBox()), grown)]
+        share = len(inside) / len(members) if members else 0.0
+        report(f"registers of {name} in their region", f"{len(inside)} of {len(members)}",
+               members and share >= REGION_SHARE)
+    pocket = regions.get("reg", (die[0], die[1], die[0], die[1]))
 
     # pins by edge
     corner_ports = ("reg_", "core_clk", "reg_clk", "core_rst_n", "reg_rst_n", "scan_", "test_mode")
@@ -275,19 +290,22 @@ if args.level == "tcb":
               if not bterm.getName().startswith(tuple(p for prefixes, _ in expected_edges for p in prefixes))]
     report("no other signal ports", f"{len(others)}", not others)
 
-    # density of the logic zones, west zone and spine, against the placer's target
-    zones = [(zone_x, core[1], group_x, core[3]), (group_x, spine_low, core[2], spine_high)]
-    zone_area = sum((zone[2] - zone[0]) * (zone[3] - zone[1]) for zone in zones)
-    for inst, box in macro_boxes:
-        for zone in zones:
-            if overlaps(box, zone):
-                zone_area -= (min(box[2], zone[2]) - max(box[0], zone[0])) * \
-                             (min(box[3], zone[3]) - max(box[1], zone[1]))
-    cell_area = sum(area_um2(inst) for inst in logic)
-    density = cell_area / zone_area
-    target = args.density
-    report("logic density in west zone and spine", f"{100 * density:.1f}% (target {100 * target:.0f}%)",
-           density <= target)
+    # density of each region against the placer's target
+    for name, box in regions.items():
+        area = (box[2] - box[0]) * (box[3] - box[1])
+        for inst, macro in macro_boxes:
+            if overlaps(macro, box):
+                area -= (min(macro[2], box[2]) - max(macro[0], box[0])) * \
+                        (min(macro[3], box[3]) - max(macro[1], box[1]))
+        cell_area = 0.0
+        for inst in logic:
+            cell = box_um(inst.getBBox())
+            centre = ((cell[0] + cell[2]) / 2, (cell[1] + cell[3]) / 2)
+            if box[0] <= centre[0] < box[2] and box[1] <= centre[1] < box[3]:
+                cell_area += area_um2(inst)
+        density = cell_area / area
+        report(f"logic density in region {name}", f"{100 * density:.1f}% (target {100 * args.density:.0f}%)",
+               density <= args.density)
 
 else:
     # bank: square, pins on the south edge with the clock at its middle

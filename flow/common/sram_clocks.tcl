@@ -31,7 +31,9 @@ proc detach_sram_clocks {} {
   return $detached
 }
 
-proc attach_sram_clocks { detached } {
+# With levels above 0, the pin joins the net that many buffers above the
+# flop's leaf, so that the SRAM is clocked ahead of its registers.
+proc attach_sram_clocks { detached { levels 0 } } {
   foreach entry $detached {
     lassign $entry pin neighbours
     lassign [centre [$pin getInst]] x y
@@ -45,8 +47,19 @@ proc attach_sram_clocks { detached } {
         set best_distance $distance
       }
     }
-    set leaf [[$best findITerm CLK] getNet]
-    $pin connect $leaf
-    puts "[[$pin getInst] getName] clock joins [$leaf getName] beside [$best getName]"
+    set net [[$best findITerm CLK] getNet]
+    for { set level 0 } { $level < $levels } { incr level } {
+      set driver [$net getFirstOutput]
+      if { $driver eq "NULL" } {
+        break
+      }
+      set input [[$driver getInst] findITerm A]
+      if { $input eq "NULL" || [$input getNet] eq "NULL" } {
+        break
+      }
+      set net [$input getNet]
+    }
+    $pin connect $net
+    puts "[[$pin getInst] getName] clock joins [$net getName] beside [$best getName]"
   }
 }

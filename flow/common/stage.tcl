@@ -34,6 +34,9 @@ proc open_stage {} {
     read_db $input
     apply_platform
     apply_routing_layers
+    if {[info exists ::env(CLOCK_LAYERS)]} {
+      set_routing_layers -clock $::env(CLOCK_LAYERS)
+    }
   }
 
   # a constraint that names nothing stops the stage

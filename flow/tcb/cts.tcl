@@ -50,15 +50,14 @@ source flow/common/sram_clocks.tcl
 set clock_net [[$block findBTerm core_clk] getNet]
 set sram_pins [detach_sram_clocks]
 
-# The trunk: core_clk enters at the southwest corner and runs north up the
-# far west, east below the descriptor SRAM to the west zone's east side, and
-# along the spine to the channel between the bank columns. The corners keep
-# it off the SRAMs. A BUFx12f repeater stands every 90 um, which gave 49 ps
-# a stage on the placement estimate against 64 ps for BUFx24 every 100 um.
-set trunk_cell [lindex $clock_buffers 3]
-set trunk_y [expr {$spine_low + 8}]
-set corners [list {8 8} [list 8 $trunk_y] [list [expr {$group_x - 8}] $trunk_y] \
-  [list [expr {$group_x - 8}] $spine_y] [list $channel_x $spine_y]]
+# The trunk: core_clk enters at the southwest corner and runs north to the
+# spine's height, then east through the empty middle of the west part and
+# along the spine to the channel between the bank columns. Its repeaters
+# are SLVT BUFx12f every 90 um, and its wires take a double-width,
+# double-spacing rule on M6 and M7, since an LVT trunk on the default rule
+# needs about 370 ps to the far bank's pin against 340 ps.
+set trunk_cell BUFx12f_ASAP7_75t_SL
+set corners [list {8 8} [list 8 $spine_y] [list $channel_x $spine_y]]
 set points {}
 set travelled 0
 set next_at 0
@@ -113,6 +112,14 @@ foreach sink $sinks {
     $sink connect $bank_net
   } else {
     $sink connect $logic_net
+  }
+}
+
+create_ndr -name clock_trunk -width {M6 0.064 M7 0.064} -spacing {M6 0.064 M7 0.064}
+foreach net [$block getNets] {
+  if { [string match clock_trunk_* [$net getName]] || [string match clock_u_bank* [$net getName]]
+       || [$net getName] eq "clock_banks" || [$net getName] eq [$clock_net getName] } {
+    assign_ndr -ndr clock_trunk -net [$net getName]
   }
 }
 

@@ -47,28 +47,40 @@ foreach bank $banks {
   place_macro -macro_name $bank -location [list $x $y] -orientation $orientation
 }
 
-# The patch-constant SRAMs stand at the south edge of the west zone as a
+# unit regions, sized from the units' cells
+source flow/tcb/regions.tcl
+set units [assign_units]
+set areas [unit_areas $units]
+dict for {unit area} $areas {
+  puts [format "unit %-9s %8.1f um2" $unit $area]
+}
+set boxes [plan_regions $areas]
+create_regions $boxes
+
+# The patch-constant SRAMs stand at the south edge of their region as a
 # facing pair, the low half MY and the high half R0, whose pins meet in the
 # channel between them above the patch-constant pins. The pair stands
 # 5.4 um above the core's edge: flush with it, the pins under the SRAMs had
 # no way out but along the edge, and global routing overflowed at the SRAMs'
-# corners. The descriptor table sits at the west side of the zone at the
-# height of the spine, with its pins facing east.
-set zone_x [expr {$west_x - $::env(TOP_WEST_ZONE)}]
+# corners.
 set pc_srams [instances_of fakeram_256x128]
 set pc_low [lsearch -inline $pc_srams *low*]
 set pc_high [lsearch -inline $pc_srams *high*]
 set sram_width [lindex [master_size $pc_low] 0]
+lassign [dict get $boxes pc] pc_x0 pc_y0 pc_x1 pc_y1
+set pc_x [snap [expr {($pc_x0 + $pc_x1 - 2 * $sram_width - $::env(TOP_PC_CHANNEL)) / 2}] 0.054]
 set pc_y [expr {$core_bottom + 5.4}]
-place_macro -macro_name $pc_low -location [list $zone_x $pc_y] -orientation MY
+place_macro -macro_name $pc_low -location [list $pc_x $pc_y] -orientation MY
 place_macro -macro_name $pc_high \
-  -location [list [expr {$zone_x + $sram_width + $::env(TOP_PC_CHANNEL)}] $pc_y] -orientation R0
+  -location [list [expr {$pc_x + $sram_width + $::env(TOP_PC_CHANNEL)}] $pc_y] -orientation R0
 
+# The descriptor table serves the allocator below it and the hull path's
+# lookup to the north, so it stands just above the allocator's region with
+# its pins facing west.
 set descriptor [instances_of fakeram7_128x64]
-set spine_middle [expr {$south_y + $side + ($north_y - $south_y - $side) / 2}]
-set descriptor_height [lindex [master_size $descriptor] 1]
-place_macro -macro_name $descriptor -location [list $zone_x [expr {$spine_middle - $descriptor_height / 2}]] \
-  -orientation MY
+lassign [dict get $boxes alloc] alloc_x0 alloc_y0 alloc_x1 alloc_y1
+place_macro -macro_name $descriptor \
+  -location [list [snap [expr {$alloc_x1 - $sram_width}] 0.054] [snap [expr {$alloc_y1 + $::env(TOP_REGION_GAP)}] 0.054]] -orientation R0
 
 foreach name [concat $banks $pc_srams $descriptor] {
   [$block findInst $name] setPlacementStatus FIRM
@@ -93,13 +105,6 @@ foreach row [$block getRows] {
   odb::dbRow_destroy $row
   odb::dbRow_create $block $name $row_site {*}$origin $orientation HORIZONTAL $sites $site_width
 }
-
-# The far west holds only the grid, the clock trunk, taps and filler, except
-# for the register block at the corner. Placement softens the blockage once
-# the cells are placed, so that repeaters can still be legalized there.
-lassign $::env(TOP_REG_CORNER) corner_x corner_y
-create_blockage -region [list 0 $corner_y $zone_x $height]
-create_blockage -region [list $corner_x 0 $zone_x $corner_y]
 
 # rows and taps, kept 2 um clear of the macros
 tapcell \

@@ -78,24 +78,33 @@ for { set word 0 } { $word < 4 } { incr word } {
 }
 lappend hull_groups [concat [port_names hs_mask*] [port_names hs_group*] [port_names hs_cp*] \
   [port_names hs_slot*] [port_names hs_ready] [port_names hs_valid]]
-pin_groups top [expr {$group_x - $::env(TOP_WEST_ZONE) + 5}] [expr {$group_x - 5}] $hull_groups
+source flow/tcb/regions.tcl
+lassign [region_box hull] hull_x0 hull_y0 hull_x1 hull_y1
+pin_groups top [expr {$hull_x0 + 2}] [expr {$hull_x1 - 2}] $hull_groups
 
-# south edge, patch constants under their SRAMs, then allocation and waves
-set zone_x [expr {$group_x - $::env(TOP_WEST_ZONE)}]
+# south edge, each port group under its region
 set pc_groups [list [bus_slice pc_wr_data 0 127] [bus_slice pc_rsp_data 0 127] \
   [concat [port_names pc_wr_valid] [port_names pc_wr_ready] [port_names pc_wr_slot*] [port_names pc_wr_half] \
     [port_names pc_rd_valid] [port_names pc_rd_ready] [port_names pc_rd_slot*] [port_names pc_rd_half] \
     [port_names pc_rsp_valid]] \
   [bus_slice pc_wr_data 128 255] [bus_slice pc_rsp_data 128 255]]
-set pc_end [expr {$zone_x + $::env(TOP_PC_PINS)}]
-pin_groups bottom $zone_x $pc_end $pc_groups
-set control_pins {}
-foreach prefix {alloc_req_valid alloc_req_ready alloc_req_cps* alloc_req_attrs* alloc_rsp_valid alloc_rsp_slot*
-  wave_launch_valid wave_launch_ready wave_launch_slot* wave_launch_last wave_launch_empty
+lassign [region_box pc] pc_x0 pc_y0 pc_x1 pc_y1
+pin_groups bottom [expr {$pc_x0 + 2}] [expr {$pc_x1 - 2}] $pc_groups
+
+set wave_pins {}
+foreach prefix {wave_launch_valid wave_launch_ready wave_launch_slot* wave_launch_last wave_launch_empty
   wave_retire_valid wave_retire_ready wave_retire_slot*} {
-  lappend control_pins {*}[port_names $prefix]
+  lappend wave_pins {*}[port_names $prefix]
 }
-pin_groups bottom [expr {$pc_end + 2}] [expr {$group_x - 10}] [list $control_pins]
+lassign [region_box wave] wave_x0 wave_y0 wave_x1 wave_y1
+pin_groups bottom [expr {$wave_x0 + 2}] [expr {$wave_x1 - 2}] [list $wave_pins]
+
+set alloc_pins {}
+foreach prefix {alloc_req_valid alloc_req_ready alloc_req_cps* alloc_req_attrs* alloc_rsp_valid alloc_rsp_slot*} {
+  lappend alloc_pins {*}[port_names $prefix]
+}
+lassign [region_box alloc] alloc_x0 alloc_y0 alloc_x1 alloc_y1
+pin_groups bottom [expr {$alloc_x0 + 2}] [expr {$alloc_x1 - 2}] [list $alloc_pins]
 
 # southwest corner, clock entry first
 set corner_pins [concat [port_names core_clk] [port_names reg_clk] [port_names core_rst_n] \
@@ -105,7 +114,7 @@ set corner_pins [concat [port_names core_clk] [port_names reg_clk] [port_names c
 pin_groups bottom 2 12 [list $corner_pins]
 
 set constrained 0
-foreach names [concat $east_groups $hull_groups $pc_groups [list $control_pins $corner_pins]] {
+foreach names [concat $east_groups $hull_groups $pc_groups [list $wave_pins $alloc_pins $corner_pins]] {
   incr constrained [llength $names]
 }
 set ports [llength [[ord::get_db_block] getBTerms]]

@@ -10,17 +10,15 @@ set block [ord::get_db_block]
 repair_tie_fanout -separation 0 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 0 [lindex $tie_high 0]/[lindex $tie_high 1]
 
-# Routability-driven placement spreads the cells where the wiring estimate
-# runs over. Without it the request paths' table reads packed at the spine's
-# west end and global routing overflowed there.
-global_placement -timing_driven -routability_driven -density $::env(TOP_DENSITY)
+# each unit fenced in its region
+source flow/tcb/regions.tcl
+fence_units [assign_units]
 
-# Left soft, the far west's blockage let timing-driven placement pull the
-# reset synchronizers 150 um off the corner. It stays hard through global
-# placement and turns soft afterwards for the repeaters that repair adds.
-foreach blockage [$block getBlockages] {
-  $blockage setSoft
-}
+# The regions are sized for a low density, which spreads the tables' pins.
+# Routability-driven placement inflated the wave counters' cells by more
+# than their region holds, and the placer diverged (GPL-0305), so it is off.
+global_placement -timing_driven -density $::env(TOP_DENSITY)
+release_fences
 
 # the clock port behind a flop, through clock gates and buffers
 proc clock_port { flop } {

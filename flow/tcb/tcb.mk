@@ -31,12 +31,23 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   LOG_DIR=$(TOP)/logs \
   REPORTS_DIR=$(TOP)/reports \
   OBJECTS_DIR=$(TOP)/objects \
-  NUM_CORES=$(CORES)
+  NUM_CORES=$(CORES) \
+  DONT_USE_CELLS="$(PLATFORM_DONT_USE) $(TOP_DONT_USE)"
 
 .PHONY: synth-tcb
 synth-tcb: $(TOP_RESULTS)/1_synth.v
 
-STAMP_top_synth := $(TOP_RTL) $(TOP_SDC) $(TOP_BANK_LIB) $(ROOT)/flow/tcb/config.mk
+# The AND-OR cells with five and six inputs crowded the router's pin access
+# in the per-slot tables (runs 17 and 18), so the top is mapped without them.
+TOP_DONT_USE := AO32* AO33* AO221* AO222*
+PLATFORM_DONT_USE = $(shell sed -n 's/^export DONT_USE_CELLS := //p' $(PLATFORM_CONFIG))
+
+$(STAMPS)/top_dont_use.txt: FORCE
+	@mkdir -p $(STAMPS)
+	@echo "$(TOP_DONT_USE)" > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+STAMP_top_synth := $(TOP_RTL) $(TOP_SDC) $(TOP_BANK_LIB) $(ROOT)/flow/tcb/config.mk $(STAMPS)/top_dont_use.txt
 $(TOP_RESULTS)/1_synth.v: $(STAMPS)/top_synth.sha $(PLATFORM_CONFIG)
 	rm -f $(TOP_RESULTS)/1_* $(TOP_RESULTS)/clock_period.txt
 	$(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v
@@ -46,13 +57,19 @@ $(TOP_RESULTS)/1_synth.v: $(STAMPS)/top_synth.sha $(PLATFORM_CONFIG)
 TOP_SPINE := 130
 TOP_MARGIN := 6
 TOP_CHANNEL := 6
-TOP_WEST_ZONE := 100
 TOP_PC_CHANNEL := 20
-TOP_PC_PINS := 70
-TOP_REG_CORNER := 60 40
+TOP_PC_WIDTH := 75
+TOP_REG_SIDE := 40
+TOP_REGION_GAP := 4
+TOP_REGION_DENSITY := 0.15
+TOP_REGION_GROWTH := 1.15
 
 # placement
-TOP_DENSITY := 0.60
+TOP_DENSITY := 0.18
+
+# The clock's trunk and upper tree route on M6 and M7 only; the router
+# keeps leaf nets on the full range.
+TOP_CLOCK_LAYERS := M6-M7
 
 top_stage = cd $(ROOT) && \
   PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -66,11 +83,14 @@ top_stage = cd $(ROOT) && \
   TOP_SPINE=$(TOP_SPINE) \
   TOP_MARGIN=$(TOP_MARGIN) \
   TOP_CHANNEL=$(TOP_CHANNEL) \
-  TOP_WEST_ZONE=$(TOP_WEST_ZONE) \
   TOP_PC_CHANNEL=$(TOP_PC_CHANNEL) \
-  TOP_PC_PINS=$(TOP_PC_PINS) \
-  TOP_REG_CORNER="$(TOP_REG_CORNER)" \
+  TOP_PC_WIDTH=$(TOP_PC_WIDTH) \
+  TOP_REG_SIDE=$(TOP_REG_SIDE) \
+  TOP_REGION_GAP=$(TOP_REGION_GAP) \
+  TOP_REGION_DENSITY=$(TOP_REGION_DENSITY) \
+  TOP_REGION_GROWTH=$(TOP_REGION_GROWTH) \
   TOP_DENSITY=$(TOP_DENSITY) \
+  CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
   STAGE_INPUT=$< \
   STAGE_OUTPUT=$@ \
   openroad -exit -no_init -no_splash -threads $(CORES) -log $(TOP)/logs/$(notdir $(basename $@)).log $(1)
@@ -79,18 +99,18 @@ top_stage = cd $(ROOT) && \
 # the scripts through the environment.
 $(STAMPS)/top_settings.txt: FORCE
 	@mkdir -p $(STAMPS)
-	@echo "$(TOP_SPINE) $(TOP_MARGIN) $(TOP_CHANNEL) $(TOP_WEST_ZONE) $(TOP_PC_CHANNEL) $(TOP_PC_PINS)" \
-	  "$(TOP_REG_CORNER) $(TOP_DENSITY)" > $@.new
+	@echo "$(TOP_SPINE) $(TOP_MARGIN) $(TOP_CHANNEL) $(TOP_PC_CHANNEL) $(TOP_PC_WIDTH) $(TOP_REG_SIDE)" \
+	  "$(TOP_REGION_GAP) $(TOP_REGION_DENSITY) $(TOP_REGION_GROWTH) $(TOP_DENSITY) $(TOP_CLOCK_LAYERS)" > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 TOP_COMMON := $(ROOT)/flow/common/stage.tcl $(ROOT)/flow/common/checks.tcl $(TOP_SDC) $(TOP_BANK_LEF) \
   $(TOP_BANK_LIB) $(STAMPS)/top_settings.txt
 STAMP_top_floorplan := $(TOP_COMMON) $(ROOT)/flow/tcb/floorplan.tcl
-STAMP_top_macros := $(TOP_COMMON) $(ROOT)/flow/tcb/macros.tcl
-STAMP_top_pins := $(TOP_COMMON) $(ROOT)/flow/tcb/pins.tcl
+STAMP_top_macros := $(TOP_COMMON) $(ROOT)/flow/tcb/macros.tcl $(ROOT)/flow/tcb/regions.tcl
+STAMP_top_pins := $(TOP_COMMON) $(ROOT)/flow/tcb/pins.tcl $(ROOT)/flow/tcb/regions.tcl
 STAMP_top_pdn := $(TOP_COMMON) $(ROOT)/flow/tcb/pdn.tcl
 STAMP_top_scan := $(TOP_COMMON) $(ROOT)/flow/common/scan_swap.tcl
-STAMP_top_place := $(TOP_COMMON) $(ROOT)/flow/tcb/place.tcl $(ROOT)/flow/tcb/scan_order.tcl
+STAMP_top_place := $(TOP_COMMON) $(ROOT)/flow/tcb/place.tcl $(ROOT)/flow/tcb/scan_order.tcl $(ROOT)/flow/tcb/regions.tcl
 STAMP_top_cts := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(BANK_VIEWS)/tcb_bank_insertion.txt $(ROOT)/flow/tcb/cts.tcl $(ROOT)/flow/tcb/clock_balance.tcl $(ROOT)/flow/common/sram_clocks.tcl
 STAMP_top_grt := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/common/global_route.tcl
 STAMP_top_route := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/tcb/detail_route.tcl
@@ -100,7 +120,7 @@ STAMP_top_eco_route := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/tcb/eco_rout
 STAMP_top_eco_names := $(STAMP_top_names)
 STAMP_top_final := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/common/final.tcl
 TOP_STAMPS := $(foreach stage,synth floorplan macros pins pdn scan place cts grt route names eco eco_route eco_names final,$(STAMPS)/top_$(stage).sha)
-$(TOP_STAMPS): $(STAMPS)/top_settings.txt | $(TOP_BANK_LIB) $(TOP_BANK_LEF)
+$(TOP_STAMPS): $(STAMPS)/top_settings.txt $(STAMPS)/top_dont_use.txt | $(TOP_BANK_LIB) $(TOP_BANK_LEF)
 
 $(TOP_RESULTS)/2_1_floorplan.odb: $(TOP_RESULTS)/1_synth.v $(STAMPS)/top_floorplan.sha $(PLATFORM_CONFIG)
 	mkdir -p $(TOP)/logs $(TOP)/reports
@@ -177,8 +197,8 @@ gds-tcb: $(TOP_RESULTS)/6_final.gds
 
 # the placed top against the floorplan and scan targets
 TOP_CHECK = openroad -python -exit -no_splash $(ROOT)/scripts/check_floorplan.py tcb $(TOP_RESULTS)/3_place.odb \
-  --platform $(PLATFORM_DIR)/platform.tcl --spine $(TOP_SPINE) --west-zone $(TOP_WEST_ZONE) \
-  --pocket $(TOP_REG_CORNER) --density $(TOP_DENSITY) --stitched
+  --platform $(PLATFORM_DIR)/platform.tcl --spine $(TOP_SPINE) \
+  --density $(TOP_DENSITY) --stitched
 
 .PHONY: check-floorplan-tcb check-floorplan-tcb-fails
 check-floorplan-tcb: $(TOP_RESULTS)/3_place.odb
