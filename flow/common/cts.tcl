@@ -7,18 +7,13 @@ set block [ord::get_db_block]
 source flow/common/sram_clocks.tcl
 set sram_pins [detach_sram_clocks]
 
-# The bank's budget from its clock pin to the latest sink is 200 ps, and
-# the LVT tree took 221 ps (run 20), so the tree is built of SLVT buffers.
-# The SRAMs join one buffer above their neighbours' leaf, which clocks them
-# ahead of their input registers.
-set tree_buffers [string map {_75t_L _75t_SL} $clock_buffers]
 clock_tree_synthesis \
-  -buf_list $tree_buffers \
-  -root_buf [lindex $tree_buffers 3] \
+  -buf_list $clock_buffers \
+  -root_buf [lindex $clock_buffers 3] \
   -sink_clustering_enable \
   -repair_clock_nets
 
-attach_sram_clocks $sram_pins 1
+attach_sram_clocks $sram_pins
 
 # The port budgets count from the mean clock arrival once the tree is built,
 # so the constraints are read again.
