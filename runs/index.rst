@@ -204,6 +204,17 @@ stage's own report. Area is the standard-cell area reported by the stage.
      - 0
      - 7,358 (sign-off's router check)
      - not recorded
+   * - 20
+     - ``tcb``
+     - global route of the top in unit regions, with the wave and
+       allocation port registers and two east table copies; windows of the
+       densest tiles routed
+     - +2.1 (global route)
+     - 0
+     - +7.3 (global route)
+     - 0
+     - windows: 0 and 2 after three iterations
+     - 70,904
 
 Records:
 
@@ -228,3 +239,4 @@ Records:
    017_top_route_window
    018_make_signoff_eco_route
    019_make_signoff_end
+   020_top_regions

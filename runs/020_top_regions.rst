@@ -1,0 +1,118 @@
+Run 20: the top in unit regions, with port registers and table copies
+======================================================================
+
+Runs 17 to 19 showed that the top could not be routed as it was built. The
+tables west of the spine put 1,003 scan flops and about 35,000 cell pins in
+one 50 by 62 um tile (11.3 pins per um2). Routed on its own, a window of that
+tile left thousands of violations between the inputs of the AO221 and AO32
+cells, at the scan flops' pins and on the clock trees below the tables' 384
+gates (run 17), and the whole top kept 7,358 violations at sign-off (run 19).
+Run 19 also missed setup by 103 ps on the retire port into the wave
+counters. These reports are the reason for the RTL change after the freeze
+that this run makes, together with a new floorplan.
+
+Changes
+-------
+
+- RTL: the wave and allocation ports are captured in ungated port registers
+  beside their pins. A transfer reaches the counters one cycle later, and a
+  two-entry holding queue keeps launches in order behind a launch that waits
+  at count 255. The east base table has two copies, each read by a pair of
+  request paths, so no table bit drives all four read trees. The interface
+  specification, the reference model, the cases and the bench moved to the
+  added cycle.
+- Synthesis leaves out the AO32, AO33, AO221 and AO222 families at the top.
+- Floorplan: each unit is fenced in a region of its own during global
+  placement, sized from its cells at 15% density (the specification,
+  Floorplan). Routability-driven placement is off, since it inflated the wave
+  counters beyond their region and the placer diverged (GPL-0305).
+- Clock: the trunk runs north from the corner to the spine's height and east
+  through the empty middle of the west part, on SLVT BUFx12f every 90 um with
+  a double-width, double-spacing rule. The clock's upper nets route on M6 and
+  M7 only. The tree builder's own rule on its root nets then left the two-pin
+  net between the hull's address gate and its first buffer unroutable (474
+  overflows, all on M6 and M7), so that rule is removed after the tree stage.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 19 (or as named)
+     - Run 20
+   * - Top cells after synthesis
+     - 62,257
+     - 70,328 (17,390 flops)
+   * - Densest 50 x 50 um tile
+     - 11.3 pins per um2 (run 17)
+     - 5.2 pins per um2, in the wave counters
+   * - Placement, ideal clocks
+     - not recorded
+     - WNS -32.2 ps, TNS -0.23 ns
+   * - Tree stage
+     - not recorded
+     - WNS -31.5 ps, TNS -0.54 ns
+   * - Global route: overflow
+     - 0
+     - 0 (9.84% of the resources used, 2,087,025 um)
+   * - Global route: setup, hold (flow's constraints)
+     - -48.8 ps (run 19's reading on run 18's netlist)
+     - +2.1 ps, TNS 0; hold +7.3 ps
+   * - Hold cells, all / on input-port paths
+     - 5,434 on input ports (run 13)
+     - 6,392 / 2,522
+   * - Window of the wave counters (200 50 260 112), violations by iteration
+     - 2,857 after iteration 0 in window C (run 17)
+     - 1,256, 144, 7, 0 in 5.6 minutes on 3 threads
+   * - Window of the east tables in the spine (550 150 610 212)
+     - not routed
+     - 1,522, 216, 143, 2 (two M4 shorts with a supply net) in 7.6 minutes
+
+The floorplan check (``make check-floorplan-tcb``) passes 52 items on the
+placed top: every unit's registers lie in their region, and the cell
+density in each region is between 3.0% and 14.4% against the placer's 18%.
+The placed picture with its regions is ``doc/images/tcb_placed_run20.png``
+and the global-route congestion map is ``doc/images/tcb_congestion_run20.png``.
+The windows were routed on a global route of the tree-stage database without
+the global-route stage's repair, with ``scripts/route_clip.tcl``.
+
+The first placement, with the core side of the register block in the
+southwest corner and the wave counters east of the west table, missed setup
+by 959 ps at placement: the allocator's slot search read the wave counters'
+allocated flags 160 um away and fed the register block's descriptor
+arbitration 450 um away. The register block's core side moved into the
+allocator's region and the wave counters between the west table and the
+allocator, which gave the -32.2 ps above.
+
+Clock
+-----
+
+The clock misses its targets by a wide margin. On placement parasitics,
+after the balancing pass, the top's registers sit at a mean of 862.5 ps and
+the banks' registers were delayed to 873.0 ps, against at most 595 ps for
+every sink. The single tap feeds a tree of 17,908 sinks spread over the
+whole west part and the spine, whose median was 827 ps before balancing. A
+reading with one tap for each region, fed from the nearest trunk repeater
+(``runs/020_cts_region_taps.diff``, not in the flow), brought every region
+and the banks to means of 758 to 778 ps, about 100 ps better, which is still
+far from the target. On placement parasitics the trunk reaches the banks'
+pins at about 450 ps, against a budget of 340 ps. Those estimates use M5's
+resistance for every clock wire, not the trunk's double-width M6 and M7, so
+the trunk is to be measured on the routed and extracted top before it is
+sized again.
+
+The bank's tree was built of SLVT buffers, with its SRAMs one buffer above
+their neighbours' leaf. Its sinks then spanned 157 to 239 ps from the bank's
+clock pin, against 183.5 to 220.6 ps for the LVT tree, because the tree
+builder delays the register tree to the clock gates' branches (five delay
+buffers at the root) and the level above the leaves drove 98 fF. The change
+was taken back, and the bank is built as before.
+
+Open
+----
+
+The whole top's detailed route runs to the router's own end. The sign-off
+run, the ECO stage and the clock's measurement on extracted parasitics were
+not run in this run.
