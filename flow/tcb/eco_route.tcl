@@ -1,8 +1,4 @@
-# The top's route after the ECO stage. The router stops after iterations 0
-# and 1 and the stage saves what it has, so that the stage, the final stage
-# and a whole sign-off run fit in one working day (run 14: 60.5 and 96
-# minutes on 12 threads, 8,357 violations left).
-set last_iteration 1
+# The top's route after the ECO stage, to the router's own end.
 source flow/common/stage.tcl
 set ::clock_tree_built 1
 open_stage
@@ -33,8 +29,7 @@ detailed_route \
   -output_drc $::env(REPORTS_DIR)/5_5_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/5_5_maze.log \
   -drc_report_iter_step 1 \
-  -verbose 1 \
-  -droute_end_iter $last_iteration
+  -verbose 1
 
 check_antennas -report_file $::env(REPORTS_DIR)/5_5_antennas.rpt
 if { ![design_is_routed] } {
