@@ -110,9 +110,58 @@ builder delays the register tree to the clock gates' branches (five delay
 buffers at the root) and the level above the leaves drove 98 fF. The change
 was taken back, and the bank is built as before.
 
+Whole top route
+---------------
+
+With the global route above, the router ran to its own end on 12 threads
+and left no violation: 31,639 after iteration 0, then 4,692, 3,165, 167, 8,
+1, 1 and 0, in 51.5 minutes at a peak of 32.3 GB. The antenna check found no
+violation. Run 19's route of the packed floorplan left 7,358 at sign-off.
+The routed top is ``doc/images/tcb_routed_run20.png``.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 31639.
+   [INFO DRT-0199]   Number of violations = 4692.
+   [INFO DRT-0199]   Number of violations = 3165.
+   [INFO DRT-0199]   Number of violations = 167.
+   [INFO DRT-0199]   Number of violations = 8.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 08:19:10, elapsed time = 00:51:31, memory = 27275.53 (MB), peak = 32273.38 (MB)
+
+On the routed top's extraction the ECO stage read setup at -97.4 ps (TNS
+-4.45 ns) on the flow's constraints, against +2.1 ps at global route. The
+worst paths run from the west table's read into the allocator's chunk
+release and into the wave counters' count registers. The stage's repair
+brought setup to +2.2 ps with 192 hold buffers.
+
+Bank
+----
+
+The bank's sign-off run with ``--release`` passed (``SIGNOFF PASS
+tcb_bank: 28 passed``) on the bank as built in this run, whose flow is that
+of run 19.
+
+The bank's endpoints moved by -40.1 ps on average from the tree stage to the
+route (deviation 63.4 ps), so that 67.09% of them stayed within 30 ps. By
+pin, the scan enables moved by -90.2 ps, the clock-gate enables by -103.8 ps,
+the SRAMs' inputs by -35 to -65 ps and the data inputs by -36.8 ps. The scan
+enable's and the gate enables' buffer trees were built only at global route,
+where the slew and fanout limits were first set, and the SRAM inputs' hold
+buffers were added there too. With the limits set at placement and the SRAM
+hold buffers placed at the tree stage (a reading in a copy of the flow, with
+``buffer_sram_inputs`` in ``flow/common/sram_clocks.tcl``), the mean move
+fell to -14.1 ps (deviation 20.6 ps) and 79.88% of the setup endpoints and
+98.99% of the hold endpoints stayed within 30 ps, against 67.09% and
+90.65%. The routed bank's setup rose from +54.6 to +70.1 ps. The scan
+enables still moved by -37.9 ps on average, all with more than 8 ns of
+slack, which the 95% target still counts.
+
 Open
 ----
 
-The whole top's detailed route runs to the router's own end. The sign-off
-run, the ECO stage and the clock's measurement on extracted parasitics were
-not run in this run.
+The ECO route, the final stage, the top's sign-off run and the clock's
+measurement on extracted parasitics had not ended when this record was
+written.

@@ -206,15 +206,15 @@ stage's own report. Area is the standard-cell area reported by the stage.
      - not recorded
    * - 20
      - ``tcb``
-     - global route of the top in unit regions, with the wave and
-       allocation port registers and two east table copies; windows of the
-       densest tiles routed
-     - +2.1 (global route)
+     - the top in unit regions, with the wave and allocation port
+       registers and two east table copies, routed with no violation; the
+       ECO stage on its extraction
+     - +2.2 (ECO stage, extracted, flow's constraints)
      - 0
      - +7.3 (global route)
      - 0
-     - windows: 0 and 2 after three iterations
-     - 70,904
+     - 0 (router)
+     - 70,904 (global route)
 
 Records:
 

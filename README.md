@@ -8,18 +8,20 @@ with up to 16 reads of 128 bits per cycle. It is built on ASAP7 for 1.0 GHz as
 the top `tcb`, which holds four copies of the hardened bank partition
 `tcb_bank`, with 19 SRAMs in all.
 
-![placed top](doc/images/tcb_placed_run20.png)
+![routed top](doc/images/tcb_routed_run20.png)
 
-The placed top (run 20): each unit in its region beside its interface, the
+The routed top (run 20): each unit in its region beside its interface, the
 patch-constant SRAMs at the south edge, the four banks at the east end with
 the request and return paths and the east table copies in the spine between
-them. The global-route congestion map is `doc/images/tcb_congestion_run20.png`.
+them, and the clock trunk from the southwest corner. The placed top with its
+regions is `doc/images/tcb_placed_run20.png` and the global-route congestion
+map `doc/images/tcb_congestion_run20.png`.
 
 The design is **not signed off**. The bank signs off (`SIGNOFF PASS
 tcb_bank`, run 10, and again in run 19's `make signoff`). The top does not:
 its last whole sign-off run (run 19) read `SIGNOFF FAIL`, and run 20 rebuilt
-the top on a new floorplan and RTL, which global-routes with no overflow and
-setup met, but has not yet been through sign-off. Release 1.0 has not been
+the top on a new floorplan and RTL, which routes with no violation, but has
+not yet been through sign-off. Release 1.0 has not been
 made. Every open miss stands in `signoff/pending` with its figure, and every
 run in `runs/index.rst`.
 
@@ -35,14 +37,14 @@ for hold, with 5% derates.
 | Read rate without conflicts | 16 reads per cycle | 16.0 | bench `test=workload`, run 20's RTL |
 | Read latency without conflict | at most 9 cycles | 9 | same |
 | Bench, coverage, mutants | pass, 90% lines and branches | 12 of 12 runs; lines 100%, branches 99.5%; mutants 29 of 30 | `signoff run --only bench,coverage,mutants`, run 20's RTL |
-| Bank sign-off, every check | SIGNOFF PASS | SIGNOFF PASS | `signoff run signoff/tcb_bank.toml --record`, runs 10 and 19 |
+| Bank sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | `signoff run signoff/tcb_bank.toml`, runs 10 and 19 (`--record`) and run 20 (`--release`) |
 | Bank setup and hold | met | setup +54.6 ps, hold +6.6 ps | run 10 |
 | Bank IR drop (0.7% share) | at most 0.7% | 0.39% | run 10 |
 | Top sign-off, both modes | SIGNOFF PASS | SIGNOFF FAIL (run 19); not run on run 20's top | run 19 |
 | Planned size, top / bank | at most 1.5 x 126,000 / 17,000 | 70,328 / 8,332 cells, pass | `signoff run --only size`, run 20 |
 | Die area (goal) | at most 280,000 um2 | 278,467 um2 (746.28 x 373.14 um) | floorplan |
 | Top global route | no overflow | 0 overflow, setup +2.1 ps, hold +7.3 ps on the flow's constraints | run 20 |
-| Top detailed route | no violations | run 19: 7,358; run 20: see `runs/020_top_regions.rst` | run 20 |
+| Top detailed route | no violations | run 20: 0 after the router's eight iterations (51.5 minutes), 0 antenna violations; run 19: 7,358 | run 20 |
 | Top static IR drop (1.8% share) | at most 1.8% | 1.49% VDD, 1.67% VSS (run 19's floorplan) | run 19 |
 | `core_clk` insertion, every register | at most 595 ps | run 19: 841.8 ps, extracted; run 20: 862.5 ps mean on placement parasitics | `make clock-tree`, run 19; tree stage, run 20 |
 | `core_clk` skew | at most 100 ps | run 19: 192.2 ps | run 19 |
