@@ -415,8 +415,11 @@ clock on M4 and above, and is offered 75% of every layer's tracks. Offering
 the top only half of M2's tracks and 60% of M3's cost time and slack and
 slowed the router (run 16), and was taken back. The stage sets the sign-off's slew limit of
 320 ps and a fanout limit of 32, repairs design rules and timing on the
-global-route parasitics, gives each SRAM input under 30 ps of hold a hold
-buffer, and routes again what moved.
+global-route parasitics, gives each SRAM input still under 30 ps of hold a
+hold buffer, and routes again what moved. In the bank the same limits are
+already set at placement, and the tree stage places the SRAM inputs' hold
+buffers, so that the tree stage's slack counts the buffer trees and hold
+buffers that routing would otherwise add later (run 20).
 
 In the bank, detailed routing runs to no violations. The top is routed
 twice. The first route only gives the ECO stage wires to extract, so the
@@ -533,11 +536,17 @@ on M4 to M7 by 10% to 21%, and the cause has not been examined.
      - 61.80%
      - not recorded
      - 1 of 21 setup, 74 of 92 hold
+   * - bank, run 20 (limits at placement, SRAM hold buffers at the tree
+       stage)
+     - 79.88%
+     - 98.99%
+     - none
 
-In the bank the global-route stage adds the fanout buffers and the SRAM
-input hold buffers after the tree stage's figures are taken, so the setup
-slack moves by more than 30 ps on many endpoints, none of which fails (run
-10). At the top the ECO stage's edits and the unfinished route come on top
+Up to run 19 the bank's global-route stage added the fanout buffers and the
+SRAM input hold buffers after the tree stage's figures were taken, so the
+setup slack moved by more than 30 ps on many endpoints, none of which failed
+(run 10). Run 20 moved both ahead of the tree stage's figures. The scan
+enables still move by about 38 ps, all with more than 8 ns of slack. At the top the ECO stage's edits and the unfinished route come on top
 of that.
 
 Open

@@ -29,6 +29,11 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin(cts) -verbose
 repair_timing -hold -hold_margin $hold_margin(cts) -max_buffer_percent 50 -verbose
+
+# The SRAM inputs' hold buffers are placed here, so that the tree stage's
+# slack already counts them (run 20: the bank's SRAM inputs lost 40 to 50 ps
+# of setup from the tree stage to the route when they came at global route).
+buffer_sram_inputs sram_hold_cts placement
 detailed_placement
 global_connect
 

@@ -25,27 +25,8 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin(grt) -verbose
 repair_timing -hold -hold_margin $hold_margin(grt) -max_buffer_percent 50 -verbose
 
-# The SRAMs have only a typical view, and their inputs lost up to 29 ps of
-# hold from this stage to the routed bank (run 6). A margin that large over
-# every endpoint overflowed the bank's routing (run 8), so only an SRAM
-# input under 30 ps of hold gets a hold buffer ahead of it, twice over.
-set sram_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] \
-  -filter "direction == input"]
-set added 0
-foreach round {1 2} {
-  foreach pin $sram_inputs {
-    set slack [get_property $pin slack_min]
-    if { [get_property $pin name] eq "clk" || $slack eq "" || $slack >= 30 } {
-      continue
-    }
-    set net [get_nets -of_objects $pin]
-    insert_buffer -buffer_cell $hold_buffer -net $net -load_pins $pin \
-      -buffer_name sram_hold_$added -net_name sram_hold_net_$added
-    incr added
-  }
-  estimate_parasitics -global_routing
-}
-puts "SRAM input hold buffers: $added"
+source flow/common/sram_clocks.tcl
+buffer_sram_inputs sram_hold global_routing
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -63,3 +63,28 @@ proc attach_sram_clocks { detached { levels 0 } } {
     puts "[[$pin getInst] getName] clock joins [$net getName] beside [$best getName]"
   }
 }
+
+# The SRAMs have only a typical view, and their inputs lost up to 29 ps of
+# hold from the global-route stage to the routed bank (run 6). A margin that
+# large over every endpoint overflowed the bank's routing (run 8), so only an
+# SRAM input under 30 ps of hold gets a hold buffer ahead of it, twice over.
+proc buffer_sram_inputs { prefix parasitics } {
+  global hold_buffer
+  set sram_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] \
+    -filter "direction == input"]
+  set added 0
+  foreach round {1 2} {
+    foreach pin $sram_inputs {
+      set slack [get_property $pin slack_min]
+      if { [get_property $pin name] eq "clk" || $slack eq "" || $slack >= 30 } {
+        continue
+      }
+      set net [get_nets -of_objects $pin]
+      insert_buffer -buffer_cell $hold_buffer -net $net -load_pins $pin \
+        -buffer_name ${prefix}_$added -net_name ${prefix}_net_$added
+      incr added
+    }
+    estimate_parasitics -$parasitics
+  }
+  puts "SRAM input hold buffers: $added"
+}

@@ -16,6 +16,12 @@ foreach inst [$block getInsts] {
 }
 stitch_chains $flops {scan_in[0] scan_in[1]} {scan_out[0] scan_out[1]}
 
+# The slew and fanout limits of the global-route stage hold from here, so
+# that the scan enable's and the clock-gate enables' buffer trees exist at
+# the tree stage (run 20: those endpoints lost 90 and 104 ps of setup from
+# the tree stage to the route when the trees came at global route).
+set_max_transition 320 [current_design]
+set_max_fanout 32 [current_design]
 estimate_parasitics -placement
 buffer_ports
 repair_design
