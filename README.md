@@ -38,7 +38,7 @@ for hold, with 5% derates.
 | Read latency without conflict | at most 9 cycles | 9 | same |
 | Bench, coverage, mutants | pass, 90% lines and branches | 12 of 12 runs; lines 100%, branches 99.5%; mutants 29 of 30 | `signoff run --only bench,coverage,mutants`, run 20's RTL |
 | Bank sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | `signoff run signoff/tcb_bank.toml`, runs 10 and 19 (`--record`) and run 20 (`--release`) |
-| Bank setup and hold | met | setup +54.6 ps, hold +6.6 ps | run 10 |
+| Bank setup and hold | met | setup +70.1 ps, hold +5.5 ps | run 20 (bank of commit 1367f7d) |
 | Bank IR drop (0.7% share) | at most 0.7% | 0.39% | run 10 |
 | Top sign-off, both modes | SIGNOFF PASS | SIGNOFF FAIL (run 19); not run on run 20's top | run 19 |
 | Planned size, top / bank | at most 1.5 x 126,000 / 17,000 | 70,328 / 8,332 cells, pass | `signoff run --only size`, run 20 |
@@ -52,7 +52,7 @@ for hold, with 5% derates.
 | SLVT share | at most 28% | top 11.39%, hierarchy 10.23% | run 19 |
 | Channels between banks and to the die edge | at most 12 um | 6.0 um | `make check-floorplan-tcb`, run 20 |
 | R and C estimates against extraction | within 5% | bank within 3.6%; top C off by 10% to 21% on M4 to M7 | run 10; run 19 |
-| Setup endpoints within 30 ps of tree-stage slack | at least 95% | bank 67.1%, top 61.8% | run 10; run 19 |
+| Setup endpoints within 30 ps of tree-stage slack | at least 95% | bank 79.88% (hold 98.99%), top 61.8% | run 20; run 19 |
 | Scan shift, four-state | every chain; none unknown | pass | runs 13 and 19 |
 
 ## What is closed and what is open
