@@ -159,6 +159,12 @@ fell to -14.1 ps (deviation 20.6 ps) and 79.88% of the setup endpoints and
 enables still moved by -37.9 ps on average, all with more than 8 ns of
 slack, which the 95% target still counts.
 
+The change entered the flow at commit 1367f7d. The bank built with it signs
+off (``SIGNOFF PASS tcb_bank: 27 passed``, setup +70.1 ps, hold +5.5 ps);
+its ``--release`` run has not been made. The top of this run was built on
+the bank as it was before the change, and a rebuild from the commit that
+carries it starts the top again from its tree stage.
+
 Open
 ----
 
