@@ -165,9 +165,47 @@ its ``--release`` run has not been made. The top of this run was built on
 the bank as it was before the change, and a rebuild from the commit that
 carries it starts the top again from its tree stage.
 
+ECO route and final stage
+-------------------------
+
+The ECO route, which routes the whole top again after the ECO stage's
+edits, also ran to no violations (31,646 after iteration 0, then 4,689,
+3,173, 160, 6 and 0). The final stage's own report, on its extraction at
+the slow corner and the flow's constraints, reads setup -115.3 ps (TNS
+-0.95 ns, worst at ``u_control.u_wave.errors[1]``, then the allocator's
+chunk release from the west table) and hold +16.8 ps. The reroute lost the
+ECO stage's +2.2 ps: the paths from the west table's read to the allocator
+cross the wave counters' region, about 130 um, and their wires changed.
+
+Clock on the extracted hierarchy
+--------------------------------
+
+``scripts/clock_tree_check.py`` on both levels' final netlists and
+parasitics (the check behind ``make clock-tree``):
+
+.. code-block:: text
+
+   insertion: 747.3 ps at u_bank2/g_subbank[3].u_sram.u_ram/clk, mean 705.1 (limit 595) FAIL
+   skew over every sink: 96.2 ps (limit 100), 651.1 at u_pc.sram_we$_DFFE_PP_/CLK to 747.3 at u_bank2/g_subbank[3].u_sram.u_ram/clk PASS
+   u_bank2 clock pin: 537.7 ps at u_bank2/delaybuf_19_core_clk/A (limit 340) FAIL
+   u_bank2 inside: 209.6 ps after the pin (limit 200) FAIL
+
+Skew over all 25,142 sinks is 96.2 ps, against 192.2 ps in run 19. The
+trunk itself is fast: on the top's extraction its SLVT repeaters on the
+double-width M6 and M7 rule take 27 to 30 ps for each 90 um, and its end
+is reached at 266.7 ps, where run 13's LVT trunk off those layers needed
+about 480 ps. The banks' pins are late because the balancing step put eight
+BUFx4 stages (185 ps) ahead of the banks' branch, to meet the top's own
+registers, which the tree below the single tap takes to 651 to 739 ps. The
+tree-stage estimate put those registers at 862.5 ps, about 140 ps above
+their extracted arrival, so the estimate that the balancing used was also
+too pessimistic. Without the delay stages the banks' pins would be at
+about 340 ps. The cause of the miss is therefore the depth of the top's own
+tree below one tap, and the next step is one tap a region, as in the
+reading above, with the balancing taken from an extracted trunk.
+
 Open
 ----
 
-The ECO route, the final stage, the top's sign-off run and the clock's
-measurement on extracted parasitics had not ended when this record was
-written.
+The top's sign-off run, the R and C check and the slack correlation on the
+routed top had not ended when this record was written.
