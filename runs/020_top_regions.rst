@@ -193,8 +193,7 @@ parasitics (the check behind ``make clock-tree``):
 Skew over all 25,142 sinks is 96.2 ps, against 192.2 ps in run 19. The
 trunk itself is fast: on the top's extraction its SLVT repeaters on the
 double-width M6 and M7 rule take 27 to 30 ps for each 90 um, and its end
-is reached at 266.7 ps, where run 13's LVT trunk off those layers needed
-about 480 ps. The banks' pins are late because the balancing step put eight
+is reached at 266.7 ps. The banks' pins are late because the balancing step put eight
 BUFx4 stages (185 ps) ahead of the banks' branch, to meet the top's own
 registers, which the tree below the single tap takes to 651 to 739 ps. The
 tree-stage estimate put those registers at 862.5 ps, about 140 ps above

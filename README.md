@@ -40,15 +40,16 @@ for hold, with 5% derates.
 | Bank sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | `signoff run signoff/tcb_bank.toml`, runs 10 and 19 (`--record`) and run 20 (`--release`) |
 | Bank setup and hold | met | setup +70.1 ps, hold +5.5 ps | run 20 (bank of commit 1367f7d) |
 | Bank IR drop (0.7% share) | at most 0.7% | 0.39% | run 10 |
-| Top sign-off, both modes | SIGNOFF PASS | SIGNOFF FAIL (run 19); not run on run 20's top | run 19 |
+| Top sign-off, both modes | SIGNOFF PASS | SIGNOFF FAIL (run 19); run 20's sign-off run had not ended at this commit | run 19 |
+| Top setup and hold after route (flow's report) | met | setup -115.3 ps (TNS -0.95 ns), hold +16.8 ps | final stage, run 20 |
 | Planned size, top / bank | at most 1.5 x 126,000 / 17,000 | 70,328 / 8,332 cells, pass | `signoff run --only size`, run 20 |
 | Die area (goal) | at most 280,000 um2 | 278,467 um2 (746.28 x 373.14 um) | floorplan |
 | Top global route | no overflow | 0 overflow, setup +2.1 ps, hold +7.3 ps on the flow's constraints | run 20 |
 | Top detailed route | no violations | run 20: 0 after the router's eight iterations (51.5 minutes), 0 antenna violations; run 19: 7,358 | run 20 |
 | Top static IR drop (1.8% share) | at most 1.8% | 1.49% VDD, 1.67% VSS (run 19's floorplan) | run 19 |
-| `core_clk` insertion, every register | at most 595 ps | run 19: 841.8 ps, extracted; run 20: 862.5 ps mean on placement parasitics | `make clock-tree`, run 19; tree stage, run 20 |
-| `core_clk` skew | at most 100 ps | run 19: 192.2 ps | run 19 |
-| Bank clock pin to latest sink (plan) | at most 200 ps | 220.6 ps (LVT tree); 239.0 ps with SLVT buffers | run 20 |
+| `core_clk` insertion, every register | at most 595 ps | 747.3 ps max, 705.1 ps mean (run 19: 841.8 ps) | `make clock-tree` check on the extracted hierarchy, run 20 |
+| `core_clk` skew | at most 100 ps | 96.2 ps, met (run 19: 192.2 ps) | same, run 20 |
+| Clock to each bank pin / inside the bank (plan) | 340 ps / 200 ps | 523.5 to 537.7 ps (185 ps of it balancing stages) / 209.6 to 218.0 ps; an SLVT bank tree gave 239.0 ps | same, run 20 |
 | SLVT share | at most 28% | top 11.39%, hierarchy 10.23% | run 19 |
 | Channels between banks and to the die edge | at most 12 um | 6.0 um | `make check-floorplan-tcb`, run 20 |
 | R and C estimates against extraction | within 5% | bank within 3.6%; top C off by 10% to 21% on M4 to M7 | run 10; run 19 |
