@@ -62,15 +62,19 @@ Closed: the specification and interface specification (with the wave and
 allocation port registers), the design review table with R1 to R21, the RTL,
 reference model and testbench at full size, the technology set-up, the bank
 from RTL to GDS and its views with `SIGNOFF PASS`, the top's floorplan in unit
-regions with its check, the top through global route with no overflow and
-setup met, `make views` for the hand-off views, and the integration and flow
-notes.
+regions with its check, the top routed with no router violation and no
+antenna violation (run 20, first route and ECO route), the clock skew over
+the whole hierarchy (96.2 ps), `make views` for the hand-off views, and the
+integration and flow notes.
 
-Open, each with its figure in `signoff/pending`: the top's detailed route and
-everything that follows it (DRC, LVS, slack, electrical and clock-pin slew at
-sign-off); the clock's insertion, skew and the two plan budgets (the trunk and
-the bank's tree); the R and C fit on the top and the slack correlation at both
-levels; the top's sign-off and release 1.0. One mutant survives, a bank SRAM's
+Open, each with its figure in `signoff/pending`: the top's sign-off on the
+routed top (DRC, LVS, slack, electrical and clock-pin slew), with setup at
+-115.3 ps after the ECO route; the clock's insertion (747.3 ps) and the two
+plan budgets, whose cause is the depth of the top's own tree below one tap;
+the R and C fit on the top and the slack correlation at both levels (bank
+79.88%); release 1.0. Run 20's top was built on the bank of the flow before
+commit 1367f7d, so `make` from this commit rebuilds the top from its tree
+stage. One mutant survives, a bank SRAM's
 enable stuck at 1 in idle cycles, since a check on the macros' enables would
 need a bench that reaches inside the design.
 
