@@ -203,8 +203,71 @@ about 340 ps. The cause of the miss is therefore the depth of the top's own
 tree below one tap, and the next step is one tap a region, as in the
 reading above, with the balancing taken from an extracted trunk.
 
+R and C on the routed top
+-------------------------
+
+``scripts/check_rc.py`` on the routed top (the check behind ``make
+check-rc-tcb``) finds R within 1.5% on every layer, and C off in a pattern
+that follows the direction of each layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Wire at the top (um)
+     - C estimate (fF/um)
+     - C extracted (fF/um)
+     - of it to ground
+     - Estimate against extraction
+   * - M2
+     - 589,440
+     - 0.1734
+     - 0.1874
+     - 0.0907
+     - -7.44%
+   * - M3
+     - 642,160
+     - 0.1664
+     - 0.1650
+     - 0.0692
+     - +0.83%
+   * - M4
+     - 402,802
+     - 0.1683
+     - 0.1936
+     - 0.0713
+     - -13.05%
+   * - M5
+     - 91,242
+     - 0.1776
+     - 0.1576
+     - 0.0814
+     - +12.70%
+   * - M6
+     - 148,885
+     - 0.1655
+     - 0.1848
+     - 0.0840
+     - -10.45%
+   * - M7
+     - 14,591
+     - 0.1848
+     - 0.1400
+     - 0.1087
+     - +31.99%
+
+The estimates were fitted on the routed bank, whose wires run densely on M2
+to M6. At the top the horizontal layers M2, M4 and M6 carry the long runs
+of the spine and the south band beside many neighbours, so their coupling,
+the part of C that is not to ground, is larger than in the bank, and the
+sparse vertical layers M5 and M7 have little coupling. A single C per
+micron on each layer cannot follow that: a fit that splits the difference
+between the two levels would still be 5.5% to 7% off on M4, M5 and M6 at
+each of them. M7 is not used in the bank, so its C can be fitted on the
+top alone. No refit was made in this run.
+
 Open
 ----
 
-The top's sign-off run, the R and C check and the slack correlation on the
-routed top had not ended when this record was written.
+The top's sign-off run and the slack correlation on the routed top had not
+ended when this record was written.

@@ -52,7 +52,7 @@ for hold, with 5% derates.
 | Clock to each bank pin / inside the bank (plan) | 340 ps / 200 ps | 523.5 to 537.7 ps (185 ps of it balancing stages) / 209.6 to 218.0 ps; an SLVT bank tree gave 239.0 ps | same, run 20 |
 | SLVT share | at most 28% | top 11.39%, hierarchy 10.23% | run 19 |
 | Channels between banks and to the die edge | at most 12 um | 6.0 um | `make check-floorplan-tcb`, run 20 |
-| R and C estimates against extraction | within 5% | bank within 3.6%; top C off by 10% to 21% on M4 to M7 | run 10; run 19 |
+| R and C estimates against extraction | within 5% | bank within 3.6%; top R within 1.5%, C -13.05% on M4 to +31.99% on M7 | run 10; run 20 |
 | Setup endpoints within 30 ps of tree-stage slack | at least 95% | bank 79.88% (hold 98.99%), top 61.8% | run 20; run 19 |
 | Scan shift, four-state | every chain; none unknown | pass | runs 13 and 19 |
 
