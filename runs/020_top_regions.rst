@@ -266,8 +266,21 @@ between the two levels would still be 5.5% to 7% off on M4, M5 and M6 at
 each of them. M7 is not used in the bank, so its C can be fitted on the
 top alone. No refit was made in this run.
 
+Slack from the tree stage to the routed top
+-------------------------------------------
+
+``scripts/check_slack_correlation.py`` on the top's tree-stage and final
+databases: 56.19% of 57,858 setup endpoints and 64.07% of the hold
+endpoints stay within 30 ps of their tree-stage slack; the mean move is
+-65.4 ps (deviation 119.3 ps). Of the 48 setup failures after route, 28 had
+30 ps at the tree stage, all in the allocator's chunk release and the wave
+counters' error and count registers. By pin, 17,507 of the setup endpoints
+outside the window are scan enables and 6,821 data inputs. The scan
+enable's buffer tree is built at global route at the top too, since the top's
+placement sets no slew or fanout limit; the bank's change (limits at
+placement) has not been made at the top.
+
 Open
 ----
 
-The top's sign-off run and the slack correlation on the routed top had not
-ended when this record was written.
+The top's sign-off run had not ended when this record was written.

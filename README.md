@@ -53,7 +53,7 @@ for hold, with 5% derates.
 | SLVT share | at most 28% | top 11.39%, hierarchy 10.23% | run 19 |
 | Channels between banks and to the die edge | at most 12 um | 6.0 um | `make check-floorplan-tcb`, run 20 |
 | R and C estimates against extraction | within 5% | bank within 3.6%; top R within 1.5%, C -13.05% on M4 to +31.99% on M7 | run 10; run 20 |
-| Setup endpoints within 30 ps of tree-stage slack | at least 95% | bank 79.88% (hold 98.99%), top 61.8% | run 20; run 19 |
+| Setup endpoints within 30 ps of tree-stage slack | at least 95% | bank 79.88% (hold 98.99%), top 56.19% (hold 64.07%) | run 20 |
 | Scan shift, four-state | every chain; none unknown | pass | runs 13 and 19 |
 
 ## What is closed and what is open
