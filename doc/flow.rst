@@ -373,23 +373,37 @@ design's cell count, because the scan paths between neighbouring flops and
 the input ports need about one buffer an endpoint.
 
 The bank's tree is the tool's own. The top's starts with a trunk that the
-script builds. ``core_clk`` enters at the southwest corner, runs north through
-the far west, east below the descriptor SRAM to the west zone and along the
-spine to the channel between the bank columns, with a BUFx12f repeater every
-90 um. At the channel one buffer a bank drives each bank's clock pin from
-halfway. The top's own registers, clock gates and SRAMs hang on a branch that
-leaves the trunk 300 um before its end, and the tool builds their tree below
-it. The bank's registers sit the bank's own mean insertion (written by the
-bank's slow view session) behind its clock pin, so the stage compares the two
-means and adds BUFx4 stages ahead of the earlier branch until they agree
-within half a stage.
+script builds. ``core_clk`` enters at the southwest corner, runs north to the
+spine's height and east along the spine to the channel between the bank
+columns, with an SLVT BUFx12f repeater every 90 um on a rule of twice the
+width and spacing on M6 and M7. At the channel one buffer a bank drives each
+bank's clock pin from halfway. The top's own sinks are grouped by tiles of
+90 um: each tile with sinks gets a tap at their centroid, fed from the
+nearest trunk repeater through a BUFx12f beside that repeater (so that the
+trunk sees one input pin a tile, not the feed's wire) and further BUFx12f
+every 90 um on the trunk's rule, and the tool builds one tree a tap. With a
+single tap for the whole west part the tool's tree took ten buffer levels of
+about 33 ps across it (run 20), and the top's registers reached 651 to 739
+ps.
 
-Before that, ``clock_balance.tcl`` balances the tree below the tap. Walking
-down from the tap, a branch whose latest sink is more than 25 ps before the
-target gets a chain of BUFx4 buffers at its input, a stage counted at 30 ps,
-in four rounds. The target is the 98th percentile of the sinks' arrivals
-before balancing. It delays branches, not single sinks, so a sink on the root
-net itself keeps its arrival.
+The tree stage estimates clock wires at 6 ohm/um and 0.19 fF/um, the trunk's
+double-width M6 and M7, in place of the platform's M5 figure. On the routed
+top of run 20, M5's figure put the top's register clock pins 117.5 ps late
+on average against extraction and the trunk's end about 100 ps late, which
+made the balancing below add 185 ps ahead of the banks; the figure used
+gives 17.7 ps on average with a deviation of 13.9 ps.
+
+The bank's registers sit the bank's own mean insertion (written by the
+bank's slow view session) behind its clock pin. ``clock_balance.tcl`` first
+balances each tap's tree: walking down from the tap, a branch whose latest
+sink is more than 25 ps before the tap's target gets a chain of BUFx4
+buffers at its input, a stage counted at 30 ps, in four rounds, with the
+target the 98th percentile of that tap's sinks before balancing. It delays
+branches, not single sinks, so a sink on the root net itself keeps its
+arrival. Then every branch (each tap, and the banks) whose mean arrival is
+below the latest branch's gets BUFx4 stages ahead of its tap, as many as its
+gap needs, in up to three rounds, a stage first counted at 30 ps and then at
+what the branch's stages gave.
 
 Before the top's tree is built, each clock gate of more than 64 registers is
 cloned, one clone for each 64 registers, each clone taking a strip of the
@@ -416,10 +430,11 @@ the top only half of M2's tracks and 60% of M3's cost time and slack and
 slowed the router (run 16), and was taken back. The stage sets the sign-off's slew limit of
 320 ps and a fanout limit of 32, repairs design rules and timing on the
 global-route parasitics, gives each SRAM input still under 30 ps of hold a
-hold buffer, and routes again what moved. In the bank the same limits are
-already set at placement, and the tree stage places the SRAM inputs' hold
-buffers, so that the tree stage's slack counts the buffer trees and hold
-buffers that routing would otherwise add later (run 20).
+hold buffer, and routes again what moved. At both levels the same limits are
+already set at placement (the top's from run 21), and the bank's tree stage
+places the SRAM inputs' hold buffers, so that the tree stage's slack counts
+the buffer trees and hold buffers that routing would otherwise add later
+(run 20).
 
 In the bank, detailed routing runs to no violations. The top is routed
 twice. The first route only gives the ECO stage wires to extract, so the

@@ -1,4 +1,4 @@
-# Balancing of the top's tree below the logic tap.
+# Balancing of the top's trees below its clock taps.
 #
 # With its own trunk, the tree builder does not balance branches behind
 # clock gates against the ungated ones (run 11: the hull path's gated
@@ -130,23 +130,30 @@ proc balance_spread { arrivals } {
     [lindex $values [expr {int(0.98 * ($n - 1))}]] [lindex $values end]
 }
 
-# Balances the tree below 'root' (a net); arrivals are read from the timer
-# with the parasitics estimated again after each round.
-proc balance_tree { root master rounds threshold step } {
+# Balances the trees below 'roots' (nets), each to its own target; arrivals
+# are read from the timer with the parasitics estimated again after each
+# round, once for all the trees.
+proc balance_tree { roots master rounds threshold step } {
   set ::balance_count [expr {[info exists ::balance_count] ? $::balance_count : 0}]
+  set targets [dict create]
   for {set round 0} {$round < $rounds} {incr round} {
     set all [balance_arrivals]
-    # only the sinks below the root
-    set arrivals [dict create]
-    balance_collect $root $all arrivals
-    lassign [balance_spread $arrivals] early median high late
-    puts [format "clock balance round %d: %d sinks, earliest %.1f, median %.1f, 98th percentile %.1f, latest %.1f ps" \
-      $round [dict size $arrivals] $early $median $high $late]
-    if {$round == 0} {
-      set target $high
-      puts [format "clock balance target %.1f ps" $target]
+    set added 0
+    foreach root $roots {
+      # only the sinks below the root
+      set arrivals [dict create]
+      balance_collect $root $all arrivals
+      if {[dict size $arrivals] == 0} {
+        continue
+      }
+      lassign [balance_spread $arrivals] early median high late
+      puts [format "clock balance round %d below %s: %d sinks, earliest %.1f, median %.1f, 98th percentile %.1f, latest %.1f ps" \
+        $round [$root getName] [dict size $arrivals] $early $median $high $late]
+      if {$round == 0} {
+        dict set targets $root $high
+      }
+      incr added [balance_walk $root $arrivals [dict get $targets $root] $threshold $step $master]
     }
-    set added [balance_walk $root $arrivals $target $threshold $step $master]
     puts "clock balance round $round: $added buffers"
     if {$added == 0} {
       break
@@ -155,11 +162,16 @@ proc balance_tree { root master rounds threshold step } {
     estimate_parasitics -placement
   }
   set all [balance_arrivals]
-  set arrivals [dict create]
-  balance_collect $root $all arrivals
-  lassign [balance_spread $arrivals] early median high late
-  puts [format "clock balance done: %d sinks, earliest %.1f, median %.1f, 98th percentile %.1f, latest %.1f ps" \
-    [dict size $arrivals] $early $median $high $late]
+  foreach root $roots {
+    set arrivals [dict create]
+    balance_collect $root $all arrivals
+    if {[dict size $arrivals] == 0} {
+      continue
+    }
+    lassign [balance_spread $arrivals] early median high late
+    puts [format "clock balance done below %s: %d sinks, earliest %.1f, median %.1f, 98th percentile %.1f, latest %.1f ps" \
+      [$root getName] [dict size $arrivals] $early $median $high $late]
+  }
 }
 
 proc balance_collect { net all varname } {

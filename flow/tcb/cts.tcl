@@ -3,6 +3,13 @@ source flow/common/checks.tcl
 source flow/tcb/clock_balance.tcl
 open_stage
 
+# Clock wires at the tree stage: the trunk and the upper tree route on M6
+# and M7, the trunk on a double-width rule. On the routed top of run 20,
+# the platform's M5 figure put the top's register clock pins 117.5 ps late
+# on average (sd 12.7 ps) against extraction, M6's 40.2 ps (sd 11.4 ps), and
+# 6 ohm/um with 0.19 fF/um 17.7 ps (sd 13.9 ps), the trunk's end 26 ps late.
+set_wire_rc -clock -resistance 0.006 -capacitance 0.19
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -84,19 +91,66 @@ foreach point $points {
   incr index
 }
 
-# The banks' registers sit about 200 ps behind their clock pins, so the top's
-# own tree is tapped off the trunk 300 um before its end, where the west
-# zone begins.
-set tap_back 300
-set tap_at [expr {$travelled - $tap_back}]
-set tap [lindex $trunk_nets 0]
-foreach entry $trunk_nets {
-  if { abs([lindex $entry 0] - $tap_at) < abs([lindex $tap 0] - $tap_at) } {
-    set tap $entry
+# Each tile of tap_pitch um with core_clk sinks gets a tap at their centroid,
+# fed from the nearest trunk repeater by a chain of trunk cells every 90 um,
+# and the tree builder builds one tree a tap. A single tap for the whole west
+# part gave a tree of 17,908 sinks whose upper levels took ten buffers of
+# about 33 ps each across the west part (run 20, extracted: 226 ps at the
+# tap, 556 ps at the tree's fourth level); one tap a region still left the
+# spine's 332 um and the wave counters' 137 um to the tree builder.
+set tap_pitch 90.0
+set tile_sinks [dict create]
+foreach sink $sinks {
+  set inst [$sink getInst]
+  if { [[$inst getMaster] getName] == "tcb_bank" } {
+    continue
+  }
+  lassign [centre $inst] x y
+  set key [list [expr {int([ord::dbu_to_microns $x] / $tap_pitch)}] [expr {int([ord::dbu_to_microns $y] / $tap_pitch)}]]
+  dict lappend tile_sinks $key $sink
+}
+
+set tap_nets [dict create]
+dict for {key members} $tile_sinks {
+  set xs 0.0
+  set ys 0.0
+  foreach sink $members {
+    lassign [centre [$sink getInst]] x y
+    set xs [expr {$xs + [ord::dbu_to_microns $x]}]
+    set ys [expr {$ys + [ord::dbu_to_microns $y]}]
+  }
+  set cx [expr {$xs / [llength $members]}]
+  set cy [expr {$ys / [llength $members]}]
+  set feed [lindex $trunk_nets 0]
+  foreach entry $trunk_nets {
+    lassign $entry d ex ey
+    lassign $feed fd fx fy
+    if { abs($ex - $cx) + abs($ey - $cy) < abs($fx - $cx) + abs($fy - $cy) } {
+      set feed $entry
+    }
+  }
+  lassign $feed fd fx fy feed_net
+  set length [expr {abs($cx - $fx) + abs($cy - $fy)}]
+  set name [join $key _]
+  # The first stage stands beside the trunk's repeater, so that the trunk
+  # sees one input pin for each tile and not the feed's wire (with the feeds'
+  # wires on the trunk's repeaters, the banks' pins came 105 ps later at the
+  # tree stage than with one tap).
+  set feed_net [add_buffer clock_feed_${name}_0 $trunk_cell [expr {$fx + 2}] $fy $feed_net]
+  set stages [expr {int($length / 90.0)}]
+  for { set stage 1 } { $stage <= $stages } { incr stage } {
+    set share [expr {90.0 * $stage / $length}]
+    set sx [expr {$fx + ($cx - $fx) * $share}]
+    set sy [expr {$fy + ($cy - $fy) * $share}]
+    set feed_net [add_buffer clock_feed_${name}_$stage $trunk_cell $sx $sy $feed_net]
+  }
+  set tap_net [add_buffer clock_tap_$name $trunk_cell $cx $cy $feed_net]
+  dict set tap_nets $name $tap_net
+  foreach sink $members {
+    $sink connect $tap_net
   }
 }
-lassign $tap distance tap_x tap_y tap_net
-set logic_net [add_buffer clock_logic $trunk_cell [expr {$tap_x + 2}] $tap_y $tap_net]
+puts "clock taps: [dict size $tap_nets] tiles of $tap_pitch um"
 
 # At the channel the trunk feeds one buffer a bank, halfway to its clock pin.
 set bank_root [add_buffer clock_banks $trunk_cell $channel_x $spine_y $net]
@@ -110,14 +164,13 @@ foreach sink $sinks {
     set bank_net [add_buffer clock_[$inst getName] $trunk_cell \
       [expr {($channel_x + $px) / 2}] [expr {($spine_y + $py) / 2}] $bank_root]
     $sink connect $bank_net
-  } else {
-    $sink connect $logic_net
   }
 }
 
 create_ndr -name clock_trunk -width {M6 0.064 M7 0.064} -spacing {M6 0.064 M7 0.064}
 foreach net [$block getNets] {
   if { [string match clock_trunk_* [$net getName]] || [string match clock_u_bank* [$net getName]]
+       || [string match clock_feed_* [$net getName]]
        || [$net getName] eq "clock_banks" || [$net getName] eq [$clock_net getName] } {
     assign_ndr -ndr clock_trunk -net [$net getName]
   }
@@ -178,7 +231,10 @@ puts "clock gate clones: $clones"
 
 # The tree is built for the logic branch, every net behind a clock gate and
 # the register clock. Unlisted nets would get no tree.
-set tree_nets [list [$logic_net getName] [[[$block findBTerm reg_clk] getNet] getName]]
+set tree_nets [list [[[$block findBTerm reg_clk] getNet] getName]]
+dict for {tile net} $tap_nets {
+  lappend tree_nets [$net getName]
+}
 foreach inst [$block getInsts] {
   if { [string match ICG* [[$inst getMaster] getName]] } {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
@@ -211,13 +267,13 @@ set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
 
-# Below the logic tap, late-enough branches are left alone and early ones
-# get buffer chains at their inputs (flow/tcb/clock_balance.tcl): four
-# rounds, branches more than 25 ps early, a stage counted at 30 ps.
-balance_tree $logic_net BUFx4_ASAP7_75t_L 4 25 30
+# Below each tap, late-enough branches are left alone and early ones get
+# buffer chains at their inputs (flow/tcb/clock_balance.tcl): four rounds,
+# branches more than 25 ps early, a stage counted at 30 ps.
+balance_tree [dict values $tap_nets] BUFx4_ASAP7_75t_L 4 25 30
 
-# Balance the branches. A bank's registers see its pin's arrival plus the
-# bank's own mean insertion, which its final run wrote beside its views.
+# A bank's registers see its pin's arrival plus the bank's own mean
+# insertion, which its final run wrote beside its views.
 proc mean_arrival { pins } {
   set total 0.0
   foreach pin $pins {
@@ -225,52 +281,95 @@ proc mean_arrival { pins } {
   }
   return [expr {$total / [llength $pins]}]
 }
-set top_pins {}
-foreach pin [sta::all_registers -clock_pins] {
-  if { [get_property [get_cells -of_objects $pin] ref_name] ne "tcb_bank" } {
-    lappend top_pins $pin
-  }
-}
 set bank_clock_pins [get_pins u_bank*/core_clk]
 set source [open $::env(BANK_INSERTION)]
 set bank_inside [string trim [read $source]]
 close $source
-set top_mean [mean_arrival $top_pins]
-set bank_mean [expr {[mean_arrival $bank_clock_pins] + $bank_inside}]
-puts [format "mean insertion: top registers %.1f ps, bank registers %.1f ps" $top_mean $bank_mean]
 
-# The early branch gets BUFx4 stages one at a time until the means agree
-# within half a stage.
-set branch [expr {$bank_mean > $top_mean ? "clock_logic" : "clock_banks"}]
-set driver [$block findInst $branch]
-lassign [centre $driver] x y
-set x [ord::dbu_to_microns $x]
-set y [ord::dbu_to_microns $y]
-set stages 0
-set gap [expr {abs($bank_mean - $top_mean)}]
-set step 0.0
-while { $gap > 10 && $stages < 20 } {
-  set input [[$driver findITerm A] getNet]
-  set delayed [add_buffer ${branch}_delay_$stages BUFx4_ASAP7_75t_L [expr {$x - 0.6 * ($stages + 1)}] $y $input]
-  [$driver findITerm A] connect $delayed
-  incr stages
-  estimate_parasitics -placement
-  set top_mean [mean_arrival $top_pins]
-  set bank_mean [expr {[mean_arrival $bank_clock_pins] + $bank_inside}]
-  set new_gap [expr {$branch == "clock_logic" ? $bank_mean - $top_mean : $top_mean - $bank_mean}]
-  set step [expr {$gap - $new_gap}]
-  set gap $new_gap
-  if { $gap < $step / 2 } {
+proc branch_mean { branch all } {
+  global tap_nets bank_clock_pins bank_inside
+  if { $branch eq "banks" } {
+    return [expr {[mean_arrival $bank_clock_pins] + $bank_inside}]
+  }
+  set arrivals [dict create]
+  balance_collect [dict get $tap_nets $branch] $all arrivals
+  set values [dict values $arrivals]
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Every branch earlier than the latest one gets BUFx4 stages ahead of its
+# tap, as many as its gap needs at a stage's delay, all branches at once,
+# in up to three rounds with the parasitics estimated again between them. A
+# stage is first counted at 30 ps, then at what the branch's last stages
+# gave.
+set branches [concat [dict keys $tap_nets] banks]
+proc branch_driver { branch } {
+  return [[ord::get_db_block] findInst [expr {$branch eq "banks" ? "clock_banks" : "clock_tap_$branch"}]]
+}
+proc branch_means { branches } {
+  set means [dict create]
+  set all [balance_arrivals]
+  foreach branch $branches {
+    dict set means $branch [branch_mean $branch $all]
+  }
+  return $means
+}
+set means [branch_means $branches]
+dict for {branch mean} $means {
+  puts [format "mean insertion of %s: %.1f ps" $branch $mean]
+}
+set target [tcl::mathfunc::max {*}[dict values $means]]
+puts [format "branch target %.1f ps" $target]
+set steps [dict create]
+set added [dict create]
+set pending [dict create]
+foreach branch $branches {
+  dict set steps $branch 30.0
+  dict set added $branch 0
+}
+for { set round 0 } { $round < 3 } { incr round } {
+  set inserted 0
+  foreach branch $branches {
+    set gap [expr {$target - [dict get $means $branch]}]
+    set stages [expr {int(floor(($gap + [dict get $steps $branch] / 2) / [dict get $steps $branch]))}]
+    if { $gap <= 10 || $stages < 1 } {
+      continue
+    }
+    set driver [branch_driver $branch]
+    lassign [centre $driver] x y
+    set x [ord::dbu_to_microns $x]
+    set y [ord::dbu_to_microns $y]
+    for { set stage 0 } { $stage < $stages } { incr stage } {
+      set count [dict get $added $branch]
+      set input [[$driver findITerm A] getNet]
+      set delayed [add_buffer [$driver getName]_delay_$count BUFx4_ASAP7_75t_L [expr {$x - 0.6 * ($count + 1)}] $y $input]
+      [$driver findITerm A] connect $delayed
+      dict incr added $branch
+      incr inserted
+    }
+    dict set pending $branch [list $gap $stages]
+  }
+  puts "branch balance round $round: $inserted stages"
+  if { $inserted == 0 } {
     break
   }
+  estimate_parasitics -placement
+  set new_means [branch_means $branches]
+  dict for {branch entry} $pending {
+    lassign $entry gap stages
+    set moved [expr {[dict get $new_means $branch] - [dict get $means $branch]}]
+    if { $moved > 5 } {
+      dict set steps $branch [expr {$moved / $stages}]
+    }
+  }
+  set pending [dict create]
+  set means $new_means
 }
-puts "$stages delay stages ahead of $branch"
+dict for {branch mean} $means {
+  puts [format "%d delay stages ahead of %s, %.1f ps short of %.1f ps" [dict get $added $branch] $branch [expr {$target - $mean}] $target]
+}
 detailed_placement
 estimate_parasitics -placement
-set top_mean [mean_arrival $top_pins]
-set bank_mean [expr {[mean_arrival $bank_clock_pins] + $bank_inside}]
-puts [format "after balance: top registers %.1f ps, bank registers %.1f ps" $top_mean $bank_mean]
-
 # Setup is repaired to the tree stage's margin, which keeps what routing may
 # take; hold to its own margin at every loaded corner.
 repair_timing -setup -setup_margin $setup_margin(cts) -verbose

@@ -59,6 +59,13 @@ foreach inst [$block getInsts] {
 stitch_by_branch [dict get $domains core_clk] {scan_in[0] scan_in[1] scan_in[2]} {scan_out[0] scan_out[1] scan_out[2]}
 stitch_by_branch [dict get $domains reg_clk] {scan_in[3]} {scan_out[3]}
 
+# The slew and fanout limits of the global-route stage hold from here, as in
+# the bank, so that the scan enables' and the clock-gate enables' buffer
+# trees exist at the tree stage (run 20: 17,507 scan-enable endpoints moved
+# by more than 30 ps from the tree stage to the route, their trees having
+# come at global route).
+set_max_transition 320 [current_design]
+set_max_fanout 32 [current_design]
 estimate_parasitics -placement
 buffer_ports
 repair_design
