@@ -482,16 +482,17 @@ Clock
 -----
 
 ``core_clk`` enters at the southwest corner. A buffered trunk runs north to
-the spine's height, east through the middle of the west part, which holds no
-region, and along the spine to the channel between the bank columns, where
-one buffer a bank drives each bank's clock pin from halfway. The banks' clock
-pins sit at the middle of each pin edge. The top's own registers, clock gates
-and SRAMs hang on a branch that leaves the trunk 300 um before its end, and
-a delay chain ahead of the earlier branch brings the top's registers to the
-banks' mean arrival. Every register, including the banks' registers and the
-SRAM clock pins, must see an insertion delay of at most 595 ps and a skew of
-at most 100 ps. The budget is 340 ps from the clock port to each bank's clock
-pin and 200 ps inside the bank, 567 ps with the 5% late derate.
+the spine's height, east through the middle of the west part and along the
+spine to the channel between the bank columns, where one buffer a bank
+drives each bank's clock pin from halfway. The banks' clock pins sit at the
+middle of each pin edge. The top's own registers, clock gates and SRAMs are
+grouped by 90 um tiles, and each tile's sinks hang on a tap at their
+centroid, fed from the nearest trunk repeater. Delay chains ahead of the
+earlier taps bring every tile to the latest branch's mean arrival, the
+banks' registers included. Every register, including the banks' registers
+and the SRAM clock pins, must see an insertion delay of at most 595 ps and a
+skew of at most 100 ps. The budget is 340 ps from the clock port to each
+bank's clock pin and 200 ps inside the bank, 567 ps with the 5% late derate.
 
 .. list-table:: Clock budget
    :header-rows: 1
@@ -504,9 +505,10 @@ pin and 200 ps inside the bank, 567 ps with the 5% late derate.
      - 934 um, 683 um of it east-west
    * - Bank clock pin to latest sink
      - 200 ps
-     - the LVT tree took 221 ps in the routed bank (run 20), so the bank's
-       tree is built of SLVT buffers and its SRAMs join one buffer above
-       their neighbours' leaf
+     - the bank's tree is the tool's LVT tree with its SRAMs on their
+       neighbours' leaf, 210 to 218 ps across the routed hierarchy (run 20);
+       an SLVT tree (run 20) and SRAMs joined one buffer higher (run 21) did
+       not bring it under 200 ps
    * - Latest sink with the late derate
      - 567 ps
      - (340 + 200) x 1.05, under 595 ps
