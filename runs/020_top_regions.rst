@@ -280,7 +280,39 @@ enable's buffer tree is built at global route at the top too, since the top's
 placement sets no slew or fanout limit; the bank's change (limits at
 placement) has not been made at the top.
 
+Sign-off checks on the routed top
+---------------------------------
+
+``signoff run signoff/tcb.toml --only`` with the placement, grid, LVS,
+electrical, parasitics, corners and slack checks, on the routed top of this
+run and its bank:
+
+- placement (4 items) and grid (7 items) pass, and corners and parasitics
+  pass.
+- LVS: no short and no open, every pin and port on its net. The sign-off
+  reports that nothing fails under the pending row ``tcb:lvs``; the row stays
+  until the next layout passes too.
+- Slack: hold is met in both modes at every corner (worst +6.0 ps at FF in
+  ``func``, +5.9 ps in ``shift``). Setup misses only in ``func`` at SS: -115.3
+  ps over 48 of 37,244 endpoints, 0.95 ns in all, from the wave counters'
+  retire registers into their error flags and from the west table into the
+  allocator's chunk release.
+- Electrical: 269 pins over the 320 ps slew limit at SS (204 at TT, 242 at
+  FF), worst 404.1 ps, all on the east tables' scan enables.
+
+The worst setup path launches at 750.9 ps and is captured at 645.8 ps on
+two leaves of the single tap's tree (after 55 ps of common-path pessimism is
+given back), and its data crosses a BUFx5 driving 36 fF over a long wire
+into an RVT NOR2x1 (171 ps). The ECO stage had repaired it on the first
+route's extraction, and the ECO route routed every net again.
+
+The routing check, the clock check, IR drop and DRC did not finish: they
+were stopped to free memory for run 21's route, so the routed top of this
+run has no DRC or IR figure.
+
 Open
 ----
 
-The top's sign-off run had not ended when this record was written.
+The clock's insertion, the bank's clock pins and its inside delay, setup at
+SS, the scan enables' slew and the correlation targets are open, each with
+its figure in the sign-off's pending list.
