@@ -62,7 +62,7 @@ Stages
    * - detailed route
      - ``5_2_route.odb``
      - ``flow/common/detail_route.tcl``
-     - ``flow/tcb/detail_route.tcl``, iteration 0 only
+     - ``flow/tcb/detail_route.tcl``
    * - net names
      - ``5_3_names.odb``
      -
@@ -79,6 +79,10 @@ Stages
      - ``5_6_eco_names.odb``
      -
      - ``flow/tcb/net_names.tcl``
+   * - Vt-swap ECO
+     - ``5_7_eco_vt.odb``
+     -
+     - ``flow/tcb/eco_vt.tcl``
    * - final
      - ``6_final.odb``
      - ``flow/common/final.tcl``
@@ -437,19 +441,33 @@ the buffer trees and hold buffers that routing would otherwise add later
 (run 20).
 
 In the bank, detailed routing runs to no violations. The top is routed
-twice. The first route only gives the ECO stage wires to extract, so the
-router stops after iteration 0, which lays every net. The ECO stage
-(run 14), on parasitics that it extracts itself at the slow and fast corners,
-puts a chain of clock buffers at the clock pins of the ``core_clk`` reset
-synchronizer until its flops reach the mean arrival of the top's registers,
-splits every clock net whose register clock pins see more than 65 ps of slew
-at SS into groups of at most 60 um, and repairs slew, setup and hold. New and
-resized cells are legalized with every other cell locked. The ECO route then
-removes every signal net's wires, since global routing skips a net that has
-them, and routes the whole top again, stopping after iteration 1 with its
-violations saved. Both net-name stages rename every net that shares an
-instance's name, since the scripted trunk and balancing buffers name their
-output nets after themselves and a Verilog netlist allows no such pair.
+twice, each time to the router's own end. The first route gives the ECO stage
+wires to extract. The ECO stage (run 14), on parasitics that it extracts
+itself at the slow and fast corners, puts a chain of clock buffers at the
+clock pins of the ``core_clk`` reset synchronizer until its flops reach the
+mean arrival of the top's registers, splits every clock net whose register
+clock pins see more than 65 ps of slew at SS into groups of at most 60 um,
+and repairs slew, setup and hold. New and resized cells are legalized with
+every other cell locked. The ECO route then removes every signal net's
+wires, since global routing skips a net that has them, and routes the whole
+top again. An incremental route in the ECO stage's session, with global
+routing started before the edits and ended after them, stood at 3.3 million
+violations 40% into its first iteration (run 21), so the whole top is routed
+again. Both net-name stages rename every net that shares an instance's
+name, since the scripted trunk and balancing buffers name their output nets
+after themselves and a Verilog netlist allows no such pair.
+
+A route of every net moves the slack of the paths that the ECO stage
+repaired: in run 20 setup went from +2.2 ps after the ECO stage to -115.3 ps
+after the ECO route. The Vt-swap ECO stage therefore extracts the routed top
+again and repairs setup to a margin of 10 ps by swapping cells between the
+Vt flavours only (``repair_timing -sequence vt_swap`` without pin swaps). A
+flavour has the same size, footprint and pin shapes, so no wire changes and
+the extraction stays true; the stage checks each change and takes back any
+that is not such a swap. Pin swaps are barred, since they would move a net
+onto another pin's shape. On run 20's routed top a first reading, with pin
+swaps still allowed, changed 121 cells (120 of them Vt swaps) and took setup
+from -115.3 to +10.0 ps, with hold at +2.8 ps.
 
 The final stage places filler, writes the database, DEF, netlists and
 constraints, then extracts the parasitics with the kit's rules and reports

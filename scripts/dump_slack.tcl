@@ -15,6 +15,12 @@ if { [info exists ::env(SLACK_SPEF)] } {
     error "the parasitics do not fit the database"
   }
 } else {
+  # A stage that estimated its clock wires on a figure of its own is read
+  # with that figure (the top's tree stage, flow/tcb/cts.tcl).
+  if { [info exists ::env(CLOCK_WIRE_RC)] } {
+    lassign $::env(CLOCK_WIRE_RC) resistance capacitance
+    set_wire_rc -clock -resistance $resistance -capacitance $capacitance
+  }
   estimate_parasitics -placement
 }
 

@@ -118,8 +118,9 @@ STAMP_top_names := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/tcb/net_names.tc
 STAMP_top_eco := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/tcb/eco.tcl $(ROOT)/flow/tcb/eco_edits.tcl
 STAMP_top_eco_route := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/tcb/eco_route.tcl
 STAMP_top_eco_names := $(STAMP_top_names)
+STAMP_top_eco_vt := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/tcb/eco_vt.tcl
 STAMP_top_final := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/common/final.tcl
-TOP_STAMPS := $(foreach stage,synth floorplan macros pins pdn scan place cts grt route names eco eco_route eco_names final,$(STAMPS)/top_$(stage).sha)
+TOP_STAMPS := $(foreach stage,synth floorplan macros pins pdn scan place cts grt route names eco eco_route eco_names eco_vt final,$(STAMPS)/top_$(stage).sha)
 $(TOP_STAMPS): $(STAMPS)/top_settings.txt $(STAMPS)/top_dont_use.txt | $(TOP_BANK_LIB) $(TOP_BANK_LEF)
 
 $(TOP_RESULTS)/2_1_floorplan.odb: $(TOP_RESULTS)/1_synth.v $(STAMPS)/top_floorplan.sha $(PLATFORM_CONFIG)
@@ -168,7 +169,12 @@ $(TOP_RESULTS)/5_5_eco_route.odb: $(TOP_RESULTS)/5_4_eco.odb $(STAMPS)/top_eco_r
 $(TOP_RESULTS)/5_6_eco_names.odb: $(TOP_RESULTS)/5_5_eco_route.odb $(STAMPS)/top_eco_names.sha $(PLATFORM_CONFIG)
 	export MACRO_LIBS="$(TOP_ROUTED_LIBS)"; $(call top_stage,flow/tcb/net_names.tcl)
 
-$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_6_eco_names.odb $(STAMPS)/top_final.sha $(PLATFORM_CONFIG)
+# setup repaired by Vt swaps on the routed top's extraction, with no wire
+# changed (flow/tcb/eco_vt.tcl)
+$(TOP_RESULTS)/5_7_eco_vt.odb: $(TOP_RESULTS)/5_6_eco_names.odb $(STAMPS)/top_eco_vt.sha $(PLATFORM_CONFIG)
+	export CORNERS="slow fast" MACRO_LIBS="$(TOP_ROUTED_LIBS)"; $(call top_stage,flow/tcb/eco_vt.tcl)
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_7_eco_vt.odb $(STAMPS)/top_final.sha $(PLATFORM_CONFIG)
 	export MACRO_LIBS="$(TOP_ROUTED_LIBS)"; $(call top_stage,flow/common/final.tcl)
 
 # GDS by the flow's own KLayout merge, with the bank's GDS for its instances
@@ -243,8 +249,11 @@ check-rc-tcb: $(TOP_RESULTS)/6_final.odb
 	$(RC_CHECK) tcb $< --setrc $(PLATFORM_DIR)/setRC.tcl --table $(TOP)/reports/rc_layers.txt
 
 # endpoint slack at the tree stage against the routed top
+# the tree stage's slack on the clock wire figure that the stage uses
+# (flow/tcb/cts.tcl)
 $(TOP)/reports/slack_4_cts.txt: $(TOP_RESULTS)/4_cts.odb $(ROOT)/scripts/dump_slack.tcl
-	export CORNERS="slow fast" MACRO_LIBS="$(TOP_ROUTED_LIBS)"; $(call top_stage,scripts/dump_slack.tcl)
+	export CORNERS="slow fast" MACRO_LIBS="$(TOP_ROUTED_LIBS)" CLOCK_WIRE_RC="0.006 0.19"; \
+	  $(call top_stage,scripts/dump_slack.tcl)
 
 $(TOP)/reports/slack_6_final.txt: $(TOP_RESULTS)/6_final.odb $(ROOT)/scripts/dump_slack.tcl
 	export CORNERS="slow fast" MACRO_LIBS="$(TOP_ROUTED_LIBS)" SLACK_SPEF=$(TOP_RESULTS)/6_final.spef; \
