@@ -31,6 +31,97 @@ foreach inst [$block getInsts] {
 # crash (signal 11 in GlobalRouter::addDirtyNet) unless its incremental
 # mode is on. The incremental routing is never ended: no net is routed.
 global_route -start_incremental
+
+# Clock skew: the latest sinks, the banks' SRAM clock pins, sit about 45 ps
+# above the mean arrival of the top's registers (run 21, extracted
+# hierarchy), so with a skew limit of 100 ps no register may be more than
+# 55 ps before that mean. A register earlier than that gets the buffers
+# above its clock pin swapped to the RVT flavour, its leaf first and then
+# one level up at a time, as long as every sink below the buffer is still
+# before the mean. In run 21 eight registers of the patch-constant store sat
+# on one leaf 65 ps before the mean, 20 ps ahead of the next sinks.
+set early_window 55.0
+proc clock_mean { pins } {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+proc sinks_below { net } {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [regexp {^(BUF|HB)} $master] } {
+      set sinks [concat $sinks [sinks_below [[$inst findITerm Y] getNet]]]
+    } elseif { [[$iterm getMTerm] getName] in {CLK clk} } {
+      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $sinks
+}
+report_worst_slack -max
+set top_pins {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  if { [get_property [get_cells -of_objects $pin] ref_name] ne "tcb_bank" } {
+    lappend top_pins $pin
+  }
+}
+set mean [clock_mean $top_pins]
+set bound [expr {$mean - $early_window}]
+puts [format "top registers' mean clock arrival %.1f ps, early bound %.1f ps" $mean $bound]
+set clock_swaps 0
+foreach pin $top_pins {
+  if { [get_property $pin arrival_max_rise] >= $bound } {
+    continue
+  }
+  set name [get_full_name $pin]
+  set slash [string last / $name]
+  set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+  if { $inst eq "NULL" } {
+    set plain [string map {\\ ""} $name]
+    set slash [string last / $plain]
+    set inst [$block findInst [string range $plain 0 [expr {$slash - 1}]]]
+  }
+  if { $inst eq "NULL" } {
+    error "no instance for $name"
+  }
+  set net [[$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]] getNet]
+  while { [get_property $pin arrival_max_rise] < $bound } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      break
+    }
+    set buffer [$driver getInst]
+    set master [[$buffer getMaster] getName]
+    if { ![regexp {^BUF.*_75t_(L|SL)$} $master] } {
+      break
+    }
+    set late 0
+    foreach sink [sinks_below $net] {
+      set pattern [string map {[ \\[ ] \\]} [string map {\\ ""} $sink]]
+      if { [get_property [get_pins $pattern] arrival_max_rise] >= $mean } {
+        set late 1
+      }
+    }
+    if { $late } {
+      break
+    }
+    set above [[$buffer findITerm A] getNet]
+    set buffer_name [$buffer getName]
+    set slower [regsub {_75t_(L|SL)$} $master _75t_R]
+    replace_cell $buffer_name $slower
+    incr clock_swaps
+    puts [format "clock: %s from %s to %s for %s, now %.1f ps" $buffer_name $master $slower $name [get_property $pin arrival_max_rise]]
+    set net $above
+  }
+}
+puts "clock buffers swapped to RVT: $clock_swaps"
+
 repair_timing -setup -setup_margin 10 -sequence vt_swap -skip_pin_swap \
   -match_cell_footprint -verbose
 
@@ -80,4 +171,15 @@ puts "hold after the swaps:"
 report_worst_slack -min
 
 report_stage 5_7_eco_vt
-save_stage
+
+# Extraction drops the router's patches from the database in memory, so
+# this session's database is not saved: the swaps are written as a list,
+# and flow/tcb/eco_vt_apply.tcl makes them on the routed database.
+set list [open $::env(STAGE_OUTPUT) w]
+foreach inst [$block getInsts] {
+  set old [dict get $before [$inst getName]]
+  if { $old ne [$inst getMaster] } {
+    puts $list "[$inst getName] [$old getName] [[$inst getMaster] getName]"
+  }
+}
+close $list

@@ -118,7 +118,7 @@ STAMP_top_names := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/tcb/net_names.tc
 STAMP_top_eco := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/tcb/eco.tcl $(ROOT)/flow/tcb/eco_edits.tcl
 STAMP_top_eco_route := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/tcb/eco_route.tcl
 STAMP_top_eco_names := $(STAMP_top_names)
-STAMP_top_eco_vt := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/tcb/eco_vt.tcl
+STAMP_top_eco_vt := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/tcb/eco_vt.tcl $(ROOT)/flow/tcb/eco_vt_apply.tcl
 STAMP_top_final := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/common/final.tcl
 TOP_STAMPS := $(foreach stage,synth floorplan macros pins pdn scan place cts grt route names eco eco_route eco_names eco_vt final,$(STAMPS)/top_$(stage).sha)
 $(TOP_STAMPS): $(STAMPS)/top_settings.txt $(STAMPS)/top_dont_use.txt | $(TOP_BANK_LIB) $(TOP_BANK_LEF)
@@ -171,8 +171,11 @@ $(TOP_RESULTS)/5_6_eco_names.odb: $(TOP_RESULTS)/5_5_eco_route.odb $(STAMPS)/top
 
 # setup repaired by Vt swaps on the routed top's extraction, with no wire
 # changed (flow/tcb/eco_vt.tcl)
-$(TOP_RESULTS)/5_7_eco_vt.odb: $(TOP_RESULTS)/5_6_eco_names.odb $(STAMPS)/top_eco_vt.sha $(PLATFORM_CONFIG)
+$(TOP_RESULTS)/5_7_eco_vt.txt: $(TOP_RESULTS)/5_6_eco_names.odb $(STAMPS)/top_eco_vt.sha $(PLATFORM_CONFIG)
 	export CORNERS="slow fast" MACRO_LIBS="$(TOP_ROUTED_LIBS)"; $(call top_stage,flow/tcb/eco_vt.tcl)
+
+$(TOP_RESULTS)/5_7_eco_vt.odb: $(TOP_RESULTS)/5_6_eco_names.odb $(TOP_RESULTS)/5_7_eco_vt.txt $(STAMPS)/top_eco_vt.sha $(PLATFORM_CONFIG)
+	export VT_SWAPS=$(TOP_RESULTS)/5_7_eco_vt.txt; $(call top_stage,flow/tcb/eco_vt_apply.tcl)
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_7_eco_vt.odb $(STAMPS)/top_final.sha $(PLATFORM_CONFIG)
 	export MACRO_LIBS="$(TOP_ROUTED_LIBS)"; $(call top_stage,flow/common/final.tcl)
