@@ -80,9 +80,9 @@ Stages
      -
      - ``flow/tcb/net_names.tcl``
    * - Vt-swap ECO
-     - ``5_7_eco_vt.odb``
+     - ``5_7_eco_vt.txt``, ``5_7_eco_vt.odb``
      -
-     - ``flow/tcb/eco_vt.tcl``
+     - ``flow/tcb/eco_vt.tcl``, ``flow/tcb/eco_vt_apply.tcl``
    * - final
      - ``6_final.odb``
      - ``flow/common/final.tcl``
@@ -465,7 +465,15 @@ Vt flavours only (``repair_timing -sequence vt_swap`` without pin swaps). A
 flavour has the same size, footprint and pin shapes, so no wire changes and
 the extraction stays true; the stage checks each change and takes back any
 that is not such a swap. Pin swaps are barred, since they would move a net
-onto another pin's shape. On run 20's routed top a first reading, with pin
+onto another pin's shape. Before the setup repair, every ``core_clk``
+register of the top more than 55 ps before the top's mean clock arrival gets
+the buffers above its clock pin swapped to RVT, leaf first and one level up
+at a time while every sink below stays before the mean: the latest sinks,
+the banks' SRAMs, sit about 45 ps above that mean, and the skew limit is 100
+ps. Extraction drops the router's patches from the database in memory, so
+the stage writes its swaps as a list (``5_7_eco_vt.txt``) and
+``eco_vt_apply.tcl`` makes them on the routed database; run 21's first final,
+saved from the extracting session, had 232 open nets at the sign-off's LVS. On run 20's routed top a first reading, with pin
 swaps still allowed, changed 121 cells (120 of them Vt swaps) and took setup
 from -115.3 to +10.0 ps, with hold at +2.8 ps.
 
