@@ -74,24 +74,28 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
 set mean [clock_mean $top_pins]
 set bound [expr {$mean - $early_window}]
 puts [format "top registers' mean clock arrival %.1f ps, early bound %.1f ps" $mean $bound]
-set clock_swaps 0
+# The buffers are chosen first and swapped together: a BUFx12f's RVT
+# flavour adds about 7 ps (run 21), so a register gets as many levels as
+# its gap to the bound needs, at most three.
+set chosen [dict create]
 foreach pin $top_pins {
-  if { [get_property $pin arrival_max_rise] >= $bound } {
+  set arrival [get_property $pin arrival_max_rise]
+  if { $arrival >= $bound } {
     continue
   }
+  set levels [expr {min(3, int(ceil(($bound - $arrival) / 7.0)))}]
   set name [get_full_name $pin]
   set slash [string last / $name]
   set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
   if { $inst eq "NULL" } {
     set plain [string map {\\ ""} $name]
-    set slash [string last / $plain]
-    set inst [$block findInst [string range $plain 0 [expr {$slash - 1}]]]
+    set inst [$block findInst [string range $plain 0 [expr {[string last / $plain] - 1}]]]
   }
   if { $inst eq "NULL" } {
     error "no instance for $name"
   }
-  set net [[$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]] getNet]
-  while { [get_property $pin arrival_max_rise] < $bound } {
+  set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+  for { set level 0 } { $level < $levels } { incr level } {
     set driver [$net getFirstOutput]
     if { $driver eq "NULL" } {
       break
@@ -111,13 +115,19 @@ foreach pin $top_pins {
     if { $late } {
       break
     }
-    set above [[$buffer findITerm A] getNet]
-    set buffer_name [$buffer getName]
-    set slower [regsub {_75t_(L|SL)$} $master _75t_R]
-    replace_cell $buffer_name $slower
-    incr clock_swaps
-    puts [format "clock: %s from %s to %s for %s, now %.1f ps" $buffer_name $master $slower $name [get_property $pin arrival_max_rise]]
-    set net $above
+    dict set chosen [$buffer getName] [regsub {_75t_(L|SL)$} $master _75t_R]
+    set net [[$buffer findITerm A] getNet]
+  }
+}
+set clock_swaps 0
+dict for {name slower} $chosen {
+  puts "clock: $name to $slower"
+  replace_cell $name $slower
+  incr clock_swaps
+}
+foreach pin $top_pins {
+  if { [get_property $pin arrival_max_rise] < $bound + 10 } {
+    puts [format "clock: %s at %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
   }
 }
 puts "clock buffers swapped to RVT: $clock_swaps"
