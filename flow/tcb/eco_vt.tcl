@@ -50,6 +50,10 @@ proc clock_mean { pins } {
 }
 proc sinks_below { net } {
   set sinks {}
+  # the tree builder's dummy loads drive no net
+  if { $net eq "NULL" } {
+    return $sinks
+  }
   foreach iterm [$net getITerms] {
     if { ![$iterm isInputSignal] } {
       continue
