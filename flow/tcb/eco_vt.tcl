@@ -63,7 +63,7 @@ proc sinks_below { net } {
     if { [regexp {^(BUF|HB)} $master] } {
       set sinks [concat $sinks [sinks_below [[$inst findITerm Y] getNet]]]
     } elseif { [[$iterm getMTerm] getName] in {CLK clk} } {
-      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      lappend sinks $iterm
     }
   }
   return $sinks
@@ -76,6 +76,12 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
   }
 }
 set mean [clock_mean $top_pins]
+# arrivals by the database's pin, for the sinks below a buffer; a sink
+# without one counts as late
+set arrival_of [dict create]
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  dict set arrival_of [sta::sta_to_db_pin $pin] [get_property $pin arrival_max_rise]
+}
 set bound [expr {$mean - $early_window}]
 puts [format "top registers' mean clock arrival %.1f ps, early bound %.1f ps" $mean $bound]
 # The buffers are chosen first and swapped together: a BUFx12f's RVT
@@ -89,16 +95,7 @@ foreach pin $top_pins {
   }
   set levels [expr {min(3, int(ceil(($bound - $arrival) / 7.0)))}]
   set name [get_full_name $pin]
-  set slash [string last / $name]
-  set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-  if { $inst eq "NULL" } {
-    set plain [string map {\\ ""} $name]
-    set inst [$block findInst [string range $plain 0 [expr {[string last / $plain] - 1}]]]
-  }
-  if { $inst eq "NULL" } {
-    error "no instance for $name"
-  }
-  set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+  set net [[sta::sta_to_db_pin $pin] getNet]
   for { set level 0 } { $level < $levels } { incr level } {
     set driver [$net getFirstOutput]
     if { $driver eq "NULL" } {
@@ -111,8 +108,7 @@ foreach pin $top_pins {
     }
     set late 0
     foreach sink [sinks_below $net] {
-      set pattern [string map {[ \\[ ] \\]} [string map {\\ ""} $sink]]
-      if { [get_property [get_pins $pattern] arrival_max_rise] >= $mean } {
+      if { ![dict exists $arrival_of $sink] || [dict get $arrival_of $sink] >= $mean } {
         set late 1
       }
     }
