@@ -136,31 +136,28 @@ The clock at the registers, as last measured (SS, extracted parasitics):
      - Run and check
    * - ``core_clk`` insertion over every register, banks included, latest
        and mean
-     - 841.8 ps and 723.1 ps (limit 595 ps)
-     - run 19, ``make clock-tree``
+     - 570.1 ps and 525.6 ps (limit 595 ps)
+     - run 21, ``scripts/clock_tree_check.py``
    * - skew over every register
-     - 192.2 ps, 649.6 to 841.8 ps (limit 100 ps)
-     - run 19, ``make clock-tree``
-   * - registers of the wave retire port against the mean arrival that its
-       budget counts from
-     - about 661 ps against 783.9 ps
-     - run 14, the sign-off's worst setup path
+     - 103.1 ps, 467.0 to 570.1 ps (limit 100 ps); 98.0 ps over the top's
+       own registers
+     - run 21, same
    * - each bank's clock pin
-     - 542.5 to 553.1 ps
-     - run 14, ``make clock-tree``
-   * - inside each bank, skew
-     - 37.3 ps
-     - run 19, ``make clock-tree``
-   * - the bank alone, mean insertion and skew over its registers
-     - 202 ps and 36 ps
-     - run 10, bank sign-off
+     - 342.2 to 357.8 ps
+     - run 21, same
+   * - inside each bank, from its clock pin to its latest sink, and skew
+     - 212.2 to 219.3 ps, 40.9 ps
+     - run 21, same
+   * - the bank alone, mean insertion over its registers
+     - 197.0 ps
+     - the bank of commit 1367f7d, its slow view session
 
 Every register of the bank is behind its clock pin by the bank's own
 insertion, which the bank's Liberty carries in its arcs. The top's tree
 balances its own registers against the bank's mean insertion, which the bank's
-slow view session writes beside the views. No later run has read the port
-registers apart from the others, and run 19's port paths fail setup by up to
-102.9 ps (``wave_retire_slot[6]``).
+slow view session writes beside the views. Since run 21 the top's registers
+hang on taps of 90 um tiles, each brought to the banks' mean arrival, so the
+port registers beside the pins are clocked at that mean like the others.
 
 Clocks and resets
 -----------------
