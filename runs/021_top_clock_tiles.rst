@@ -317,3 +317,24 @@ inputs. The check's reading puts one hold endpoint at -1.6 ps
 SPEF once for both corners, where the final stage reads it for each corner
 and finds +5.9 ps, so the sign-off's hold figure below decides.
 
+Sign-off checks
+---------------
+
+``signoff run signoff/tcb.toml --only`` with every layout and timing check
+but DRC, and DRC in a run of its own, on the final of the flow at commit
+58a6dcc (the Vt swaps made on the routed database): placement passed (4
+items) and grid passed (7 items); LVS, slack, electrical, clocks, routing,
+IR and DRC had not ended when this record was committed, so run 21's routed
+top has no sign-off figure for them. The run on the first final (the
+database saved from the extracting session) had found the 232 open nets
+above before it was stopped.
+
+Open
+----
+
+Setup (-46.8 ps on the input paths through one hold cell), the clock skew
+(103.1 ps), the banks' clock pins (342.2 to 357.8 ps) and their inside
+(212.2 to 219.3 ps), the correlation targets, and the sign-off checks that
+had not ended. The next run takes the bank's clock gate clones, a lower
+balancing threshold at the top's tree stage, and a faster flavour of a cell
+in place of a change that the Vt-swap stage takes back.

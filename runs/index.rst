@@ -207,14 +207,24 @@ stage's own report. Area is the standard-cell area reported by the stage.
    * - 20
      - ``tcb``
      - the top in unit regions, with the wave and allocation port
-       registers and two east table copies, routed with no violation; the
-       ECO stage on its extraction
-     - +2.2 (ECO stage, extracted, flow's constraints)
+       registers and two east table copies, routed with no violation;
+       sign-off checks without DRC
+     - -115.3 (sign-off, ``func`` at SS)
+     - -0.95
+     - +5.9 (sign-off, FF)
      - 0
-     - +7.3 (global route)
-     - 0
-     - 0 (router)
+     - 0 (router); DRC not run
      - 70,904 (global route)
+   * - 21
+     - ``tcb``
+     - a clock tap a 90 um tile, the tree stage's clock wires at the
+       trunk's figure, limits at placement, the Vt-swap ECO stage; GDS
+     - -46.8 (final stage, extracted, flow's constraints)
+     - -0.26
+     - +5.9 (final stage, SS and FF)
+     - 0
+     - 0 (router); sign-off checks not ended
+     - 70,650 (final)
 
 Records:
 
@@ -240,3 +250,4 @@ Records:
    018_make_signoff_eco_route
    019_make_signoff_end
    020_top_regions
+   021_top_clock_tiles
