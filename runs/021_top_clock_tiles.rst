@@ -323,8 +323,10 @@ Sign-off checks
 ``signoff run signoff/tcb.toml --only`` with every layout and timing check
 but DRC, and DRC in a run of its own, on the final of the flow at commit
 58a6dcc (the Vt swaps made on the routed database): placement passed (4
-items) and grid passed (7 items); LVS, slack, electrical, clocks, routing,
-IR and DRC had not ended when this record was committed, so run 21's routed
+items), grid passed (7 items) and LVS passed: no short or open, every pin
+on its net (the sign-off reports that nothing fails under the pending row
+``tcb:lvs``, which is removed). Slack, electrical, clocks, routing, IR and
+DRC had not ended when this record was committed, so run 21's routed
 top has no sign-off figure for them. The run on the first final (the
 database saved from the extracting session) had found the 232 open nets
 above before it was stopped.

@@ -40,10 +40,10 @@ Timing is at SS (0.63 V, 100 C) for setup and FF for hold, with 5% derates.
 | Bank sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | `signoff run signoff/tcb_bank.toml`, runs 10 and 19 (`--record`) and run 20 |
 | Bank setup and hold | met | setup +70.1 ps, hold +5.5 ps | bank of commit 1367f7d |
 | Bank IR drop (0.7% share) | at most 0.7% | 0.39% | run 10 |
-| Top sign-off, both modes | SIGNOFF PASS | not passed: run 21's sign-off checks (DRC apart) had passed placement and grid when this commit was made, and LVS, slack, electrical, clocks, routing and IR had not ended; run 20's passed LVS and hold and failed setup and slew | `signoff run --only`, runs 20 and 21 |
+| Top sign-off, both modes | SIGNOFF PASS | not passed: run 21's sign-off checks (DRC apart) had passed placement, grid and LVS when this commit was made, and slack, electrical, clocks, routing and IR had not ended; run 20's passed LVS and hold and failed setup and slew | `signoff run --only`, runs 20 and 21 |
 | Top setup and hold after route | met | setup -46.8 ps (TNS -0.26 ns) over the input paths into `u_request0.input_slot_high`, hold +5.9 ps at SS and FF; run 20 at sign-off: setup -115.3 ps, hold +5.9 ps | final stage on its extraction, run 21 |
 | Top slew, capacitance, fanout | within limits | run 20: 269 pins over the 320 ps slew limit at SS, all on the east tables' scan enables; run 21 not yet read | sign-off's electrical check, run 20 |
-| Top LVS | clean | run 20: clean; run 21's first final, saved after an extraction that dropped the router's patches, had 232 open nets (fixed in the flow); the fixed final not yet read | sign-off's LVS check, runs 20 and 21 |
+| Top LVS | clean | clean, no short or open (run 21, as run 20); run 21's first final, saved after an extraction that dropped the router's patches, had 232 open nets, fixed in the flow | sign-off's LVS check, runs 20 and 21 |
 | Top DRC | clean | not run to its end on runs 20 and 21 (run 19: 622 markers) | sign-off's DRC check |
 | Planned size, top / bank | at most 1.5 x 126,000 / 17,000 | 70,328 / 8,332 cells, pass | `signoff run --only size`, run 20 |
 | Die area (goal) | at most 280,000 um2 | 278,467 um2 (746.28 x 373.14 um) | floorplan |
@@ -71,7 +71,7 @@ whole hierarchy (570.1 ps, run 21), `make views` for the hand-off views, and
 the integration and flow notes.
 
 Open, each with its figure in `signoff/pending`: the top's sign-off
-(LVS, DRC, slack, electrical and IR on run 21's routed top, where setup is at -46.8 ps after the Vt-swap stage); the clock skew (103.1 ps) and the two plan budgets (banks' pins
+(DRC, slack, electrical and IR on run 21's routed top, where setup is at -46.8 ps after the Vt-swap stage); the clock skew (103.1 ps) and the two plan budgets (banks' pins
 342 to 358 ps, inside the bank 212 to 219 ps); the R and C fit on the top,
 whose M4 to M7 coupling differs from the bank's; the slack correlation at
 both levels; release 1.0. The bank's clock gate clones
