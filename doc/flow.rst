@@ -80,7 +80,7 @@ Stages
      -
      - ``flow/tcb/net_names.tcl``
    * - Vt-swap ECO
-     - ``5_7_eco_vt.txt``, ``5_7_eco_vt.odb``
+     - ``5_7_eco_vt_list.txt``, ``5_7_eco_vt.odb``
      -
      - ``flow/tcb/eco_vt.tcl``, ``flow/tcb/eco_vt_apply.tcl``
    * - final
@@ -376,7 +376,17 @@ setup and hold at SS and FF. Hold repair may add buffers up to half the
 design's cell count, because the scan paths between neighbouring flops and
 the input ports need about one buffer an endpoint.
 
-The bank's tree is the tool's own. The top's starts with a trunk that the
+The bank's tree is the tool's own, built after each clock gate of more
+than 24 registers is cloned, one clone for each 24 registers placed at
+their centre, and with each SRAM's clock pin on a BUFx12f of its own beside
+the pin, fed from the net one buffer above its neighbours' leaf. With one
+gate over a wide group, the tool delays the ungated registers to the gates'
+deeper branches; on its neighbours' leaf, an SRAM was the bank's latest
+sink. Run 21 had neither, and its bank's latest sink was 212.2 to 219.3 ps
+behind the bank's clock pin across the extracted hierarchy, against 200 ps;
+on the bank alone, the two gave 187.8 ps at the tree stage.
+
+The top's starts with a trunk that the
 script builds. ``core_clk`` enters at the southwest corner, runs north to the
 spine's height and east along the spine to the channel between the bank
 columns, with an SLVT BUFx12f repeater every 90 um on a rule of twice the
@@ -400,9 +410,12 @@ gives 17.7 ps on average with a deviation of 13.9 ps.
 The bank's registers sit the bank's own mean insertion (written by the
 bank's slow view session) behind its clock pin. ``clock_balance.tcl`` first
 balances each tap's tree: walking down from the tap, a branch whose latest
-sink is more than 25 ps before the tap's target gets a chain of BUFx4
-buffers at its input, a stage counted at 30 ps, in four rounds, with the
-target the 98th percentile of that tap's sinks before balancing. It delays
+sink is more than 15 ps before the tap's target gets a chain of BUFx4
+buffers at its input, a stage counted at 30 ps and the count rounded up
+from a third of a stage, in four rounds, with the target the 98th
+percentile of that tap's sinks before balancing. Run 21 balanced only
+branches more than 25 ps early and rounded the count down: a leaf of eight
+registers 20 ps early got nothing and set the skew at 109.5 ps. It delays
 branches, not single sinks, so a sink on the root net itself keeps its
 arrival. Then every branch (each tap, and the banks) whose mean arrival is
 below the latest branch's gets BUFx4 stages ahead of its tap, as many as its
@@ -464,14 +477,20 @@ again and repairs setup to a margin of 10 ps by swapping cells between the
 Vt flavours only (``repair_timing -sequence vt_swap`` without pin swaps). A
 flavour has the same size, footprint and pin shapes, so no wire changes and
 the extraction stays true; the stage checks each change and takes back any
-that is not such a swap. Pin swaps are barred, since they would move a net
+that is not such a swap. In place of a change taken back, it tries the next
+faster flavour of the same cell (RVT to LVT, LVT to SLVT) and keeps it if
+setup at the cell's output improves and hold there keeps 5 ps: on run 21's
+routed top the resizer had made the hold cell ``hold19592`` (HB4xp67, RVT)
+a BUFx4, which was taken back and left setup at -45.6 ps; its LVT flavour
+gives -3.9 ps with 45.7 ps of hold (a rerun of the stage on run 21's
+database). Pin swaps are barred, since they would move a net
 onto another pin's shape. Before the setup repair, every ``core_clk``
 register of the top more than 55 ps before the top's mean clock arrival gets
 the buffers above its clock pin swapped to RVT, leaf first and one level up
 at a time while every sink below stays before the mean: the latest sinks,
 the banks' SRAMs, sit about 45 ps above that mean, and the skew limit is 100
 ps. Extraction drops the router's patches from the database in memory, so
-the stage writes its swaps as a list (``5_7_eco_vt.txt``) and
+the stage writes its swaps as a list (``5_7_eco_vt_list.txt``) and
 ``eco_vt_apply.tcl`` makes them on the routed database; run 21's first final,
 saved from the extracting session, had 232 open nets at the sign-off's LVS. On run 20's routed top a first reading, with pin
 swaps still allowed, changed 121 cells (120 of them Vt swaps) and took setup

@@ -32,8 +32,11 @@ proc detach_sram_clocks {} {
 }
 
 # With levels above 0, the pin joins the net that many buffers above the
-# flop's leaf, so that the SRAM is clocked ahead of its registers.
-proc attach_sram_clocks { detached { levels 0 } } {
+# flop's leaf, so that the SRAM is clocked ahead of its registers. With a
+# buffer cell named, the SRAM gets a buffer of its own beside its clock pin,
+# fed from that net, so that the net above the leaves carries one buffer
+# input and not the SRAM's pin and wire.
+proc attach_sram_clocks { detached { levels 0 } { buffer "" } } {
   foreach entry $detached {
     lassign $entry pin neighbours
     lassign [centre [$pin getInst]] x y
@@ -58,6 +61,19 @@ proc attach_sram_clocks { detached { levels 0 } } {
         break
       }
       set net [$input getNet]
+    }
+    if { $buffer ne "" } {
+      set block [ord::get_db_block]
+      set name sram_clock_[$pin getId]
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] $name]
+      set box [$pin getBBox]
+      $inst setLocation [expr {[$box xMin] - [ord::microns_to_dbu 3]}] [$box yMin]
+      $inst setPlacementStatus PLACED
+      set output [odb::dbNet_create $block ${name}_net]
+      $output setSigType CLOCK
+      [$inst findITerm A] connect $net
+      [$inst findITerm Y] connect $output
+      set net $output
     }
     $pin connect $net
     puts "[[$pin getInst] getName] clock joins [$net getName] beside [$best getName]"

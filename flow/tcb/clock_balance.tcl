@@ -12,8 +12,12 @@
 # The target is a high percentile of the sinks' arrivals before balancing,
 # not their maximum, so that a few late sinks do not lift the whole tree, and
 # it stays fixed over the rounds. A stage is counted at more than a buffer's
-# usual delay, so that a round falls short of the target rather than past
-# it, and the next round adds what is missing.
+# usual delay, so that a round mostly falls short of the target rather than
+# past it, and the next round adds what is missing. The stage count is
+# rounded up from a third of a stage, so that a branch between the
+# threshold and one stage early still gets one (run 21: a leaf 20 ps early
+# got none and set the skew at 103.1 ps); it then passes the target by at
+# most a third of a stage's count.
 
 proc balance_pin_key { name } {
   string map {\\ ""} $name
@@ -111,7 +115,7 @@ proc balance_walk { net arrivals target threshold step master } {
     }
     set gap [expr {$target - $latest}]
     if {$gap > $threshold} {
-      set stages [expr {int(floor($gap / $step))}]
+      set stages [expr {int(floor(($gap + $step / 3.0) / $step))}]
       if {$stages > 0} {
         balance_delay $iterm $stages $master
         incr added $stages

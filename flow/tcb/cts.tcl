@@ -269,8 +269,9 @@ estimate_parasitics -placement
 
 # Below each tap, late-enough branches are left alone and early ones get
 # buffer chains at their inputs (flow/tcb/clock_balance.tcl): four rounds,
-# branches more than 25 ps early, a stage counted at 30 ps.
-balance_tree [dict values $tap_nets] BUFx4_ASAP7_75t_L 4 25 30
+# branches more than 15 ps early (25 ps in run 21, which left a leaf of
+# eight registers 20 ps early), a stage counted at 30 ps.
+balance_tree [dict values $tap_nets] BUFx4_ASAP7_75t_L 4 15 30
 
 # A bank's registers see its pin's arrival plus the bank's own mean
 # insertion, which its final run wrote beside its views.

@@ -152,6 +152,7 @@ proc pin_shapes { master } {
 }
 set swapped 0
 set taken_back 0
+set faster_candidates {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { ![dict exists $before $name] } {
@@ -169,10 +170,50 @@ foreach inst [$block getInsts] {
     puts "taken back: $name from [$old getName] to [$new getName] is no Vt swap"
     $inst swapMaster $old
     incr taken_back
+    lappend faster_candidates $name
     continue
   }
   incr swapped
 }
+
+# A change taken back leaves its path as it was (run 21: setup -46.8 ps
+# through the hold cell hold19592, which the resizer had made a BUFx4). The
+# next faster flavour of the same cell (RVT to LVT, LVT to SLVT) is tried in
+# its place, and kept only if setup at its output improves and hold there
+# keeps the stage's 5 ps.
+set faster_flavour {_75t_R _75t_L _75t_L _75t_SL}
+set faster 0
+foreach name $faster_candidates {
+  set inst [$block findInst $name]
+  set old [$inst getMaster]
+  set suffix [regexp -inline {_75t_(L|R|SL)$} [$old getName]]
+  set flavours [dict create {*}$faster_flavour]
+  set pin [get_pins -quiet $name/Y]
+  if { ![dict exists $flavours [lindex $suffix 0]] || [llength $pin] != 1 } {
+    puts "faster flavour not tried: $name ([$old getName])"
+    continue
+  }
+  set next [dict get $flavours [lindex $suffix 0]]
+  set master [[ord::get_db] findMaster [regsub {_75t_(L|R|SL)$} [$old getName] $next]]
+  if { $master eq "NULL" || [$master getWidth] != [$old getWidth] \
+         || [pin_shapes $master] ne [pin_shapes $old] } {
+    continue
+  }
+  set setup_before [get_property $pin slack_max]
+  replace_cell $name [$master getName]
+  set setup_after [get_property $pin slack_max]
+  set hold_after [get_property $pin slack_min]
+  if { $setup_after > $setup_before && $hold_after >= 5.0 } {
+    puts [format "faster flavour: %s to %s, setup %.1f to %.1f ps, hold %.1f ps" \
+      $name [$master getName] $setup_before $setup_after $hold_after]
+    incr faster
+  } else {
+    puts [format "faster flavour not kept: %s as %s, setup %.1f to %.1f ps, hold %.1f ps" \
+      $name [$master getName] $setup_before $setup_after $hold_after]
+    replace_cell $name [$old getName]
+  }
+}
+incr swapped $faster
 if { [dict size $before] != [llength [$block getInsts]] } {
   error "the repair removed cells"
 }

@@ -171,11 +171,11 @@ $(TOP_RESULTS)/5_6_eco_names.odb: $(TOP_RESULTS)/5_5_eco_route.odb $(STAMPS)/top
 
 # setup repaired by Vt swaps on the routed top's extraction, with no wire
 # changed (flow/tcb/eco_vt.tcl)
-$(TOP_RESULTS)/5_7_eco_vt.txt: $(TOP_RESULTS)/5_6_eco_names.odb $(STAMPS)/top_eco_vt.sha $(PLATFORM_CONFIG)
+$(TOP_RESULTS)/5_7_eco_vt_list.txt: $(TOP_RESULTS)/5_6_eco_names.odb $(STAMPS)/top_eco_vt.sha $(PLATFORM_CONFIG)
 	export CORNERS="slow fast" MACRO_LIBS="$(TOP_ROUTED_LIBS)"; $(call top_stage,flow/tcb/eco_vt.tcl)
 
-$(TOP_RESULTS)/5_7_eco_vt.odb: $(TOP_RESULTS)/5_6_eco_names.odb $(TOP_RESULTS)/5_7_eco_vt.txt $(STAMPS)/top_eco_vt.sha $(PLATFORM_CONFIG)
-	export VT_SWAPS=$(TOP_RESULTS)/5_7_eco_vt.txt; $(call top_stage,flow/tcb/eco_vt_apply.tcl)
+$(TOP_RESULTS)/5_7_eco_vt.odb: $(TOP_RESULTS)/5_6_eco_names.odb $(TOP_RESULTS)/5_7_eco_vt_list.txt $(STAMPS)/top_eco_vt.sha $(PLATFORM_CONFIG)
+	export VT_SWAPS=$(TOP_RESULTS)/5_7_eco_vt_list.txt; $(call top_stage,flow/tcb/eco_vt_apply.tcl)
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_7_eco_vt.odb $(STAMPS)/top_final.sha $(PLATFORM_CONFIG)
 	export MACRO_LIBS="$(TOP_ROUTED_LIBS)"; $(call top_stage,flow/common/final.tcl)
