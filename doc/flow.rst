@@ -482,8 +482,11 @@ faster flavour of the same cell (RVT to LVT, LVT to SLVT) and keeps it if
 setup at the cell's output improves and hold there keeps 5 ps: on run 21's
 routed top the resizer had made the hold cell ``hold19592`` (HB4xp67, RVT)
 a BUFx4, which was taken back and left setup at -45.6 ps; its LVT flavour
-gives -3.9 ps with 45.7 ps of hold (a rerun of the stage on run 21's
-database). Pin swaps are barred, since they would move a net
+gives -3.9 ps with 45.7 ps of hold. The stage runs two passes, and a change
+taken back in the second returns to the flavour of the first, so that the
+SLVT flavour is tried next: on run 21's database that gives setup +8.9 ps
+(TNS 0) and hold +4.68 ps, against -46.8 ps from the stage as run 21 had it
+(a rerun of the stage on run 21's database). Pin swaps are barred, since they would move a net
 onto another pin's shape. Before the setup repair, every ``core_clk``
 register of the top more than 55 ps before the top's mean clock arrival gets
 the buffers above its clock pin swapped to RVT, leaf first and one level up

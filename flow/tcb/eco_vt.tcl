@@ -132,9 +132,6 @@ foreach pin $top_pins {
 }
 puts "clock buffers swapped to RVT: $clock_swaps"
 
-repair_timing -setup -setup_margin 10 -sequence vt_swap -skip_pin_swap \
-  -match_cell_footprint -verbose
-
 # Each change must be a swap between Vt flavours of one cell: the same name
 # but for the flavour's suffix, the same size and the same pin shapes. Any
 # other change is taken back.
@@ -150,74 +147,89 @@ proc pin_shapes { master } {
   }
   return [lsort $shapes]
 }
-set swapped 0
 set taken_back 0
-set faster_candidates {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $before $name] } {
-    error "the repair added $name"
+# Two passes: the second repairs what the faster flavours left, and a
+# change taken back goes back to the flavour that the cell had at the start
+# of its pass, so that the next faster one can be tried.
+set faster_cells [dict create]
+for { set pass 0 } { $pass < 2 } { incr pass } {
+  set pass_start [dict create]
+  foreach inst [$block getInsts] {
+    dict set pass_start [$inst getName] [$inst getMaster]
   }
-  set old [dict get $before $name]
-  set new [$inst getMaster]
-  if { $old eq $new } {
-    continue
-  }
-  set old_base [regsub {_75t_(L|R|SL)$} [$old getName] ""]
-  set new_base [regsub {_75t_(L|R|SL)$} [$new getName] ""]
-  if { $old_base ne $new_base || [$old getWidth] != [$new getWidth] \
-         || [$old getHeight] != [$new getHeight] || [pin_shapes $old] ne [pin_shapes $new] } {
-    puts "taken back: $name from [$old getName] to [$new getName] is no Vt swap"
-    $inst swapMaster $old
-    incr taken_back
-    lappend faster_candidates $name
-    continue
-  }
-  incr swapped
-}
+  repair_timing -setup -setup_margin 10 -sequence vt_swap -skip_pin_swap \
+    -match_cell_footprint -verbose
 
-# A change taken back leaves its path as it was (run 21: setup -46.8 ps
-# through the hold cell hold19592, which the resizer had made a BUFx4). The
-# next faster flavour of the same cell (RVT to LVT, LVT to SLVT) is tried in
-# its place, and kept only if setup at its output improves and hold there
-# keeps the stage's 5 ps.
-set faster_flavour {_75t_R _75t_L _75t_L _75t_SL}
-set faster 0
-foreach name $faster_candidates {
-  set inst [$block findInst $name]
-  set old [$inst getMaster]
-  set suffix [regexp -inline {_75t_(L|R|SL)$} [$old getName]]
-  set flavours [dict create {*}$faster_flavour]
-  set pin [get_pins -quiet $name/Y]
-  if { ![dict exists $flavours [lindex $suffix 0]] || [llength $pin] != 1 } {
-    puts "faster flavour not tried: $name ([$old getName])"
-    continue
+  set faster_candidates {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $before $name] } {
+      error "the repair added $name"
+    }
+    set old [dict get $before $name]
+    set new [$inst getMaster]
+    if { $old eq $new } {
+      continue
+    }
+    set old_base [regsub {_75t_(L|R|SL)$} [$old getName] ""]
+    set new_base [regsub {_75t_(L|R|SL)$} [$new getName] ""]
+    if { $old_base ne $new_base || [$old getWidth] != [$new getWidth] \
+           || [$old getHeight] != [$new getHeight] || [pin_shapes $old] ne [pin_shapes $new] } {
+      puts "taken back: $name from [$old getName] to [$new getName] is no Vt swap"
+      $inst swapMaster [dict get $pass_start $name]
+      incr taken_back
+      lappend faster_candidates $name
+      continue
+    }
   }
-  set next [dict get $flavours [lindex $suffix 0]]
-  set master [[ord::get_db] findMaster [regsub {_75t_(L|R|SL)$} [$old getName] $next]]
-  if { $master eq "NULL" || [$master getWidth] != [$old getWidth] \
-         || [pin_shapes $master] ne [pin_shapes $old] } {
-    continue
-  }
-  set setup_before [get_property $pin slack_max]
-  replace_cell $name [$master getName]
-  set setup_after [get_property $pin slack_max]
-  set hold_after [get_property $pin slack_min]
-  if { $setup_after > $setup_before && $hold_after >= 5.0 } {
-    puts [format "faster flavour: %s to %s, setup %.1f to %.1f ps, hold %.1f ps" \
-      $name [$master getName] $setup_before $setup_after $hold_after]
-    incr faster
-  } else {
-    puts [format "faster flavour not kept: %s as %s, setup %.1f to %.1f ps, hold %.1f ps" \
-      $name [$master getName] $setup_before $setup_after $hold_after]
-    replace_cell $name [$old getName]
+
+  # A change taken back leaves its path as it was (run 21: setup -46.8 ps
+  # through the hold cell hold19592, which the resizer had made a BUFx4). The
+  # next faster flavour of the same cell (RVT to LVT, LVT to SLVT) is tried in
+  # its place, and kept only if setup at its output improves and hold there
+  # keeps the stage's 5 ps.
+  set faster_flavour {_75t_R _75t_L _75t_L _75t_SL}
+  foreach name $faster_candidates {
+    set inst [$block findInst $name]
+    set old [$inst getMaster]
+    set suffix [regexp -inline {_75t_(L|R|SL)$} [$old getName]]
+    set flavours [dict create {*}$faster_flavour]
+    set pin [get_pins -quiet $name/Y]
+    if { ![dict exists $flavours [lindex $suffix 0]] || [llength $pin] != 1 } {
+      puts "faster flavour not tried: $name ([$old getName])"
+      continue
+    }
+    set next [dict get $flavours [lindex $suffix 0]]
+    set master [[ord::get_db] findMaster [regsub {_75t_(L|R|SL)$} [$old getName] $next]]
+    if { $master eq "NULL" || [$master getWidth] != [$old getWidth] \
+           || [pin_shapes $master] ne [pin_shapes $old] } {
+      continue
+    }
+    set setup_before [get_property $pin slack_max]
+    replace_cell $name [$master getName]
+    set setup_after [get_property $pin slack_max]
+    set hold_after [get_property $pin slack_min]
+    if { $setup_after > $setup_before && $hold_after >= 5.0 } {
+      puts [format "faster flavour: %s to %s, setup %.1f to %.1f ps, hold %.1f ps" \
+        $name [$master getName] $setup_before $setup_after $hold_after]
+      dict set faster_cells $name 1
+    } else {
+      puts [format "faster flavour not kept: %s as %s, setup %.1f to %.1f ps, hold %.1f ps" \
+        $name [$master getName] $setup_before $setup_after $hold_after]
+      replace_cell $name [$old getName]
+    }
   }
 }
-incr swapped $faster
 if { [dict size $before] != [llength [$block getInsts]] } {
   error "the repair removed cells"
 }
-puts "cells swapped to another Vt flavour: $swapped, other changes taken back: $taken_back"
+set swapped 0
+foreach inst [$block getInsts] {
+  if { [dict get $before [$inst getName]] ne [$inst getMaster] } {
+    incr swapped
+  }
+}
+puts "cells swapped to another Vt flavour: $swapped (faster flavours in place of a change taken back: [dict size $faster_cells]), other changes taken back: $taken_back"
 puts "hold after the swaps:"
 report_worst_slack -min
 
