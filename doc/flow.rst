@@ -460,8 +460,14 @@ itself at the slow and fast corners, puts a chain of clock buffers at the
 clock pins of the ``core_clk`` reset synchronizer until its flops reach the
 mean arrival of the top's registers, splits every clock net whose register
 clock pins see more than 65 ps of slew at SS into groups of at most 60 um,
-and repairs slew, setup and hold. New and resized cells are legalized with
-every other cell locked. The ECO route then removes every signal net's
+and repairs slew, setup and hold. Its design repair has a wire length
+limit of 100 um: the nets that it builds have no extracted wire when it
+judges them, and run 21's ECO left scan-enable nets of 25 pins over 90 um
+and an INVx2 on 190 um of bank write data, 308 pins over the 320 ps slew
+limit at SS on the routed top (up to 419.6 ps). On run 21's first route the
+limit found 1,851 long wires and added 2,176 buffers, and the stage ended at
+setup +6.7 ps. New and resized cells are legalized with every other cell
+locked. The ECO route then removes every signal net's
 wires, since global routing skips a net that has them, and routes the whole
 top again. An incremental route in the ECO stage's session, with global
 routing started before the edits and ended after them, stood at 3.3 million
