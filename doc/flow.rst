@@ -389,8 +389,10 @@ on the bank alone, the two gave 187.8 ps at the tree stage.
 The top's starts with a trunk that the
 script builds. ``core_clk`` enters at the southwest corner, runs north to the
 spine's height and east along the spine to the channel between the bank
-columns, with an SLVT BUFx12f repeater every 90 um on a rule of twice the
-width and spacing on M6 and M7. At the channel one buffer a bank drives each
+columns, with an SLVT BUFx12f repeater every 90 um on a rule of three times
+the minimum width and twice the spacing on M6 and M7 (twice the width up to
+run 21, whose trunk gave 28 M6.W.3 and 7 M7.W.3 markers at the sign-off's
+DRC: the deck bars widths that are even multiples of the minimum). At the channel one buffer a bank drives each
 bank's clock pin from halfway. The top's own sinks are grouped by tiles of
 90 um: each tile with sinks gets a tap at their centroid, fed from the
 nearest trunk repeater through a BUFx12f beside that repeater (so that the
@@ -400,8 +402,8 @@ single tap for the whole west part the tool's tree took ten buffer levels of
 about 33 ps across it (run 20), and the top's registers reached 651 to 739
 ps.
 
-The tree stage estimates clock wires at 6 ohm/um and 0.19 fF/um, the trunk's
-double-width M6 and M7, in place of the platform's M5 figure. On the routed
+The tree stage estimates clock wires at 6 ohm/um and 0.19 fF/um, fitted on
+run 20's double-width M6 and M7 trunk, in place of the platform's M5 figure. On the routed
 top of run 20, M5's figure put the top's register clock pins 117.5 ps late
 on average against extraction and the trunk's end about 100 ps late, which
 made the balancing below add 185 ps ahead of the banks; the figure used
@@ -417,10 +419,14 @@ percentile of that tap's sinks before balancing. Run 21 balanced only
 branches more than 25 ps early and rounded the count down: a leaf of eight
 registers 20 ps early got nothing and set the skew at 109.5 ps. It delays
 branches, not single sinks, so a sink on the root net itself keeps its
-arrival. Then every branch (each tap, and the banks) whose mean arrival is
-below the latest branch's gets BUFx4 stages ahead of its tap, as many as its
-gap needs, in up to three rounds, a stage first counted at 30 ps and then at
-what the branch's stages gave.
+arrival. Then every tap whose mean arrival is below the banks' mean gets
+BUFx4 stages ahead of it, as many as its gap needs, in up to three rounds, a
+stage first counted at 30 ps and then at what the tap's stages gave. The
+banks get no stage, since their clock pins have a budget of their own, and
+taps later than the banks stay as they are. Up to run 21 the target was the
+latest branch, then the banks; with the bank's clock gate clones the banks'
+mean fell below the latest tap's, and a first attempt at run 22 put a stage
+ahead of the banks, about 31 ps, and was stopped.
 
 Before the top's tree is built, each clock gate of more than 64 registers is
 cloned, one clone for each 64 registers, each clone taking a strip of the

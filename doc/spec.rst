@@ -516,7 +516,8 @@ bank's clock pin and 200 ps inside the bank, 567 ps with the 5% late derate.
 Repeated BUFx12f costs about 405 ps/mm on M6 and 380 ps/mm on M7 in LVT at
 SS, so an LVT trunk on the default rule needs about 370 ps to the far bank.
 The trunk's repeaters are therefore SLVT BUFx12f every 90 um, and its nets
-take a rule of twice the width and spacing on M6 and M7. The top's clock nets
+take a rule of three times the minimum width and twice the spacing on M6
+and M7 (the kit's deck bars widths that are even multiples of the minimum). The top's clock nets
 above the leaves are routed on M6 and M7 only, east-west on M6 and
 north-south on M7. The first full pass, with an LVT trunk off those layers,
 measured 548 to 560 ps at the banks' pins (run 13).

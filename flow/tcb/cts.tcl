@@ -4,7 +4,8 @@ source flow/tcb/clock_balance.tcl
 open_stage
 
 # Clock wires at the tree stage: the trunk and the upper tree route on M6
-# and M7, the trunk on a double-width rule. On the routed top of run 20,
+# and M7, the trunk on a wide rule (twice the minimum width up to run 21,
+# three times from run 22). On the routed top of run 20,
 # the platform's M5 figure put the top's register clock pins 117.5 ps late
 # on average (sd 12.7 ps) against extraction, M6's 40.2 ps (sd 11.4 ps), and
 # 6 ohm/um with 0.19 fF/um 17.7 ps (sd 13.9 ps), the trunk's end 26 ps late.
@@ -60,8 +61,8 @@ set sram_pins [detach_sram_clocks]
 # The trunk: core_clk enters at the southwest corner and runs north to the
 # spine's height, then east through the empty middle of the west part and
 # along the spine to the channel between the bank columns. Its repeaters
-# are SLVT BUFx12f every 90 um, and its wires take a double-width,
-# double-spacing rule on M6 and M7, since an LVT trunk on the default rule
+# are SLVT BUFx12f every 90 um, and its wires take a rule of three times
+# the minimum width and twice the spacing on M6 and M7, since an LVT trunk on the default rule
 # needs about 370 ps to the far bank's pin against 340 ps.
 set trunk_cell BUFx12f_ASAP7_75t_SL
 set corners [list {8 8} [list 8 $spine_y] [list $channel_x $spine_y]]
@@ -167,7 +168,11 @@ foreach sink $sinks {
   }
 }
 
-create_ndr -name clock_trunk -width {M6 0.064 M7 0.064} -spacing {M6 0.064 M7 0.064}
+# The trunk's wires are three times the minimum width of M6 and M7 (32
+# nm): the kit's deck bars widths that are even multiples of it (M6.W.3
+# and M7.W.3), and run 21's trunk at twice the width gave 28 and 7 such
+# markers on the 570 windows that the sign-off's DRC ran on.
+create_ndr -name clock_trunk -width {M6 0.096 M7 0.096} -spacing {M6 0.064 M7 0.064}
 foreach net [$block getNets] {
   if { [string match clock_trunk_* [$net getName]] || [string match clock_u_bank* [$net getName]]
        || [string match clock_feed_* [$net getName]]
@@ -319,8 +324,15 @@ set means [branch_means $branches]
 dict for {branch mean} $means {
   puts [format "mean insertion of %s: %.1f ps" $branch $mean]
 }
-set target [tcl::mathfunc::max {*}[dict values $means]]
-puts [format "branch target %.1f ps" $target]
+# The target is the banks' mean, and the banks are never delayed: their
+# clock pins have a budget of their own (340 ps). With the bank's clock
+# gate clones its mean insertion fell, the banks' branch (570.4 ps at the
+# tree stage) came below the latest tap's (593.0 ps), and the stage that a
+# target at the latest branch put ahead of the banks made their pins about
+# 31 ps later (a first attempt at run 22, stopped in detailed routing).
+# Taps later than the banks stay as they are.
+set target [dict get $means banks]
+puts [format "branch target %.1f ps, the banks' mean (latest branch %.1f ps)" $target [tcl::mathfunc::max {*}[dict values $means]]]
 set steps [dict create]
 set added [dict create]
 set pending [dict create]
