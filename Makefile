@@ -106,7 +106,7 @@ $(BANK_RESULTS)/3_place.odb: $(BANK_RESULTS)/2_5_scan.odb $(STAMPS)/bank_place.s
 	$(call bank_stage,flow/tcb_bank/place.tcl)
 
 # Clock tree and routing repair hold at the fast corner as well.
-STAMP_bank_cts := $(BANK_COMMON) $(ROOT)/flow/common/cts.tcl $(ROOT)/flow/common/sram_clocks.tcl
+STAMP_bank_cts := $(BANK_COMMON) $(ROOT)/flow/common/cts.tcl $(ROOT)/flow/common/sram_clocks.tcl $(ROOT)/flow/common/clock_gates.tcl
 STAMP_bank_grt := $(BANK_COMMON) $(ROOT)/flow/common/global_route.tcl $(ROOT)/flow/common/sram_clocks.tcl
 STAMP_bank_route := $(BANK_COMMON) $(ROOT)/flow/common/detail_route.tcl
 STAMP_bank_final := $(BANK_COMMON) $(ROOT)/flow/common/final.tcl

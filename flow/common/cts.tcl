@@ -5,6 +5,7 @@ open_stage
 set block [ord::get_db_block]
 
 source flow/common/sram_clocks.tcl
+source flow/common/clock_gates.tcl
 set sram_pins [detach_sram_clocks]
 
 # Clock gates that drive more than 24 registers are cloned before the tree,
@@ -14,52 +15,7 @@ set sram_pins [detach_sram_clocks]
 # over a wide group, the tree builder delays the ungated registers to the
 # gates' deeper branches, and the bank's latest sink was 212 to 219 ps
 # behind its clock pin across the routed hierarchy (run 21), against 200.
-set gate_limit 24
-set clones 0
-foreach inst [$block getInsts] {
-  if { ![string match ICG* [[$inst getMaster] getName]] } {
-    continue
-  }
-  set gated [[$inst findITerm GCLK] getNet]
-  set sinks {}
-  foreach term [$gated getITerms] {
-    if { [$term isInputSignal] || [[$term getMTerm] getName] == "CLK" } {
-      if { [$term getInst] ne $inst } {
-        lassign [centre [$term getInst]] sx sy
-        lappend sinks [list $term $sx $sy]
-      }
-    }
-  }
-  set count [llength $sinks]
-  if { $count <= $gate_limit } {
-    continue
-  }
-  set groups [expr {int(ceil($count / double($gate_limit)))}]
-  set size [expr {int(ceil($count / double($groups)))}]
-  set sinks [lsort -integer -index 1 $sinks]
-  for { set group 1 } { $group < $groups } { incr group } {
-    set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-    set name [$inst getName]_clone_$group
-    set clone [odb::dbInst_create $block [$inst getMaster] $name]
-    foreach pin {CLK ENA SE} {
-      [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
-    }
-    set net [odb::dbNet_create $block ${name}_gclk]
-    [$clone findITerm GCLK] connect $net
-    set xs 0
-    set ys 0
-    foreach member $members {
-      lassign $member term sx sy
-      $term connect $net
-      set xs [expr {$xs + $sx}]
-      set ys [expr {$ys + $sy}]
-    }
-    $clone setLocation [expr {int($xs / [llength $members])}] [expr {int($ys / [llength $members])}]
-    $clone setPlacementStatus PLACED
-    incr clones
-  }
-}
-puts "clock gate clones: $clones"
+clone_clock_gates 24
 
 clock_tree_synthesis \
   -buf_list $clock_buffers \

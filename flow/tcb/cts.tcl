@@ -55,6 +55,7 @@ set channel_x [expr {$group_x + ($east_edge - $group_x) / 2}]
 
 # the SRAMs' clock pins leave the tree build, as in the bank
 source flow/common/sram_clocks.tcl
+source flow/common/clock_gates.tcl
 set clock_net [[$block findBTerm core_clk] getNet]
 set sram_pins [detach_sram_clocks]
 
@@ -187,52 +188,7 @@ foreach net [$block getNets] {
 # own sees its clock well before its registers, and its enable loses that
 # much of the period (run 12: the hull's input gate of 530 registers missed
 # its enable's setup by 98 ps after repair, and by 36 ps once cloned).
-set gate_limit 64
-set clones 0
-foreach inst [$block getInsts] {
-  if { ![string match ICG* [[$inst getMaster] getName]] } {
-    continue
-  }
-  set gated [[$inst findITerm GCLK] getNet]
-  set sinks {}
-  foreach term [$gated getITerms] {
-    if { [$term isInputSignal] || [[$term getMTerm] getName] == "CLK" } {
-      if { [$term getInst] ne $inst } {
-        lassign [centre [$term getInst]] sx sy
-        lappend sinks [list $term $sx $sy]
-      }
-    }
-  }
-  set count [llength $sinks]
-  if { $count <= $gate_limit } {
-    continue
-  }
-  set groups [expr {int(ceil($count / double($gate_limit)))}]
-  set size [expr {int(ceil($count / double($groups)))}]
-  set sinks [lsort -integer -index 1 $sinks]
-  for { set group 1 } { $group < $groups } { incr group } {
-    set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-    set name [$inst getName]_clone_$group
-    set clone [odb::dbInst_create $block [$inst getMaster] $name]
-    foreach pin {CLK ENA SE} {
-      [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
-    }
-    set net [odb::dbNet_create $block ${name}_gclk]
-    [$clone findITerm GCLK] connect $net
-    set xs 0
-    set ys 0
-    foreach member $members {
-      lassign $member term sx sy
-      $term connect $net
-      set xs [expr {$xs + $sx}]
-      set ys [expr {$ys + $sy}]
-    }
-    $clone setLocation [expr {int($xs / [llength $members])}] [expr {int($ys / [llength $members])}]
-    $clone setPlacementStatus PLACED
-    incr clones
-  }
-}
-puts "clock gate clones: $clones"
+clone_clock_gates 64
 
 # The tree is built for the logic branch, every net behind a clock gate and
 # the register clock. Unlisted nets would get no tree.
