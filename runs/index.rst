@@ -226,6 +226,17 @@ stage's own report. Area is the standard-cell area reported by the stage.
      - 0 (router); sign-off checks not ended
      - 70,650 (final)
 
+   * - 22
+     - ``tcb``
+     - bank clock gate clones, taps to the banks' mean, trunk rule 96 nm,
+       ECO wire length limit; ECO route
+     - +15.1 (ECO stage, extracted first route, flow's constraints)
+     - 0
+     - not read
+     - 0
+     - 0 (first route)
+     - not read
+
 Records:
 
 .. toctree::
@@ -251,3 +262,4 @@ Records:
    019_make_signoff_end
    020_top_regions
    021_top_clock_tiles
+   022_top_balanced_to_banks

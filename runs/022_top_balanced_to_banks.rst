@@ -1,0 +1,172 @@
+Run 22: the bank's clock gate clones, the top balanced to the banks, a trunk rule that the deck takes, and the ECO's wire limit
+=============================================================================================================================
+
+Run 21 routed the top with no router violation and met the insertion
+delay, but left setup at -46.8 ps after its Vt-swap stage, the skew at
+103.1 ps, the banks' clock pins at 342.2 to 357.8 ps (340 ps) and their
+inside at 212.2 to 219.3 ps (200 ps), and its sign-off run was stopped
+after placement, grid and LVS. This run reads run 21's routed database for
+the causes of what was left, changes the bank's tree stage and four of the
+top's stages, and builds both again: the bank from its tree stage, the top
+from its tree stage. The RTL, the floorplan and the placement are those of
+run 21.
+
+Readings on run 21's routed top
+-------------------------------
+
+DRC. ``signoff run signoff/tcb.toml --only drc`` on run 21's final ran
+the deck on 570 of the die's 2,850 windows. Two rules that stock blocks do
+not break fail, and nothing else:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 5 items passed, 5385 s
+         fail rule/M6.W.3: 28 of 'M6 vertical width may not be an even integer
+              multiple of its minimum width' at (613.23, 198.42) in tcb, ...
+         fail rule/M7.W.3: 7 of 'M7 horizontal width may not be an even integer
+              multiple of its minimum width' at (653.26, 154.22) in tcb, ...
+         note: 365429 markers lie in 20 rules that stock blocks break too, and are not judged
+
+Every marker is a short piece of a net on the trunk's rule, whose width was
+64 nm, twice the minimum of M6 and M7 (32 nm); the deck flags the edges of
+a shape that is an even multiple of the minimum wide. The rule is now three
+times the minimum (96 nm), with the spacing unchanged.
+
+Slew. The final database read with its own extraction at SS, with the
+sign-off's limit of 320 ps, has 308 pins over: 247 scan-enable pins of the
+east tables' copies, up to 418.6 ps, 13 bank write-data pins, up to 419.6
+ps, and a few scan paths of the return stage. The worst scan-enable net is
+one that the ECO stage built: a BUFx16f (24.7 ps of slew at its output)
+to 25 pins spread over 90 by 22 um, 31.7 fF of wire once routed. The worst
+bank pin is driven by an INVx2 over 190 um. The ECO stage's design repair
+had found 333 slew violations on the first route's extraction and added
+397 buffers, but the nets that it builds have no extracted wire when it
+judges them. Estimating every net and reading the extraction over the
+estimate stops the resizer (EST-0104, inconsistent parasitics state). The
+ECO's design repair now has a wire length limit of 100 um; on run 21's
+first route it found 1,851 long wires, added 2,176 buffers, and the stage
+ended at setup +6.7 ps (run 21's ECO stage: -1.1 ps).
+
+Setup. The Vt-swap stage, run again on run 21's routed database with a
+faster flavour tried in place of each change that it takes back, and in
+two passes, read:
+
+.. code-block:: text
+
+   taken back: hold19592 from HB4xp67_ASAP7_75t_R to BUFx4_ASAP7_75t_SL is no Vt swap
+   faster flavour: hold19592 to HB4xp67_ASAP7_75t_L, setup -45.6 to -3.9 ps, hold 45.7 ps
+   taken back: hold19592 from HB4xp67_ASAP7_75t_R to BUFx4_ASAP7_75t_SL is no Vt swap
+   faster flavour: hold19592 to HB4xp67_ASAP7_75t_SL, setup -3.9 to 22.5 ps, hold 38.3 ps
+   cells swapped to another Vt flavour: 75 (faster flavours in place of a change taken back: 1), other changes taken back: 2
+   worst slack max 8.90, tns max 0.00
+
+Bank
+----
+
+The bank's tree stage takes the clock gate clones and SRAM clock buffers
+of ``runs/021_bank_clock_gate_clones.diff``: 25 clones of gates above 24
+registers, and each SRAM's clock on a BUFx12f of its own fed one level
+above its neighbours' leaf. The bank was built again from its tree stage
+(6 threads) and signed off:
+
+.. code-block:: text
+
+   SIGNOFF PASS tcb_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   figures: ... setup_slack_ns=0.068104 hold_slack_ns=0.006932 ... power_mw=33.865
+
+``scripts/clock_tree_check.py --db`` on the routed bank: the latest sink is
+184.3 ps after the bank's clock pin (limit 200 ps, run 21: 214.2 ps at the
+tree stage), the skew 21.8 ps. The mean insertion that the slow view
+session writes for the top is 179.3 ps (run 21: 197.0 ps). The SRAM input
+hold buffers are 232 at global route.
+
+Bank slack correlation
+----------------------
+
+The bank, built again on 12 and 6 threads, gave the same database
+figures as the signed-off one (setup +68.1 ps, mean insertion 179.3 ps).
+``make check-slack-tcb_bank`` on it:
+
+.. code-block:: text
+
+   setup: 7106 endpoints, 0 timed at one stage only; route minus clock tree mean -31.9 ps, deviation 51.7 ps, worst -249.2 ps, best +39.6 ps
+     outside the window by pin: SE 2000, D 233, wd_in 64, SI 11, addr_in 2
+   setup endpoints within 30 ps of clock-tree slack   67.49% (4796 of 7106)   FAIL
+   hold endpoints within 30 ps of clock-tree slack    95.09% (6757 of 7106)   PASS
+
+The clock gate clones made the 95% share harder to reach (run 20's bank,
+without them: 79.88%). 2,000 of the 2,310 setup endpoints outside the
+window are scan enables (SE pins of the scan flops and clock gates), all
+with more than 8 ns of slack, which move by -98.7 ps on the mean; without
+them the share would be 95.6%. The path into ``u_write_gate.u_icg/SE``
+shows why: the clones join their gate's enable and test enable nets, so
+after the tree stage one scan-enable buffer drove 35 loads and another 37,
+over the placement's fanout limit of 32. The tree stage repairs no
+electrical limit, so the global-route stage split those nets, and the new
+buffer (``fanout4320``, a BUFx2 with 32 loads, 110 ps) came ahead of
+nearly the whole scan-enable tree; a hold buffer at the ``scan_en`` port
+(26.6 ps) came there too.
+
+The tree stage was then given the placement's limits and a design repair
+after the clones and the tree (``runs/022_cts_enable_fanout.diff``), and
+the bank built from its tree stage on 3 threads in a scratch build: 2
+fanout violations were repaired at the tree stage and none at global
+route, and the setup share rose to 75.71% (5,380 of 7,106), the scan
+enables' mean shift to -39.4 ps (1,455 still outside), hold to 98.72%.
+Setup fell to +56.9 ps (from +68.1 ps). This is not yet in the flow,
+since the top of run 22 was already built on the bank as it stands; the
+rest of the scan enables' shift (the port's hold buffer and the routed
+wires of long nets) is not yet read.
+
+Top
+---
+
+Changes at the top's tree stage:
+
+- Taps: a branch below a tap is balanced from 15 ps early (25 ps in run
+  21), its stage count rounded up from a third of a stage (down in run 21).
+- Branches: the taps are brought to the banks' mean, and the banks get no
+  stage. A first attempt, with the target at the latest branch as before,
+  put one stage ahead of the banks: the bank's clones had brought the
+  banks' mean to 570.4 ps at the tree stage, below the latest tap's 593.0
+  ps, and the stage would have made the banks' pins about 31 ps later. It
+  read setup +5.1 ps at the tree stage and -2.6 ps at global route with no
+  overflow, and was stopped during detailed routing once the
+  trunk's DRC markers above were read.
+- The trunk's rule: 96 nm wide on M6 and M7.
+
+And after routing: the ECO's wire length limit, and the Vt-swap stage's
+faster flavours in two passes.
+
+Build
+-----
+
+Both levels were built again from their synthesis with the flow of commit
+861cf89 (the clone procedure of that commit writes the same DEF as the
+inline code before it): the bank through placement on 12 threads and from
+its tree stage on 6, the top's placement on 8 threads beside the bank, and
+the top from its tree stage on 12. The bank's stages ran beside a scratch
+build of the bank on 3 threads and its sign-off on 2, so the top's routes
+took longer than in run 21.
+
+- Bank: setup +68.1 ps, mean insertion 179.3 ps, as in the bank that
+  signed off before; ``signoff run signoff/tcb_bank.toml`` on this build:
+  ``SIGNOFF PASS tcb_bank: 28 passed``.
+- Top tree stage: 135 clock gate clones, setup +0.38 ps, TNS 0.
+- Top global route: 0 overflow, setup -4.45 ps (TNS -16.9 ps), 434
+  buffers in 248 nets for 240 slew and 11 fanout violations, 570 hold
+  buffers.
+- Top detailed route: 0 violations after 108 minutes (31,555 after
+  iteration 0, 4,446 after iteration 1).
+- ECO stage: on the first route's extraction setup -65.5 ps (TNS -4.49
+  ns); design repair found 316 slew, 1 fanout and 1,851 long-wire
+  violations and added 2,176 buffers in 1,944 nets; the stage ended at
+  setup +15.1 ps, TNS 0, with 63 hold buffers.
+
+Not yet read
+------------
+
+The ECO route, the Vt-swap stage, the final stage, the clock check across
+the hierarchy and the top's sign-off checks of run 22 had not ended at the
+commit that adds this record.
+

@@ -18,15 +18,18 @@ regions is `doc/images/tcb_placed_run20.png` and the global-route congestion
 map `doc/images/tcb_congestion_run20.png` (run 20, the same floorplan).
 
 The design is **not signed off**. The bank signs off (`SIGNOFF PASS
-tcb_bank`, runs 10, 19 and 20). The top does not: its last whole sign-off
+tcb_bank`, runs 10, 19, 20 and 22). The top does not: its last whole sign-off
 run (run 19) read `SIGNOFF FAIL`; runs 20 and 21 routed it with no violation
 and ran the sign-off's checks without DRC, which still fail as the table
-shows. Release 1.0 has not been made. Every open miss stands in
+shows. Run 22 builds both levels again with the bank's clock gate clones
+and the top's tree balanced to the banks; its top was in its ECO route at
+the commit that adds its record (`runs/022_top_balanced_to_banks.rst`). Release 1.0 has not been made. Every open miss stands in
 `signoff/pending` with its figure, and every run in `runs/index.rst`.
 
 ## Targets and measured results
 
-Figures are from the runs named. Run 21 was built with the flow of commit
+Figures are from the runs named. Run 22 was built from synthesis with the
+RTL of run 20 and the flow of commit 861cf89, both levels. Run 21 was built with the flow of commit
 58a6dcc and the RTL of run 20, on the bank of commit 1367f7d; its record is
 `runs/021_top_clock_tiles.rst`. Run 20 was built with the RTL and flow of the
 commit that adds `runs/020_top_regions.rst`, run 10 from commit 13adb17.
@@ -37,9 +40,9 @@ Timing is at SS (0.63 V, 100 C) for setup and FF for hold, with 5% derates.
 | Read rate without conflicts | 16 reads per cycle | 16.0 | bench `test=workload`, run 20's RTL |
 | Read latency without conflict | at most 9 cycles | 9 | same |
 | Bench, coverage, mutants | pass, 90% lines and branches | 12 of 12 runs; lines 100%, branches 99.5%; mutants 29 of 30 | `signoff run --only bench,coverage,mutants`, run 20's RTL |
-| Bank sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, also with `--release` | `signoff run signoff/tcb_bank.toml`, runs 10 and 19 (`--record`) and run 20 |
-| Bank setup and hold | met | setup +70.1 ps, hold +5.5 ps | bank of commit 1367f7d |
-| Bank IR drop (0.7% share) | at most 0.7% | 0.39% | run 10 |
+| Bank sign-off, every check | SIGNOFF PASS | SIGNOFF PASS (28 passed), also with `--release` at runs 10 and 19 | `signoff run signoff/tcb_bank.toml`, run 22; runs 10 and 19 (`--record`) and run 20 |
+| Bank setup and hold | met | setup +68.1 ps, hold +6.9 ps | sign-off, run 22 |
+| Bank IR drop (0.7% share) | at most 0.7% | 0.30% VDD, 0.32% VSS | sign-off, run 22 |
 | Top sign-off, both modes | SIGNOFF PASS | not passed: run 21's sign-off checks (DRC apart) had passed placement, grid and LVS when this commit was made, and slack, electrical, clocks, routing and IR had not ended; run 20's passed LVS and hold and failed setup and slew | `signoff run --only`, runs 20 and 21 |
 | Top setup and hold after route | met | setup -46.8 ps (TNS -0.26 ns) over the input paths into `u_request0.input_slot_high`, hold +5.9 ps at SS and FF; run 20 at sign-off: setup -115.3 ps, hold +5.9 ps | final stage on its extraction, run 21 |
 | Top slew, capacitance, fanout | within limits | run 20: 269 pins over the 320 ps slew limit at SS, all on the east tables' scan enables; run 21 not yet read | sign-off's electrical check, run 20 |
@@ -52,11 +55,11 @@ Timing is at SS (0.63 V, 100 C) for setup and FF for hold, with 5% derates.
 | Top static IR drop (1.8% share) | at most 1.8% | 1.49% VDD, 1.67% VSS on run 19's floorplan; not yet read on run 21 | run 19 |
 | `core_clk` insertion, every register | at most 595 ps | 570.1 ps max, 525.6 ps mean, met (run 20: 747.3 ps) | `scripts/clock_tree_check.py` on the extracted hierarchy, run 21 |
 | `core_clk` skew | at most 100 ps | 103.1 ps (run 20: 96.2 ps), 98.0 ps at the top alone; eight registers on one early leaf | same, run 21 |
-| Clock to each bank pin / inside the bank (plan) | 340 ps / 200 ps | 342.2 to 357.8 ps (run 20: 523.5 to 537.7) / 212.2 to 219.3 ps; 187.8 ps at the tree stage with clock gate clones (not yet in the flow) | same, run 21 |
+| Clock to each bank pin / inside the bank (plan) | 340 ps / 200 ps | 342.2 to 357.8 ps (run 20: 523.5 to 537.7) / 212.2 to 219.3 ps in run 21's hierarchy; run 22's bank alone, with clock gate clones: 184.3 ps, skew 21.8 ps | same, run 21; `scripts/clock_tree_check.py --db` on the routed bank, run 22 |
 | SLVT share | at most 28% | top 11.39%, hierarchy 10.23% | run 19 |
 | Channels between banks and to the die edge | at most 12 um | 6.0 um | `make check-floorplan-tcb`, run 20 |
 | R and C estimates against extraction | within 5% | bank within 3.1%; top R within 1.5%, C -13.07% on M4 to +31.06% on M7 | commit 1367f7d's bank; run 21 |
-| Setup endpoints within 30 ps of tree-stage slack | at least 95% | bank 79.88% (hold 98.99%), top 61.56% (hold 79.44%), none of the 8 setup failures after route had 30 ps at the tree stage | run 20 bank; run 21 top |
+| Setup endpoints within 30 ps of tree-stage slack | at least 95% | bank 67.49% (hold 95.09%; 2,000 of the 2,310 setup endpoints outside are scan enables), no failure after route; top 61.56% (hold 79.44%), none of the 8 setup failures after route had 30 ps at the tree stage | `make check-slack-tcb_bank`, run 22 bank; run 21 top |
 | Scan shift, four-state | every chain; none unknown | pass | runs 13 and 19 |
 
 ## What is closed and what is open
@@ -74,9 +77,14 @@ Open, each with its figure in `signoff/pending`: the top's sign-off
 (DRC, slack, electrical and IR on run 21's routed top, where setup is at -46.8 ps after the Vt-swap stage); the clock skew (103.1 ps) and the two plan budgets (banks' pins
 342 to 358 ps, inside the bank 212 to 219 ps); the R and C fit on the top,
 whose M4 to M7 coupling differs from the bank's; the slack correlation at
-both levels; release 1.0. The bank's clock gate clones
-(`runs/021_bank_clock_gate_clones.diff`) and a lower balancing threshold at
-the top's tree stage are the next changes. One mutant survives, a bank
+both levels; release 1.0. The bank's clock gate clones, a lower balancing
+threshold at the top's tree stage and the trunk's 96 nm rule are in the flow
+and built in run 22. The next change is a design repair at the tree stage
+(`runs/022_cts_enable_fanout.diff`): the clones take the scan-enable nets
+past the fanout limit, and the buffers that global route then adds move
+2,000 of the bank's scan-enable endpoints by more than 30 ps (67.49% of
+setup endpoints within the window; 75.71% with the change, on a scratch
+build of the bank). One mutant survives, a bank
 SRAM's enable stuck at 1 in idle cycles, since a check on the macros'
 enables would need a bench that reaches inside the design.
 
