@@ -163,10 +163,79 @@ took longer than in run 21.
   violations and added 2,176 buffers in 1,944 nets; the stage ended at
   setup +15.1 ps, TNS 0, with 63 hold buffers.
 
-Not yet read
-------------
+- ECO route: 0 violations (31,630 after iteration 0, 4,768 after
+  iteration 1, 2,988 after iteration 2), 95 minutes.
+- Vt-swap stage: on the ECO route's extraction setup -120.2 ps (TNS -15.49
+  ns); 398 cells swapped (5 faster flavours in place of a change taken
+  back, 42 other changes taken back), setup -82.3 ps, TNS -5.58 ns, hold
+  -7.8 ps after the swaps.
+- Final stage on its extraction: setup -82.3 ps, TNS -5.58 ns.
 
-The ECO route, the Vt-swap stage, the final stage, the clock check across
-the hierarchy and the top's sign-off checks of run 22 had not ended at the
-commit that adds this record.
+The ECO's wire length limit is the cause of the setup miss. The worst path
+(``u_control.u_alloc.choice[107]`` into the clock gate
+``g_east[0].u_east.g_slot[23].u_gate.u_icg/ENA``, -82.3 ps) runs through
+``wire19704``, ``wire19554``, ``wire19544`` and ``wire19516``, BUFx2 and
+BUFx3 cells that the ECO's design repair put on long wires (its buffers are
+``wire19646`` to ``wire20766``), 39 to 72 ps each, between strong buffers
+that the placement had sized for the whole wire. The ECO stage judged them
+with no extracted wire on the nets that it built, so it read +15.1 ps,
+and the extraction after the ECO route read -120.2 ps. The probe on run
+21's first route, which led to the limit (commit 4eaac5a), read its
+slack in the same way and was not routed. The limit is to be taken out of
+the ECO stage, and the long scan-enable nets, for which it was made, are
+to be buffered where an estimate covers the new nets (the placement and
+tree stages, with ``runs/022_cts_enable_fanout.diff``).
 
+.. code-block:: text
+
+   Startpoint: u_control.u_alloc.choice[107]$_DFF_P_
+   Endpoint: g_east[0].u_east.g_slot[23].u_gate.u_icg
+     Fanout    Cap   Slew  Delay   Time   Description
+                         546.7  546.7   clock network delay (propagated)
+       2   18.6   13.8   22.3  843.4 v place7565/Y (BUFx12f_ASAP7_75t_SL)
+       1   11.7   54.1   72.1  915.5 v wire19704/Y (BUFx2_ASAP7_75t_SL)
+       1    9.2   54.6   39.1 1047.2 ^ wire19554/Y (BUFx2_ASAP7_75t_SL)
+       4   12.4   52.4   44.4 1134.8 ^ wire19544/Y (BUFx3_ASAP7_75t_SL)
+       1   10.8   51.2   45.4 1254.9 v wire19516/Y (BUFx2_ASAP7_75t_SL)
+                  54.3   16.6 1405.2 ^ g_east[0].u_east.g_slot[23].u_gate.u_icg/ENA
+                         380.1 1380.1   clock network delay (propagated)
+                               -82.3   slack (VIOLATED)
+
+Clock across the hierarchy (``make clock-tree`` on the final netlists and
+extractions of both levels):
+
+.. code-block:: text
+
+   insertion: 547.3 ps at g_east[0].u_east.entries[1910]$_DFF_P_/CLK, mean 514.7 (limit 595) PASS
+   skew over every sink: 106.4 ps (limit 100), 440.9 at u_pc.sram_we$_DFFE_PP_/CLK to 547.3 ... FAIL
+   skew u_bank0: 21.8 ps (limit 100) ... PASS
+   u_bank0 clock pin: 344.3 ps (limit 340) FAIL      u_bank0 inside: 188.9 ps (limit 200) PASS
+   u_bank1 clock pin: 341.6 ps (limit 340) FAIL      u_bank1 inside: 187.4 ps (limit 200) PASS
+   u_bank2 clock pin: 358.3 ps (limit 340) FAIL      u_bank2 inside: 181.4 ps (limit 200) PASS
+   u_bank3 clock pin: 345.5 ps (limit 340) FAIL      u_bank3 inside: 189.3 ps (limit 200) PASS
+
+The inside of the bank meets its 200 ps in the hierarchy for the first
+time (run 21: 212.2 to 219.3 ps). The insertion fell from 570.1 to 547.3
+ps. The skew is 106.4 ps: the earliest sink, ``u_pc.sram_we`` at 440.9 ps,
+is a register of the patch-constant store next to the clock port, 74 ps
+before the mean; the banks' pins are 1.6 to 18.3 ps over their budget,
+u_bank2 the latest as in run 21.
+
+Slack correlation (``make check-slack-tcb``): 63.15% of setup endpoints
+(run 21: 61.56%) and 77.36% of hold endpoints within 30 ps; 14,867 of the
+setup endpoints outside are scan enables; 132 of the 135 setup failures
+after route had 30 ps at the tree stage; the worst two paths, which were read, run through the ECO's wire buffers.
+
+R and C (``make check-rc-tcb``): R within 1.5% on every layer; C -7.58%
+on M2, +0.42% on M3, -13.85% on M4, +11.94% on M5, -12.05% on M6, +34.97%
+on M7, as in run 21.
+
+The routed top is ``doc/images/tcb_routed_run22.png``
+(``scripts/layout_picture.tcl`` on ``6_final.odb``, resolution 0.9).
+
+Sign-off
+--------
+
+``signoff run signoff/tcb.toml --only`` with the DRC, timing and layout
+checks, each in its own folder, had not ended at the commit that adds these
+figures.

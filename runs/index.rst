@@ -229,13 +229,13 @@ stage's own report. Area is the standard-cell area reported by the stage.
    * - 22
      - ``tcb``
      - bank clock gate clones, taps to the banks' mean, trunk rule 96 nm,
-       ECO wire length limit; ECO route
-     - +15.1 (ECO stage, extracted first route, flow's constraints)
+       ECO wire length limit; GDS
+     - -82.3 (final stage, extracted, flow's constraints)
+     - -5.58
+     - -7.8 (Vt-swap stage, SS and FF)
      - 0
-     - not read
-     - 0
-     - 0 (first route)
-     - not read
+     - 0 (router, both routes); sign-off checks not ended
+     - 70,848 (final)
 
 Records:
 

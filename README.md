@@ -8,9 +8,9 @@ with up to 16 reads of 128 bits per cycle. It is built on ASAP7 for 1.0 GHz as
 the top `tcb`, which holds four copies of the hardened bank partition
 `tcb_bank`, with 19 SRAMs in all.
 
-![routed top](doc/images/tcb_routed_run21.png)
+![routed top](doc/images/tcb_routed_run22.png)
 
-The routed top (run 21): each unit in its region beside its interface, the
+The routed top (run 22): each unit in its region beside its interface, the
 patch-constant SRAMs at the south edge, the four banks at the east end with
 the request and return paths and the east table copies in the spine between
 them, and the clock trunk from the southwest corner. The placed top with its
@@ -21,9 +21,11 @@ The design is **not signed off**. The bank signs off (`SIGNOFF PASS
 tcb_bank`, runs 10, 19, 20 and 22). The top does not: its last whole sign-off
 run (run 19) read `SIGNOFF FAIL`; runs 20 and 21 routed it with no violation
 and ran the sign-off's checks without DRC, which still fail as the table
-shows. Run 22 builds both levels again with the bank's clock gate clones
-and the top's tree balanced to the banks; its top was in its ECO route at
-the commit that adds its record (`runs/022_top_balanced_to_banks.rst`). Release 1.0 has not been made. Every open miss stands in
+shows. Run 22 built both levels again with the bank's clock gate clones
+and the top's tree balanced to the banks, to GDS with no router violation;
+its top misses setup by 82.3 ps after its ECO stage (record
+`runs/022_top_balanced_to_banks.rst`), and its sign-off checks had not
+ended at the commit of these figures. Release 1.0 has not been made. Every open miss stands in
 `signoff/pending` with its figure, and every run in `runs/index.rst`.
 
 ## Targets and measured results
@@ -44,22 +46,22 @@ Timing is at SS (0.63 V, 100 C) for setup and FF for hold, with 5% derates.
 | Bank setup and hold | met | setup +68.1 ps, hold +6.9 ps | sign-off, run 22 |
 | Bank IR drop (0.7% share) | at most 0.7% | 0.30% VDD, 0.32% VSS | sign-off, run 22 |
 | Top sign-off, both modes | SIGNOFF PASS | not passed: run 21's sign-off checks (DRC apart) had passed placement, grid and LVS when this commit was made, and slack, electrical, clocks, routing and IR had not ended; run 20's passed LVS and hold and failed setup and slew | `signoff run --only`, runs 20 and 21 |
-| Top setup and hold after route | met | setup -46.8 ps (TNS -0.26 ns) over the input paths into `u_request0.input_slot_high`, hold +5.9 ps at SS and FF; run 20 at sign-off: setup -115.3 ps, hold +5.9 ps | final stage on its extraction, run 21 |
+| Top setup and hold after route | met | run 22: setup -82.3 ps (TNS -5.58 ns) into the east tables' clock gate enables, through BUFx2 cells that the ECO's wire length repair added (judged with no extracted wire; -120.2 ps after the ECO route, before the Vt-swap stage), hold -7.8 ps; run 21: setup -46.8 ps, hold +5.9 ps | final stage on its extraction, runs 22 and 21 |
 | Top slew, capacitance, fanout | within limits | run 20: 269 pins over the 320 ps slew limit at SS, all on the east tables' scan enables; run 21 not yet read | sign-off's electrical check, run 20 |
 | Top LVS | clean | clean, no short or open (run 21, as run 20); run 21's first final, saved after an extraction that dropped the router's patches, had 232 open nets, fixed in the flow | sign-off's LVS check, runs 20 and 21 |
 | Top DRC | clean | not run to its end on runs 20 and 21 (run 19: 622 markers) | sign-off's DRC check |
 | Planned size, top / bank | at most 1.5 x 126,000 / 17,000 | 70,328 / 8,332 cells, pass | `signoff run --only size`, run 20 |
 | Die area (goal) | at most 280,000 um2 | 278,467 um2 (746.28 x 373.14 um) | floorplan |
-| Top global route | no overflow | 0 overflow, setup -12.6 ps, hold +10.0 ps on the flow's constraints | run 21 |
-| Top detailed route | no violations | 0 after the first route (60.7 min) and after the ECO route (49.3 min), 0 antenna violations | run 21 |
+| Top global route | no overflow | 0 overflow, setup -4.45 ps (TNS -16.9 ps) on the flow's constraints | run 22 |
+| Top detailed route | no violations | 0 after the first route and after the ECO route | run 22 (run 21 likewise, 0 antenna violations) |
 | Top static IR drop (1.8% share) | at most 1.8% | 1.49% VDD, 1.67% VSS on run 19's floorplan; not yet read on run 21 | run 19 |
-| `core_clk` insertion, every register | at most 595 ps | 570.1 ps max, 525.6 ps mean, met (run 20: 747.3 ps) | `scripts/clock_tree_check.py` on the extracted hierarchy, run 21 |
-| `core_clk` skew | at most 100 ps | 103.1 ps (run 20: 96.2 ps), 98.0 ps at the top alone; eight registers on one early leaf | same, run 21 |
-| Clock to each bank pin / inside the bank (plan) | 340 ps / 200 ps | 342.2 to 357.8 ps (run 20: 523.5 to 537.7) / 212.2 to 219.3 ps in run 21's hierarchy; run 22's bank alone, with clock gate clones: 184.3 ps, skew 21.8 ps | same, run 21; `scripts/clock_tree_check.py --db` on the routed bank, run 22 |
+| `core_clk` insertion, every register | at most 595 ps | 547.3 ps max, 514.7 ps mean, met (run 21: 570.1 ps) | `make clock-tree` (`scripts/clock_tree_check.py` on the extracted hierarchy), run 22 |
+| `core_clk` skew | at most 100 ps | 106.4 ps (run 21: 103.1 ps): the earliest sink, `u_pc.sram_we` at 440.9 ps, is 74 ps before the mean; 21.8 ps in each bank | same, run 22 |
+| Clock to each bank pin / inside the bank (plan) | 340 ps / 200 ps | 341.6 to 358.3 ps (run 21: 342.2 to 357.8) / 181.4 to 189.3 ps, met (run 21: 212.2 to 219.3 ps) | same, run 22 |
 | SLVT share | at most 28% | top 11.39%, hierarchy 10.23% | run 19 |
 | Channels between banks and to the die edge | at most 12 um | 6.0 um | `make check-floorplan-tcb`, run 20 |
-| R and C estimates against extraction | within 5% | bank within 3.1%; top R within 1.5%, C -13.07% on M4 to +31.06% on M7 | commit 1367f7d's bank; run 21 |
-| Setup endpoints within 30 ps of tree-stage slack | at least 95% | bank 67.49% (hold 95.09%; 2,000 of the 2,310 setup endpoints outside are scan enables), no failure after route; top 61.56% (hold 79.44%), none of the 8 setup failures after route had 30 ps at the tree stage | `make check-slack-tcb_bank`, run 22 bank; run 21 top |
+| R and C estimates against extraction | within 5% | bank within 3.1%; top R within 1.5%, C -7.58% on M2, -13.85% on M4, +11.94% on M5, -12.05% on M6, +34.97% on M7 | commit 1367f7d's bank; `make check-rc-tcb`, run 22 |
+| Setup endpoints within 30 ps of tree-stage slack | at least 95% | bank 67.49% (hold 95.09%; 2,000 of the 2,310 setup endpoints outside are scan enables), no failure after route; top 63.15% (hold 77.36%), 132 of the 135 setup failures after route had 30 ps at the tree stage | `make check-slack-tcb_bank` and `make check-slack-tcb`, run 22 |
 | Scan shift, four-state | every chain; none unknown | pass | runs 13 and 19 |
 
 ## What is closed and what is open
@@ -67,24 +69,25 @@ Timing is at SS (0.63 V, 100 C) for setup and FF for hold, with 5% derates.
 Closed: the specification and interface specification (with the wave and
 allocation port registers), the design review table with R1 to R21, the RTL,
 reference model and testbench at full size, the technology set-up, the bank
-from RTL to GDS and its views with `SIGNOFF PASS`, the top's floorplan in unit
-regions with its check, the top routed with no router violation and no
-antenna violation (runs 20 and 21), the clock's insertion delay over the
-whole hierarchy (570.1 ps, run 21), `make views` for the hand-off views, and
-the integration and flow notes.
+from RTL to GDS and its views with `SIGNOFF PASS` (run 22), the top's
+floorplan in unit regions with its check, the top routed with no router
+violation (runs 20 to 22), the clock's insertion delay over the whole
+hierarchy (547.3 ps, run 22) and the clock inside each bank (181.4 to 189.3
+ps, run 22), `make views` for the hand-off views, and the integration and
+flow notes.
 
-Open, each with its figure in `signoff/pending`: the top's sign-off
-(DRC, slack, electrical and IR on run 21's routed top, where setup is at -46.8 ps after the Vt-swap stage); the clock skew (103.1 ps) and the two plan budgets (banks' pins
-342 to 358 ps, inside the bank 212 to 219 ps); the R and C fit on the top,
-whose M4 to M7 coupling differs from the bank's; the slack correlation at
-both levels; release 1.0. The bank's clock gate clones, a lower balancing
-threshold at the top's tree stage and the trunk's 96 nm rule are in the flow
-and built in run 22. The next change is a design repair at the tree stage
-(`runs/022_cts_enable_fanout.diff`): the clones take the scan-enable nets
-past the fanout limit, and the buffers that global route then adds move
-2,000 of the bank's scan-enable endpoints by more than 30 ps (67.49% of
-setup endpoints within the window; 75.71% with the change, on a scratch
-build of the bank). One mutant survives, a bank
+Open, each with its figure in `signoff/pending`: the top's sign-off (DRC,
+slack, electrical and IR; run 22's top misses setup by 82.3 ps through the
+ECO stage's wire length buffers, which that stage judged with no extracted
+wire); the clock skew (106.4 ps) and the banks' pins (341.6 to 358.3 ps
+against 340); the R and C fit on the top, whose M4 to M7 coupling differs
+from the bank's; the slack correlation at both levels; release 1.0. The
+next changes, not yet built: the ECO stage without its wire length limit,
+and a design repair at the tree stage (`runs/022_cts_enable_fanout.diff`),
+since the clones take the scan-enable nets past the fanout limit and the
+buffers that global route then adds move 2,000 of the bank's scan-enable
+endpoints by more than 30 ps (67.49% of setup endpoints within the window;
+75.71% with the change, on a scratch build of the bank). One mutant survives, a bank
 SRAM's enable stuck at 1 in idle cycles, since a check on the macros'
 enables would need a bench that reaches inside the design.
 
