@@ -236,6 +236,30 @@ The routed top is ``doc/images/tcb_routed_run22.png``
 Sign-off
 --------
 
-``signoff run signoff/tcb.toml --only`` with the DRC, timing and layout
-checks, each in its own folder, had not ended at the commit that adds these
-figures.
+``signoff run signoff/tcb.toml --only`` on run 22's final, in three runs
+of their own (DRC; timing; layout), read at the commit that adds these
+lines:
+
+.. code-block:: text
+
+   PASS  grid         7 of 7 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  power        4 of 4 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  corners      11 of 11 items passed
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 27 pins over; worst g_east[1].u_east.entries[537]$_DFF_P_/SE 0.3535 ns (at most 0.32)
+         fail slew/func/FF: 39 pins over; worst g_east[1].u_east.entries[537]$_DFF_P_/SE 0.3626 ns (at most 0.32)
+   OPEN  slack        34 of 42 items passed
+         fail setup/func/SS: -0.082259 ns, u_control.u_alloc.choice[107]$_DFF_P_/QN to
+              g_east[0].u_east.g_slot[23].u_gate.u_icg/ENA; 139 of 37244 endpoints miss, by 5.568 ns in all
+         fail output_setup/func/SS: -0.007466 ns, u_bank3/scan_out[0] to scan_out[10]; 1 of 2512 endpoints miss
+         fail hold/func/FF: -0.007817 ns, u_return0.g_lane[2].stage_data[46]$_DFF_P_/QN to
+              u_return0.g_lane[2].stage_data[60]$_DFF_P_/SI; 1 of 37242 endpoints miss
+
+The ECO's wire length limit took the slew misses from run 21's 308 pins
+(flow's extraction) to 27 at SS, all on the east tables' scan enables, and
+cost the setup above. The one hold miss is a scan path inside the return
+stage, the same in both modes. LVS is clean. The checks clocks, sdc,
+constrained, exceptions, routing, macros, IR and DRC had not ended.

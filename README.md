@@ -23,8 +23,8 @@ run (run 19) read `SIGNOFF FAIL`; runs 20 and 21 routed it with no violation
 and ran the sign-off's checks without DRC, which still fail as the table
 shows. Run 22 built both levels again with the bank's clock gate clones
 and the top's tree balanced to the banks, to GDS with no router violation;
-its top misses setup by 82.3 ps after its ECO stage (record
-`runs/022_top_balanced_to_banks.rst`), and its sign-off checks had not
+its top misses setup by 82.3 ps after its ECO stage and the slew limit at
+27 pins (record `runs/022_top_balanced_to_banks.rst`); its DRC had not
 ended at the commit of these figures. Release 1.0 has not been made. Every open miss stands in
 `signoff/pending` with its figure, and every run in `runs/index.rst`.
 
@@ -45,10 +45,10 @@ Timing is at SS (0.63 V, 100 C) for setup and FF for hold, with 5% derates.
 | Bank sign-off, every check | SIGNOFF PASS | SIGNOFF PASS (28 passed), also with `--release` at runs 10 and 19 | `signoff run signoff/tcb_bank.toml`, run 22; runs 10 and 19 (`--record`) and run 20 |
 | Bank setup and hold | met | setup +68.1 ps, hold +6.9 ps | sign-off, run 22 |
 | Bank IR drop (0.7% share) | at most 0.7% | 0.30% VDD, 0.32% VSS | sign-off, run 22 |
-| Top sign-off, both modes | SIGNOFF PASS | not passed: run 21's sign-off checks (DRC apart) had passed placement, grid and LVS when this commit was made, and slack, electrical, clocks, routing and IR had not ended; run 20's passed LVS and hold and failed setup and slew | `signoff run --only`, runs 20 and 21 |
-| Top setup and hold after route | met | run 22: setup -82.3 ps (TNS -5.58 ns) into the east tables' clock gate enables, through BUFx2 cells that the ECO's wire length repair added (judged with no extracted wire; -120.2 ps after the ECO route, before the Vt-swap stage), hold -7.8 ps; run 21: setup -46.8 ps, hold +5.9 ps | final stage on its extraction, runs 22 and 21 |
-| Top slew, capacitance, fanout | within limits | run 20: 269 pins over the 320 ps slew limit at SS, all on the east tables' scan enables; run 21 not yet read | sign-off's electrical check, run 20 |
-| Top LVS | clean | clean, no short or open (run 21, as run 20); run 21's first final, saved after an extraction that dropped the router's patches, had 232 open nets, fixed in the flow | sign-off's LVS check, runs 20 and 21 |
+| Top sign-off, both modes | SIGNOFF PASS | not passed: run 22's sign-off checks pass grid, placement, power, LVS, parasitics and corners, and fail slack and electrical; clocks, routing, IR and DRC had not ended at the commit of these figures | `signoff run --only`, run 22 |
+| Top setup and hold after route | met | run 22 at sign-off: setup -82.3 ps at SS over 139 endpoints (5.57 ns in all) into the east tables' clock gate enables, through BUFx2 cells that the ECO's wire length repair added, judged there with no extracted wire; output setup -7.5 ps at one scan output; hold -7.8 ps at FF at one scan path; run 21 (final stage): setup -46.8 ps, hold +5.9 ps | sign-off's slack check, run 22; final stage, run 21 |
+| Top slew, capacitance, fanout | within limits | 27 pins over the 320 ps slew limit at SS (39 at FF), worst 353.5 ps, all on the east tables' scan enables; run 21: 308 pins over at SS on the flow's extraction | sign-off's electrical check, run 22 |
+| Top LVS | clean | clean (runs 20, 21 and 22) | sign-off's LVS check, run 22 |
 | Top DRC | clean | not run to its end on runs 20 and 21 (run 19: 622 markers) | sign-off's DRC check |
 | Planned size, top / bank | at most 1.5 x 126,000 / 17,000 | 70,328 / 8,332 cells, pass | `signoff run --only size`, run 20 |
 | Die area (goal) | at most 280,000 um2 | 278,467 um2 (746.28 x 373.14 um) | floorplan |
