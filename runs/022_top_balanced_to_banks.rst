@@ -258,8 +258,26 @@ lines:
          fail hold/func/FF: -0.007817 ns, u_return0.g_lane[2].stage_data[46]$_DFF_P_/QN to
               u_return0.g_lane[2].stage_data[60]$_DFF_P_/SI; 1 of 37242 endpoints miss
 
+Later in the same runs:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          21 of 21 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  macros       15 of 15 items passed
+   OPEN  clocks       11 of 16 items passed
+         fail port_skew/func/SS/core_clk: 0.070739 ns (at most 0.05), u_pc.access_valid$_SDFF_PP0_/CLK at 0.4418,
+              mean 0.5125; 2 of 3844 port registers over
+         fail slew/func/TT: 103.54 ps (at most 60), u_pc.sram_address[6]$_DFFE_PP_/CLK; 34 of 17964 pins over
+
 The ECO's wire length limit took the slew misses from run 21's 308 pins
 (flow's extraction) to 27 at SS, all on the east tables' scan enables, and
 cost the setup above. The one hold miss is a scan path inside the return
-stage, the same in both modes. LVS is clean. The checks clocks, sdc,
-constrained, exceptions, routing, macros, IR and DRC had not ended.
+stage, the same in both modes. LVS is clean and the static IR drop within
+its share. The clock misses lie at the patch-constant store's SRAM
+interface registers near the clock port, the skew's earliest sinks too.
+The checks routing and DRC had not ended when the session's time ran out
+(the deck had run 320 of its 570 windows after 94 minutes), so the trunk
+rule's effect on M6.W.3 and M7.W.3 is not yet read.

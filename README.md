@@ -45,16 +45,16 @@ Timing is at SS (0.63 V, 100 C) for setup and FF for hold, with 5% derates.
 | Bank sign-off, every check | SIGNOFF PASS | SIGNOFF PASS (28 passed), also with `--release` at runs 10 and 19 | `signoff run signoff/tcb_bank.toml`, run 22; runs 10 and 19 (`--record`) and run 20 |
 | Bank setup and hold | met | setup +68.1 ps, hold +6.9 ps | sign-off, run 22 |
 | Bank IR drop (0.7% share) | at most 0.7% | 0.30% VDD, 0.32% VSS | sign-off, run 22 |
-| Top sign-off, both modes | SIGNOFF PASS | not passed: run 22's sign-off checks pass grid, placement, power, LVS, parasitics and corners, and fail slack and electrical; clocks, routing, IR and DRC had not ended at the commit of these figures | `signoff run --only`, run 22 |
+| Top sign-off, both modes | SIGNOFF PASS | not passed: run 22's sign-off checks pass grid, placement, power, LVS, IR, macros, parasitics, corners, sdc, constrained and exceptions, and fail slack, electrical and clocks (clock-pin slew 103.5 ps at TT on 34 pins, port skew 70.7 ps on 2 registers); routing and DRC had not ended at the commit of these figures | `signoff run --only`, run 22 |
 | Top setup and hold after route | met | run 22 at sign-off: setup -82.3 ps at SS over 139 endpoints (5.57 ns in all) into the east tables' clock gate enables, through BUFx2 cells that the ECO's wire length repair added, judged there with no extracted wire; output setup -7.5 ps at one scan output; hold -7.8 ps at FF at one scan path; run 21 (final stage): setup -46.8 ps, hold +5.9 ps | sign-off's slack check, run 22; final stage, run 21 |
 | Top slew, capacitance, fanout | within limits | 27 pins over the 320 ps slew limit at SS (39 at FF), worst 353.5 ps, all on the east tables' scan enables; run 21: 308 pins over at SS on the flow's extraction | sign-off's electrical check, run 22 |
 | Top LVS | clean | clean (runs 20, 21 and 22) | sign-off's LVS check, run 22 |
-| Top DRC | clean | not run to its end on runs 20 and 21 (run 19: 622 markers) | sign-off's DRC check |
+| Top DRC | clean | run 21: 28 M6.W.3 and 7 M7.W.3 markers on the trunk's 64 nm rule, now 96 nm; run 22 not run to its end | sign-off's DRC check |
 | Planned size, top / bank | at most 1.5 x 126,000 / 17,000 | 70,328 / 8,332 cells, pass | `signoff run --only size`, run 20 |
 | Die area (goal) | at most 280,000 um2 | 278,467 um2 (746.28 x 373.14 um) | floorplan |
 | Top global route | no overflow | 0 overflow, setup -4.45 ps (TNS -16.9 ps) on the flow's constraints | run 22 |
 | Top detailed route | no violations | 0 after the first route and after the ECO route | run 22 (run 21 likewise, 0 antenna violations) |
-| Top static IR drop (1.8% share) | at most 1.8% | 1.49% VDD, 1.67% VSS on run 19's floorplan; not yet read on run 21 | run 19 |
+| Top static IR drop (1.8% share) | at most 1.8% | within the share (sign-off's IR check passes); run 19: 1.49% VDD, 1.67% VSS | sign-off's IR check, run 22 |
 | `core_clk` insertion, every register | at most 595 ps | 547.3 ps max, 514.7 ps mean, met (run 21: 570.1 ps) | `make clock-tree` (`scripts/clock_tree_check.py` on the extracted hierarchy), run 22 |
 | `core_clk` skew | at most 100 ps | 106.4 ps (run 21: 103.1 ps): the earliest sink, `u_pc.sram_we` at 440.9 ps, is 74 ps before the mean; 21.8 ps in each bank | same, run 22 |
 | Clock to each bank pin / inside the bank (plan) | 340 ps / 200 ps | 341.6 to 358.3 ps (run 21: 342.2 to 357.8) / 181.4 to 189.3 ps, met (run 21: 212.2 to 219.3 ps) | same, run 22 |
