@@ -278,6 +278,6 @@ cost the setup above. The one hold miss is a scan path inside the return
 stage, the same in both modes. LVS is clean and the static IR drop within
 its share. The clock misses lie at the patch-constant store's SRAM
 interface registers near the clock port, the skew's earliest sinks too.
-The checks routing and DRC had not ended when the session's time ran out
+The checks routing and DRC had not ended at the commit of these figures
 (the deck had run 320 of its 570 windows after 94 minutes), so the trunk
 rule's effect on M6.W.3 and M7.W.3 is not yet read.
