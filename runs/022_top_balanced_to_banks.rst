@@ -77,7 +77,7 @@ above its neighbours' leaf. The bank was built again from its tree stage
 ``scripts/clock_tree_check.py --db`` on the routed bank: the latest sink is
 184.3 ps after the bank's clock pin (limit 200 ps, run 21: 214.2 ps at the
 tree stage), the skew 21.8 ps. The mean insertion that the slow view
-session writes for the top is 179.3 ps (run 21: 197.0 ps). The SRAM input
+run writes for the top is 179.3 ps (run 21: 197.0 ps). The SRAM input
 hold buffers are 232 at global route.
 
 Bank slack correlation
