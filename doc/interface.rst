@@ -3,9 +3,10 @@ Interface
 
 The TCB has seven interfaces on ``core_clk`` and one on ``reg_clk``. Every
 signal is sampled or launched on the rising edge of its clock. A transfer on a
-valid/ready interface happens at a rising edge where both are high. All timing
-below is counted in ``core_clk`` edges from the edge that accepts a transfer
-(edge 0), unless stated otherwise.
+valid/ready interface happens at a rising edge where both are high. A valid may
+fall again before its transfer, and nothing is then taken. All timing below is
+counted in ``core_clk`` edges from the edge that accepts a transfer (edge 0),
+unless stated otherwise.
 
 Clocks, resets and test
 -----------------------
@@ -71,11 +72,12 @@ reset ends, as described under `Register port`_.
 Register reset alone
 ~~~~~~~~~~~~~~~~~~~~
 
-While the register domain is in reset, ``reg_ack`` is low and no request is
-taken. A register write in flight when ``reg_rst_n`` is asserted is either
-applied or not; a read in flight is abandoned. The requester must drop
-``reg_req`` during the reset and start again afterwards. The core domain is not
-affected: its registers keep their values.
+While the register domain is in reset, no request is taken, and ``reg_ack`` is
+low from the first ``reg_clk`` edge after ``reg_rst_n`` is asserted. A register
+write in flight when ``reg_rst_n`` is asserted is either applied or not; a read
+in flight is abandoned. The requester must drop ``reg_req`` during the reset
+and start again afterwards. The core domain is not affected: its registers keep
+their values.
 
 Hull write port
 ---------------
@@ -113,17 +115,21 @@ Hull-shader output arrives one beat at a time. A beat carries four attributes
      - in
      - attribute ``4*hs_group+k`` in bits ``128k+127:128k``
 
-``hs_ready`` is low during a core reset, and for one cycle around each
-allocation and each descriptor register read, because the descriptor SRAM
-serves one access per cycle. It is otherwise high, so a burst of beats flows at
-one beat per cycle. A beat may be sent for a slot from the cycle in which its
-``alloc_rsp_valid`` is seen, and must be accepted no later than the launch that
-closes the slot (`Closing a slot`_).
+``hs_ready`` is low during a core reset. Because the descriptor SRAM serves one
+access per cycle, no beat is accepted at edge ``C + 1`` of an allocation
+committed at edge ``C``, nor at one edge while a descriptor register read is
+carried out. ``hs_ready`` is otherwise high, so a burst of beats flows at one
+beat per cycle. A beat, a domain read, a wave launch or a patch-constant access
+may be sent for a slot from the cycle in which its ``alloc_rsp_valid`` is seen.
+A beat must be accepted no later than the launch that closes the slot
+(`Closing a slot`_).
 
 A beat is dropped, and error bit 0 is set, when ``hs_cp`` is not below the
 patch's control-point count or ``hs_group`` is not below the patch's stride
 divided by 4. Beats for a slot that is not allocated are not checked and write
-into the chunk run that the slot last held.
+into the chunk run that the slot last held. Reads of such a slot read the chunk
+run that it last held, with that run's range check (unknown before its first
+allocation), and every enabled lane returns one word.
 
 Read-after-write order
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -180,27 +186,31 @@ patch, one per lane.
 
 The return has no ready and must always be taken. While a lane's valid is
 low, its data and tag hold the values of its last return (unknown before the
-first one). Return lane ``q`` carries
-words held in bank ``q``, so the lane on which a word returns depends on the
-address and the swizzle, and the source lane in the tag identifies the request
-lane. Every enabled lane of an accepted request returns exactly one word, also
-when its address is outside the patch.
+first one after a core reset). Return lane ``q`` carries words held in bank
+``q``, so the lane on which a word returns depends on the address and the
+swizzle, and the source lane in the tag identifies the request lane. Every
+enabled lane of an accepted request returns exactly one word, also when its
+address is outside the patch.
 
 A request whose enabled lanes address four different banks, with queue credits
 available, is sent to the banks in one cycle and ``dom{d}_req_ready`` stays
 high, so each port takes one request per cycle. Lanes that meet in one bank, or
-find no credit, are sent in later cycles and ``dom{d}_req_ready`` is low
-meanwhile. Without conflicts the word returns exactly 9 cycles after the
-request is accepted: the return port register is loaded at edge 9. A conflict
-in a bank (two ports, or a hull write, on one sub-bank in one cycle) delays a
-lane by whole cycles. Each sub-bank serves one word a cycle, and a hull write
-to it goes first. The reads that wait for a sub-bank are served in
-round-robin order of the ports. Once the oldest of a port's words waiting in
-a bank is ready for its sub-bank, no other port is served by that sub-bank
-twice before it. The pipelines outside the queue hold at most 8 of one port's
-words for a sub-bank that another port also reads. So while two or more ports
-each have more than 8 words for one sub-bank accepted and not returned, that
-sub-bank's words return to those ports in turn, in port order. Words of one
+find no credit, are sent in later cycles, one a cycle per bank. The request
+then holds the port's pipeline until the edge that sends its last lane. During
+the hold the port accepts one more request, and ``dom{d}_req_ready`` is low from
+the edge that accepts it until the edge that sends the last lane.
+
+Without conflicts the word returns exactly 9 cycles after the request is
+accepted: the return port register is loaded at edge 9. A conflict in a bank
+(two ports, or a hull write, on one sub-bank in one cycle) delays a lane by
+whole cycles. Each sub-bank serves one word a cycle, and a hull write to it
+goes first. The reads that wait for a sub-bank are served in round-robin order
+of the ports. Once the oldest of a port's words waiting in a bank is ready for
+its sub-bank, no other port is served by that sub-bank twice before it. The
+pipelines outside the queues hold at most 22 of one port's words for one
+sub-bank. So while two or more ports each have more than 22 words for one
+sub-bank accepted and not returned, and none for another sub-bank of that bank,
+that sub-bank's words return to those ports in turn, in port order. Words of one
 port that return on one lane keep the order of their requests. Words of one
 request can return in different cycles.
 
@@ -420,7 +430,8 @@ constants), accessed as two 256-bit halves.
      - read data valid, exactly 3 cycles after the read is accepted
    * - ``pc_rsp_data[255:0]``
      - out
-     - read data; holds the last response while ``pc_rsp_valid`` is low
+     - read data, which holds the last response while ``pc_rsp_valid`` is low,
+       and is unknown after a core reset until the next response
 
 The two SRAMs serve one access per cycle, so exactly one of ``pc_wr_ready``
 and ``pc_rd_ready`` is high in each cycle outside reset. Both are registered
@@ -506,8 +517,10 @@ Register map
      - ``STATUS``
      - RO
      - 0
-     - [7:0] allocated slots, [16:8] free chunks, [24] an allocation request
-       is waiting
+     - [7:0] allocated slots, [16:8] free chunks, [24] the allocator holds a
+       request, from its acceptance to its commit. Each field trails the
+       allocator by one or two edges on its own, so one read can combine
+       adjacent edges.
    * - 0x03
      - ``ERROR``
      - RW1C
@@ -567,3 +580,7 @@ Error bits
      - launch of a free slot, ignored
    * - 5
      - reserved, reads 0
+
+A hull beat sets bit 0 at edge 4. A read lane sets bit 1 at the edge that loads
+its request's routing register, edge 3 unless the port is stalled. A launch or
+retire sets its bit one edge after it is applied.

@@ -209,6 +209,15 @@ comes back at edge 6 at the earliest, so four queue entries sustain one
 request per cycle per queue and the peak rate holds at every allowed depth.
 Depth above four only adds tolerance to bank conflicts.
 
+A port's request stages (skid, input, base read and dispatch registers) take
+four requests of up to four words before ``dom{d}_req_ready`` falls, and none
+of these words has yet reached a bank's queue. Outside the queues, one port can
+therefore have up to 22 words for one sub-bank: 16 in its request stages, one
+each in the routing register and the bank input register, and four between
+arbitration and the return port register. The order of returns from a
+contended sub-bank, given in the interface specification under Domain request
+and return ports, rests on this bound.
+
 A bank's SRAM is enabled only in a cycle in which it takes a hull write or
 serves a read of a domain port. An idle SRAM keeps its enable low.
 
