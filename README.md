@@ -58,11 +58,12 @@ Timing is at SS (0.63 V, 100 C) for setup and FF for hold, with 5% derates.
 | `core_clk` insertion, every register | at most 595 ps | 547.3 ps max, 514.7 ps mean, met (run 21: 570.1 ps) | `make clock-tree` (`scripts/clock_tree_check.py` on the extracted hierarchy), run 22 |
 | `core_clk` skew | at most 100 ps | 106.4 ps (run 21: 103.1 ps): the earliest sink, `u_pc.sram_we` at 440.9 ps, is 74 ps before the mean; 21.8 ps in each bank | same, run 22 |
 | Clock to each bank pin / inside the bank (plan) | 340 ps / 200 ps | 341.6 to 358.3 ps (run 21: 342.2 to 357.8) / 181.4 to 189.3 ps, met (run 21: 212.2 to 219.3 ps) | same, run 22 |
-| SLVT share | at most 28% | top 11.39%, hierarchy 10.23% | run 19 |
+| SLVT share | at most 28% | top 11.39%, hierarchy 10.23%, on run 19's design; not measured on runs 20 to 22, which add SLVT cells in the trunk, feeds, taps, Vt-swap and ECO buffers | `make check-vt-tcb`, run 19 |
 | Channels between banks and to the die edge | at most 12 um | 6.0 um | `make check-floorplan-tcb`, run 20 |
-| R and C estimates against extraction | within 5% | bank within 3.1%; top R within 1.5%, C -7.58% on M2, -13.85% on M4, +11.94% on M5, -12.05% on M6, +34.97% on M7 | commit 1367f7d's bank; `make check-rc-tcb`, run 22 |
+| R and C estimates against extraction | within 5% | bank within 3.1% on the bank of commit 1367f7d, before run 19, not measured on run 22's bank; top R within 1.5%, C -7.58% on M2, -13.85% on M4, +11.94% on M5, -12.05% on M6, +34.97% on M7 | commit 1367f7d's bank; `make check-rc-tcb`, run 22 |
 | Setup endpoints within 30 ps of tree-stage slack | at least 95% | bank 67.49% (hold 95.09%; 2,000 of the 2,310 setup endpoints outside are scan enables), no failure after route; top 63.15% (hold 77.36%), 132 of the 135 setup failures after route had 30 ps at the tree stage | `make check-slack-tcb_bank` and `make check-slack-tcb`, run 22 |
-| Scan shift, four-state | every chain; none unknown | pass | runs 13 and 19 |
+| Scan shift, four-state | every chain; none unknown | pass on run 19's design (RTL, chains and lockup latches of run 19); not run on runs 20 to 22, whose RTL adds scan flops and whose chains are stitched again in unit regions | `make check-scan-tcb`, `make check-four-state-netlist`, runs 13 and 19 |
+| Flat timing across the hierarchy, both modes | met | fail on run 19: func setup -115.1 ps at SS (54 endpoints, TNS -1.07 ns), hold -59.8 ps at SS and -83.4 ps at FF (26 endpoints), all inside the top; not run on runs 20 to 22 | `make flat-timing`, run 19 |
 
 ## What is closed and what is open
 
