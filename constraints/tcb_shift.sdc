@@ -103,3 +103,7 @@ set_timing_derate -late 1.05 -net_delay
 # The SRAMs have only a typical view, so their delays and checks carry 10%.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64}]
+# A check is derated by -cell_check, not -cell_delay: the setup and hold
+# checks of the SRAM's pins are both made 10% larger.
+set_timing_derate -late 1.10 -cell_check [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64}]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64}]
