@@ -40,6 +40,16 @@ estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 
+# The clones share their gate's enable and test enable nets, which then pass
+# the placement's fanout limit; left to global route, the buffers that split
+# them came after this stage's slack (the bank's routed scan enables 99 ps
+# later on the mean than at this stage). The placement's limits hold here.
+set_max_transition 320 [current_design]
+set_max_fanout 32 [current_design]
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
 # Setup is repaired to the tree stage's margin, which keeps what routing may
 # take; hold to its own margin at every loaded corner.
 estimate_parasitics -placement

@@ -45,13 +45,12 @@ eco_split_clock_nets 65 60 BUFx6f_ASAP7_75t_L
 # slew, capacitance and fanout, then setup and hold, as at global route.
 # The nets that the resizer builds here have no extracted wire when it
 # judges them, and an estimate cannot be mixed with the extraction
-# (EST-0104). Run 21's ECO built scan-enable nets of a BUFx16f to 25 pins
-# over 90 um, and left an INVx2 on 190 um of bank write data; the routed top
-# then read 308 pins over the 320 ps slew limit at SS, up to 419.6 ps. A
-# wire length limit of 100 um bounds such nets: about 3 kohm and 17 fF on M2
-# and M3. On run 21's first route it found 1,851 long wires and added 2,176
-# buffers, and the stage ended at setup +6.7 ps (run 21: -1.1 ps).
-repair_design -slew_margin 10 -max_wire_length 100
+# (EST-0104), so long nets are buffered at the tree and global-route stages,
+# whose estimates cover the new nets, and not here: a wire length limit here
+# put BUFx2 cells on nets into the east tables' clock gate enables that the
+# stage judged with no wire (run 22: +15.1 ps at this stage, -120.2 ps once
+# routed and extracted).
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin $setup_margin(grt) -verbose
 set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
 unset_dont_use $hold_cells
