@@ -120,6 +120,16 @@ module tcb
     .rst       (reg_rst)
   );
 
+  // the register port learns of a core reset from its own synchronizer
+  logic core_rst_reg;
+
+  tcb_reset_sync u_core_reset_reg_sync (
+    .clk       (reg_clk),
+    .rst_n     (core_rst_n),
+    .test_mode (test_mode),
+    .rst       (core_rst_reg)
+  );
+
   // Every unit and every bank gets its own registered copy of the reset, so
   // that no single reset net spans the die. keep stops synthesis from merging
   // the equal registers back into one.
@@ -142,6 +152,41 @@ module tcb
     (* keep *) always_ff @(posedge core_clk) bank_rst[bank] <= core_rst;
   end
 
+  // The units clear their readies and response valids two edges after core_rst rises, so the
+  // ports are gated with core_rst itself, which rises with core_rst_n. No transfer is then taken
+  // or given from the reset's assertion on.
+  logic core_run;
+
+  assign core_run = ~core_rst;
+
+  logic hs_ready_unit;
+  logic [PORTS-1:0] req_ready_unit;
+  logic [PORTS-1:0][3:0] ret_valid_unit;
+  logic alloc_req_ready_unit;
+  logic alloc_rsp_valid_unit;
+  logic wave_launch_ready_unit;
+  logic wave_retire_ready_unit;
+  logic pc_wr_ready_unit;
+  logic pc_rd_ready_unit;
+  logic pc_rsp_valid_unit;
+
+  assign hs_ready = hs_ready_unit & core_run;
+  assign dom0_req_ready = req_ready_unit[0] & core_run;
+  assign dom1_req_ready = req_ready_unit[1] & core_run;
+  assign dom2_req_ready = req_ready_unit[2] & core_run;
+  assign dom3_req_ready = req_ready_unit[3] & core_run;
+  assign dom0_ret_valid = ret_valid_unit[0] & {4{core_run}};
+  assign dom1_ret_valid = ret_valid_unit[1] & {4{core_run}};
+  assign dom2_ret_valid = ret_valid_unit[2] & {4{core_run}};
+  assign dom3_ret_valid = ret_valid_unit[3] & {4{core_run}};
+  assign alloc_req_ready = alloc_req_ready_unit & core_run;
+  assign alloc_rsp_valid = alloc_rsp_valid_unit & core_run;
+  assign wave_launch_ready = wave_launch_ready_unit & core_run;
+  assign wave_retire_ready = wave_retire_ready_unit & core_run;
+  assign pc_wr_ready = pc_wr_ready_unit & core_run;
+  assign pc_rd_ready = pc_rd_ready_unit & core_run;
+  assign pc_rsp_valid = pc_rsp_valid_unit & core_run;
+
   // control
   logic east_write;
   logic [6:0] east_write_slot;
@@ -155,22 +200,24 @@ module tcb
   tcb_control u_control (
     .core_clk          (core_clk),
     .core_rst          (control_rst),
+    .core_rst_async    (core_rst),
+    .core_rst_reg      (core_rst_reg),
     .reg_clk           (reg_clk),
     .reg_rst           (reg_rst),
     .scan_en           (scan_en),
-    .alloc_req_valid   (alloc_req_valid),
-    .alloc_req_ready   (alloc_req_ready),
+    .alloc_req_valid   (alloc_req_valid & core_run),
+    .alloc_req_ready   (alloc_req_ready_unit),
     .alloc_req_cps     (alloc_req_cps),
     .alloc_req_attrs   (alloc_req_attrs),
-    .alloc_rsp_valid   (alloc_rsp_valid),
+    .alloc_rsp_valid   (alloc_rsp_valid_unit),
     .alloc_rsp_slot    (alloc_rsp_slot),
-    .wave_launch_valid (wave_launch_valid),
-    .wave_launch_ready (wave_launch_ready),
+    .wave_launch_valid (wave_launch_valid & core_run),
+    .wave_launch_ready (wave_launch_ready_unit),
     .wave_launch_slot  (wave_launch_slot),
     .wave_launch_last  (wave_launch_last),
     .wave_launch_empty (wave_launch_empty),
-    .wave_retire_valid (wave_retire_valid),
-    .wave_retire_ready (wave_retire_ready),
+    .wave_retire_valid (wave_retire_valid & core_run),
+    .wave_retire_ready (wave_retire_ready_unit),
     .wave_retire_slot  (wave_retire_slot),
     .reg_req           (reg_req),
     .reg_ack           (reg_ack),
@@ -181,7 +228,7 @@ module tcb
     .east_write        (east_write),
     .east_write_slot   (east_write_slot),
     .east_write_entry  (east_write_entry),
-    .hs_ready          (hs_ready),
+    .hs_ready          (hs_ready_unit),
     .desc_lookup_valid (desc_lookup_valid),
     .desc_lookup_slot  (desc_lookup_slot),
     .desc_entry        (desc_entry),
@@ -199,8 +246,8 @@ module tcb
     .core_clk          (core_clk),
     .core_rst          (hull_rst),
     .scan_en           (scan_en),
-    .hs_valid          (hs_valid),
-    .hs_ready          (hs_ready),
+    .hs_valid          (hs_valid & core_run),
+    .hs_ready          (hs_ready_unit),
     .hs_slot           (hs_slot),
     .hs_cp             (hs_cp),
     .hs_group          (hs_group),
@@ -249,8 +296,8 @@ module tcb
     .core_clk       (core_clk),
     .core_rst       (request_rst[0]),
     .scan_en        (scan_en),
-    .req_valid      (dom0_req_valid),
-    .req_ready      (dom0_req_ready),
+    .req_valid      (dom0_req_valid & core_run),
+    .req_ready      (req_ready_unit[0]),
     .req_lanes      (dom0_req_lanes),
     .req_slot       (dom0_req_slot),
     .req_tag        (dom0_req_tag),
@@ -269,8 +316,8 @@ module tcb
     .core_clk       (core_clk),
     .core_rst       (request_rst[1]),
     .scan_en        (scan_en),
-    .req_valid      (dom1_req_valid),
-    .req_ready      (dom1_req_ready),
+    .req_valid      (dom1_req_valid & core_run),
+    .req_ready      (req_ready_unit[1]),
     .req_lanes      (dom1_req_lanes),
     .req_slot       (dom1_req_slot),
     .req_tag        (dom1_req_tag),
@@ -289,8 +336,8 @@ module tcb
     .core_clk       (core_clk),
     .core_rst       (request_rst[2]),
     .scan_en        (scan_en),
-    .req_valid      (dom2_req_valid),
-    .req_ready      (dom2_req_ready),
+    .req_valid      (dom2_req_valid & core_run),
+    .req_ready      (req_ready_unit[2]),
     .req_lanes      (dom2_req_lanes),
     .req_slot       (dom2_req_slot),
     .req_tag        (dom2_req_tag),
@@ -309,8 +356,8 @@ module tcb
     .core_clk       (core_clk),
     .core_rst       (request_rst[3]),
     .scan_en        (scan_en),
-    .req_valid      (dom3_req_valid),
-    .req_ready      (dom3_req_ready),
+    .req_valid      (dom3_req_valid & core_run),
+    .req_ready      (req_ready_unit[3]),
     .req_lanes      (dom3_req_lanes),
     .req_slot       (dom3_req_slot),
     .req_tag        (dom3_req_tag),
@@ -514,7 +561,7 @@ module tcb
     .bank_valid (ret_valid[0]),
     .bank_data  (ret_data[0]),
     .bank_tag   (ret_tag[0]),
-    .ret_valid  (dom0_ret_valid),
+    .ret_valid  (ret_valid_unit[0]),
     .ret_data   (dom0_ret_data),
     .ret_tag    (dom0_ret_tag)
   );
@@ -526,7 +573,7 @@ module tcb
     .bank_valid (ret_valid[1]),
     .bank_data  (ret_data[1]),
     .bank_tag   (ret_tag[1]),
-    .ret_valid  (dom1_ret_valid),
+    .ret_valid  (ret_valid_unit[1]),
     .ret_data   (dom1_ret_data),
     .ret_tag    (dom1_ret_tag)
   );
@@ -538,7 +585,7 @@ module tcb
     .bank_valid (ret_valid[2]),
     .bank_data  (ret_data[2]),
     .bank_tag   (ret_tag[2]),
-    .ret_valid  (dom2_ret_valid),
+    .ret_valid  (ret_valid_unit[2]),
     .ret_data   (dom2_ret_data),
     .ret_tag    (dom2_ret_tag)
   );
@@ -550,7 +597,7 @@ module tcb
     .bank_valid (ret_valid[3]),
     .bank_data  (ret_data[3]),
     .bank_tag   (ret_tag[3]),
-    .ret_valid  (dom3_ret_valid),
+    .ret_valid  (ret_valid_unit[3]),
     .ret_data   (dom3_ret_data),
     .ret_tag    (dom3_ret_tag)
   );
@@ -560,16 +607,16 @@ module tcb
     .core_clk     (core_clk),
     .core_rst     (pc_rst),
     .scan_en      (scan_en),
-    .pc_wr_valid  (pc_wr_valid),
-    .pc_wr_ready  (pc_wr_ready),
+    .pc_wr_valid  (pc_wr_valid & core_run),
+    .pc_wr_ready  (pc_wr_ready_unit),
     .pc_wr_slot   (pc_wr_slot),
     .pc_wr_half   (pc_wr_half),
     .pc_wr_data   (pc_wr_data),
-    .pc_rd_valid  (pc_rd_valid),
-    .pc_rd_ready  (pc_rd_ready),
+    .pc_rd_valid  (pc_rd_valid & core_run),
+    .pc_rd_ready  (pc_rd_ready_unit),
     .pc_rd_slot   (pc_rd_slot),
     .pc_rd_half   (pc_rd_half),
-    .pc_rsp_valid (pc_rsp_valid),
+    .pc_rsp_valid (pc_rsp_valid_unit),
     .pc_rsp_data  (pc_rsp_data)
   );
 

@@ -3,6 +3,8 @@ module tcb_control
 (
   input  logic                    core_clk,
   input  logic                    core_rst,
+  input  logic                    core_rst_async,
+  input  logic                    core_rst_reg,
   input  logic                    reg_clk,
   input  logic                    reg_rst,
   input  logic                    scan_en,
@@ -187,6 +189,7 @@ module tcb_control
   tcb_reg_port u_reg_port (
     .reg_clk     (reg_clk),
     .reg_rst     (reg_rst),
+    .core_rst    (core_rst_reg),
     .reg_req     (reg_req),
     .reg_ack     (reg_ack),
     .reg_write   (reg_write),
@@ -204,6 +207,7 @@ module tcb_control
   tcb_reg_file u_reg_file (
     .clk             (core_clk),
     .rst             (core_rst),
+    .rst_async       (core_rst_async),
     .scan_en         (scan_en),
     .request         (request),
     .write           (write),

@@ -3,6 +3,7 @@ module tcb_reg_file
 (
   input  logic             clk,
   input  logic             rst,
+  input  logic             rst_async,
   input  logic             scan_en,
 
   // crossing from the register side
@@ -57,8 +58,9 @@ module tcb_reg_file
   logic [7:0] access_data;
   logic       desc_read;
 
-  // no data loads in reset, so a reset never changes what the register side samples
-  assign start = ~rst & request_sync & ~execute & ~desc_wait & ~acknowledge;
+  // No data loads in reset, so a reset never changes what the register side samples. rst
+  // trails the reset's assertion by an edge, so rst_async holds off the start as well.
+  assign start = ~rst & ~rst_async & request_sync & ~execute & ~desc_wait & ~acknowledge;
 
   // the register side holds these from its request until the acknowledge returns
   always_ff @(posedge clk) begin

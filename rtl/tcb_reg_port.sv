@@ -1,6 +1,8 @@
 module tcb_reg_port (
   input  logic        reg_clk,
   input  logic        reg_rst,
+  // core reset, synchronized to reg_clk
+  input  logic        core_rst,
 
   input  logic        reg_req,
   output logic        reg_ack,
@@ -28,6 +30,7 @@ module tcb_reg_port (
   logic       take;
   logic       complete;
   logic       finish;
+  logic       abandon;
 
   tcb_sync u_acknowledge_sync (
     .clk (reg_clk),
@@ -40,13 +43,18 @@ module tcb_reg_port (
   // loads are held off in reset, because request and reg_ack are cleared then and reg_req alone
   // would reload the crossing data while the core may still be sampling it.
   assign take = ~reg_rst & reg_req & ~request & ~reg_ack & ~acknowledge_sync;
-  assign complete = ~reg_rst & request & acknowledge_sync & ~answered;
+
+  // An acknowledge seen during a core reset may be one that the reset has undone, so nothing
+  // completes until the core reset has ended here, which is after it has ended in the core.
+  assign complete = ~reg_rst & ~core_rst & request & acknowledge_sync & ~answered;
 
   // After reg_req falls, the request and reg_ack are held until the core acknowledge has been
-  // seen on four more edges. A core reset before that shows as a falling acknowledge within the
-  // synchronizer delay, and the request then stays up so that the core repeats the access.
-  // Once reg_ack is low, a later core reset never repeats it.
+  // seen on four more edges.
   assign finish = released & acknowledge_sync & (held == 2'd3);
+
+  // An answered request whose reg_req is low during a core reset is dropped at once, so that the
+  // core does not carry it out again. One whose reg_req stays high is carried out again.
+  assign abandon = core_rst & answered & ~reg_req;
 
   always_ff @(posedge reg_clk) begin
     if (reg_rst) begin
@@ -58,7 +66,7 @@ module tcb_reg_port (
     end else begin
       if (take) begin
         request <= 1'b1;
-      end else if (finish) begin
+      end else if (finish | abandon) begin
         request <= 1'b0;
       end
       if (take) begin
@@ -74,7 +82,7 @@ module tcb_reg_port (
       held <= (released & acknowledge_sync) ? held + 2'd1 : 2'd0;
       if (complete) begin
         reg_ack <= 1'b1;
-      end else if (finish) begin
+      end else if (finish | abandon) begin
         reg_ack <= 1'b0;
       end
     end

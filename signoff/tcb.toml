@@ -84,7 +84,7 @@ reason = "held while the acknowledge is up, taken on the register side when the 
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "each reset is synchronized in its own domain"
+reason = "each reset is synchronized in its own domain, and core_rst_n also in the register domain, whose port holds off completing an access while the core is in reset"
 
 [[crossing]]
 scheme = "other"
