@@ -342,7 +342,8 @@ update and the zero test of the applied transfers complete in that one
 cycle, so a slot freed at edge ``T + 2`` can be reallocated at the next
 edge. For a slot with count
 ``n``, the next count is ``n + L - R``, where ``L`` is 1 for an applied launch
-without ``wave_launch_empty`` and ``R`` is 1 for an applied retire. A launch
+without ``wave_launch_empty`` that has not taken a retire while held (`Launch
+at count 255`_) and ``R`` is 1 for an applied retire. A launch
 with ``wave_launch_last`` or ``wave_launch_empty`` sets the closed flag. The
 slot is freed at the first edge at which three things hold together: it is
 allocated, its next closed flag is set and its next count is 0. A launch and a retire of one slot applied at one edge are
@@ -379,12 +380,23 @@ is applied at edge ``R + 2``, where ``R`` is the first edge after ``T`` that
 accepts a retire of its slot, and the count again stays 255.
 ``wave_launch_ready`` falls at edge ``T + 2`` and rises at edge ``R + 2``.
 
-Launches accepted at edges ``T + 1`` and ``T + 2``, while
-``wave_launch_ready`` was still high, are held behind the waiting one, in
-order, and are treated as launches accepted at edges ``R + 1`` and ``R + 2``:
-they are applied at ``R + 3`` and ``R + 4``, or wait in their turn. A launch
-with ``wave_launch_empty`` adds no wave and never waits, and a launch of a
-slot that is not allocated is ignored as listed above.
+Every launch accepted at edge ``T + 1`` or ``T + 2``, while
+``wave_launch_ready`` was still high, is held behind the waiting one, in
+order. This includes a launch with ``wave_launch_empty`` and a launch of a
+slot that is not allocated. The held launches are treated as launches accepted
+at edges ``R + 1`` and ``R + 2``: they are applied at ``R + 3`` and ``R + 4``,
+or wait in their turn. ``wave_launch_empty`` only keeps a launch from waiting
+at count 255 itself, not from being held, and a held launch of a slot that is
+not allocated when it is applied is ignored as listed above.
+
+Retires are not held, so the wave of a held launch can be retired before the
+launch is applied. A retire that finds its slot allocated with ``n + L`` at 0
+is taken by a held launch of that slot that was accepted no later than the
+retire, is applied after it, has no ``wave_launch_empty`` and has not yet
+taken a retire. Where two held launches qualify, the older takes it. Such a
+retire sets no error bit and leaves the count at 0. The launch that took it
+adds no wave when it is applied, so it never waits, and with
+``wave_launch_last`` it still closes the slot.
 
 Closing a slot
 ~~~~~~~~~~~~~~
@@ -573,7 +585,8 @@ Error bits
    * - 1
      - read lane outside its patch's chunk run, masked
    * - 2
-     - retire with nothing outstanding, ignored
+     - retire with nothing outstanding and no held launch of its slot to
+       take it, ignored
    * - 3
      - retire of a free slot, ignored
    * - 4

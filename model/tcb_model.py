@@ -233,7 +233,7 @@ class Tcb:
         self.launch_port = None
         self.retire_port = inputs.retire_slot if inputs.retire_valid else None
         if inputs.launch_valid and before.wave_launch_ready:
-            self.launch_port = (inputs.launch_slot, inputs.launch_last, inputs.launch_empty)
+            self.launch_port = [inputs.launch_slot, inputs.launch_last, inputs.launch_empty, False]
             events.launch_accepted = True
         assert len(self.launches) <= 3
         out.wave_launch_ready = not waiting
@@ -286,24 +286,33 @@ class Tcb:
         return events
 
     def apply_waves(self, launch, retire):
-        """Apply a launch (slot, last, empty) and a retire slot, either None. Returns (freed, waiting)."""
+        """Apply a launch [slot, last, empty, retired] and a retire slot, either None. Returns (freed, waiting).
+
+        A launch entry is retired once a retire of its wave has been taken while it was held.
+        """
         step = {}
         closing = {}
         waiting = False
         if launch is not None:
-            slot, last, empty = launch
+            slot, last, empty, retired = launch
+            adds = not empty and not retired
             if not self.allocated[slot]:
                 self.error |= 1 << ERR_LAUNCH_FREE
-            elif not empty and self.count[slot] == MAX_COUNT and retire != slot:
+            elif adds and self.count[slot] == MAX_COUNT and retire != slot:
                 waiting = True
             else:
-                step[slot] = 0 if empty else 1
+                step[slot] = 1 if adds else 0
                 closing[slot] = last or empty
         if retire is not None:
             if not self.allocated[retire]:
                 self.error |= 1 << ERR_RETIRE_FREE
             elif self.count[retire] + step.get(retire, 0) == 0:
-                self.error |= 1 << ERR_RETIRE_ZERO
+                # a retire that overtook a held launch of its slot belongs to that launch's wave
+                held = [entry for entry in self.launches[1:] if entry[0] == retire and not entry[2] and not entry[3]]
+                if held:
+                    held[0][3] = True
+                else:
+                    self.error |= 1 << ERR_RETIRE_ZERO
             else:
                 step[retire] = step.get(retire, 0) - 1
         freed = []

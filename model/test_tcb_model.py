@@ -380,6 +380,93 @@ class Waves(unittest.TestCase):
         self.assertEqual(self.tcb.error, 1 << 4)
         self.assertEqual(self.tcb.launches, [])
 
+    def test_retire_overtaking_a_held_launch(self):
+        _, _, other = allocate(self.tcb, 1, 1)
+        self.fill()
+        self.tcb.edge(Inputs(launch_valid=True, launch_slot=self.slot))
+        self.tcb.edge(Inputs(launch_valid=True, launch_slot=other))
+        self.tcb.edge()
+        self.tcb.edge()
+        self.tcb.edge()
+        self.tcb.edge(Inputs(retire_valid=True, retire_slot=other))
+        for _ in range(20):
+            self.tcb.edge()
+        self.assertEqual(self.tcb.error, 0)
+        self.assertEqual(self.tcb.count[other], 0)
+
+        # the hold clears, and the held launch adds no wave
+        self.tcb.edge(Inputs(retire_valid=True, retire_slot=self.slot))
+        for _ in range(4):
+            self.tcb.edge()
+        self.assertTrue(self.tcb.out.wave_launch_ready)
+        self.assertEqual(self.tcb.launches, [])
+        self.assertEqual(self.tcb.count[other], 0)
+        self.tcb.edge(Inputs(launch_valid=True, launch_slot=other, launch_empty=True))
+        self.tcb.edge()
+        self.assertEqual(self.tcb.edge().freed, [other])
+
+        for _ in range(255):
+            self.tcb.edge(Inputs(retire_valid=True, retire_slot=self.slot))
+        self.tcb.edge(Inputs(launch_valid=True, launch_slot=self.slot, launch_empty=True))
+        self.tcb.edge()
+        self.assertEqual(self.tcb.edge().freed, [self.slot])
+        self.assertEqual(self.tcb.error, 0)
+
+    def test_retire_overtaking_the_second_held_launch(self):
+        _, _, culled = allocate(self.tcb, 1, 1)
+        _, _, other = allocate(self.tcb, 1, 1)
+        self.fill()
+        self.tcb.edge(Inputs(launch_valid=True, launch_slot=self.slot))
+        self.tcb.edge(Inputs(launch_valid=True, launch_slot=culled, launch_empty=True))
+        self.tcb.edge(Inputs(launch_valid=True, launch_slot=other, launch_last=True))
+        self.tcb.edge(Inputs(retire_valid=True, retire_slot=other))
+        for _ in range(5):
+            self.tcb.edge()
+        self.assertEqual(self.tcb.error, 0)
+        self.assertEqual(self.tcb.launches[2], [other, True, False, True])
+
+        # applied at R + 3 and R + 4, the last launch closing its slot at count 0
+        self.tcb.edge(Inputs(retire_valid=True, retire_slot=self.slot))
+        self.tcb.edge()
+        self.tcb.edge()
+        self.assertEqual(self.tcb.edge().freed, [culled])
+        self.assertEqual(self.tcb.edge().freed, [other])
+        self.assertEqual(self.tcb.error, 0)
+
+    def test_retire_meeting_a_held_launch_as_it_leaves(self):
+        _, _, other = allocate(self.tcb, 1, 1)
+        self.fill()
+        self.tcb.edge(Inputs(launch_valid=True, launch_slot=self.slot))
+        self.tcb.edge(Inputs(launch_valid=True, launch_slot=self.slot, launch_empty=True))
+        self.tcb.edge(Inputs(launch_valid=True, launch_slot=other))
+        for _ in range(5):
+            self.tcb.edge()
+
+        # released at R, the launch of the other slot is applied at R + 4, after its retire at R + 3
+        self.tcb.edge(Inputs(retire_valid=True, retire_slot=self.slot))
+        self.tcb.edge(Inputs(retire_valid=True, retire_slot=other))
+        self.tcb.edge()
+        self.assertEqual(len(self.tcb.launches), 2)
+        self.tcb.edge()
+        self.assertEqual(self.tcb.launches, [[other, False, False, True]])
+        self.tcb.edge()
+        self.assertEqual(self.tcb.count[other], 0)
+        self.assertEqual(self.tcb.error, 0)
+
+    def test_retire_ahead_of_a_held_launch_is_an_error(self):
+        _, _, other = allocate(self.tcb, 1, 1)
+        self.fill()
+        self.tcb.edge(Inputs(launch_valid=True, launch_slot=self.slot, retire_valid=True, retire_slot=other))
+        self.tcb.edge(Inputs(launch_valid=True, launch_slot=other))
+        for _ in range(3):
+            self.tcb.edge()
+        self.assertEqual(self.tcb.error, 1 << 2)
+        self.assertEqual(self.tcb.launches[1], [other, False, False, False])
+        self.tcb.edge(Inputs(retire_valid=True, retire_slot=self.slot))
+        for _ in range(4):
+            self.tcb.edge()
+        self.assertEqual(self.tcb.count[other], 1)
+
     def test_reset_clears_waiting_launch(self):
         self.fill()
         self.tcb.edge(Inputs(launch_valid=True, launch_slot=self.slot))

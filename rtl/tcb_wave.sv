@@ -43,6 +43,7 @@ module tcb_wave
     logic [6:0] slot;
     logic       last;
     logic       empty;
+    logic       retired;
   } launch_t;
 
   logic launch_ready;
@@ -72,6 +73,7 @@ module tcb_wave
     port_entry.slot <= wave_launch_slot;
     port_entry.last <= wave_launch_last;
     port_entry.empty <= wave_launch_empty;
+    port_entry.retired <= 1'b0;
     port_retire_slot <= wave_retire_slot;
   end
 
@@ -81,6 +83,7 @@ module tcb_wave
   // register, which keeps the launches in order.
   logic [1:0]    held_valid;
   launch_t [1:0] held;
+  launch_t [1:0] held_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -96,14 +99,10 @@ module tcb_wave
 
   always_ff @(posedge clk) begin
     if (blocked) begin
-      if (!held_valid[0]) begin
-        held[0] <= port_entry;
-      end
-      if (!held_valid[1]) begin
-        held[1] <= port_entry;
-      end
+      held[0] <= held_valid[0] ? held_next[0] : port_entry;
+      held[1] <= held_valid[1] ? held_next[1] : port_entry;
     end else begin
-      held[0] <= held_valid[1] ? held[1] : port_entry;
+      held[0] <= held_valid[1] ? held_next[1] : port_entry;
       held[1] <= port_entry;
     end
   end
@@ -113,13 +112,14 @@ module tcb_wave
   launch_t next;
 
   assign next_launch = held_valid[0] | port_launch;
-  assign next = held_valid[0] ? held[0] : port_entry;
+  assign next = held_valid[0] ? held_next[0] : port_entry;
 
   // apply stage, with the slot numbers predecoded in two fields
   logic        launch;
   logic        retire;
   logic        launch_last;
   logic        launch_empty;
+  logic        launch_retired;
   logic [7:0]  launch_high;
   logic [7:0]  adding_high;
   logic [15:0] launch_low;
@@ -142,7 +142,7 @@ module tcb_wave
       if (!blocked) begin
         launch <= next_launch;
         launch_high <= {8{next_launch}} & (8'd1 << next.slot[6:4]);
-        adding_high <= {8{next_launch & ~next.empty}} & (8'd1 << next.slot[6:4]);
+        adding_high <= {8{next_launch & ~next.empty & ~next.retired}} & (8'd1 << next.slot[6:4]);
       end
       retire <= port_retire;
       retire_high <= {8{port_retire}} & (8'd1 << port_retire_slot[6:4]);
@@ -154,6 +154,7 @@ module tcb_wave
       launch_slot <= next.slot;
       launch_last <= next.last;
       launch_empty <= next.empty;
+      launch_retired <= next.retired;
       launch_low <= 16'd1 << next.slot[3:0];
     end
     retire_low <= 16'd1 << port_retire_slot[3:0];
@@ -201,7 +202,7 @@ module tcb_wave
     // A retire in the cycle of a launch of the same slot counts against the launched wave, so a
     // launch at count 255 is applied beside a retire of its slot and the count stays 255.
     assign adds = adding & live & (~full | retire_select[i]);
-    assign launch_applied = (launch_select[i] & live & launch_empty) | adds;
+    assign launch_applied = (launch_select[i] & live & (launch_empty | launch_retired)) | adds;
     assign retire_applied = retire_select[i] & live & (~zero | adds);
 
     assign next_closed = live_closed | (launch_applied & (launch_last | launch_empty));
@@ -270,12 +271,35 @@ module tcb_wave
 
   assign blocked = |blocked_groups;
 
+  // retire taken by a held launch
+  // A retire that finds its slot at count 0 while a launch of the slot is held belongs to that
+  // launch's wave, which finished before the launch reached the counters. The older such entry
+  // takes it and later adds no wave.
+  logic       retire_idle;
+  logic [1:0] held_match;
+  logic [1:0] folds;
+
+  assign retire_idle = |retire_idles;
+
+  for (genvar k = 0; k < 2; k++) begin : g_held
+    assign held_match[k] = held_valid[k] & ~held[k].empty & ~held[k].retired
+                         & retire_high[held[k].slot[6:4]] & retire_low[held[k].slot[3:0]];
+
+    always_comb begin
+      held_next[k] = held[k];
+      held_next[k].retired = held[k].retired | folds[k];
+    end
+  end
+
+  assign folds[0] = retire_idle & held_match[0];
+  assign folds[1] = retire_idle & held_match[1] & ~held_match[0];
+
   // errors
   always_ff @(posedge clk) begin
     if (rst) begin
       errors <= 3'd0;
     end else begin
-      errors[0] <= |retire_idles;
+      errors[0] <= retire_idle & ~(|held_match);
       errors[1] <= retire & ~(|retire_hits);
       errors[2] <= launch & ~(|launch_hits);
     end
