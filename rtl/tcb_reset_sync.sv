@@ -8,7 +8,8 @@ module tcb_reset_sync (
   logic meta;
   logic held;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the top has several copies on one reset, which synthesis must not merge
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       meta <= 1'b1;
       held <= 1'b1;

@@ -17,7 +17,7 @@ EDGE_TOLERANCE_UM = 0.5
 REGION_SHARE = 0.95
 # registers of each placement region, by instance name
 REGION_REGISTERS = {
-    "reg": ("u_control.u_reg_port.", "u_reg_reset_sync.", "u_core_reset_sync."),
+    "reg": ("u_control.u_reg_port.", "u_reg_reset_sync.", "u_core_reset_sync.", "u_core_reset_reg_sync."),
     "pc": ("u_pc.",),
     "alloc": ("u_control.u_alloc.", "u_control.u_desc.", "u_control.u_reg_file."),
     "west": ("u_control.u_base.",),

@@ -1,6 +1,6 @@
 # units by instance name, first match wins
 set unit_patterns {
-  reg      {u_control.u_reg_port.* u_reg_reset_sync.* u_core_reset_sync.*}
+  reg      {u_control.u_reg_port.* u_reg_reset_sync.* u_core_reset_sync.* u_core_reset_reg_sync.*}
   alloc    {u_control.u_alloc.* u_control.u_desc.* u_control.u_reg_file.*}
   wave     {u_control.u_wave.*}
   west     {u_control.u_base.*}
