@@ -5,6 +5,7 @@
     "rtl/tcb_clock_gate.sv",
     "rtl/tcb_sync.sv",
     "rtl/tcb_reset_sync.sv",
+    "rtl/tcb_port_reset_sync.sv",
     "rtl/tcb_sram_256x128.sv",
     "rtl/tcb_sram_128x64.sv",
     "rtl/tcb_swizzle.sv",

@@ -153,41 +153,37 @@ module tcb
   end
 
   // The units clear their readies and response valids two edges after core_rst rises, so the
-  // ports are also gated with a copy of the reset synchronizer beside each group of pins, which
-  // rises with core_rst_n. One reset net from the clock corner could not reach every port within
-  // its budget. A copy may release an edge before or after core_rst, while the units' own resets
+  // ports are also gated by a reset synchronizer copy beside each group of pins, which falls with
+  // core_rst_n. One gating net from the clock corner could not reach every port within its
+  // budget. A copy may release an edge before or after core_rst, while the units' own resets
   // still hold their readies and valids low.
-  logic hull_port_rst;
-  logic domain_port_rst;
-  logic control_port_rst;
-  logic pc_port_rst;
+  logic hull_port_enable;
+  logic domain_port_enable;
+  logic control_port_enable;
+  logic pc_port_enable;
 
-  tcb_reset_sync u_hull_port_reset_sync (
-    .clk       (core_clk),
-    .rst_n     (core_rst_n),
-    .test_mode (test_mode),
-    .rst       (hull_port_rst)
+  tcb_port_reset_sync u_hull_port_reset_sync (
+    .clk    (core_clk),
+    .rst_n  (core_rst_n),
+    .enable (hull_port_enable)
   );
 
-  tcb_reset_sync u_domain_port_reset_sync (
-    .clk       (core_clk),
-    .rst_n     (core_rst_n),
-    .test_mode (test_mode),
-    .rst       (domain_port_rst)
+  tcb_port_reset_sync u_domain_port_reset_sync (
+    .clk    (core_clk),
+    .rst_n  (core_rst_n),
+    .enable (domain_port_enable)
   );
 
-  tcb_reset_sync u_control_port_reset_sync (
-    .clk       (core_clk),
-    .rst_n     (core_rst_n),
-    .test_mode (test_mode),
-    .rst       (control_port_rst)
+  tcb_port_reset_sync u_control_port_reset_sync (
+    .clk    (core_clk),
+    .rst_n  (core_rst_n),
+    .enable (control_port_enable)
   );
 
-  tcb_reset_sync u_pc_port_reset_sync (
-    .clk       (core_clk),
-    .rst_n     (core_rst_n),
-    .test_mode (test_mode),
-    .rst       (pc_port_rst)
+  tcb_port_reset_sync u_pc_port_reset_sync (
+    .clk    (core_clk),
+    .rst_n  (core_rst_n),
+    .enable (pc_port_enable)
   );
 
   logic hs_ready_unit;
@@ -201,22 +197,22 @@ module tcb
   logic pc_rd_ready_unit;
   logic pc_rsp_valid_unit;
 
-  assign hs_ready = hs_ready_unit & ~hull_port_rst;
-  assign dom0_req_ready = req_ready_unit[0] & ~domain_port_rst;
-  assign dom1_req_ready = req_ready_unit[1] & ~domain_port_rst;
-  assign dom2_req_ready = req_ready_unit[2] & ~domain_port_rst;
-  assign dom3_req_ready = req_ready_unit[3] & ~domain_port_rst;
-  assign dom0_ret_valid = ret_valid_unit[0] & ~{4{domain_port_rst}};
-  assign dom1_ret_valid = ret_valid_unit[1] & ~{4{domain_port_rst}};
-  assign dom2_ret_valid = ret_valid_unit[2] & ~{4{domain_port_rst}};
-  assign dom3_ret_valid = ret_valid_unit[3] & ~{4{domain_port_rst}};
-  assign alloc_req_ready = alloc_req_ready_unit & ~control_port_rst;
-  assign alloc_rsp_valid = alloc_rsp_valid_unit & ~control_port_rst;
-  assign wave_launch_ready = wave_launch_ready_unit & ~control_port_rst;
-  assign wave_retire_ready = wave_retire_ready_unit & ~control_port_rst;
-  assign pc_wr_ready = pc_wr_ready_unit & ~pc_port_rst;
-  assign pc_rd_ready = pc_rd_ready_unit & ~pc_port_rst;
-  assign pc_rsp_valid = pc_rsp_valid_unit & ~pc_port_rst;
+  assign hs_ready = hs_ready_unit & hull_port_enable;
+  assign dom0_req_ready = req_ready_unit[0] & domain_port_enable;
+  assign dom1_req_ready = req_ready_unit[1] & domain_port_enable;
+  assign dom2_req_ready = req_ready_unit[2] & domain_port_enable;
+  assign dom3_req_ready = req_ready_unit[3] & domain_port_enable;
+  assign dom0_ret_valid = ret_valid_unit[0] & {4{domain_port_enable}};
+  assign dom1_ret_valid = ret_valid_unit[1] & {4{domain_port_enable}};
+  assign dom2_ret_valid = ret_valid_unit[2] & {4{domain_port_enable}};
+  assign dom3_ret_valid = ret_valid_unit[3] & {4{domain_port_enable}};
+  assign alloc_req_ready = alloc_req_ready_unit & control_port_enable;
+  assign alloc_rsp_valid = alloc_rsp_valid_unit & control_port_enable;
+  assign wave_launch_ready = wave_launch_ready_unit & control_port_enable;
+  assign wave_retire_ready = wave_retire_ready_unit & control_port_enable;
+  assign pc_wr_ready = pc_wr_ready_unit & pc_port_enable;
+  assign pc_rd_ready = pc_rd_ready_unit & pc_port_enable;
+  assign pc_rsp_valid = pc_rsp_valid_unit & pc_port_enable;
 
   // control
   logic east_write;
@@ -236,18 +232,18 @@ module tcb
     .reg_clk           (reg_clk),
     .reg_rst           (reg_rst),
     .scan_en           (scan_en),
-    .alloc_req_valid   (alloc_req_valid & ~control_port_rst),
+    .alloc_req_valid   (alloc_req_valid & control_port_enable),
     .alloc_req_ready   (alloc_req_ready_unit),
     .alloc_req_cps     (alloc_req_cps),
     .alloc_req_attrs   (alloc_req_attrs),
     .alloc_rsp_valid   (alloc_rsp_valid_unit),
     .alloc_rsp_slot    (alloc_rsp_slot),
-    .wave_launch_valid (wave_launch_valid & ~control_port_rst),
+    .wave_launch_valid (wave_launch_valid & control_port_enable),
     .wave_launch_ready (wave_launch_ready_unit),
     .wave_launch_slot  (wave_launch_slot),
     .wave_launch_last  (wave_launch_last),
     .wave_launch_empty (wave_launch_empty),
-    .wave_retire_valid (wave_retire_valid & ~control_port_rst),
+    .wave_retire_valid (wave_retire_valid & control_port_enable),
     .wave_retire_ready (wave_retire_ready_unit),
     .wave_retire_slot  (wave_retire_slot),
     .reg_req           (reg_req),
@@ -277,7 +273,7 @@ module tcb
     .core_clk          (core_clk),
     .core_rst          (hull_rst),
     .scan_en           (scan_en),
-    .hs_valid          (hs_valid & ~hull_port_rst),
+    .hs_valid          (hs_valid & hull_port_enable),
     .hs_ready          (hs_ready_unit),
     .hs_slot           (hs_slot),
     .hs_cp             (hs_cp),
@@ -327,7 +323,7 @@ module tcb
     .core_clk       (core_clk),
     .core_rst       (request_rst[0]),
     .scan_en        (scan_en),
-    .req_valid      (dom0_req_valid & ~domain_port_rst),
+    .req_valid      (dom0_req_valid & domain_port_enable),
     .req_ready      (req_ready_unit[0]),
     .req_lanes      (dom0_req_lanes),
     .req_slot       (dom0_req_slot),
@@ -347,7 +343,7 @@ module tcb
     .core_clk       (core_clk),
     .core_rst       (request_rst[1]),
     .scan_en        (scan_en),
-    .req_valid      (dom1_req_valid & ~domain_port_rst),
+    .req_valid      (dom1_req_valid & domain_port_enable),
     .req_ready      (req_ready_unit[1]),
     .req_lanes      (dom1_req_lanes),
     .req_slot       (dom1_req_slot),
@@ -367,7 +363,7 @@ module tcb
     .core_clk       (core_clk),
     .core_rst       (request_rst[2]),
     .scan_en        (scan_en),
-    .req_valid      (dom2_req_valid & ~domain_port_rst),
+    .req_valid      (dom2_req_valid & domain_port_enable),
     .req_ready      (req_ready_unit[2]),
     .req_lanes      (dom2_req_lanes),
     .req_slot       (dom2_req_slot),
@@ -387,7 +383,7 @@ module tcb
     .core_clk       (core_clk),
     .core_rst       (request_rst[3]),
     .scan_en        (scan_en),
-    .req_valid      (dom3_req_valid & ~domain_port_rst),
+    .req_valid      (dom3_req_valid & domain_port_enable),
     .req_ready      (req_ready_unit[3]),
     .req_lanes      (dom3_req_lanes),
     .req_slot       (dom3_req_slot),
@@ -638,12 +634,12 @@ module tcb
     .core_clk     (core_clk),
     .core_rst     (pc_rst),
     .scan_en      (scan_en),
-    .pc_wr_valid  (pc_wr_valid & ~pc_port_rst),
+    .pc_wr_valid  (pc_wr_valid & pc_port_enable),
     .pc_wr_ready  (pc_wr_ready_unit),
     .pc_wr_slot   (pc_wr_slot),
     .pc_wr_half   (pc_wr_half),
     .pc_wr_data   (pc_wr_data),
-    .pc_rd_valid  (pc_rd_valid & ~pc_port_rst),
+    .pc_rd_valid  (pc_rd_valid & pc_port_enable),
     .pc_rd_ready  (pc_rd_ready_unit),
     .pc_rd_slot   (pc_rd_slot),
     .pc_rd_half   (pc_rd_half),

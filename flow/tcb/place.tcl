@@ -14,11 +14,54 @@ repair_tie_fanout -separation 0 [lindex $tie_high 0]/[lindex $tie_high 1]
 source flow/tcb/regions.tcl
 fence_units [assign_units]
 
+# The ports' reset synchronizer copies are held beside their pins through
+# global placement, so that the gates on the ports follow them there. Left
+# free, the placer took them towards core_rst_n in the southwest corner
+# (-310.5 ps at dom3_ret_valid[0]).
+set port_syncs {
+  u_hull_port_reset_sync    {hs_*}
+  u_domain_port_reset_sync  {dom*}
+  u_control_port_reset_sync {alloc_* wave_*}
+  u_pc_port_reset_sync      {pc_*}
+}
+set core [$block getCoreArea]
+set inset [ord::microns_to_dbu 10]
+set held_syncs {}
+dict for {sync patterns} $port_syncs {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach bterm [$block getBTerms] {
+    foreach pattern $patterns {
+      if { [string match $pattern [$bterm getName]] } {
+        set box [$bterm getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr count
+        break
+      }
+    }
+  }
+  set x [expr {min(max($sum_x / $count, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max($sum_y / $count, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  foreach inst [$block getInsts] {
+    if { [string match "$sync.*" [$inst getName]] } {
+      $inst setLocation $x $y
+      $inst setPlacementStatus LOCKED
+      lappend held_syncs $inst
+    }
+  }
+  puts "$sync at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] um, beside $count pins"
+}
+
 # The regions are sized for a low density, which spreads the tables' pins.
 # Routability-driven placement inflated the wave counters' cells by more
 # than their region holds, and the placer diverged (GPL-0305), so it is off.
 global_placement -timing_driven -density $::env(TOP_DENSITY)
 release_fences
+foreach inst $held_syncs {
+  $inst setPlacementStatus PLACED
+}
 
 # the clock port behind a flop, through clock gates and buffers
 proc clock_port { flop } {
