@@ -75,15 +75,15 @@
     "plusargs": [
       "+test=workload",
       "+test=random",
-      "+test=core_reset",
-      "+test=reg_reset",
+      "+test=core_reset,core_reset_entry",
+      "+test=reg_reset,register_across_core_reset",
       "+test=waves",
       "+test=patches",
       "+test=swizzle",
       "+test=burst",
       "+test=slots",
       "+test=registers",
-      "+test=wave_full",
+      "+test=wave_full,retire_before_held_launch",
       "+test=close_order"
     ]
   },

@@ -260,9 +260,9 @@ module tcb_tb;
   bit pc_grant_known = 1'b0;
   bit pc_grant_write = 1'b1;
   bit flushed = 1'b0;
+  bit reset_outputs_failed = 1'b0;
 
-  // the last edges after an assertion or a release during which readies may still change
-  localparam int RESET_SETTLE = 3;
+  // the last edges after a release during which readies may still change
   localparam int RELEASE_SETTLE = 5;
 
   // wave counters as the ports show them, to predict wave_launch_ready and WAVE_STATE
@@ -276,6 +276,9 @@ module tcb_tb;
   int retire_captured = -1;
   int retire_taken = -1;
   bit launch_waiting = 1'b0;
+
+  // retires applied while the launch of their wave was still held behind a launch at count 255
+  int retire_owed [128];
 
   // a patch is open from its allocation response until its closing launch is accepted
   bit slot_open [128];
@@ -299,6 +302,7 @@ module tcb_tb;
       wave_closed[slot] = 1'b0;
       wave_live[slot] = 1'b0;
       slot_open[slot] = 1'b0;
+      retire_owed[slot] = 0;
     end
     launch_pending.delete();
     launch_captured.delete();
@@ -310,13 +314,23 @@ module tcb_tb;
   endfunction
 
   function automatic void free_when_done(int slot);
-    if (wave_live[slot] && wave_closed[slot] && wave_count[slot] == 0)
+    if (wave_live[slot] && wave_closed[slot] && wave_count[slot] == 0 && retire_owed[slot] == 0)
       wave_live[slot] = 1'b0;
+  endfunction
+
+  function automatic int launches_held(int slot);
+    int count;
+    count = 0;
+    foreach (launch_pending[index])
+      if (launch_pending[index].slot == slot && !launch_pending[index].empty)
+        count++;
+    return count;
   endfunction
 
   // The edge just taken, with the waves accepted two or more edges before it, which have passed the
   // port register. A commit at the edge before shows now as alloc_rsp_valid, and waves at this
-  // edge already see it. Only the oldest launch is tried, and at count 255 it waits.
+  // edge already see it. Only the oldest launch is tried, and at count 255 it waits. A retire
+  // whose wave's launch is still held counts against that launch when it is applied.
   function automatic void waves_edge();
     wave_t launch;
     int slot;
@@ -334,12 +348,15 @@ module tcb_tb;
       launch = launch_pending[0];
       if (!wave_live[launch.slot]) begin
         void'(launch_pending.pop_front());
-      end else if (!launch.empty && wave_count[launch.slot] == 255 && retire != int'(launch.slot)) begin
+      end else if (!launch.empty && wave_count[launch.slot] == 255 && retire_owed[launch.slot] == 0
+                   && retire != int'(launch.slot)) begin
         launch_waiting = 1'b1;
       end else begin
         void'(launch_pending.pop_front());
         slot = launch.slot;
-        if (!launch.empty)
+        if (!launch.empty && retire_owed[slot] > 0)
+          retire_owed[slot]--;
+        else if (!launch.empty)
           wave_count[slot]++;
         if (launch.last || launch.empty)
           wave_closed[slot] = 1'b1;
@@ -347,6 +364,8 @@ module tcb_tb;
     end
     if (retire >= 0 && wave_live[retire] && wave_count[retire] > 0)
       wave_count[retire]--;
+    else if (retire >= 0 && wave_live[retire] && launches_held(retire) > retire_owed[retire])
+      retire_owed[retire]++;
     if (slot >= 0)
       free_when_done(slot);
     if (retire >= 0)
@@ -367,7 +386,7 @@ module tcb_tb;
   endfunction
 
   function automatic bit core_in_reset(int at);
-    return core_rst_n == 1'b0 && at >= core_assert_edge + RESET_SETTLE;
+    return core_rst_n == 1'b0 && at >= core_assert_edge;
   endfunction
 
   function automatic bit core_running(int at);
@@ -693,11 +712,41 @@ module tcb_tb;
     end
   endfunction
 
+  // every ready and response valid of the core domain, named where high
+  function automatic string core_outputs_high();
+    string high;
+    high = "";
+    if (hs_ready)
+      high = {high, " hs_ready"};
+    for (int port = 0; port < 4; port++)
+      if (req_ready[port])
+        high = {high, $sformatf(" dom%0d_req_ready", port)};
+    if (alloc_req_ready)
+      high = {high, " alloc_req_ready"};
+    if (wave_launch_ready)
+      high = {high, " wave_launch_ready"};
+    if (wave_retire_ready)
+      high = {high, " wave_retire_ready"};
+    if (pc_wr_ready)
+      high = {high, " pc_wr_ready"};
+    if (pc_rd_ready)
+      high = {high, " pc_rd_ready"};
+    for (int port = 0; port < 4; port++)
+      if (ret_valid[port] != 0)
+        high = {high, $sformatf(" dom%0d_ret_valid", port)};
+    if (alloc_rsp_valid)
+      high = {high, " alloc_rsp_valid"};
+    if (pc_rsp_valid)
+      high = {high, " pc_rsp_valid"};
+    return high;
+  endfunction
+
   // handshakes at the next edge and outputs loaded at the last one
   function automatic void sample();
     int next;
     bit holding;
     bit running;
+    string high;
     constant_t constant;
     alloc_t request;
     next = edge_count + 1;
@@ -709,20 +758,18 @@ module tcb_tb;
       flush();
       flushed = 1'b1;
     end
-    if (core_rst_n == 1'b1)
+    if (core_rst_n == 1'b1) begin
       flushed = 1'b0;
+      reset_outputs_failed = 1'b0;
+    end
 
-    if (holding) begin
-      if (hs_ready || alloc_req_ready || wave_launch_ready || wave_retire_ready || pc_wr_ready || pc_rd_ready)
-        fail("a ready is high during the core reset");
-      for (int port = 0; port < 4; port++)
-        if (req_ready[port])
-          fail($sformatf("dom%0d_req_ready is high during the core reset", port));
-      if (alloc_rsp_valid || pc_rsp_valid)
-        fail("a response is valid during the core reset");
-      for (int port = 0; port < 4; port++)
-        if (ret_valid[port] != 0)
-          fail($sformatf("dom%0d_ret_valid is high during the core reset", port));
+    // reported once a reset
+    if (holding && !reset_outputs_failed) begin
+      high = core_outputs_high();
+      if (high != "") begin
+        fail($sformatf("high during the core reset:%s", high));
+        reset_outputs_failed = 1'b1;
+      end
     end
 
     if (core_rst_n == 1'b0) begin
@@ -1061,6 +1108,14 @@ module tcb_tb;
     core_reset_release();
   endtask
 
+  // At any point of the cycle rather than at the falling edge. The caller flushes the queues.
+  task automatic core_reset_now();
+    core_rst_n = 1'b0;
+    core_assert_edge = edge_count + 1;
+    pc_grant_known = 1'b0;
+    flushed = 1'b1;
+  endtask
+
   task automatic reg_reset_assert();
     @(negedge reg_clk);
     reg_rst_n = 1'b0;
@@ -1318,7 +1373,8 @@ module tcb_tb;
 
   initial begin : main
     string test;
-    int seed;
+    string name;
+    string names [$];
     for (int port = 0; port < 4; port++) begin
       next_tag[port] = '0;
       for (int bank = 0; bank < 4; bank++) begin
@@ -1333,6 +1389,35 @@ module tcb_tb;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     power_up();
+
+    // several tests in one run, separated by commas, each from a core reset
+    name = "";
+    foreach (test[index]) begin
+      if (test[index] == ",") begin
+        names.push_back(name);
+        name = "";
+      end else begin
+        name = {name, test[index]};
+      end
+    end
+    names.push_back(name);
+
+    foreach (names[index]) begin
+      if (index > 0)
+        restart();
+      run_test(names[index]);
+    end
+    drain(1'b1, "end of run");
+    if (hull_stalls > allocations + descriptor_reads)
+      fail($sformatf("hs_ready was low in %0d cycles for %0d allocations and %0d descriptor reads",
+                     hull_stalls, allocations, descriptor_reads));
+    $display("%0d requests, %0d lanes returned, %0d beats, %0d allocations, %0d cycles",
+             reads_accepted, lanes_returned, beats_accepted, allocations, edge_count);
+    finish_run();
+  end
+
+  task automatic run_test(string test);
+    int seed;
     case (test)
       "workload": test_workload();
       "random": begin
@@ -1355,16 +1440,12 @@ module tcb_tb;
         restart();
         test_subbank_turns();
       end
+      "core_reset_entry": test_core_reset_entry();
+      "retire_before_held_launch": test_retire_before_held_launch();
+      "register_across_core_reset": test_register_across_core_reset();
       "waves", "patches", "burst", "slots", "registers": play_case($sformatf("tests/cases/%s.case", test));
       default: fail($sformatf("unknown test %s", test));
     endcase
-    drain(1'b1, "end of run");
-    if (hull_stalls > allocations + descriptor_reads)
-      fail($sformatf("hs_ready was low in %0d cycles for %0d allocations and %0d descriptor reads",
-                     hull_stalls, allocations, descriptor_reads));
-    $display("%0d requests, %0d lanes returned, %0d beats, %0d allocations, %0d cycles",
-             reads_accepted, lanes_returned, beats_accepted, allocations, edge_count);
-    finish_run();
-  end
+  endtask
 
 endmodule

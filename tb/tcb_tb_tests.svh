@@ -984,3 +984,340 @@ task automatic test_subbank_turns();
   contend(ports, 1, slot, 24);
   reg_check(ERROR, 32'h0);
 endtask
+
+// Core reset asserted at some point of a cycle, with every port busy and its valid held high. The
+// readies and response valids fall with core_rst_n, not at the next edge.
+task automatic core_reset_entry_at(real offset, bit constants_written);
+  int slots [4];
+  int extra;
+  int busy;
+  int step;
+  int allocated;
+  realtime fall_edge_time;
+  string high;
+  string which;
+  which = $sformatf("core reset %.2f of a cycle after an edge", offset);
+
+  // four patches read at peak, one written, waves and patch constants
+  for (int port = 0; port < 4; port++)
+    allocate(8, 16, slots[port]);
+  allocate(8, 8, extra);
+  for (int port = 0; port < 4; port++) begin
+    write_patch(slots[port]);
+    for (int wave = 0; wave < 4; wave++)
+      launch(slots[port]);
+  end
+  drain(1'b1, $sformatf("%s: set-up", which));
+
+  align();
+  busy = edge_count + 20;
+
+  // one allocation responds in the cycle of the fall, the next is presented from E1 on
+  allocated = predict_alloc(1, 4);
+  alloc_queue.push_back('{cps_m1: 5'd0, attrs_m1: 5'd3, start: busy - 4, accept: busy - 4, slot: allocated,
+                          response: COMMIT_DELAY + 1});
+  alloc_queue.push_back('{cps_m1: 5'd1, attrs_m1: 5'd3, start: busy + 1, accept: -1, slot: -1, response: 0});
+
+  // queues filled deep enough to last through the fourth edge after the fall
+  step = 0;
+  while (edge_count < busy - 1) begin
+    while (port_queue[0].size() < 8) begin
+      for (int port = 0; port < 4; port++)
+        push_group_read(port, slots[port], (5 * step + port) % 8, (port + step) % 4, 1'b0);
+      push_beat(extra, step % 8, step % 2, 4'hF);
+      step++;
+    end
+    while (launch_queue.size() < 4 || retire_queue.size() < 4) begin
+      launch(slots[step % 4]);
+      retire(slots[(step + 2) % 4]);
+      step++;
+    end
+    while (read_queue.size() < 4) begin
+      if (constants_written)
+        pc_write(extra, step[0], constant_value(step));
+      pc_read(slots[step % 4], step[0], '0, 1'b0);
+      step++;
+    end
+    @(negedge core_clk);
+  end
+
+  wait (edge_count == busy);
+  fall_edge_time = $realtime;
+  #(offset * core_period);
+  high = core_outputs_high();
+  if (!(ret_valid[0] || ret_valid[1] || ret_valid[2] || ret_valid[3]) || !(req_ready[0] && req_ready[1] && req_ready[2] && req_ready[3])
+      || !alloc_req_ready || !alloc_rsp_valid || !wave_launch_ready || !wave_retire_ready || !(pc_rsp_valid || constants_written))
+    fail($sformatf("bench: %s: a port is idle before the reset, high:%s", which, high));
+  if (!wave_launch_valid || !wave_retire_valid || !pc_rd_valid || !hs_valid)
+    fail($sformatf("bench: %s: a valid is low before the reset", which));
+  core_reset_now();
+
+  // just after the fall, then at the next four edges with the valids still high
+  #(core_period / 40.0);
+  high = core_outputs_high();
+  if (high != "")
+    fail($sformatf("%s: high after core_rst_n fell:%s", which, high));
+  for (int edges = 1; edges <= 4; edges++) begin
+    #(fall_edge_time + edges * core_period - core_period / 40.0 - $realtime);
+    high = core_outputs_high();
+    if (high != "")
+      fail($sformatf("%s: high at the edge %0d after the fall:%s", which, edges, high));
+  end
+
+  // the response in the cycle of the fall counts against the hull's stall around it
+  if (alloc_response_at != busy)
+    allocations++;
+
+  // nothing presented at those edges may respond after the reset
+  flush();
+  mirror_reset();
+  #(20 * reg_period);
+  core_reset_release();
+  cycles(RELEASE_SETTLE + 2);
+  drain(1'b1, $sformatf("%s: after the reset", which));
+  reg_check(STATUS, status_word());
+  reg_check(ERROR, 32'h0);
+  for (int slot = 0; slot < 6; slot++) begin
+    reg_write_word(SLOT_SELECT, 32'(slot));
+    reg_check(WAVE_STATE, 32'h0);
+  end
+endtask
+
+task automatic test_core_reset_entry();
+  real offsets [$] = {0.1, 0.3, 0.45, 0.6, 0.8, 0.9};
+  foreach (offsets[index])
+    core_reset_entry_at(offsets[index], index[0]);
+endtask
+
+// A launch of the full slot taken at T waits, and the launch of another slot taken at T + held
+// waits behind it. The retire of that wave is taken at T + 5, before the hold clears at R + 2.
+// It is not lost, and the slot is freed once it is closed.
+task automatic retire_before_held_launch(int held, bit last);
+  int full;
+  int overtaken;
+  int between;
+  int reused;
+  int first;
+  int release_edge;
+  string which;
+  which = $sformatf("retire of a launch held at T + %0d%s", held, last ? " with wave_launch_last" : "");
+
+  allocate(1, 4, full);
+  allocate(1, 4, overtaken);
+  between = -1;
+  if (held == 2)
+    allocate(1, 4, between);
+  for (int wave = 0; wave < 255; wave++)
+    launch(full);
+  waves_taken();
+  cycles(4);
+  check_wave(full, 32'h2FF);
+  check_wave(overtaken, 32'h200);
+
+  launch_accepted_at.delete();
+  align();
+  first = edge_count + 1;
+  release_edge = first + 25;
+  launch_plan[first] = '{slot: 7'(full), last: 1'b0, empty: 1'b0};
+  if (held == 2)
+    launch_plan[first + 1] = '{slot: 7'(between), last: 1'b0, empty: 1'b0};
+  launch_plan[first + held] = '{slot: 7'(overtaken), last: last, empty: 1'b0};
+  retire_plan[first + 5] = '{slot: 7'(overtaken), last: 1'b0, empty: 1'b0};
+  retire_plan[release_edge] = '{slot: 7'(full), last: 1'b0, empty: 1'b0};
+  if (held == 2)
+    launched[between]++;
+  while (edge_count < release_edge + 8)
+    @(negedge core_clk);
+  if (launch_accepted_at.size() != held + 1 || launch_accepted_at[held] != first + held)
+    fail($sformatf("%s: the held launch was not taken at edge %0d", which, first + held));
+  if (launch_ready_fell_at != first + WAVE_DELAY || launch_ready_rose_at != release_edge + WAVE_DELAY)
+    fail($sformatf("%s: wave_launch_ready fell at edge %0d and rose at %0d, expected %0d and %0d", which,
+                   launch_ready_fell_at, launch_ready_rose_at, first + WAVE_DELAY, release_edge + WAVE_DELAY));
+  reg_check(ERROR, 32'h0);
+  check_wave(full, 32'h2FF);
+
+  // closed after its only wave retired, so freed at once
+  if (!last) begin
+    launch(overtaken, 1'b0, 1'b1);
+    waves_taken();
+    cycles(4);
+  end
+  check_wave(overtaken, 32'h100);
+  release_slot(overtaken);
+  reg_check(STATUS, status_word());
+  reg_check(ERROR, 32'h0);
+
+  // its slot and chunks go to the next patch
+  allocate(1, 4, reused);
+  if (reused != overtaken)
+    fail($sformatf("bench: the next patch predicted at slot %0d, not %0d", reused, overtaken));
+  check_wave(reused, 32'h200);
+  check_descriptor(reused);
+  reg_check(STATUS, status_word());
+
+  if (held == 2)
+    close_patch(between);
+  close_patch(full);
+  close_patch(reused);
+  drain(1'b1, which);
+  reg_check(STATUS, status_word());
+  reg_check(ERROR, 32'h0);
+endtask
+
+task automatic test_retire_before_held_launch();
+  for (int held = 1; held <= 2; held++)
+    for (int last = 0; last < 2; last++)
+      retire_before_held_launch(held, last[0]);
+endtask
+
+// a register request in flight, dropped at the first falling edge of reg_clk that shows reg_ack
+bit request_done = 1'b0;
+bit request_acknowledged = 1'b0;
+
+task automatic finish_request();
+  reg_wait(1'b1, request_acknowledged);
+  reg_req = 1'b0;
+  request_done = 1'b1;
+endtask
+
+// the core reset held for 100 cycles with no rise of reg_ack, then released
+task automatic hold_core_reset(string which);
+  bit ack_was;
+  ack_was = reg_ack;
+  flush();
+  mirror_reset();
+  for (int cycle = 0; cycle < 100; cycle++) begin
+    @(negedge core_clk);
+    if (reg_ack && !ack_was)
+      fail($sformatf("%s: reg_ack rose during the core reset", which));
+    ack_was = reg_ack;
+  end
+  core_reset_release();
+endtask
+
+// A read of SLOT_LIMIT at 9, with the core reset before reg_ack rises. The read is carried out
+// after the reset and returns 128.
+task automatic read_across_core_reset(real delay, inout int covered);
+  logic [31:0] result;
+  bit acknowledged_before;
+  bit ok;
+  string which;
+  which = $sformatf("SLOT_LIMIT read, core reset %.2f cycles after reg_req rose", delay);
+  reg_write_word(SLOT_LIMIT, 32'd9);
+
+  reg_start(1'b0, SLOT_LIMIT, 32'h0);
+  #(delay * core_period);
+  acknowledged_before = reg_ack;
+  core_reset_now();
+  hold_core_reset(which);
+  reg_wait(1'b1, ok);
+  result = reg_rdata;
+  if (!ok)
+    fail($sformatf("%s: no reg_ack", which));
+  reg_req = 1'b0;
+  reg_wait(1'b0, ok);
+  if (!ok)
+    fail($sformatf("%s: reg_ack stays high", which));
+
+  if (!acknowledged_before) begin
+    covered++;
+    if (result !== 32'd128)
+      fail($sformatf("%s: read %08h, expected the reset value 00000080", which, result));
+  end else if (result !== 32'd9) begin
+    fail($sformatf("%s: read %08h, acknowledged before the reset, expected 00000009", which, result));
+  end
+  reg_check(SLOT_LIMIT, 32'd128);
+endtask
+
+// A write of SLOT_LIMIT whose requester drops reg_req at the first reg_clk edge that shows reg_ack.
+// A reset after reg_ack rose undoes it, and a reset before that is followed by the write.
+task automatic write_across_core_reset(real delay, inout int covered);
+  logic [31:0] value;
+  logic [31:0] result;
+  bit acknowledged_before;
+  bit ok;
+  string which;
+  which = $sformatf("SLOT_LIMIT write, core reset %.2f cycles after reg_req rose", delay);
+  value = 32'(10 + $rtoi(delay));
+
+  request_done = 1'b0;
+  reg_start(1'b1, SLOT_LIMIT, value);
+  fork
+    finish_request();
+  join_none
+  #(delay * core_period);
+  acknowledged_before = reg_ack || request_done;
+  if (reg_ack)
+    covered++;
+  core_reset_now();
+  hold_core_reset(which);
+  wait (request_done);
+  if (!request_acknowledged)
+    fail($sformatf("%s: no reg_ack", which));
+  reg_wait(1'b0, ok);
+  if (!ok)
+    fail($sformatf("%s: reg_ack stays high", which));
+
+  reg_access(1'b0, SLOT_LIMIT, 32'h0, result);
+  if (acknowledged_before && result !== 32'd128)
+    fail($sformatf("%s: SLOT_LIMIT %08h after the reset, expected 00000080 since reg_ack rose before it", which, result));
+  if (!acknowledged_before && result !== value)
+    fail($sformatf("%s: SLOT_LIMIT %08h after the reset, expected %08h", which, result, value));
+endtask
+
+// A write that starts just after core_rst_n fell is acknowledged after the reset, and has then
+// taken effect.
+task automatic write_after_core_reset_fell(real delay);
+  logic [31:0] value;
+  logic [31:0] result;
+  realtime start;
+  bit ok;
+  string which;
+  which = $sformatf("SLOT_LIMIT write from %.2f cycles after core_rst_n fell", delay);
+  value = 32'(60 + $rtoi(10.0 * delay));
+
+  // the request rises at a falling edge of reg_clk, as the bench drives it
+  @(negedge reg_clk);
+  start = $realtime + 2 * reg_period;
+  #(start - delay * core_period - $realtime);
+  core_reset_now();
+  #(start - $realtime);
+  reg_write = 1'b1;
+  reg_addr = SLOT_LIMIT;
+  reg_wdata = value;
+  reg_req = 1'b1;
+  request_done = 1'b0;
+  fork
+    finish_request();
+  join_none
+  hold_core_reset(which);
+  wait (request_done);
+  if (!request_acknowledged)
+    fail($sformatf("%s: no reg_ack", which));
+  reg_wait(1'b0, ok);
+  if (!ok)
+    fail($sformatf("%s: reg_ack stays high", which));
+  reg_access(1'b0, SLOT_LIMIT, 32'h0, result);
+  if (result !== value)
+    fail($sformatf("%s: SLOT_LIMIT %08h after reg_ack, expected %08h", which, result, value));
+endtask
+
+task automatic test_register_across_core_reset();
+  int covered;
+
+  covered = 0;
+  for (int delay = 8; delay <= 23; delay += 3)
+    read_across_core_reset(real'(delay) + 0.1 * real'(delay % 4), covered);
+  if (covered == 0)
+    fail("bench: reg_ack rose before every core reset of the read");
+
+  covered = 0;
+  for (int delay = 25; delay <= 37; delay += 3)
+    write_across_core_reset(real'(delay) + 0.1 * real'(delay % 4), covered);
+  if (covered == 0)
+    fail("bench: reg_ack was not high at any core reset of the acknowledged write");
+
+  for (int step = 0; step <= 33; step++)
+    write_after_core_reset_fell(0.1 * real'(step));
+  reg_write_word(SLOT_LIMIT, 32'd128);
+endtask
