@@ -13,13 +13,10 @@ global_route -verbose \
 # not state, so it is set here, with room for the routed wires. A fanout
 # limit splits the crossbar's select nets, one of which (133 loads) kept a
 # 364 ps slew after extraction that the global-route estimate did not show.
-# Nets longer than 100 um are buffered as well, since the extraction's
-# slew on them can exceed the estimate's; the timing repair below then
-# judges the new nets on their global routes.
 set_max_transition 320 [current_design]
 set_max_fanout 32 [current_design]
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -max_wire_length 100
+repair_design -slew_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -228,13 +228,12 @@ set_propagated_clock [all_clocks]
 detailed_placement
 
 # The clones share their gate's enable and test enable nets, which then pass
-# the placement's fanout limit. Those nets, and nets longer than 100 um
-# (about 3 kohm and 17 fF on M2 and M3), are buffered here, where the
-# estimate covers the new nets and the repairs below judge them.
+# the placement's fanout limit. They are buffered here, where the estimate
+# covers the new nets and the repairs below judge them.
 set_max_transition 320 [current_design]
 set_max_fanout 32 [current_design]
 estimate_parasitics -placement
-repair_design -max_wire_length 100
+repair_design
 detailed_placement
 estimate_parasitics -placement
 
