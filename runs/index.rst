@@ -237,6 +237,26 @@ stage's own report. Area is the standard-cell area reported by the stage.
      - 0 (router, both routes); sign-off checks not ended
      - 70,848 (final)
 
+   * - 23
+     - ``tcb_bank``
+     - the SRAM check derate and the tree stage's design repair; sign-off
+     - +57.8 (sign-off, ``func`` at SS)
+     - 0
+     - +5.3 (sign-off, FF)
+     - 0
+     - 0
+     - 1,658 (sign-off)
+   * - 23
+     - ``tcb``
+     - the port faults mended, the port reset synchronizer copies; global
+       route, detailed route stopped
+     - -230.7 (global route, flow's constraints)
+     - -3.56
+     - +8.8 (global route)
+     - 0
+     - not routed
+     - 70,892 (global route)
+
 Records:
 
 .. toctree::
@@ -263,3 +283,4 @@ Records:
    020_top_regions
    021_top_clock_tiles
    022_top_balanced_to_banks
+   023_port_faults
