@@ -22,7 +22,7 @@ REGION_REGISTERS = {
     "alloc": ("u_control.u_alloc.", "u_control.u_desc.", "u_control.u_reg_file."),
     "west": ("u_control.u_base.",),
     "wave": ("u_control.u_wave.",),
-    "hull": ("u_hull.",),
+    "hull": ("u_hull.", "u_control.u_desc.desc_entry", "u_control.u_desc.hs_ready"),
     "spine": ("u_request", "u_return", "g_east"),
 }
 SPILL_UM = 10.0

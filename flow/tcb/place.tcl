@@ -54,6 +54,38 @@ dict for {sync patterns} $port_syncs {
   puts "$sync at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] um, beside $count pins"
 }
 
+# A cell between two flops of a copy (the inverter ahead of the second
+# flop's D) joins a unit by its neighbours' votes, and was fenced in the
+# register region 700 um away (-176.6 ps), so it is held beside them too.
+foreach inst $held_syncs {
+  set output [$inst findITerm QN]
+  if { $output eq "NULL" || [$output getNet] eq "NULL" } {
+    continue
+  }
+  foreach load [[$output getNet] getITerms] {
+    set cell [$load getInst]
+    if { [lsearch -exact $held_syncs $cell] >= 0 } {
+      continue
+    }
+    set next_loads {}
+    foreach cell_output [$cell getITerms] {
+      if { [$cell_output isOutputSignal] && [$cell_output getNet] ne "NULL" } {
+        set next_loads [[$cell_output getNet] getITerms]
+      }
+    }
+    foreach next $next_loads {
+      if { [lsearch -exact $held_syncs [$next getInst]] >= 0 } {
+        lassign [$inst getLocation] x y
+        $cell setLocation $x $y
+        $cell setPlacementStatus LOCKED
+        lappend held_syncs $cell
+        puts "[$cell getName] held beside [$inst getName]"
+        break
+      }
+    }
+  }
+}
+
 # The regions are sized for a low density, which spreads the tables' pins.
 # Routability-driven placement inflated the wave counters' cells by more
 # than their region holds, and the placer diverged (GPL-0305), so it is off.

@@ -1,10 +1,14 @@
-# units by instance name, first match wins
+# Units by instance name, first match wins. The descriptor's output
+# register and hs_ready feed only the hull and its port, so they stand in
+# the hull's region. In the allocator's, the hull's word index multiplier
+# joined them by its neighbours' votes, 140 um from the hull, and its path
+# crossed that distance twice (-309.2 ps at placement).
 set unit_patterns {
   reg      {u_control.u_reg_port.* u_reg_reset_sync.* u_core_reset_sync.* u_core_reset_reg_sync.*}
+  hull     {u_hull.* u_control.u_desc.desc_entry* u_control.u_desc.hs_ready*}
   alloc    {u_control.u_alloc.* u_control.u_desc.* u_control.u_reg_file.*}
   wave     {u_control.u_wave.*}
   west     {u_control.u_base.*}
-  hull     {u_hull.*}
   pc       {u_pc.*}
   request0 {u_request0.*}
   request1 {u_request1.*}
