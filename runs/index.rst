@@ -257,6 +257,17 @@ stage's own report. Area is the standard-cell area reported by the stage.
      - not routed
      - 70,892 (global route)
 
+   * - 24
+     - ``tcb``
+     - the descriptor's output register in the hull's region, the port
+       synchronizers' inverters held with their flops; global route
+     - -14.8 (global route, flow's constraints)
+     - -0.14
+     - +10.0 (global route)
+     - 0
+     - detailed route not ended
+     - 70,798 (global route)
+
 Records:
 
 .. toctree::
@@ -284,3 +295,4 @@ Records:
    021_top_clock_tiles
    022_top_balanced_to_banks
    023_port_faults
+   024_top_hull_index

@@ -26,7 +26,10 @@ core reset and of a retire that overtakes a held launch, with the SRAMs'
 check derate. Its bank signs off; its top reached global route with 0
 overflow and setup -230.7 ps in the hull's word index, whose multiplier
 the placement put in the allocator's region, and its detailed route was
-stopped. The routed top of the table's later rows is run 22's, built on
+stopped. Run 24 (record `runs/024_top_hull_index.rst`) places the
+descriptor's output register with the hull and reaches global route with
+0 overflow, setup -14.8 ps and hold +10.0 ps on the flow's constraints;
+its detailed route had not ended at the commit of these figures. The routed top of the table's later rows is run 22's, built on
 the RTL before those mends: to GDS with no router violation, setup -82.3 ps
 after its ECO stage, 27 slew pins, DRC not run to its end. Release 1.0
 has not been made. Every open miss stands in `signoff/pending` with its
@@ -34,8 +37,10 @@ figure, and every run in `runs/index.rst`.
 
 ## Targets and measured results
 
-Figures are from the runs named. Run 23 was built from synthesis with the
-RTL and flow of commit 68cd8a0, both levels, the top to global route. Run
+Figures are from the runs named. Run 24 is run 23's RTL and bank with the
+top from placement to global route on the flow of commit 14ba901. Run 23
+was built from synthesis with the RTL and flow of commit 68cd8a0, both
+levels, the top to global route. Run
 22 was built from synthesis with the RTL of run 20 and the flow of commit
 861cf89, both levels. Run 21 was built with the flow of commit 58a6dcc and
 the RTL of run 20, on the bank of commit 1367f7d. Run 20 was built with
@@ -58,7 +63,7 @@ hold, with 5% derates.
 | Top DRC | clean | run 21: 28 M6.W.3 and 7 M7.W.3 markers on the trunk's 64 nm rule, now 96 nm; run 22 not run to its end | sign-off's DRC check |
 | Planned size, top / bank | at most 1.5 x 126,000 / 17,000 | 70,328 / 8,332 cells, pass | `signoff run --only size`, run 20 |
 | Die area (goal) | at most 280,000 um2 | 278,467 um2 (746.28 x 373.14 um) | floorplan |
-| Top global route | no overflow | 0 overflow, setup -230.7 ps (TNS -3.56 ns, 131 endpoints) on the flow's constraints, the hull's word index first; run 22: 0 overflow, -4.45 ps | run 23 |
+| Top global route | no overflow | 0 overflow, setup -14.8 ps (TNS -0.138 ns), hold +10.0 ps on the flow's constraints; run 23: -230.7 ps in the hull's word index; run 22: -4.45 ps | run 24 (RTL of commit 68cd8a0, flow of commit 14ba901) |
 | Top detailed route | no violations | 0 after the first route and after the ECO route | run 22 (run 21 likewise, 0 antenna violations) |
 | Top static IR drop (1.8% share) | at most 1.8% | within the share (sign-off's IR check passes); run 19: 1.49% VDD, 1.67% VSS | sign-off's IR check, run 22 |
 | `core_clk` insertion, every register | at most 595 ps | 547.3 ps max, 514.7 ps mean, met (run 21: 570.1 ps) | `make clock-tree` (`scripts/clock_tree_check.py` on the extracted hierarchy), run 22 |
@@ -87,15 +92,13 @@ inside each bank (181.4 to 189.3 ps, run 22), `make views` for the
 hand-off views, and the integration and flow notes.
 
 Open, each with its figure in `signoff/pending`: the top laid out and
-signed off with the present RTL (run 23 stopped at global route, -230.7
+signed off with the present RTL (run 24 reached global route at -14.8
 ps); the top's sign-off (DRC, slack, electrical, clocks); flat timing; the
 top's scan shift, SLVT share and R and C on a layout of the present RTL;
 the clock skew (106.4 ps, run 22) and the banks' pins (341.6 to 358.3 ps
 against 340); the R and C fit on the top, whose M4 to M7 coupling differs
 from the bank's; the slack correlation at both levels (bank 76.43%, run
-23); release 1.0. The next change, not yet built to route: the
-descriptor's output register and `hs_ready` in the hull's region, so that
-the hull's word index multiplier is placed with the hull.
+23); release 1.0.
 
 Mutants: three survive. A bank SRAM's enable stuck at 1 in idle cycles
 needs a bench that reaches inside the design. `u_core_reset_sync.held`
