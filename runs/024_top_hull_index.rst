@@ -99,3 +99,15 @@ the east tables' clock gate enables follow, as in run 22.
      - -14.8
      - -0.138
      - +10.0
+
+Detailed route
+--------------
+
+The whole top routed to its own end with no violation and no antenna
+violation: 29,213 violations after iteration 0, then 3,848, 1,570, 8 and
+0, in 56.2 minutes on 14 threads (peak 33.3 GB), 1,792,216 um of wire.
+
+Not run on this top: the extraction and timing of the route, the net
+renaming, ECO, ECO route and Vt-swap stages, sign-off, flat timing, the
+clock check across the hierarchy, and the top's scan shift, SLVT share
+and R and C check.

@@ -260,12 +260,12 @@ stage's own report. Area is the standard-cell area reported by the stage.
    * - 24
      - ``tcb``
      - the descriptor's output register in the hull's region, the port
-       synchronizers' inverters held with their flops; global route
+       synchronizers' inverters held with their flops; detailed route
      - -14.8 (global route, flow's constraints)
      - -0.14
      - +10.0 (global route)
      - 0
-     - detailed route not ended
+     - 0 (router); not extracted, no ECO, sign-off not run
      - 70,798 (global route)
 
 Records:

@@ -28,8 +28,9 @@ overflow and setup -230.7 ps in the hull's word index, whose multiplier
 the placement put in the allocator's region, and its detailed route was
 stopped. Run 24 (record `runs/024_top_hull_index.rst`) places the
 descriptor's output register with the hull and reaches global route with
-0 overflow, setup -14.8 ps and hold +10.0 ps on the flow's constraints;
-its detailed route had not ended at the commit of these figures. The routed top of the table's later rows is run 22's, built on
+0 overflow, setup -14.8 ps and hold +10.0 ps on the flow's constraints,
+and its detailed route ends with no violation; its route was not yet
+extracted and timed, and its ECO stages and sign-off were not run. The routed top of the table's later rows is run 22's, built on
 the RTL before those mends: to GDS with no router violation, setup -82.3 ps
 after its ECO stage, 27 slew pins, DRC not run to its end. Release 1.0
 has not been made. Every open miss stands in `signoff/pending` with its
@@ -64,7 +65,7 @@ hold, with 5% derates.
 | Planned size, top / bank | at most 1.5 x 126,000 / 17,000 | 70,328 / 8,332 cells, pass | `signoff run --only size`, run 20 |
 | Die area (goal) | at most 280,000 um2 | 278,467 um2 (746.28 x 373.14 um) | floorplan |
 | Top global route | no overflow | 0 overflow, setup -14.8 ps (TNS -0.138 ns), hold +10.0 ps on the flow's constraints; run 23: -230.7 ps in the hull's word index; run 22: -4.45 ps | run 24 (RTL of commit 68cd8a0, flow of commit 14ba901) |
-| Top detailed route | no violations | 0 after the first route and after the ECO route | run 22 (run 21 likewise, 0 antenna violations) |
+| Top detailed route | no violations | 0 violations and 0 antenna violations after the first route (run 24, not yet through its ECO route); run 22: 0 after the first route and after the ECO route | run 24; run 22 |
 | Top static IR drop (1.8% share) | at most 1.8% | within the share (sign-off's IR check passes); run 19: 1.49% VDD, 1.67% VSS | sign-off's IR check, run 22 |
 | `core_clk` insertion, every register | at most 595 ps | 547.3 ps max, 514.7 ps mean, met (run 21: 570.1 ps) | `make clock-tree` (`scripts/clock_tree_check.py` on the extracted hierarchy), run 22 |
 | `core_clk` skew | at most 100 ps | 106.4 ps (run 21: 103.1 ps): the earliest sink, `u_pc.sram_we` at 440.9 ps, is 74 ps before the mean; 21.8 ps in each bank | same, run 22 |
@@ -92,8 +93,8 @@ inside each bank (181.4 to 189.3 ps, run 22), `make views` for the
 hand-off views, and the integration and flow notes.
 
 Open, each with its figure in `signoff/pending`: the top laid out and
-signed off with the present RTL (run 24 reached global route at -14.8
-ps); the top's sign-off (DRC, slack, electrical, clocks); flat timing; the
+signed off with the present RTL (run 24 routed with no violation, setup
+-14.8 ps at global route, its ECO stages and sign-off not run); the top's sign-off (DRC, slack, electrical, clocks); flat timing; the
 top's scan shift, SLVT share and R and C on a layout of the present RTL;
 the clock skew (106.4 ps, run 22) and the banks' pins (341.6 to 358.3 ps
 against 340); the R and C fit on the top, whose M4 to M7 coupling differs
