@@ -12,7 +12,12 @@ cd "$(dirname "$0")/.."
 
 logs=build/signoff_logs
 mkdir -p "$logs"
-verdicts=$logs/steps.txt
+part=${SIGNOFF_PART:-all}
+case $part in
+  all) verdicts=$logs/steps.txt ;;
+  bank | top) verdicts=$logs/steps_$part.txt ;;
+  *) echo "SIGNOFF_PART must be bank, top or unset, not '$part'" >&2; exit 2 ;;
+esac
 jobs=${CORES:-4}
 : > "$verdicts"
 
@@ -54,33 +59,58 @@ top_build() {
   step build_tcb make gds-tcb
 }
 
-# the placed bank and its early views
-step early_views_tcb_bank make early-views-tcb_bank
+# The top's sign-off run reads the built files only, so the project's
+# checks, which build nothing new either, run beside it.
+top_project_checks() {
+  step scan_tcb make check-scan-tcb SCAN_STAGE=6_final
+  step floorplan_tcb make check-floorplan-tcb
+  step vt_tcb make check-vt-tcb
+  step rc_tcb make check-rc-tcb
+  step slack_tcb make check-slack-tcb
+  step flat_timing make flat-timing
+  step flat_timing_fails make flat-timing-fails
+  step clock_tree make clock-tree
+  step four_state make check-four-state
+  step four_state_fails make check-four-state-fails
+  step four_state_netlist make check-four-state-netlist
+}
 
-# the bank to GDS beside the top to placement
-bank_build &
-top_place &
-wait
+top_checks() {
+  step bumps_tcb make check-bumps-tcb
+  step signoff_tcb signoff run signoff/tcb.toml --record -j "$jobs" &
+  top_project_checks &
+  wait
+}
 
-# the bank's sign-off and checks beside the top's tree, route and GDS
-bank_signoff &
-top_build &
-wait
+case $part in
+  bank)
+    step early_views_tcb_bank make early-views-tcb_bank
+    bank_build
+    bank_signoff
+    ;;
+  top)
+    top_place
+    top_build
+    top_checks
+    ;;
+  all)
+    # the placed bank and its early views
+    step early_views_tcb_bank make early-views-tcb_bank
 
-# the top's sign-off, its own checks and those across the hierarchy
-step bumps_tcb make check-bumps-tcb
-step signoff_tcb signoff run signoff/tcb.toml --record -j "$jobs"
-step scan_tcb make check-scan-tcb SCAN_STAGE=6_final
-step floorplan_tcb make check-floorplan-tcb
-step vt_tcb make check-vt-tcb
-step rc_tcb make check-rc-tcb
-step slack_tcb make check-slack-tcb
-step flat_timing make flat-timing
-step flat_timing_fails make flat-timing-fails
-step clock_tree make clock-tree
-step four_state make check-four-state
-step four_state_fails make check-four-state-fails
-step four_state_netlist make check-four-state-netlist
+    # the bank to GDS beside the top to placement
+    bank_build &
+    top_place &
+    wait
+
+    # the bank's sign-off and checks beside the top's tree, route and GDS
+    bank_signoff &
+    top_build &
+    wait
+
+    # the top's sign-off, its own checks and those across the hierarchy
+    top_checks
+    ;;
+esac
 
 passed=$(grep -c '^PASS' "$verdicts")
 failed=$(grep -c '^FAIL' "$verdicts")

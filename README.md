@@ -117,7 +117,7 @@ which also passed on the RTL before the mend.
 | Command | Does |
 |---|---|
 | `make test` | the landing checks that CI runs, ending in `ci: N passed, N failed` |
-| `make signoff` | both levels from a clean checkout to GDS, then `signoff run --record` at both levels and every project check |
+| `make signoff` | both levels from a clean checkout to GDS, then `signoff run --record` at both levels and every project check; `SIGNOFF_PART=bank` or `top` runs one level's steps on what is built |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty and SPEF a corner, netlists, SDC a mode) |
 | `make place-tcb`, `make grt-tcb`, `make gds-tcb` | the top to a stage; the bank likewise with `-tcb_bank` |
 | `make check-floorplan-tcb`, `make check-scan-tcb` | the floorplan and scan checks of a level |
