@@ -81,6 +81,11 @@ set_input_delay {*}$register 0 [get_ports reg_rst_n]
 # port budget (6 ns) and have no hold check.
 set_max_delay -ignore_clock_latency 6000 -from [get_ports {core_rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
+# In functional operation they reach only their synchronizers, whose
+# paths the functional constraints bound by 1 ns: so are they here.
+set_max_delay -ignore_clock_latency 1000 -from [get_ports {core_rst_n reg_rst_n}] \
+  -to [get_pins {u_core_reset_sync.*/*SETN u_reg_reset_sync.*/*SETN
+    u_core_reset_reg_sync.*/*SETN u_*_port_reset_sync.*/*SETN}]
 
 # The register port crosses between the clocks by a four-phase handshake
 # through two-flop synchronizers. Address and data stay stable while the

@@ -198,3 +198,60 @@ proc balance_collect { net all varname } {
     }
   }
 }
+
+# The buffers and inverters of a clock's tree, from its port down through
+# clock gates to the sinks. Timing repair would otherwise take them for
+# data drivers: in run 24 the tree stage's setup repair cloned a tap buffer
+# ahead of its balancing stages, and the descriptor's output registers on
+# the clone were clocked 195 ps before the mean.
+proc clock_tree_cells { port } {
+  set block [ord::get_db_block]
+  set cells {}
+  set nets [list [[$block findBTerm $port] getNet]]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set output [balance_is_branch $iterm]
+      if {$output eq ""} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {$output eq "Y"} {
+        lappend cells $inst
+      }
+      lappend nets [[$inst findITerm $output] getNet]
+    }
+  }
+  return $cells
+}
+
+# Holds the clock trees' buffers from timing repair; returns them for
+# release_clock_tree.
+proc hold_clock_tree { ports } {
+  set held {}
+  foreach port $ports {
+    foreach inst [clock_tree_cells $port] {
+      if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+      }
+    }
+  }
+  puts "clock tree cells held from repair: [llength $held]"
+  return $held
+}
+
+proc release_clock_tree { held } {
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+}

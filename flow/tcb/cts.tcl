@@ -233,7 +233,9 @@ detailed_placement
 set_max_transition 320 [current_design]
 set_max_fanout 32 [current_design]
 estimate_parasitics -placement
+set held [hold_clock_tree {core_clk reg_clk}]
 repair_design
+release_clock_tree $held
 detailed_placement
 estimate_parasitics -placement
 
@@ -350,6 +352,7 @@ detailed_placement
 estimate_parasitics -placement
 # Setup is repaired to the tree stage's margin, which keeps what routing may
 # take; hold to its own margin at every loaded corner.
+set held [hold_clock_tree {core_clk reg_clk}]
 repair_timing -setup -setup_margin $setup_margin(cts) -verbose
 # Hold is repaired with the kit's hold buffers (HB1xp67 to HB4xp67, LVT and
 # RVT) as well, which the platform's don't-use list bars with every other
@@ -361,6 +364,7 @@ set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin(cts) -max_buffer_percent 50 -verbose
 set_dont_use $hold_cells
+release_clock_tree $held
 detailed_placement
 global_connect
 

@@ -16,6 +16,7 @@
 source flow/common/stage.tcl
 source flow/common/checks.tcl
 source flow/tcb/eco_edits.tcl
+source flow/tcb/clock_balance.tcl
 set ::clock_tree_built 1
 open_stage
 
@@ -28,9 +29,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set spef [file rootname $::env(STAGE_OUTPUT)]_start.spef
 write_spef $spef
-foreach corner $corners {
-  read_spef -corner $corner $spef
-}
+read_extraction $spef
 report_stage 5_4_eco_start
 
 eco_snapshot
@@ -50,12 +49,14 @@ eco_split_clock_nets 65 60 BUFx6f_ASAP7_75t_L
 # put BUFx2 cells on nets into the east tables' clock gate enables that the
 # stage judged with no wire (run 22: +15.1 ps at this stage, -120.2 ps once
 # routed and extracted).
+set held [hold_clock_tree {core_clk reg_clk}]
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin $setup_margin(grt) -verbose
 set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin(grt) -max_buffer_percent 10 -verbose
 set_dont_use $hold_cells
+release_clock_tree $held
 
 # Only new and resized cells move.
 set locked [eco_lock_unchanged]

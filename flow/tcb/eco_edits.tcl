@@ -275,3 +275,18 @@ proc eco_split_clock_nets { limit span repeater } {
   }
   puts "clock nets split: [llength $nets], driver copies $copies, repeaters $repeaters"
 }
+
+# The extraction is read for every loaded corner, and the constraints again
+# after it: their port delays count from the register clock pin nearest the
+# mean arrival, which is chosen when they are read, and a choice made on
+# the unextracted tree is off once the extraction is in (run 24: the final
+# stage read -27.7 ps on the request ports' inputs, the Vt-swap stage -7.1
+# ps, and flat timing, which reads the extraction first, -15.3 ps).
+proc read_extraction { spef } {
+  global corners
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+  read_sdc $::env(DESIGN_SDC)
+  set_propagated_clock [all_clocks]
+}

@@ -6,6 +6,7 @@
 # incremental route of the changed nets in the ECO stage's session stood at
 # 3.3 million violations 40% into its first iteration (run 21).
 source flow/common/stage.tcl
+source flow/tcb/eco_edits.tcl
 set ::clock_tree_built 1
 open_stage
 
@@ -16,9 +17,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set spef [file rootname $::env(STAGE_OUTPUT)]_start.spef
 write_spef $spef
-foreach corner $corners {
-  read_spef -corner $corner $spef
-}
+read_extraction $spef
 report_stage 5_7_eco_vt_start
 
 # every cell's master before the repair

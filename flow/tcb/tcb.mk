@@ -115,10 +115,10 @@ STAMP_top_cts := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(BANK_VIEWS)/tcb_bank_insertio
 STAMP_top_grt := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/common/global_route.tcl $(ROOT)/flow/common/sram_clocks.tcl
 STAMP_top_route := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/tcb/detail_route.tcl
 STAMP_top_names := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/tcb/net_names.tcl
-STAMP_top_eco := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/tcb/eco.tcl $(ROOT)/flow/tcb/eco_edits.tcl
+STAMP_top_eco := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/tcb/eco.tcl $(ROOT)/flow/tcb/eco_edits.tcl $(ROOT)/flow/tcb/clock_balance.tcl
 STAMP_top_eco_route := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/tcb/eco_route.tcl
 STAMP_top_eco_names := $(STAMP_top_names)
-STAMP_top_eco_vt := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/tcb/eco_vt.tcl $(ROOT)/flow/tcb/eco_vt_apply.tcl
+STAMP_top_eco_vt := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/tcb/eco_vt.tcl $(ROOT)/flow/tcb/eco_vt_apply.tcl $(ROOT)/flow/tcb/eco_edits.tcl
 STAMP_top_final := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/common/final.tcl
 TOP_STAMPS := $(foreach stage,synth floorplan macros pins pdn scan place cts grt route names eco eco_route eco_names eco_vt final,$(STAMPS)/top_$(stage).sha)
 $(TOP_STAMPS): $(STAMPS)/top_settings.txt $(STAMPS)/top_dont_use.txt | $(TOP_BANK_LIB) $(TOP_BANK_LEF)
