@@ -8,9 +8,9 @@ with up to 16 reads of 128 bits per cycle. It is built on ASAP7 for 1.0 GHz as
 the top `tcb`, which holds four copies of the hardened bank partition
 `tcb_bank`, with 19 SRAMs in all.
 
-![routed top](doc/images/tcb_routed_run22.png)
+![routed top](doc/images/tcb_routed_run24.png)
 
-The routed top (run 22): each unit in its region beside its interface, the
+The routed top (run 24): each unit in its region beside its interface, the
 patch-constant SRAMs at the south edge, the four banks at the east end with
 the request and return paths and the east table copies in the spine between
 them, and the clock trunk from the southwest corner. The placed top with its
@@ -18,64 +18,68 @@ regions is `doc/images/tcb_placed_run20.png` and the global-route congestion
 map `doc/images/tcb_congestion_run20.png` (run 20, the same floorplan).
 
 The design is **not signed off**. The bank signs off (`SIGNOFF PASS
-tcb_bank`, runs 10, 19, 20, 22 and 23). The top does not: its last whole
-sign-off run (run 19) read `SIGNOFF FAIL`, and no top has been laid out
-with the present RTL. Run 23 (record `runs/023_port_faults.rst`) carries
-the mends of the ports at a core reset, of the register port across a
-core reset and of a retire that overtakes a held launch, with the SRAMs'
-check derate. Its bank signs off; its top reached global route with 0
-overflow and setup -230.7 ps in the hull's word index, whose multiplier
-the placement put in the allocator's region, and its detailed route was
-stopped. Run 24 (record `runs/024_top_hull_index.rst`) places the
-descriptor's output register with the hull and reaches global route with
-0 overflow, setup -14.8 ps and hold +10.0 ps on the flow's constraints,
-and its detailed route ends with no violation; its route was not yet
-extracted and timed, and its ECO stages and sign-off were not run. The routed top of the table's later rows is run 22's, built on
-the RTL before those mends: to GDS with no router violation, setup -82.3 ps
-after its ECO stage, 27 slew pins, DRC not run to its end. Release 1.0
+tcb_bank`, runs 10, 19, 20, 22, 23 and 24). The top does not. Run 24
+(record `runs/024_top_hull_index.rst`) is the present RTL, with the mends
+of the ports at a core reset, of the register port across a core reset
+and of a retire that overtakes a held launch, and with the SRAMs' check
+derate, laid out to GDS with no router violation. `SIGNOFF_PART=top make
+signoff` then ran every sign-off check and every project check on it.
+The top passes DRC on the deck's 570 windows, LVS, IR drop, power,
+crossings, macros, scan shift on all 12 chains and the four-state checks.
+It misses:
+- recovery, -209.0 ps from `core_rst_n` to two port reset synchronizers;
+- setup, -12.3 ps over 18 input paths;
+- slew, 78 pins at SS;
+- clock-pin slew and port skew;
+- clock skew, 246.6 ps;
+- R and C on M2 and M4 to M7;
+- slack correlation;
+- flat timing, from the same reset paths.
+
+The flow now mends the causes of the reset, input-path and skew misses
+(commit 55c1dd1), but no layout has been made with it yet. Release 1.0
 has not been made. Every open miss stands in `signoff/pending` with its
 figure, and every run in `runs/index.rst`.
 
 ## Targets and measured results
 
-Figures are from the runs named. Run 24 is run 23's RTL and bank with the
-top from placement to global route on the flow of commit 14ba901. Run 23
-was built from synthesis with the RTL and flow of commit 68cd8a0, both
-levels, the top to global route. Run
-22 was built from synthesis with the RTL of run 20 and the flow of commit
-861cf89, both levels. Run 21 was built with the flow of commit 58a6dcc and
-the RTL of run 20, on the bank of commit 1367f7d. Run 20 was built with
-the RTL and flow of the commit that adds `runs/020_top_regions.rst`, run 10
-from commit 13adb17. Timing is at SS (0.63 V, 100 C) for setup and FF for
-hold, with 5% derates.
+Figures are from the runs named. Run 24 is built on run 23's RTL and bank
+(commit 68cd8a0). Its top ran from placement to global route on the flow
+of commit 14ba901, and from the route to GDS on commit 4206e8c, whose
+stages are the same. The checks of both levels on it ran from commit
+17f8652 (`SIGNOFF_PART=bank` and `SIGNOFF_PART=top make signoff`), and the
+figures below come from those checks. Run 22 was built from synthesis with
+the RTL of run 20 and the flow of commit 861cf89. Run 20 was built with the
+RTL and flow of the commit that adds `runs/020_top_regions.rst`. Timing is
+at SS (0.63 V, 100 C) for setup and FF for hold, with 5% derates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Read rate without conflicts | 16 reads per cycle | 16.0 | bench `test=workload`, RTL of commit 4968a73 |
 | Read latency without conflict | at most 9 cycles | 9 | same |
-| Bench, coverage, mutants | pass, 90% lines and branches | 12 of 12 runs; lines 100%, branches 99.53%; mutants 28 of 30 (control 19 of 20) | `signoff run --only bench,coverage,mutants`, RTL of commit 4968a73 |
-| Bank sign-off, every check | SIGNOFF PASS | SIGNOFF PASS (28 passed), also with `--release` at runs 10 and 19 | `signoff run signoff/tcb_bank.toml`, run 23; runs 10 and 19 (`--record`), 20 and 22 |
-| Bank setup and hold | met | setup +57.8 ps, hold +5.3 ps, with the SRAMs' checks derated (run 22: +68.1 ps, +6.9 ps without) | sign-off, run 23 |
-| Bank IR drop (0.7% share) | at most 0.7% | 0.32% | sign-off, run 23 |
-| Top sign-off, both modes | SIGNOFF PASS | not passed; not run on run 23, whose top was not routed. Run 22 (RTL before the port mends): its sign-off checks pass grid, placement, power, LVS, IR, macros, parasitics, corners, sdc, constrained and exceptions, and fail slack, electrical and clocks (clock-pin slew 103.5 ps at TT on 34 pins, port skew 70.7 ps on 2 registers); routing and DRC had not ended at the commit of these figures | `signoff run --only`, run 22 |
-| Top setup and hold after route | met | run 22 at sign-off: setup -82.3 ps at SS over 139 endpoints (5.57 ns in all) into the east tables' clock gate enables, through BUFx2 cells that the ECO's wire length repair added, judged there with no extracted wire; output setup -7.5 ps at one scan output; hold -7.8 ps at FF at one scan path; run 21 (final stage): setup -46.8 ps, hold +5.9 ps | sign-off's slack check, run 22; final stage, run 21 |
-| Top slew, capacitance, fanout | within limits | 27 pins over the 320 ps slew limit at SS (39 at FF), worst 353.5 ps, all on the east tables' scan enables; run 21: 308 pins over at SS on the flow's extraction | sign-off's electrical check, run 22 |
-| Top LVS | clean | clean (runs 20, 21 and 22) | sign-off's LVS check, run 22 |
-| Top DRC | clean | run 21: 28 M6.W.3 and 7 M7.W.3 markers on the trunk's 64 nm rule, now 96 nm; run 22 not run to its end | sign-off's DRC check |
-| Planned size, top / bank | at most 1.5 x 126,000 / 17,000 | 70,328 / 8,332 cells, pass | `signoff run --only size`, run 20 |
+| Bench, coverage, mutants | pass, 90% lines and branches | bench 16 of 16 items; lines 100%, branches 99.53%; mutants 28 of 30 (control 19 of 20) | `signoff run signoff/tcb.toml --record`, run 24 (RTL of commit 68cd8a0) |
+| Bank sign-off, every check | SIGNOFF PASS | SIGNOFF PASS (27 passed), also with `--release` at runs 10 and 19 | `signoff run signoff/tcb_bank.toml --record`, run 24 (the bank of run 23) |
+| Bank setup and hold | met | setup +57.8 ps, hold +5.3 ps, with the SRAMs' checks derated | sign-off, run 24 |
+| Bank IR drop (0.7% share) | at most 0.7% | 0.32% (run 23); the IR check passes in run 24 | sign-off, runs 23 and 24 |
+| Top sign-off, both modes | SIGNOFF PASS | `SIGNOFF FAIL tcb (not signed off): 24 passed; failed: routing, drc; open: slack, clocks, electrical`. Routing (0 violations, 0 opens, 0 shorts) and DRC (0 markers on 570 windows, outside the stock rules) failed only because their pending rows had nothing left under them, and the rows are removed; the run has not been repeated with the new list. Passed: lock, size, design, structure, bench, coverage, equiv, gatesim, rtl, mutants, grid, placement, LVS, crossings, macros, parasitics, corners, power, exceptions, constrained, sdc, IR, levels, goals | `signoff run signoff/tcb.toml --record`, run 24 |
+| Top setup and hold after route | met | setup -12.3 ps at SS over 18 of 37,256 endpoints (0.101 ns in all), the domain request ports' inputs; recovery -209.0 ps at SS, `core_rst_n` to the domain and hull port reset synchronizers (4 endpoints); hold met in both modes at every corner | sign-off's slack check, run 24 |
+| Top slew, capacitance, fanout | within limits | 78 pins over the 320 ps slew limit at SS (7 at TT and FF), worst 409.8 ps at an output port's buffer; capacitance and fanout pass | sign-off's electrical check, run 24 |
+| Top LVS | clean | clean | sign-off's LVS check, run 24 |
+| Top DRC | clean | clean on the 570 windows that the deck ran on | sign-off's DRC check, run 24 |
+| Planned size, top / bank | at most 1.5 x 126,000 / 17,000 | 67,854 / 8,332 cells (70,594 synthesized at the top), pass | sign-off's size check, run 24 |
 | Die area (goal) | at most 280,000 um2 | 278,467 um2 (746.28 x 373.14 um) | floorplan |
-| Top global route | no overflow | 0 overflow, setup -14.8 ps (TNS -0.138 ns), hold +10.0 ps on the flow's constraints; run 23: -230.7 ps in the hull's word index; run 22: -4.45 ps | run 24 (RTL of commit 68cd8a0, flow of commit 14ba901) |
-| Top detailed route | no violations | 0 violations and 0 antenna violations after the first route (run 24, not yet through its ECO route); run 22: 0 after the first route and after the ECO route | run 24; run 22 |
-| Top static IR drop (1.8% share) | at most 1.8% | within the share (sign-off's IR check passes); run 19: 1.49% VDD, 1.67% VSS | sign-off's IR check, run 22 |
-| `core_clk` insertion, every register | at most 595 ps | 547.3 ps max, 514.7 ps mean, met (run 21: 570.1 ps) | `make clock-tree` (`scripts/clock_tree_check.py` on the extracted hierarchy), run 22 |
-| `core_clk` skew | at most 100 ps | 106.4 ps (run 21: 103.1 ps): the earliest sink, `u_pc.sram_we` at 440.9 ps, is 74 ps before the mean; 21.8 ps in each bank | same, run 22 |
-| Clock to each bank pin / inside the bank (plan) | 340 ps / 200 ps | 341.6 to 358.3 ps (run 21: 342.2 to 357.8) / 181.4 to 189.3 ps, met (run 21: 212.2 to 219.3 ps) | same, run 22 |
-| SLVT share | at most 28% | bank 8.17% (run 23); top 11.39%, hierarchy 10.23%, on run 19's design; the top not measured on runs 20 to 23, which add SLVT cells in the trunk, feeds, taps, Vt-swap and ECO buffers | `make check-vt-tcb_bank`, run 23; `make check-vt-tcb`, run 19 |
-| Channels between banks and to the die edge | at most 12 um | 6.0 um | `make check-floorplan-tcb`, run 20 |
-| R and C estimates against extraction | within 5% | bank within 3.4% on every layer (run 23); top, run 22's routed top: R within 1.5%, C -7.58% on M2, -13.85% on M4, +11.94% on M5, -12.05% on M6, +34.97% on M7 | `make check-rc-tcb_bank`, run 23; `make check-rc-tcb`, run 22 |
-| Setup endpoints within 30 ps of tree-stage slack | at least 95% | bank 76.43% (hold 98.99%; 1,457 of the 1,675 setup endpoints outside are scan enables), no failure after route (run 23); top, run 22: 63.15% (hold 77.36%), 132 of the 135 setup failures after route had 30 ps at the tree stage | `make check-slack-tcb_bank`, run 23; `make check-slack-tcb`, run 22 |
-| Scan shift, four-state | every chain; none unknown | bank's two chains pass (run 23); four-state on both synthesized netlists passes (run 23, 18 of 18); the top's chains pass on run 19's design only, and were not shifted on runs 20 to 23, whose RTL adds scan flops and whose chains are stitched again in unit regions | `make check-scan-tcb_bank` and `make check-four-state-netlist`, run 23; `make check-scan-tcb`, run 19 |
-| Flat timing across the hierarchy, both modes | met | fail on run 19: func setup -115.1 ps at SS (54 endpoints, TNS -1.07 ns), hold -59.8 ps at SS and -83.4 ps at FF (26 endpoints), all inside the top; not run on runs 20 to 23 | `make flat-timing`, run 19 |
+| Top global route | no overflow | 0 overflow, setup -14.8 ps (TNS -0.138 ns), hold +10.0 ps on the flow's constraints | run 24 |
+| Top detailed route | no violations | 0 violations and 0 antenna violations after the first route and after the ECO route (52.8 min on 14 threads) | run 24 |
+| Top static IR drop (1.8% share) | at most 1.8% | within the share (sign-off's IR check passes) | sign-off's IR check, run 24 |
+| `core_clk` insertion, every register | at most 595 ps | 571.8 ps max, 520.7 ps mean, met | `make clock-tree` (`scripts/clock_tree_check.py` on the extracted hierarchy), run 24 |
+| `core_clk` skew | at most 100 ps | 246.6 ps: 19 registers of `u_control.u_desc.desc_entry` at 325.2 ps, on a copy of a tap buffer that the tree stage's setup repair made ahead of the tap's balancing stages; the other sinks span 441.0 to 571.8 ps; 20.5 ps in each bank | same, run 24 |
+| Clock to each bank pin / inside the bank (plan) | 340 ps / 200 ps | 344.0 to 358.4 ps / 180.2 to 189.0 ps, met | same, run 24 |
+| SLVT share | at most 28% | top 9.77%, bank 8.17%, hierarchy 9.20% | `make check-vt-tcb`, run 24 |
+| Channels between banks and to the die edge | at most 12 um | 5.976 um | `make check-floorplan-tcb`, run 24 |
+| R and C estimates against extraction | within 5% | bank within 3.38% on every layer; top R within 1.5%, C -5.57% on M2, +3.52% on M3, -12.02% on M4, +19.63% on M5, -9.92% on M6, +39.87% on M7 | `make check-rc-tcb_bank` and `make check-rc-tcb`, run 24 |
+| Setup endpoints within 30 ps of tree-stage slack | at least 95% | bank 76.43% (hold 98.99%; 1,457 of the 1,675 setup endpoints outside are scan enables), top 69.84% (hold 82.52%); no setup failure after route had 30 ps at the tree stage at either level | `make check-slack-tcb_bank` and `make check-slack-tcb`, run 24 |
+| Scan shift, four-state | every chain; none unknown | pass: the top's 12 chains (53 items) and the bank's two shift with no wrong bit and no X; four-state on both synthesized netlists, 18 of 18 | `make check-scan-tcb`, `check-scan-tcb_bank` and `check-four-state-netlist`, run 24 |
+| Flat timing across the hierarchy, both modes | met | fail: func setup -212.1 ps at SS over 28 endpoints (TNS -0.85 ns), from `core_rst_n` to the domain and hull port reset synchronizers, then the request ports' inputs (-15.3 ps); func hold +20.6 ps (SS) and +2.6 ps (FF); shift passes (setup +353.3 ps, hold +8.3 ps at FF); inside the banks and across their pins every group passes | `make flat-timing`, run 24 |
 
 ## What is closed and what is open
 
@@ -86,20 +90,31 @@ launch, the reference model and testbench at full size with a run for
 each of those three (each fails on the RTL before the mend), the SRAMs'
 setup and hold checks derated by 10% at both levels, the technology
 set-up, the bank from RTL to GDS and its views with `SIGNOFF PASS` (run
-23), the top's floorplan in unit regions with its check, the top routed
-with no router violation on the earlier RTL (runs 20 to 22), the clock's
-insertion delay over the whole hierarchy (547.3 ps, run 22) and the clock
-inside each bank (181.4 to 189.3 ps, run 22), `make views` for the
-hand-off views, and the integration and flow notes.
+24), the top of the present RTL to GDS with no router violation, clean
+DRC and LVS (run 24), the top's floorplan in unit regions with its check,
+scan shift through every chain at both levels, the four-state checks on
+RTL and netlists, the SLVT share, the clock's insertion delay over the
+whole hierarchy (571.8 ps) and inside each bank (180.2 to 189.0 ps),
+`make views` for the hand-off views, and the integration and flow notes.
 
-Open, each with its figure in `signoff/pending`: the top laid out and
-signed off with the present RTL (run 24 routed with no violation, setup
--14.8 ps at global route, its ECO stages and sign-off not run); the top's sign-off (DRC, slack, electrical, clocks); flat timing; the
-top's scan shift, SLVT share and R and C on a layout of the present RTL;
-the clock skew (106.4 ps, run 22) and the banks' pins (341.6 to 358.3 ps
-against 340); the R and C fit on the top, whose M4 to M7 coupling differs
-from the bank's; the slack correlation at both levels (bank 76.43%, run
-23); release 1.0.
+Open, each with its figure in `signoff/pending`, all from run 24:
+- the top's recovery from `core_rst_n` to the port reset synchronizers
+  (-209.0 ps), its setup (-12.3 ps over 18 input paths), slew (78 pins),
+  clock-pin slew (90 pins) and port skew (79.3 ps);
+- flat timing (-212.1 ps, the same reset paths);
+- the clock skew (246.6 ps) and the banks' pins (344.0 to 358.4 ps
+  against 340);
+- the R and C fit on the top, whose M4 to M7 coupling differs from the
+  bank's;
+- the slack correlation at both levels (top 69.84%, bank 76.43%);
+- release 1.0.
+
+The flow's mends for the first and the skew (commit 55c1dd1) are not yet
+laid out: the flow's constraints bound the resets to their synchronizers
+by 1 ns, the ECO and Vt-swap stages read the constraints again after the
+extraction, and the clock tree's buffers are held from timing repair. The
+final stage's own report still reads the constraints before the
+extraction (setup -27.7 ps there against -12.3 ps at sign-off).
 
 Mutants: three survive. A bank SRAM's enable stuck at 1 in idle cycles
 needs a bench that reaches inside the design. `u_core_reset_sync.held`
@@ -111,6 +126,15 @@ interface's rules that tells either from the design has been found, and
 neither is proved equivalent. The testbench's register run across a core
 reset includes accesses started just after the fall of `core_rst_n`,
 which also passed on the RTL before the mend.
+
+Patches tried in a run and left out of the flow stay in `runs/`, outside
+the build and CI, each named in its run's record. Each applies to the
+tree at the commit that adds it: `017_cts_direct_gates.diff` at 62f771c,
+`018_top_synth_dont_use.diff` at d99f25b and `020_cts_region_taps.diff`
+at 537c1d4 (with `patch -p0`); `021_bank_clock_gate_clones.diff` at
+2687b28, `021_bank_sram_clock_buffers.diff` at a6f0205 and
+`022_cts_enable_fanout.diff` at ba744bd (with `git apply`). The ECO
+stages that the layout needs are stages of the flow (`flow/tcb/eco*.tcl`).
 
 ## Using the repository
 
