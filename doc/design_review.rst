@@ -110,8 +110,8 @@ that covers each finding.
      - minor
      - ``scan_in`` and ``scan_out`` are buses, with at least one chain per
        clock domain per level and the banks' chains on their own bits.
-     - scan shift simulation through every chain, last run on run 19's
-       design
+     - scan shift simulation through every chain (``make check-scan-tcb``
+       and ``check-scan-tcb_bank``), passed on run 24's final databases
    * - R13
      - A culled patch in slot 9 is closed by an empty launch while two of its
        hull beats are still arriving. The slot frees at once and goes to the
