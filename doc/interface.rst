@@ -530,9 +530,10 @@ Register map
      - RO
      - 0
      - [7:0] allocated slots, [16:8] free chunks, [24] the allocator holds a
-       request, from its acceptance to its commit. Each field trails the
-       allocator by one or two edges on its own, so one read can combine
-       adjacent edges.
+       request, from its acceptance to its commit. [7:0] and [24] trail the
+       allocator by two edges, and [16:8] counts a freed run's chunks one
+       edge after they return and a commit's chunks two edges after it, so
+       a read can show a free-chunk count that the allocator never had.
    * - 0x03
      - ``ERROR``
      - RW1C
