@@ -34,8 +34,22 @@ report_stage 5_4_eco_start
 
 eco_snapshot
 
+# copies of clock tree buffers that the tree stage's setup repair made go
+# back onto the tree, at the top registers' mean arrival
+set top_clock_pins {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  if { [get_property [get_cells -of_objects $pin] ref_name] ne "tcb_bank" } {
+    lappend top_clock_pins $pin
+  }
+}
+eco_undo_clock_clones {core_clk reg_clk} [eco_mean_arrival $top_clock_pins] 60
+
 # reset synchronizers onto the registers' mean arrival
 eco_delay_reset_sync {u_core_reset_sync.*} BUFx4_ASAP7_75t_L
+
+# registers clocked more than 40 ps before the mean, as the port skew
+# limit of 50 ps leaves room for
+eco_delay_early_registers 40 BUFx4_ASAP7_75t_L
 
 # clock nets with slow register clock pins: 65 ps at SS stood for about 55
 # ps at TT on run 13's worst nets
@@ -50,8 +64,11 @@ eco_split_clock_nets 65 60 BUFx6f_ASAP7_75t_L
 # stage judged with no wire (run 22: +15.1 ps at this stage, -120.2 ps once
 # routed and extracted).
 set held [hold_clock_tree {core_clk reg_clk}]
-repair_design -slew_margin 10
-repair_timing -setup -setup_margin $setup_margin(grt) -verbose
+# The ECO route lays every wire anew, so slew gets a margin of 20%. Gate
+# cloning is off: it copies clock tree buffers, which the hold above does
+# not keep it from.
+repair_design -slew_margin 20
+repair_timing -setup -setup_margin $setup_margin(grt) -skip_gate_cloning -verbose
 set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin(grt) -max_buffer_percent 10 -verbose

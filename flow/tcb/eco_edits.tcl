@@ -154,6 +154,65 @@ proc eco_delay_reset_sync { pattern master } {
   return $stages
 }
 
+# Registers of the top whose clock comes more than 'window' ps before the
+# mean arrival of the top's registers at the slow corner (run 25: the
+# patch-constant store's SRAM interface registers at 463 ps against a mean
+# of 520 ps, past the port skew limit of 50 ps) get a chain of clock
+# buffers, one a clock net, shared by the early registers on that net, one
+# stage at a time, until their mean is within half a stage of the mean of
+# the top's registers.
+proc eco_delay_early_registers { window master } {
+  set top_pins {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if { [get_property $cell ref_name] ne "tcb_bank" && ![[[sta::sta_to_db_inst $cell] getMaster] isBlock] } {
+      lappend top_pins $pin
+    }
+  }
+  set target [eco_mean_arrival $top_pins]
+  set groups [dict create]
+  foreach pin $top_pins {
+    if { [get_property $pin arrival_max_rise] < $target - $window } {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict lappend groups [[$iterm getNet] getName] $pin
+    }
+  }
+  set block [ord::get_db_block]
+  set total 0
+  dict for {net_name pins} $groups {
+    set iterms [lmap pin $pins {sta::sta_to_db_pin $pin}]
+    set xs 0
+    set ys 0
+    foreach iterm $iterms {
+      lassign [eco_centre [$iterm getInst]] x y
+      incr xs $x
+      incr ys $y
+    }
+    set x [expr {$xs / [llength $iterms]}]
+    set y [expr {$ys / [llength $iterms]}]
+    set arrival [eco_mean_arrival $pins]
+    set first $arrival
+    set stages 0
+    set step 0.0
+    while { $target - $arrival > $step / 2 && $stages < 10 } {
+      set net [[lindex $iterms 0] getNet]
+      set name eco_early_delay_$total
+      set delayed [eco_add_buffer $name $master $x [expr {$y + [eco_dbu 0.27] * ($stages + 1)}] $net]
+      foreach iterm $iterms {
+        $iterm connect $delayed
+      }
+      incr stages
+      incr total
+      set now [eco_mean_arrival $pins]
+      set step [expr {$now - $arrival}]
+      set arrival $now
+    }
+    puts [format "early registers on %s: %d, clock at %.1f ps, %d stages, now %.1f ps, top mean %.1f ps" \
+      $net_name [llength $pins] $first $stages $arrival $target]
+  }
+  puts "early registers' clock nets delayed: [dict size $groups], stages $total"
+}
+
 # Recursive halving of a list of {term x y} along the longer side until
 # each group spans at most 'limit' (half perimeter, database units).
 proc eco_split { sinks limit } {
@@ -289,4 +348,150 @@ proc read_extraction { spef } {
   }
   read_sdc $::env(DESIGN_SDC)
   set_propagated_clock [all_clocks]
+}
+
+# A copy that setup repair made of a clock tree buffer ("clone_N_" and the
+# buffer's name) is fed from the buffer's input, so its loads miss every
+# stage below the buffer, the balancing stages too (run 25: the
+# descriptor's output registers behind clone_1_clock_tap_4_1 at 324 ps
+# against a mean of 520 ps). Each of its loads goes to the net of the
+# clock's ungated tree, within 'reach' um of it, whose driver's arrival is
+# nearest to the load's due arrival, and the copy is removed. A register is
+# due at 'target'; a clock gate is due that much earlier as its registers
+# now come after its clock pin. The nets are those reached from the clock
+# port through buffers, without the trunk's and feeds' nets, which carry a
+# rule of their own.
+proc eco_tree_nets { net } {
+  set nets {}
+  if { $net eq "NULL" } {
+    return $nets
+  }
+  if { [$net getNonDefaultRule] eq "NULL" && [$net getFirstOutput] ne "NULL" } {
+    lappend nets $net
+  }
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [regexp {^BUF} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A" } {
+      set nets [concat $nets [eco_tree_nets [[$inst findITerm Y] getNet]]]
+    }
+  }
+  return $nets
+}
+
+# The clock pins below a net, through buffers and hold cells.
+proc eco_clock_sinks { net } {
+  set sinks {}
+  # the tree builder's dummy loads drive no net
+  if { $net eq "NULL" } {
+    return $sinks
+  }
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [regexp {^(BUF|HB)} $master] } {
+      set sinks [concat $sinks [eco_clock_sinks [[$inst findITerm Y] getNet]]]
+    } elseif { [[$iterm getMTerm] getName] in {CLK clk} } {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc eco_driver_arrival { net } {
+  set pin [get_pins -quiet "[[[$net getFirstOutput] getInst] getName]/Y"]
+  if { [llength $pin] != 1 } {
+    return ""
+  }
+  return [get_property $pin arrival_max_rise]
+}
+
+proc eco_undo_clock_clones { ports target reach } {
+  set block [ord::get_db_block]
+  set arrival_of [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    dict set arrival_of [sta::sta_to_db_pin $pin] [get_property $pin arrival_max_rise]
+  }
+  set undone 0
+  foreach port $ports {
+    set clones {}
+    foreach inst [clock_tree_cells $port] {
+      if { [regexp {^clone_[0-9]+_(.+)$} [$inst getName]] } {
+        lappend clones $inst
+      }
+    }
+    if { [llength $clones] == 0 } {
+      continue
+    }
+    set candidates {}
+    foreach net [eco_tree_nets [[$block findBTerm $port] getNet]] {
+      if { [lsearch -exact $clones [[$net getFirstOutput] getInst]] >= 0 } {
+        continue
+      }
+      set arrival [eco_driver_arrival $net]
+      if { $arrival ne "" } {
+        lappend candidates [list $net $arrival]
+      }
+    }
+    foreach clone $clones {
+      set clone_net [[$clone findITerm Y] getNet]
+      set loads {}
+      foreach iterm [$clone_net getITerms] {
+        if { [$iterm isInputSignal] } {
+          lappend loads $iterm
+        }
+      }
+      foreach iterm $loads {
+        set inst [$iterm getInst]
+        set due $target
+        if { [string match ICG* [[$inst getMaster] getName]] } {
+          set own [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+          set below {}
+          foreach sink [eco_clock_sinks [[$inst findITerm GCLK] getNet]] {
+            if { [dict exists $arrival_of $sink] } {
+              lappend below [dict get $arrival_of $sink]
+            }
+          }
+          if { [llength $below] } {
+            set due [expr {$target - ([::tcl::mathop::+ {*}$below] / [llength $below] - $own)}]
+          }
+        }
+        lassign [eco_centre $inst] x y
+        set best ""
+        set best_gap 1e18
+        foreach candidate $candidates {
+          lassign $candidate net arrival
+          lassign [eco_centre [[$net getFirstOutput] getInst]] dx dy
+          if { abs($dx - $x) + abs($dy - $y) > [eco_dbu $reach] } {
+            continue
+          }
+          set gap [expr {abs($arrival - $due)}]
+          if { $gap < $best_gap } {
+            set best $net
+            set best_gap $gap
+            set best_arrival $arrival
+          }
+        }
+        set load "[$inst getName]/[[$iterm getMTerm] getName]"
+        if { $best eq "" } {
+          error "clock clone [$clone getName]: no tree net within $reach um of $load"
+        }
+        $iterm disconnect
+        $iterm connect $best
+        puts [format "clock clone %s: %s to %s, driver's arrival %.1f ps, due %.1f ps" \
+          [$clone getName] $load [$best getName] $best_arrival $due]
+      }
+      [$clone findITerm A] disconnect
+      [$clone findITerm Y] disconnect
+      odb::dbInst_destroy $clone
+      odb::dbNet_destroy $clone_net
+      incr undone
+    }
+  }
+  puts "clock clones undone: $undone"
 }

@@ -1,10 +1,9 @@
-# The top's last ECO on the routed database: setup is repaired on its own
-# extraction by threshold-voltage swaps only. A swap keeps the cell's size,
-# footprint and pin shapes, so no wire changes and the extraction stays
-# true. The ECO route routes every net again (flow/tcb/eco_route.tcl), and
-# in run 20 that took the ECO stage's +2.2 ps of setup to -115.3 ps; an
-# incremental route of the changed nets in the ECO stage's session stood at
-# 3.3 million violations 40% into its first iteration (run 21).
+# The top's last ECO on the routed database: clock skew, setup, slew and
+# hold are repaired on its own extraction by threshold-voltage swaps only.
+# A swap keeps the cell's size, footprint and pin shapes, so no wire
+# changes and the extraction stays true. The ECO route before it routes
+# every net again (flow/tcb/eco_route.tcl), so only this stage sees the
+# final wires.
 source flow/common/stage.tcl
 source flow/tcb/eco_edits.tcl
 set ::clock_tree_built 1
@@ -19,6 +18,8 @@ set spef [file rootname $::env(STAGE_OUTPUT)]_start.spef
 write_spef $spef
 read_extraction $spef
 report_stage 5_7_eco_vt_start
+puts "hold before the swaps:"
+report_worst_slack -min
 
 # every cell's master before the repair
 set before [dict create]
@@ -30,6 +31,75 @@ foreach inst [$block getInsts] {
 # crash (signal 11 in GlobalRouter::addDirtyNet) unless its incremental
 # mode is on. The incremental routing is never ended: no net is routed.
 global_route -start_incremental
+
+# A cell's pin shapes, to tell a swap between flavours from other changes.
+proc pin_shapes { master } {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+
+# The next faster flavour of a cell with the same size and pin shapes, or
+# an empty string.
+proc faster_master { master } {
+  set flavours [dict create _75t_R _75t_L _75t_L _75t_SL]
+  set suffix [lindex [regexp -inline {_75t_(L|R|SL)$} [$master getName]] 0]
+  if { ![dict exists $flavours $suffix] } {
+    return ""
+  }
+  set next [[ord::get_db] findMaster \
+    [regsub {_75t_(L|R|SL)$} [$master getName] [dict get $flavours $suffix]]]
+  if { $next eq "NULL" || [$next getWidth] != [$master getWidth] \
+         || [pin_shapes $next] ne [pin_shapes $master] } {
+    return ""
+  }
+  return $next
+}
+
+proc output_pins { inst } {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if { [llength $pin] == 1 } {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+# A pin by the name that a report prints: a bank's bus pins go as printed,
+# the top's names with their brackets escaped.
+proc find_pin { name } {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if { [llength $pin] != 1 } {
+    set pin [get_pins -quiet $name]
+  }
+  return $pin
+}
+
+proc pin_slew { pin } {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+proc worst_property { pins property } {
+  set worst ""
+  foreach pin $pins {
+    set value [get_property $pin $property]
+    if { $value ne "" && ($worst eq "" || $value < $worst) } {
+      set worst $value
+    }
+  }
+  return $worst
+}
 
 # Clock skew: the latest sinks, the banks' SRAM clock pins, sit about 45 ps
 # above the mean arrival of the top's registers (run 21, extracted
@@ -46,26 +116,6 @@ proc clock_mean { pins } {
     set total [expr {$total + [get_property $pin arrival_max_rise]}]
   }
   return [expr {$total / [llength $pins]}]
-}
-proc sinks_below { net } {
-  set sinks {}
-  # the tree builder's dummy loads drive no net
-  if { $net eq "NULL" } {
-    return $sinks
-  }
-  foreach iterm [$net getITerms] {
-    if { ![$iterm isInputSignal] } {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if { [regexp {^(BUF|HB)} $master] } {
-      set sinks [concat $sinks [sinks_below [[$inst findITerm Y] getNet]]]
-    } elseif { [[$iterm getMTerm] getName] in {CLK clk} } {
-      lappend sinks $iterm
-    }
-  }
-  return $sinks
 }
 report_worst_slack -max
 set top_pins {}
@@ -106,7 +156,7 @@ foreach pin $top_pins {
       break
     }
     set late 0
-    foreach sink [sinks_below $net] {
+    foreach sink [eco_clock_sinks $net] {
       if { ![dict exists $arrival_of $sink] || [dict get $arrival_of $sink] >= $mean } {
         set late 1
       }
@@ -118,10 +168,35 @@ foreach pin $top_pins {
     set net [[$buffer findITerm A] getNet]
   }
 }
+# A slower buffer also drives its net more weakly (run 25: a BUFx6f copy
+# swapped to RVT left nine SRAM interface registers of the patch-constant
+# store at 164.5 ps of clock slew at SS, 103 ps at TT against 60), so a
+# swap is taken back where a clock pin below the buffer passes
+# 'clock_slew_bound' ps at the slow corner. With this design's leaf nets
+# 85 ps at SS stood for about 55 ps at TT.
+set clock_slew_bound 85.0
+proc worst_clock_slew { net } {
+  set worst 0.0
+  foreach sink [eco_clock_sinks $net] {
+    set pin [get_pins -quiet "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
+    if { [llength $pin] == 1 } {
+      set worst [expr {max($worst, [pin_slew $pin])}]
+    }
+  }
+  return $worst
+}
 set clock_swaps 0
 dict for {name slower} $chosen {
-  puts "clock: $name to $slower"
+  set inst [$block findInst $name]
+  set old [[$inst getMaster] getName]
   replace_cell $name $slower
+  set slew [worst_clock_slew [[$inst findITerm Y] getNet]]
+  if { $slew > $clock_slew_bound } {
+    replace_cell $name $old
+    puts [format "clock: %s kept as %s, clock slew below it %.1f ps as %s" $name $old $slew $slower]
+    continue
+  }
+  puts "clock: $name to $slower"
   incr clock_swaps
 }
 foreach pin $top_pins {
@@ -131,21 +206,42 @@ foreach pin $top_pins {
 }
 puts "clock buffers swapped to RVT: $clock_swaps"
 
+# Clock-pin slew: the driver of each register clock pin over the bound at
+# the slow corner gets the next faster flavour of its cell where that
+# lowers the pin's slew.
+set clock_slew_swaps 0
+foreach pin [all_registers -clock_pins] {
+  set slew [pin_slew $pin]
+  if { $slew <= $clock_slew_bound } {
+    continue
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if { $net eq "NULL" || [$net getFirstOutput] eq "NULL" } {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  set old [$driver getMaster]
+  set next [faster_master $old]
+  if { $next eq "" } {
+    puts [format "clock slew: %s %.1f ps, driver %s (%s) has no faster flavour" \
+      [get_full_name $pin] $slew [$driver getName] [$old getName]]
+    continue
+  }
+  replace_cell [$driver getName] [$next getName]
+  set after [pin_slew $pin]
+  if { $after < $slew } {
+    puts [format "clock slew: %s %.1f to %.1f ps, %s to %s" \
+      [get_full_name $pin] $slew $after [$driver getName] [$next getName]]
+    incr clock_slew_swaps
+  } else {
+    replace_cell [$driver getName] [$old getName]
+  }
+}
+puts "clock drivers swapped for clock-pin slew: $clock_slew_swaps"
+
 # Each change must be a swap between Vt flavours of one cell: the same name
 # but for the flavour's suffix, the same size and the same pin shapes. Any
 # other change is taken back.
-proc pin_shapes { master } {
-  set shapes {}
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
-          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  return [lsort $shapes]
-}
 set taken_back 0
 # Two passes: the second repairs what the faster flavours left, and a
 # change taken back goes back to the flavour that the cell had at the start
@@ -219,6 +315,148 @@ for { set pass 0 } { $pass < 2 } { incr pass } {
     }
   }
 }
+
+# Slew: the ECO route lays every wire anew, so the ECO stage's design
+# repair judged its nets on wires that are gone (run 24: 78 pins over the
+# 320 ps limit at sign-off, run 25: 66). Here the wires are final. The
+# driver of each pin over the limit less a margin for the extraction's
+# difference from the sign-off's gets the next faster flavour of its cell,
+# kept where the pin's slew falls, hold at the driver's outputs keeps 5 ps
+# and setup there stays met; two rounds, as a flavour may be stepped twice.
+set slew_bound 300.0
+set_max_transition $slew_bound [current_design]
+set slew_cells [dict create]
+for { set round 0 } { $round < 2 } { incr round } {
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  set over {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name slew] } {
+      if { [lsearch -exact $over $name] < 0 } {
+        lappend over $name
+      }
+    }
+  }
+  puts "slew round $round: [llength $over] pins over $slew_bound ps"
+  foreach name $over {
+    set pin [find_pin $name]
+    if { [llength $pin] != 1 } {
+      puts "slew: $name not found"
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm eq "NULL" } {
+      continue
+    }
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    } else {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getFirstOutput] eq "NULL" } {
+        continue
+      }
+      set driver [[$net getFirstOutput] getInst]
+    }
+    if { [[$driver getMaster] isBlock] } {
+      continue
+    }
+    set old [$driver getMaster]
+    set next [faster_master $old]
+    if { $next eq "" } {
+      puts "slew: $name, driver [$driver getName] ([$old getName]) has no faster flavour"
+      continue
+    }
+    set slew_before [pin_slew $pin]
+    replace_cell [$driver getName] [$next getName]
+    set slew_after [pin_slew $pin]
+    set outputs [output_pins $driver]
+    set hold_after [worst_property $outputs slack_min]
+    set setup_after [worst_property $outputs slack_max]
+    if { $slew_after < $slew_before && $hold_after ne "" && $hold_after >= 5.0 \
+           && $setup_after ne "" && $setup_after >= 0.0 } {
+      puts [format "slew: %s %.1f to %.1f ps, %s to %s, hold %.1f ps" \
+        $name $slew_before $slew_after [$driver getName] [$next getName] $hold_after]
+      dict set slew_cells [$driver getName] 1
+    } else {
+      replace_cell [$driver getName] [$old getName]
+    }
+  }
+}
+puts "cells swapped for slew: [dict size $slew_cells]"
+with_output_to_variable text { report_check_types -max_slew -violators }
+set left 0
+foreach line [split $text "\n"] {
+  if { [regexp {\(VIOLATED\)} $line] } {
+    incr left
+  }
+}
+puts "pins over $slew_bound ps after the slew swaps: $left"
+
+# Hold: the ECO route can leave a short path under the stage's margin
+# (run 25: -1.34 ps at the fast corner before this stage's swaps). The
+# driver of each endpoint under 2 ps of hold gets the next slower flavour
+# of its cell, kept where the endpoint's hold rises and setup at the
+# driver's outputs stays met; two rounds.
+proc slower_master { master } {
+  set flavours [dict create _75t_SL _75t_L _75t_L _75t_R]
+  set suffix [lindex [regexp -inline {_75t_(L|R|SL)$} [$master getName]] 0]
+  if { ![dict exists $flavours $suffix] } {
+    return ""
+  }
+  set next [[ord::get_db] findMaster \
+    [regsub {_75t_(L|R|SL)$} [$master getName] [dict get $flavours $suffix]]]
+  if { $next eq "NULL" || [$next getWidth] != [$master getWidth] \
+         || [pin_shapes $next] ne [pin_shapes $master] } {
+    return ""
+  }
+  return $next
+}
+set hold_cells_slowed 0
+for { set round 0 } { $round < 2 } { incr round } {
+  with_output_to_variable text {
+    report_checks -path_delay min -slack_max 2.0 -group_path_count 500 -endpoint_path_count 1 -format end
+  }
+  set short {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^(\S+)\s+(?:\(\S+\)\s+)?[-0-9.]+\s+[-0-9.]+\s+-?[0-9.]+\s+\((?:MET|VIOLATED)\)} $line -> name] } {
+      lappend short $name
+    }
+  }
+  puts "hold round $round: [llength $short] endpoints under 2 ps"
+  foreach name $short {
+    set pin [find_pin $name]
+    if { [llength $pin] != 1 } {
+      puts "hold: $name not found"
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getFirstOutput] eq "NULL" } {
+      continue
+    }
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    set old [$driver getMaster]
+    if { [$old isBlock] } {
+      continue
+    }
+    set next [slower_master $old]
+    if { $next eq "" } {
+      puts "hold: $name, driver [$driver getName] ([$old getName]) has no slower flavour"
+      continue
+    }
+    set hold_before [get_property $pin slack_min]
+    replace_cell [$driver getName] [$next getName]
+    set hold_after [get_property $pin slack_min]
+    set setup_after [worst_property [output_pins $driver] slack_max]
+    if { $hold_after > $hold_before && $setup_after ne "" && $setup_after >= 5.0 } {
+      puts [format "hold: %s %.1f to %.1f ps, %s to %s, setup %.1f ps" \
+        $name $hold_before $hold_after [$driver getName] [$next getName] $setup_after]
+      incr hold_cells_slowed
+    } else {
+      replace_cell [$driver getName] [$old getName]
+    }
+  }
+}
+puts "cells swapped to a slower flavour for hold: $hold_cells_slowed"
+
 if { [dict size $before] != [llength [$block getInsts]] } {
   error "the repair removed cells"
 }

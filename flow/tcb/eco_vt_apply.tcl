@@ -9,10 +9,12 @@ set db [ord::get_db]
 set source [open $::env(VT_SWAPS)]
 set swapped 0
 foreach line [split [read $source] "\n"] {
-  if { [llength $line] == 0 } {
+  if { [string trim $line] eq "" } {
     continue
   }
-  lassign $line name old new
+  # split on blanks, not as a Tcl list, which would drop the escapes in
+  # the names
+  lassign [regexp -all -inline {\S+} $line] name old new
   set inst [$block findInst $name]
   if { $inst eq "NULL" } {
     error "no instance $name"
