@@ -200,10 +200,9 @@ proc balance_collect { net all varname } {
 }
 
 # The buffers and inverters of a clock's tree, from its port down through
-# clock gates to the sinks. Timing repair would otherwise take them for
-# data drivers: in run 24 the tree stage's setup repair cloned a tap buffer
-# ahead of its balancing stages, and the descriptor's output registers on
-# the clone were clocked 195 ps before the mean.
+# clock gates to the sinks, which timing repair would otherwise resize or
+# buffer as data drivers. The hold does not keep gate cloning from copying
+# them: the repairs that hold the tree also skip gate cloning.
 proc clock_tree_cells { port } {
   set block [ord::get_db_block]
   set cells {}

@@ -351,9 +351,11 @@ dict for {branch mean} $means {
 detailed_placement
 estimate_parasitics -placement
 # Setup is repaired to the tree stage's margin, which keeps what routing may
-# take; hold to its own margin at every loaded corner.
+# take; hold to its own margin at every loaded corner. Gate cloning is off:
+# it copies a held clock tree buffer all the same, and the copy, fed from
+# the buffer's input, skips the stages below it.
 set held [hold_clock_tree {core_clk reg_clk}]
-repair_timing -setup -setup_margin $setup_margin(cts) -verbose
+repair_timing -setup -setup_margin $setup_margin(cts) -skip_gate_cloning -verbose
 # Hold is repaired with the kit's hold buffers (HB1xp67 to HB4xp67, LVT and
 # RVT) as well, which the platform's don't-use list bars with every other
 # xp67 cell. Nearly all of the top's hold misses are on input ports, whose

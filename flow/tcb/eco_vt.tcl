@@ -46,21 +46,28 @@ proc pin_shapes { master } {
   return [lsort $shapes]
 }
 
-# The next faster flavour of a cell with the same size and pin shapes, or
-# an empty string.
-proc faster_master { master } {
-  set flavours [dict create _75t_R _75t_L _75t_L _75t_SL]
+# The next flavour of a cell along 'steps' (suffix to suffix) with the same
+# size and pin shapes, or an empty string.
+proc next_flavour { master steps } {
   set suffix [lindex [regexp -inline {_75t_(L|R|SL)$} [$master getName]] 0]
-  if { ![dict exists $flavours $suffix] } {
+  if { ![dict exists $steps $suffix] } {
     return ""
   }
   set next [[ord::get_db] findMaster \
-    [regsub {_75t_(L|R|SL)$} [$master getName] [dict get $flavours $suffix]]]
+    [regsub {_75t_(L|R|SL)$} [$master getName] [dict get $steps $suffix]]]
   if { $next eq "NULL" || [$next getWidth] != [$master getWidth] \
          || [pin_shapes $next] ne [pin_shapes $master] } {
     return ""
   }
   return $next
+}
+
+proc faster_master { master } {
+  return [next_flavour $master {_75t_R _75t_L _75t_L _75t_SL}]
+}
+
+proc slower_master { master } {
+  return [next_flavour $master {_75t_SL _75t_L _75t_L _75t_R}]
 }
 
 proc output_pins { inst } {
@@ -396,20 +403,6 @@ puts "pins over $slew_bound ps after the slew swaps: $left"
 # driver of each endpoint under 2 ps of hold gets the next slower flavour
 # of its cell, kept where the endpoint's hold rises and setup at the
 # driver's outputs stays met; two rounds.
-proc slower_master { master } {
-  set flavours [dict create _75t_SL _75t_L _75t_L _75t_R]
-  set suffix [lindex [regexp -inline {_75t_(L|R|SL)$} [$master getName]] 0]
-  if { ![dict exists $flavours $suffix] } {
-    return ""
-  }
-  set next [[ord::get_db] findMaster \
-    [regsub {_75t_(L|R|SL)$} [$master getName] [dict get $flavours $suffix]]]
-  if { $next eq "NULL" || [$next getWidth] != [$master getWidth] \
-         || [pin_shapes $next] ne [pin_shapes $master] } {
-    return ""
-  }
-  return $next
-}
 set hold_cells_slowed 0
 for { set round 0 } { $round < 2 } { incr round } {
   with_output_to_variable text {
