@@ -252,11 +252,4 @@ store's SRAM interface registers near the clock port, as in run 22.
 Run 25
 ------
 
-A clean clone at commit 55c1dd1 was started from the top's synthesis on
-run 24's bank, to lay out the flow's mends. Its tree stage held 4,471
-and then 4,765 clock tree cells from repair, put the eight balancing
-stages ahead of tap 4_1 with no copy of the tap, and read the reset
-paths at -15.8 ps (run 24's flat timing: -212.1 ps) and setup -21.3 ps
-at the east tables' clock gate enables. Its detailed route was stopped
-at 08:18 UTC, 18 minutes in, with 3 GB of memory left beside the sign-off
-run. Its global-routed database was kept.
+The flow's mends were laid out in run 25 (``runs/025_top_clock_copies.rst``).

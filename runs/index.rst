@@ -261,12 +261,23 @@ stage's own report. Area is the standard-cell area reported by the stage.
      - ``tcb``
      - the descriptor's output register in the hull's region, the port
        synchronizers' inverters held with their flops; detailed route
-     - -14.8 (global route, flow's constraints)
-     - -0.14
-     - +10.0 (global route)
+     - -209.0 (sign-off, ``func`` recovery at SS); setup -12.3
+     - -0.10 (setup)
+     - +3.4 (sign-off)
      - 0
-     - 0 (router); not extracted, no ECO, sign-off not run
-     - 70,798 (global route)
+     - 0 (router); clean on 570 windows
+     - 70,886 (final)
+   * - 25
+     - ``tcb``
+     - the flow's reset bound and tree hold (first pass); clock tree
+       copies undone, early registers delayed, slew, clock-pin slew and
+       hold mended by Vt swaps on the final wires (second pass); sign-off
+     - -14.8 (sign-off, ``func`` at SS)
+     - -0.34
+     - +3.2 (sign-off)
+     - 0
+     - 0 (router); clean on 570 windows
+     - 71,000 (final)
 
 Records:
 
@@ -296,3 +307,4 @@ Records:
    022_top_balanced_to_banks
    023_port_faults
    024_top_hull_index
+   025_top_clock_copies

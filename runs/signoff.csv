@@ -3,19 +3,19 @@ tcb,bench_read_latency_cycles,9
 tcb,bench_read_rate,16
 tcb,bench_steady_end_ns,2139
 tcb,bench_steady_start_ns,680
-tcb,cell_area_um2,13724.6
+tcb,cell_area_um2,13839.1
 tcb,core_area_um2,276054
 tcb,die_area_um2,278467
 tcb,excepted_endpoints,458
 tcb,exceptions,16
-tcb,hold_slack_ns,0.003366
+tcb,hold_slack_ns,0.0032
 tcb,max_delays_ns,7
 tcb,period_ns,1
-tcb,power_mw,188.716
-tcb,setup_slack_ns,-0.20901
+tcb,power_mw,188.845
+tcb,setup_slack_ns,-0.014811
 tcb,synth_cells,70594
 tcb,timed_endpoints,79562
-tcb,wire_length_um,1.79553e+06
+tcb,wire_length_um,1.79469e+06
 tcb_bank,bench_read_latency_cycles,9
 tcb_bank,bench_read_rate,16
 tcb_bank,bench_steady_end_ns,2139
