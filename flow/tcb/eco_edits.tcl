@@ -86,16 +86,82 @@ proc eco_unroute_changed { } {
   return $count
 }
 
+# Edits can be kept in a journal, to be made again on another copy of the
+# database (flow/tcb/eco_clock_apply.tcl): a session that has extracted
+# parasitics has lost the router's patches and cannot save its database.
+# Each entry is a line of blank-separated words: "buffer NAME MASTER X Y
+# INPUT_NET" or "connect INSTANCE PIN NET".
+set eco_journal {}
+
+# Names of the cells and nets that the edits add start with this prefix.
+set eco_prefix eco
+
 proc eco_add_buffer { name master x y input } {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set lib_master [[ord::get_db] findMaster $master]
+  if { $lib_master eq "NULL" } {
+    error "no master $master"
+  }
+  set inst [odb::dbInst_create $block $lib_master $name]
+  if { $inst eq "NULL" } {
+    error "instance $name exists already"
+  }
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   set output [odb::dbNet_create $block ${name}_net]
+  if { $output eq "NULL" } {
+    error "net ${name}_net exists already"
+  }
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
+  lappend ::eco_journal "buffer $name $master $x $y [$input getName]"
   return $output
+}
+
+proc eco_connect { iterm net } {
+  $iterm connect $net
+  lappend ::eco_journal "connect [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName]"
+}
+
+# Makes the edits of a journal file; returns their count.
+proc eco_replay { file } {
+  set block [ord::get_db_block]
+  set source [open $file]
+  set count 0
+  foreach line [split [read $source] "\n"] {
+    # split on blanks, not as a Tcl list, which would drop the escapes in
+    # the names
+    set words [regexp -all -inline {\S+} $line]
+    if { [llength $words] == 0 } {
+      continue
+    }
+    switch -- [lindex $words 0] {
+      buffer {
+        lassign $words - name master x y input_name
+        set input [$block findNet $input_name]
+        if { $input eq "NULL" } {
+          error "no net $input_name"
+        }
+        eco_add_buffer $name $master $x $y $input
+      }
+      connect {
+        lassign $words - inst_name pin net_name
+        set inst [$block findInst $inst_name]
+        set net [$block findNet $net_name]
+        if { $inst eq "NULL" || $net eq "NULL" || [$inst findITerm $pin] eq "NULL" } {
+          error "cannot connect $inst_name/$pin to $net_name"
+        }
+        eco_connect [$inst findITerm $pin] $net
+      }
+      default {
+        error "unknown edit: $line"
+      }
+    }
+    incr count
+  }
+  close $source
+  return $count
 }
 
 proc eco_mean_arrival { pins } {
@@ -141,9 +207,9 @@ proc eco_delay_reset_sync { pattern master } {
   puts [format "reset synchronizer %s: clock at %.1f ps, registers' mean %.1f ps" $pattern $arrival $target]
   while { $target - $arrival > $step / 2 && $stages < 40 } {
     set net [[[lindex $flops 0] findITerm CLK] getNet]
-    set delayed [eco_add_buffer eco_reset_delay_$stages $master $x [expr {$y + [eco_dbu 0.27] * ($stages + 1)}] $net]
+    set delayed [eco_add_buffer ${::eco_prefix}_reset_delay_$stages $master $x [expr {$y + [eco_dbu 0.27] * ($stages + 1)}] $net]
     foreach flop $flops {
-      [$flop findITerm CLK] connect $delayed
+      eco_connect [$flop findITerm CLK] $delayed
     }
     incr stages
     set now [eco_mean_arrival $clock_pins]
@@ -196,10 +262,10 @@ proc eco_delay_early_registers { window master } {
     set step 0.0
     while { $target - $arrival > $step / 2 && $stages < 10 } {
       set net [[lindex $iterms 0] getNet]
-      set name eco_early_delay_$total
+      set name ${::eco_prefix}_early_delay_$total
       set delayed [eco_add_buffer $name $master $x [expr {$y + [eco_dbu 0.27] * ($stages + 1)}] $net]
       foreach iterm $iterms {
-        $iterm connect $delayed
+        eco_connect $iterm $delayed
       }
       incr stages
       incr total
@@ -214,7 +280,12 @@ proc eco_delay_early_registers { window master } {
 }
 
 # Recursive halving of a list of {term x y} along the longer side until
-# each group spans at most 'limit' (half perimeter, database units).
+# each group spans at most 'limit' (half perimeter, database units). The
+# cut falls at the middle sink, or with eco_split_at set to "gap" at the
+# widest gap between neighbouring sinks along that side, which keeps a far
+# cluster together (run 25: two SRAM clock pins 50 um from five registers
+# on one net).
+set eco_split_at middle
 proc eco_split { sinks limit } {
   if { [llength $sinks] < 2 } {
     return [list $sinks]
@@ -229,6 +300,16 @@ proc eco_split { sinks limit } {
   set index [expr {$dx >= $dy ? 1 : 2}]
   set sorted [lsort -integer -index $index $sinks]
   set half [expr {[llength $sorted] / 2}]
+  if { $::eco_split_at eq "gap" } {
+    set widest -1
+    for { set i 1 } { $i < [llength $sorted] } { incr i } {
+      set gap [expr {[lindex $sorted $i $index] - [lindex $sorted [expr {$i - 1}] $index]}]
+      if { $gap > $widest } {
+        set widest $gap
+        set half $i
+      }
+    }
+  }
   return [concat [eco_split [lrange $sorted 0 [expr {$half - 1}]] $limit] \
             [eco_split [lrange $sorted $half end] $limit]]
 }
@@ -243,19 +324,38 @@ proc eco_split { sinks limit } {
 proc eco_split_clock_nets { limit span repeater } {
   set block [ord::get_db_block]
   set nets {}
+  set banks {}
   foreach pin [sta::all_registers -clock_pins] {
     set slew [get_property $pin slew_max_rise]
     if { $slew eq "" || $slew <= $limit } {
       continue
     }
     set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    # A bank's clock pin stays on its own driver: the tree balances the
+    # banks' pins against the top's registers, and a repeater there would
+    # move every sink of the bank.
+    if { [get_property [get_cells -of_objects $pin] ref_name] eq "tcb_bank" } {
+      lappend banks $net
+      continue
+    }
     if { [lsearch -exact $nets $net] < 0 } {
       lappend nets $net
     }
   }
+  set kept {}
+  foreach net $nets {
+    if { [lsearch -exact $banks $net] < 0 } {
+      lappend kept $net
+    }
+  }
+  set nets $kept
+  if { [llength $banks] } {
+    puts "clock nets to a bank's clock pin, left alone: [llength $banks]"
+  }
   set copies 0
   set repeaters 0
   foreach net $nets {
+    lappend ::eco_split_nets [$net getName]
     set driver ""
     set sinks {}
     foreach term [$net getITerms] {
@@ -301,10 +401,10 @@ proc eco_split_clock_nets { limit span repeater } {
         continue
       }
       lassign [lindex $centres 0] cx cy
-      set name eco_clock_repeater_$repeaters
+      set name ${::eco_prefix}_clock_repeater_$repeaters
       set output [eco_add_buffer $name $repeater $cx $cy $net]
       foreach sink [lindex $groups 0] {
-        [lindex $sink 0] connect $output
+        eco_connect [lindex $sink 0] $output
       }
       incr repeaters
       continue
@@ -318,21 +418,101 @@ proc eco_split_clock_nets { limit span repeater } {
       }
       lassign $centre cx cy
       if { $copy_master eq "" } {
-        set name eco_clock_repeater_$repeaters
+        set name ${::eco_prefix}_clock_repeater_$repeaters
         set output [eco_add_buffer $name $repeater $cx $cy $net]
         incr repeaters
       } else {
-        set name eco_clock_copy_$copies
+        set name ${::eco_prefix}_clock_copy_$copies
         set output [eco_add_buffer $name $copy_master $cx $cy $input]
         incr copies
       }
       foreach sink $group {
-        [lindex $sink 0] connect $output
+        eco_connect [lindex $sink 0] $output
       }
       incr index
     }
   }
   puts "clock nets split: [llength $nets], driver copies $copies, repeaters $repeaters"
+}
+
+# Clock nets that eco_split_clock_nets changed, whose extracted wires no
+# longer hold.
+set eco_split_nets {}
+
+# Clock skew on the final wires: a top register of core_clk whose clock
+# comes more than 'window' ps before the latest top register or SRAM clock
+# pin gets a chain of 'master' stages at its clock pins, shared by the early
+# registers on its clock net, one stage at a time until the earliest of
+# them is no longer early, at most 'limit' stages. Nets that the split
+# above changed are left to the next round, as their wires are gone. Run
+# 25: nine SRAM interface registers of the patch-constant store, on two
+# nets of tap 0_0, were 113 ps before the latest register, with the next
+# register 89.7 ps before it.
+proc eco_delay_for_skew { window master limit } {
+  set top_pins {}
+  set latest 0.0
+  set latest_pin ""
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if { [get_property $cell ref_name] eq "tcb_bank" } {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if { $arrival eq "" } {
+      continue
+    }
+    if { $arrival > $latest } {
+      set latest $arrival
+      set latest_pin [get_full_name $pin]
+    }
+    if { ![[[sta::sta_to_db_inst $cell] getMaster] isBlock] } {
+      lappend top_pins $pin
+    }
+  }
+  set bound [expr {$latest - $window}]
+  puts [format "skew: latest clock pin %s at %.1f ps, early bound %.1f ps" $latest_pin $latest $bound]
+  set groups [dict create]
+  foreach pin $top_pins {
+    if { [get_property $pin arrival_max_rise] < $bound } {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict lappend groups [[$iterm getNet] getName] $pin
+    }
+  }
+  set total 0
+  dict for {net_name pins} $groups {
+    set first [::tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+    if { [lsearch -exact $::eco_split_nets $net_name] >= 0 } {
+      puts [format "skew: %d early registers on %s from %.1f ps, left to the next round (net split)" \
+        [llength $pins] $net_name $first]
+      continue
+    }
+    set iterms [lmap pin $pins {sta::sta_to_db_pin $pin}]
+    set xs 0
+    set ys 0
+    foreach iterm $iterms {
+      lassign [eco_centre [$iterm getInst]] x y
+      incr xs $x
+      incr ys $y
+    }
+    set x [expr {$xs / [llength $iterms]}]
+    set y [expr {$ys / [llength $iterms]}]
+    set earliest $first
+    set stages 0
+    while { $earliest < $bound && $stages < $limit } {
+      set net [[lindex $iterms 0] getNet]
+      set name ${::eco_prefix}_skew_delay_$total
+      set delayed [eco_add_buffer $name $master $x [expr {$y + [eco_dbu 0.27] * ($stages + 1)}] $net]
+      foreach iterm $iterms {
+        eco_connect $iterm $delayed
+      }
+      incr stages
+      incr total
+      set earliest [::tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+    }
+    puts [format "skew: %d early registers on %s from %.1f ps, %d stages, now from %.1f ps" \
+      [llength $pins] $net_name $first $stages $earliest]
+  }
+  puts "skew: early clock nets [dict size $groups], stages $total"
 }
 
 # The extraction is read for every loaded corner, and the constraints again
