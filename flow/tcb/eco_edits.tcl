@@ -355,7 +355,6 @@ proc eco_split_clock_nets { limit span repeater } {
   set copies 0
   set repeaters 0
   foreach net $nets {
-    lappend ::eco_split_nets [$net getName]
     set driver ""
     set sinks {}
     foreach term [$net getITerms] {
@@ -433,86 +432,6 @@ proc eco_split_clock_nets { limit span repeater } {
     }
   }
   puts "clock nets split: [llength $nets], driver copies $copies, repeaters $repeaters"
-}
-
-# Clock nets that eco_split_clock_nets changed, whose extracted wires no
-# longer hold.
-set eco_split_nets {}
-
-# Clock skew on the final wires: a top register of core_clk whose clock
-# comes more than 'window' ps before the latest top register or SRAM clock
-# pin gets a chain of 'master' stages at its clock pins, shared by the early
-# registers on its clock net, one stage at a time until the earliest of
-# them is no longer early, at most 'limit' stages. Nets that the split
-# above changed are left to the next round, as their wires are gone. Run
-# 25: nine SRAM interface registers of the patch-constant store, on two
-# nets of tap 0_0, were 113 ps before the latest register, with the next
-# register 89.7 ps before it.
-proc eco_delay_for_skew { window master limit } {
-  set top_pins {}
-  set latest 0.0
-  set latest_pin ""
-  foreach pin [all_registers -clock core_clk -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if { [get_property $cell ref_name] eq "tcb_bank" } {
-      continue
-    }
-    set arrival [get_property $pin arrival_max_rise]
-    if { $arrival eq "" } {
-      continue
-    }
-    if { $arrival > $latest } {
-      set latest $arrival
-      set latest_pin [get_full_name $pin]
-    }
-    if { ![[[sta::sta_to_db_inst $cell] getMaster] isBlock] } {
-      lappend top_pins $pin
-    }
-  }
-  set bound [expr {$latest - $window}]
-  puts [format "skew: latest clock pin %s at %.1f ps, early bound %.1f ps" $latest_pin $latest $bound]
-  set groups [dict create]
-  foreach pin $top_pins {
-    if { [get_property $pin arrival_max_rise] < $bound } {
-      set iterm [sta::sta_to_db_pin $pin]
-      dict lappend groups [[$iterm getNet] getName] $pin
-    }
-  }
-  set total 0
-  dict for {net_name pins} $groups {
-    set first [::tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
-    if { [lsearch -exact $::eco_split_nets $net_name] >= 0 } {
-      puts [format "skew: %d early registers on %s from %.1f ps, left to the next round (net split)" \
-        [llength $pins] $net_name $first]
-      continue
-    }
-    set iterms [lmap pin $pins {sta::sta_to_db_pin $pin}]
-    set xs 0
-    set ys 0
-    foreach iterm $iterms {
-      lassign [eco_centre [$iterm getInst]] x y
-      incr xs $x
-      incr ys $y
-    }
-    set x [expr {$xs / [llength $iterms]}]
-    set y [expr {$ys / [llength $iterms]}]
-    set earliest $first
-    set stages 0
-    while { $earliest < $bound && $stages < $limit } {
-      set net [[lindex $iterms 0] getNet]
-      set name ${::eco_prefix}_skew_delay_$total
-      set delayed [eco_add_buffer $name $master $x [expr {$y + [eco_dbu 0.27] * ($stages + 1)}] $net]
-      foreach iterm $iterms {
-        eco_connect $iterm $delayed
-      }
-      incr stages
-      incr total
-      set earliest [::tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
-    }
-    puts [format "skew: %d early registers on %s from %.1f ps, %d stages, now from %.1f ps" \
-      [llength $pins] $net_name $first $stages $earliest]
-  }
-  puts "skew: early clock nets [dict size $groups], stages $total"
 }
 
 # The extraction is read for every loaded corner, and the constraints again

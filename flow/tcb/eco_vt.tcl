@@ -108,15 +108,27 @@ proc worst_property { pins property } {
   return $worst
 }
 
-# Clock skew: the latest sinks, the banks' SRAM clock pins, sit about 45 ps
-# above the mean arrival of the top's registers (run 21, extracted
-# hierarchy), so with a skew limit of 100 ps no register may be more than
-# 55 ps before that mean. A register earlier than that gets the buffers
+# Clock skew: the requirement allows 100 ps between any two sinks, and the
+# port skew limit 50 ps from the mean of the port registers. A top register
+# more than 'skew_window' ps before the latest clock pin of the top, or more
+# than 'early_window' ps before the top registers' mean, gets the buffers
 # above its clock pin swapped to the RVT flavour, its leaf first and then
-# one level up at a time, as long as every sink below the buffer is still
-# before the mean. In run 21 eight registers of the patch-constant store sat
-# on one leaf 65 ps before the mean, 20 ps ahead of the next sinks.
+# one level up at a time. A BUFx12f's RVT flavour adds about 7 ps (run
+# 21), so a register gets as many levels as its gap to the bound needs, at
+# most three, and a buffer is swapped only while every sink below it, with
+# 7 ps for it and for each level above it that is still to come, stays
+# within 'late_margin' ps of the latest pin. Arrivals here carry the late
+# derate and spread about 1.15 times as wide as in the flat clock check
+# (run 25: 129.4 ps here, 113.0 ps there, between the same two registers),
+# so the window of 100 ps stands for about 87 ps there. Scan lockup
+# latches, which the flat check does not count, set no bound. In run 25 nine SRAM interface registers of the patch-constant
+# store were 113 ps before the latest register in the flat check; their
+# leaf also carries three registers that the ECO stage had delayed to the
+# latest arrivals, which the stage's rule then, no sink below at the mean
+# or later, took as a reason to swap nothing.
 set early_window 55.0
+set skew_window 100.0
+set late_margin 5.0
 proc clock_mean { pins } {
   set total 0.0
   foreach pin $pins {
@@ -126,23 +138,27 @@ proc clock_mean { pins } {
 }
 report_worst_slack -max
 set top_pins {}
-foreach pin [all_registers -clock core_clk -clock_pins] {
+foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
   if { [get_property [get_cells -of_objects $pin] ref_name] ne "tcb_bank" } {
     lappend top_pins $pin
   }
 }
 set mean [clock_mean $top_pins]
+set latest 0.0
+foreach pin $top_pins {
+  set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+}
 # arrivals by the database's pin, for the sinks below a buffer; a sink
 # without one counts as late
 set arrival_of [dict create]
 foreach pin [all_registers -clock core_clk -clock_pins] {
   dict set arrival_of [sta::sta_to_db_pin $pin] [get_property $pin arrival_max_rise]
 }
-set bound [expr {$mean - $early_window}]
-puts [format "top registers' mean clock arrival %.1f ps, early bound %.1f ps" $mean $bound]
-# The buffers are chosen first and swapped together: a BUFx12f's RVT
-# flavour adds about 7 ps (run 21), so a register gets as many levels as
-# its gap to the bound needs, at most three.
+set bound [expr {max($mean - $early_window, $latest - $skew_window)}]
+set late_bound [expr {$latest + $late_margin}]
+puts [format "top registers' mean clock arrival %.1f ps, latest %.1f ps, early bound %.1f ps, late bound %.1f ps" \
+  $mean $latest $bound $late_bound]
+# The buffers are chosen first and swapped together.
 set chosen [dict create]
 foreach pin $top_pins {
   set arrival [get_property $pin arrival_max_rise]
@@ -163,8 +179,9 @@ foreach pin $top_pins {
       break
     }
     set late 0
+    set added [expr {7.0 * ($levels - $level)}]
     foreach sink [eco_clock_sinks $net] {
-      if { ![dict exists $arrival_of $sink] || [dict get $arrival_of $sink] >= $mean } {
+      if { ![dict exists $arrival_of $sink] || [dict get $arrival_of $sink] + $added > $late_bound } {
         set late 1
       }
     }

@@ -171,26 +171,20 @@ $(TOP_RESULTS)/5_5_eco_route.odb: $(TOP_RESULTS)/5_4_eco.odb $(STAMPS)/top_eco_r
 $(TOP_RESULTS)/5_6_eco_names.odb: $(TOP_RESULTS)/5_5_eco_route.odb $(STAMPS)/top_eco_names.sha $(PLATFORM_CONFIG)
 	export MACRO_LIBS="$(TOP_ROUTED_LIBS)"; $(call top_stage,flow/tcb/net_names.tcl)
 
-# clock ECO on the routed top's extraction, in two rounds, each routed
-# incrementally (flow/tcb/eco_clock.tcl, flow/tcb/eco_clock_apply.tcl)
+# clock ECO on the routed top's extraction, routed incrementally
+# (flow/tcb/eco_clock.tcl, flow/tcb/eco_clock_apply.tcl)
 $(TOP_RESULTS)/5_6_1_eco_clock_list.txt: $(TOP_RESULTS)/5_6_eco_names.odb $(STAMPS)/top_eco_clock.sha $(PLATFORM_CONFIG)
-	export CORNERS="slow fast" MACRO_LIBS="$(TOP_ROUTED_LIBS)" ECO_CLOCK_ROUND=1; $(call top_stage,flow/tcb/eco_clock.tcl)
+	export CORNERS="slow fast" MACRO_LIBS="$(TOP_ROUTED_LIBS)"; $(call top_stage,flow/tcb/eco_clock.tcl)
 
 $(TOP_RESULTS)/5_6_1_eco_clock.odb: $(TOP_RESULTS)/5_6_eco_names.odb $(TOP_RESULTS)/5_6_1_eco_clock_list.txt $(STAMPS)/top_eco_clock_apply.sha $(PLATFORM_CONFIG)
 	export MACRO_LIBS="$(TOP_ROUTED_LIBS)" ECO_CLOCK_EDITS=$(TOP_RESULTS)/5_6_1_eco_clock_list.txt; $(call top_stage,flow/tcb/eco_clock_apply.tcl)
 
-$(TOP_RESULTS)/5_6_2_eco_clock_list.txt: $(TOP_RESULTS)/5_6_1_eco_clock.odb $(STAMPS)/top_eco_clock.sha $(PLATFORM_CONFIG)
-	export CORNERS="slow fast" MACRO_LIBS="$(TOP_ROUTED_LIBS)" ECO_CLOCK_ROUND=2; $(call top_stage,flow/tcb/eco_clock.tcl)
-
-$(TOP_RESULTS)/5_6_2_eco_clock.odb: $(TOP_RESULTS)/5_6_1_eco_clock.odb $(TOP_RESULTS)/5_6_2_eco_clock_list.txt $(STAMPS)/top_eco_clock_apply.sha $(PLATFORM_CONFIG)
-	export MACRO_LIBS="$(TOP_ROUTED_LIBS)" ECO_CLOCK_EDITS=$(TOP_RESULTS)/5_6_2_eco_clock_list.txt; $(call top_stage,flow/tcb/eco_clock_apply.tcl)
-
 # setup repaired by Vt swaps on the routed top's extraction, with no wire
 # changed (flow/tcb/eco_vt.tcl)
-$(TOP_RESULTS)/5_7_eco_vt_list.txt: $(TOP_RESULTS)/5_6_2_eco_clock.odb $(STAMPS)/top_eco_vt.sha $(PLATFORM_CONFIG)
+$(TOP_RESULTS)/5_7_eco_vt_list.txt: $(TOP_RESULTS)/5_6_1_eco_clock.odb $(STAMPS)/top_eco_vt.sha $(PLATFORM_CONFIG)
 	export CORNERS="slow fast" MACRO_LIBS="$(TOP_ROUTED_LIBS)"; $(call top_stage,flow/tcb/eco_vt.tcl)
 
-$(TOP_RESULTS)/5_7_eco_vt.odb: $(TOP_RESULTS)/5_6_2_eco_clock.odb $(TOP_RESULTS)/5_7_eco_vt_list.txt $(STAMPS)/top_eco_vt.sha $(PLATFORM_CONFIG)
+$(TOP_RESULTS)/5_7_eco_vt.odb: $(TOP_RESULTS)/5_6_1_eco_clock.odb $(TOP_RESULTS)/5_7_eco_vt_list.txt $(STAMPS)/top_eco_vt.sha $(PLATFORM_CONFIG)
 	export VT_SWAPS=$(TOP_RESULTS)/5_7_eco_vt_list.txt; $(call top_stage,flow/tcb/eco_vt_apply.tcl)
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_7_eco_vt.odb $(STAMPS)/top_final.sha $(PLATFORM_CONFIG)
