@@ -86,82 +86,16 @@ proc eco_unroute_changed { } {
   return $count
 }
 
-# Edits can be kept in a journal, to be made again on another copy of the
-# database (flow/tcb/eco_clock_apply.tcl): a session that has extracted
-# parasitics has lost the router's patches and cannot save its database.
-# Each entry is a line of blank-separated words: "buffer NAME MASTER X Y
-# INPUT_NET" or "connect INSTANCE PIN NET".
-set eco_journal {}
-
-# Names of the cells and nets that the edits add start with this prefix.
-set eco_prefix eco
-
 proc eco_add_buffer { name master x y input } {
   set block [ord::get_db_block]
-  set lib_master [[ord::get_db] findMaster $master]
-  if { $lib_master eq "NULL" } {
-    error "no master $master"
-  }
-  set inst [odb::dbInst_create $block $lib_master $name]
-  if { $inst eq "NULL" } {
-    error "instance $name exists already"
-  }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   set output [odb::dbNet_create $block ${name}_net]
-  if { $output eq "NULL" } {
-    error "net ${name}_net exists already"
-  }
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
-  lappend ::eco_journal "buffer $name $master $x $y [$input getName]"
   return $output
-}
-
-proc eco_connect { iterm net } {
-  $iterm connect $net
-  lappend ::eco_journal "connect [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName]"
-}
-
-# Makes the edits of a journal file; returns their count.
-proc eco_replay { file } {
-  set block [ord::get_db_block]
-  set source [open $file]
-  set count 0
-  foreach line [split [read $source] "\n"] {
-    # split on blanks, not as a Tcl list, which would drop the escapes in
-    # the names
-    set words [regexp -all -inline {\S+} $line]
-    if { [llength $words] == 0 } {
-      continue
-    }
-    switch -- [lindex $words 0] {
-      buffer {
-        lassign $words - name master x y input_name
-        set input [$block findNet $input_name]
-        if { $input eq "NULL" } {
-          error "no net $input_name"
-        }
-        eco_add_buffer $name $master $x $y $input
-      }
-      connect {
-        lassign $words - inst_name pin net_name
-        set inst [$block findInst $inst_name]
-        set net [$block findNet $net_name]
-        if { $inst eq "NULL" || $net eq "NULL" || [$inst findITerm $pin] eq "NULL" } {
-          error "cannot connect $inst_name/$pin to $net_name"
-        }
-        eco_connect [$inst findITerm $pin] $net
-      }
-      default {
-        error "unknown edit: $line"
-      }
-    }
-    incr count
-  }
-  close $source
-  return $count
 }
 
 proc eco_mean_arrival { pins } {
@@ -207,9 +141,9 @@ proc eco_delay_reset_sync { pattern master } {
   puts [format "reset synchronizer %s: clock at %.1f ps, registers' mean %.1f ps" $pattern $arrival $target]
   while { $target - $arrival > $step / 2 && $stages < 40 } {
     set net [[[lindex $flops 0] findITerm CLK] getNet]
-    set delayed [eco_add_buffer ${::eco_prefix}_reset_delay_$stages $master $x [expr {$y + [eco_dbu 0.27] * ($stages + 1)}] $net]
+    set delayed [eco_add_buffer eco_reset_delay_$stages $master $x [expr {$y + [eco_dbu 0.27] * ($stages + 1)}] $net]
     foreach flop $flops {
-      eco_connect [$flop findITerm CLK] $delayed
+      [$flop findITerm CLK] connect $delayed
     }
     incr stages
     set now [eco_mean_arrival $clock_pins]
@@ -262,10 +196,10 @@ proc eco_delay_early_registers { window master } {
     set step 0.0
     while { $target - $arrival > $step / 2 && $stages < 10 } {
       set net [[lindex $iterms 0] getNet]
-      set name ${::eco_prefix}_early_delay_$total
+      set name eco_early_delay_$total
       set delayed [eco_add_buffer $name $master $x [expr {$y + [eco_dbu 0.27] * ($stages + 1)}] $net]
       foreach iterm $iterms {
-        eco_connect $iterm $delayed
+        $iterm connect $delayed
       }
       incr stages
       incr total
@@ -280,12 +214,7 @@ proc eco_delay_early_registers { window master } {
 }
 
 # Recursive halving of a list of {term x y} along the longer side until
-# each group spans at most 'limit' (half perimeter, database units). The
-# cut falls at the middle sink, or with eco_split_at set to "gap" at the
-# widest gap between neighbouring sinks along that side, which keeps a far
-# cluster together (run 25: two SRAM clock pins 50 um from five registers
-# on one net).
-set eco_split_at middle
+# each group spans at most 'limit' (half perimeter, database units).
 proc eco_split { sinks limit } {
   if { [llength $sinks] < 2 } {
     return [list $sinks]
@@ -300,16 +229,6 @@ proc eco_split { sinks limit } {
   set index [expr {$dx >= $dy ? 1 : 2}]
   set sorted [lsort -integer -index $index $sinks]
   set half [expr {[llength $sorted] / 2}]
-  if { $::eco_split_at eq "gap" } {
-    set widest -1
-    for { set i 1 } { $i < [llength $sorted] } { incr i } {
-      set gap [expr {[lindex $sorted $i $index] - [lindex $sorted [expr {$i - 1}] $index]}]
-      if { $gap > $widest } {
-        set widest $gap
-        set half $i
-      }
-    }
-  }
   return [concat [eco_split [lrange $sorted 0 [expr {$half - 1}]] $limit] \
             [eco_split [lrange $sorted $half end] $limit]]
 }
@@ -333,7 +252,8 @@ proc eco_split_clock_nets { limit span repeater } {
     set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
     # A bank's clock pin stays on its own driver: the tree balances the
     # banks' pins against the top's registers, and a repeater there would
-    # move every sink of the bank.
+    # move every sink of the bank (run 25: eco_clock_repeater_0, a BUFx6f,
+    # ahead of u_bank2's pin, the latest of the four).
     if { [get_property [get_cells -of_objects $pin] ref_name] eq "tcb_bank" } {
       lappend banks $net
       continue
@@ -400,10 +320,10 @@ proc eco_split_clock_nets { limit span repeater } {
         continue
       }
       lassign [lindex $centres 0] cx cy
-      set name ${::eco_prefix}_clock_repeater_$repeaters
+      set name eco_clock_repeater_$repeaters
       set output [eco_add_buffer $name $repeater $cx $cy $net]
       foreach sink [lindex $groups 0] {
-        eco_connect [lindex $sink 0] $output
+        [lindex $sink 0] connect $output
       }
       incr repeaters
       continue
@@ -417,16 +337,16 @@ proc eco_split_clock_nets { limit span repeater } {
       }
       lassign $centre cx cy
       if { $copy_master eq "" } {
-        set name ${::eco_prefix}_clock_repeater_$repeaters
+        set name eco_clock_repeater_$repeaters
         set output [eco_add_buffer $name $repeater $cx $cy $net]
         incr repeaters
       } else {
-        set name ${::eco_prefix}_clock_copy_$copies
+        set name eco_clock_copy_$copies
         set output [eco_add_buffer $name $copy_master $cx $cy $input]
         incr copies
       }
       foreach sink $group {
-        eco_connect [lindex $sink 0] $output
+        [lindex $sink 0] connect $output
       }
       incr index
     }

@@ -118,11 +118,9 @@ STAMP_top_names := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/tcb/net_names.tc
 STAMP_top_eco := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/tcb/eco.tcl $(ROOT)/flow/tcb/eco_edits.tcl $(ROOT)/flow/tcb/clock_balance.tcl
 STAMP_top_eco_route := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/tcb/eco_route.tcl
 STAMP_top_eco_names := $(STAMP_top_names)
-STAMP_top_eco_clock := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/tcb/eco_clock.tcl $(ROOT)/flow/tcb/eco_edits.tcl
-STAMP_top_eco_clock_apply := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/tcb/eco_clock_apply.tcl $(ROOT)/flow/tcb/eco_edits.tcl
 STAMP_top_eco_vt := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/tcb/eco_vt.tcl $(ROOT)/flow/tcb/eco_vt_apply.tcl $(ROOT)/flow/tcb/eco_edits.tcl
 STAMP_top_final := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/common/final.tcl
-TOP_STAMPS := $(foreach stage,synth floorplan macros pins pdn scan place cts grt route names eco eco_route eco_names eco_clock eco_clock_apply eco_vt final,$(STAMPS)/top_$(stage).sha)
+TOP_STAMPS := $(foreach stage,synth floorplan macros pins pdn scan place cts grt route names eco eco_route eco_names eco_vt final,$(STAMPS)/top_$(stage).sha)
 $(TOP_STAMPS): $(STAMPS)/top_settings.txt $(STAMPS)/top_dont_use.txt | $(TOP_BANK_LIB) $(TOP_BANK_LEF)
 
 $(TOP_RESULTS)/2_1_floorplan.odb: $(TOP_RESULTS)/1_synth.v $(STAMPS)/top_floorplan.sha $(PLATFORM_CONFIG)
@@ -171,20 +169,12 @@ $(TOP_RESULTS)/5_5_eco_route.odb: $(TOP_RESULTS)/5_4_eco.odb $(STAMPS)/top_eco_r
 $(TOP_RESULTS)/5_6_eco_names.odb: $(TOP_RESULTS)/5_5_eco_route.odb $(STAMPS)/top_eco_names.sha $(PLATFORM_CONFIG)
 	export MACRO_LIBS="$(TOP_ROUTED_LIBS)"; $(call top_stage,flow/tcb/net_names.tcl)
 
-# clock ECO on the routed top's extraction, routed incrementally
-# (flow/tcb/eco_clock.tcl, flow/tcb/eco_clock_apply.tcl)
-$(TOP_RESULTS)/5_6_1_eco_clock_list.txt: $(TOP_RESULTS)/5_6_eco_names.odb $(STAMPS)/top_eco_clock.sha $(PLATFORM_CONFIG)
-	export CORNERS="slow fast" MACRO_LIBS="$(TOP_ROUTED_LIBS)"; $(call top_stage,flow/tcb/eco_clock.tcl)
-
-$(TOP_RESULTS)/5_6_1_eco_clock.odb: $(TOP_RESULTS)/5_6_eco_names.odb $(TOP_RESULTS)/5_6_1_eco_clock_list.txt $(STAMPS)/top_eco_clock_apply.sha $(PLATFORM_CONFIG)
-	export MACRO_LIBS="$(TOP_ROUTED_LIBS)" ECO_CLOCK_EDITS=$(TOP_RESULTS)/5_6_1_eco_clock_list.txt; $(call top_stage,flow/tcb/eco_clock_apply.tcl)
-
 # setup repaired by Vt swaps on the routed top's extraction, with no wire
 # changed (flow/tcb/eco_vt.tcl)
-$(TOP_RESULTS)/5_7_eco_vt_list.txt: $(TOP_RESULTS)/5_6_1_eco_clock.odb $(STAMPS)/top_eco_vt.sha $(PLATFORM_CONFIG)
+$(TOP_RESULTS)/5_7_eco_vt_list.txt: $(TOP_RESULTS)/5_6_eco_names.odb $(STAMPS)/top_eco_vt.sha $(PLATFORM_CONFIG)
 	export CORNERS="slow fast" MACRO_LIBS="$(TOP_ROUTED_LIBS)"; $(call top_stage,flow/tcb/eco_vt.tcl)
 
-$(TOP_RESULTS)/5_7_eco_vt.odb: $(TOP_RESULTS)/5_6_1_eco_clock.odb $(TOP_RESULTS)/5_7_eco_vt_list.txt $(STAMPS)/top_eco_vt.sha $(PLATFORM_CONFIG)
+$(TOP_RESULTS)/5_7_eco_vt.odb: $(TOP_RESULTS)/5_6_eco_names.odb $(TOP_RESULTS)/5_7_eco_vt_list.txt $(STAMPS)/top_eco_vt.sha $(PLATFORM_CONFIG)
 	export VT_SWAPS=$(TOP_RESULTS)/5_7_eco_vt_list.txt; $(call top_stage,flow/tcb/eco_vt_apply.tcl)
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_7_eco_vt.odb $(STAMPS)/top_final.sha $(PLATFORM_CONFIG)
