@@ -195,14 +195,16 @@ foreach pin $top_pins {
 # A slower buffer also drives its net more weakly (run 25: a BUFx6f copy
 # swapped to RVT left nine SRAM interface registers of the patch-constant
 # store at 164.5 ps of clock slew at SS, 103 ps at TT against 60), so a
-# swap is taken back where a clock pin below the buffer passes
-# 'clock_slew_bound' ps at the slow corner. With this design's leaf nets
-# 85 ps at SS stood for about 55 ps at TT.
+# swap is taken back where it takes a clock pin below the buffer past
+# 'clock_slew_bound' ps at the slow corner, or raises one already past it by
+# more than 2 ps: a buffer's flavour moves the slew of its own net, and
+# little of the nets below it (run 26: two buffers above that copy, which
+# its SRAM clock pins already put at 122 ps, read 132.9 ps as RVT).
 set clock_slew_bound 85.0
 proc worst_clock_slew { net } {
   set worst 0.0
   foreach sink [eco_clock_sinks $net] {
-    set pin [get_pins -quiet "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
+    set pin [find_pin "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
     if { [llength $pin] == 1 } {
       set worst [expr {max($worst, [pin_slew $pin])}]
     }
@@ -213,9 +215,10 @@ set clock_swaps 0
 dict for {name slower} $chosen {
   set inst [$block findInst $name]
   set old [[$inst getMaster] getName]
+  set slew_before [worst_clock_slew [[$inst findITerm Y] getNet]]
   replace_cell $name $slower
   set slew [worst_clock_slew [[$inst findITerm Y] getNet]]
-  if { $slew > $clock_slew_bound } {
+  if { $slew > $clock_slew_bound && $slew > $slew_before + 2.0 } {
     replace_cell $name $old
     puts [format "clock: %s kept as %s, clock slew below it %.1f ps as %s" $name $old $slew $slower]
     continue
