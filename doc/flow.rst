@@ -465,8 +465,9 @@ wires to extract. The ECO stage (run 14), on parasitics that it extracts
 itself at the slow and fast corners, puts a chain of clock buffers at the
 clock pins of the ``core_clk`` reset synchronizer until its flops reach the
 mean arrival of the top's registers, splits every clock net whose register
-clock pins see more than 65 ps of slew at SS into groups of at most 60 um,
-and repairs slew, setup and hold. Its design repair has a wire length
+clock pins see more than 65 ps of slew at SS into groups of at most 60 um
+(a net to a bank's clock pin is left alone, since a repeater there would
+move every sink of the bank), and repairs slew, setup and hold. Its design repair has a wire length
 limit of 100 um: the nets that it builds have no extracted wire when it
 judges them, and run 21's ECO left scan-enable nets of 25 pins over 90 um
 and an INVx2 on 190 um of bank write data, 308 pins over the 320 ps slew
@@ -499,12 +500,14 @@ taken back in the second returns to the flavour of the first, so that the
 SLVT flavour is tried next: on run 21's database that gives setup +8.9 ps
 (TNS 0) and hold +4.68 ps, against -46.8 ps from the stage as run 21 had it
 (a rerun of the stage on run 21's database). Pin swaps are barred, since they would move a net
-onto another pin's shape. Before the setup repair, every ``core_clk``
-register of the top more than 55 ps before the top's mean clock arrival gets
-the buffers above its clock pin swapped to RVT, leaf first and one level up
-at a time while every sink below stays before the mean: the latest sinks,
-the banks' SRAMs, sit about 45 ps above that mean, and the skew limit is 100
-ps. Extraction drops the router's patches from the database in memory, so
+onto another pin's shape. Before the setup repair, every edge-triggered ``core_clk``
+clock pin of the top more than 100 ps before the top's latest, or more than
+55 ps before the top's mean, gets the buffers above it swapped to RVT
+(about 7 ps each), leaf first and one level up at a time, at most three,
+while every sink below, with the levels still to come, stays within 5 ps of
+the latest pin. This stage's arrivals carry the late derate and spread about
+1.15 times as wide as the flat clock check's, so 100 ps here stands for about
+87 ps of the 100 ps skew limit there. Extraction drops the router's patches from the database in memory, so
 the stage writes its swaps as a list (``5_7_eco_vt_list.txt``) and
 ``eco_vt_apply.tcl`` makes them on the routed database; run 21's first final,
 saved from the extracting session, had 232 open nets at the sign-off's LVS. On run 20's routed top a first reading, with pin

@@ -278,6 +278,17 @@ stage's own report. Area is the standard-cell area reported by the stage.
      - 0
      - 0 (router); clean on 570 windows
      - 71,000 (final)
+   * - 26
+     - ``tcb``
+     - ECO on run 25's route: clock skew mended by Vt swaps; a clock ECO
+       on the final wires tried and left out (236 router violations);
+       sign-off
+     - -14.8 (sign-off, ``func`` at SS)
+     - -0.34
+     - +3.2 (sign-off)
+     - 0
+     - 0 (router); clean on 570 windows
+     - 71,000 (final)
 
 Records:
 
@@ -308,3 +319,4 @@ Records:
    023_port_faults
    024_top_hull_index
    025_top_clock_copies
+   026_top_clock_skew

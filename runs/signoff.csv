@@ -11,7 +11,7 @@ tcb,exceptions,16
 tcb,hold_slack_ns,0.0032
 tcb,max_delays_ns,7
 tcb,period_ns,1
-tcb,power_mw,188.845
+tcb,power_mw,188.843
 tcb,setup_slack_ns,-0.014811
 tcb,synth_cells,70594
 tcb,timed_endpoints,79562
