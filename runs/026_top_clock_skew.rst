@@ -49,7 +49,7 @@ start):
 - ``clkbuf_1_0__f_clock_tap_4_1``, ``clkbuf_1_1__f_clock_tap_0_0_regs``,
   ``clkbuf_0_clock_tap_0_0_regs`` and ``clkbuf_regs_4_`` went to RVT;
   ``eco_clock_copy_104`` stayed LVT (162.9 ps at its SRAM pins as RVT);
-- ``u_pc.sram_we`` went from 484.1 to 503.4 ps, ``sram_address[2..7]``
+- ``u_pc.sram_we`` went from 484.1 to 503.4 ps, ``sram_address[2..5,7]``
   from 493.0 to 515.1 ps;
 - the rest as in run 25: four clock drivers to SLVT for clock-pin slew
   (``eco_clock_copy_104`` among them), 77 pins over 300 ps of slew to 10
@@ -136,9 +136,9 @@ beside the sign-off run:
    FAIL  clock_tree   insertion 568.9 ps (pass); skew 95.0 ps (pass); bank pins 345.3 to 361.9 ps (plan 340);
                       inside each bank 180.3 to 188.1 ps
 
-The slack check's three hold misses are input-port paths into registers
-whose clock the skew step delayed (``pc_wr_valid`` into
-``u_pc.access_valid``). The check reads the constraints before the
+The slack check's three hold misses are input-port paths; the two of
+``u_pc`` end at registers whose clock the skew step delayed
+(``pc_wr_valid`` into ``u_pc.access_valid``). The check reads the constraints before the
 extraction, so its port delays count from a register clock pin chosen
 on the unextracted tree; read after the extraction, as the ECO and
 Vt-swap stages read them, the same database holds ``u_pc.access_valid``
