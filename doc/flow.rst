@@ -79,6 +79,10 @@ Stages
      - ``5_6_eco_names.odb``
      -
      - ``flow/tcb/net_names.tcl``
+   * - clock leaves
+     - ``5_6_1_clock_layers_list.txt``, ``5_6_1_clock_layers.odb``
+     -
+     - ``flow/tcb/eco_clock_layers.tcl``, ``flow/tcb/eco_clock_layers_apply.tcl``
    * - Vt-swap ECO
      - ``5_7_eco_vt_list.txt``, ``5_7_eco_vt.odb``
      -
@@ -482,6 +486,19 @@ violations 40% into its first iteration (run 21), so the whole top is routed
 again. Both net-name stages rename every net that shares an instance's
 name, since the scripted trunk and balancing buffers name their output nets
 after themselves and a Verilog netlist allows no such pair.
+
+The global router keeps the clock's trunk and upper tree on M6 and M7 and
+leaf nets, those that reach a register's clock pin, on every layer. The
+ECO route laid the east tables' slot clock leaves, nine or ten registers
+over up to 66 by 50 um behind one BUFx12f, on M2 to M4 (36 and 20 ohm/um
+against 12 on M6 and M7), and run 25 read 66 clock pins over the 60 ps
+limit at TT on them. The clock leaf stage extracts the routed top, lists
+each leaf net with a register clock pin over 58 ps at SS (on these
+wire-bound leaves TT reads 1.04 to 1.15 times below SS), and a second
+session removes the wires of those nets only, routes them globally on M6
+and M7 with every other net left out of the global router, sets the
+layers back and runs the detailed router on the whole top. No cell
+changes, so every pin keeps its access points.
 
 A route of every net moves the slack of the paths that the ECO stage
 repaired: in run 20 setup went from +2.2 ps after the ECO stage to -115.3 ps
