@@ -79,10 +79,6 @@ Stages
      - ``5_6_eco_names.odb``
      -
      - ``flow/tcb/net_names.tcl``
-   * - clock leaves
-     - ``5_6_1_clock_layers_list.txt``, ``5_6_1_clock_layers.odb``
-     -
-     - ``flow/tcb/eco_clock_layers.tcl``, ``flow/tcb/eco_clock_layers_apply.tcl``
    * - Vt-swap ECO
      - ``5_7_eco_vt_list.txt``, ``5_7_eco_vt.odb``
      -
@@ -275,7 +271,8 @@ pitches and directions come from the technology LEF.
 
 Signal wires at placement are estimated with the mean of M2 to M5 in each
 direction (23.9 and 25.1 ohm/um, 0.171 and 0.172 fF/um). Clock wires use M5
-(19 ohm/um), because the clock is routed on M4 and above.
+(19 ohm/um), between the signal layers that carry the leaves and M6 and
+M7, which carry the trunk and upper tree.
 
 .. list-table:: Margins per stage
    :header-rows: 1
@@ -489,16 +486,15 @@ after themselves and a Verilog netlist allows no such pair.
 
 The global router keeps the clock's trunk and upper tree on M6 and M7 and
 leaf nets, those that reach a register's clock pin, on every layer. The
-ECO route laid the east tables' slot clock leaves, nine or ten registers
-over up to 66 by 50 um behind one BUFx12f, on M2 to M4 (36 and 20 ohm/um
-against 12 on M6 and M7), and run 25 read 66 clock pins over the 60 ps
-limit at TT on them. The clock leaf stage extracts the routed top, lists
-each leaf net with a register clock pin over 58 ps at SS (on these
-wire-bound leaves TT reads 1.04 to 1.15 times below SS), and a second
-session removes the wires of those nets only, routes them globally on M6
-and M7 with every other net left out of the global router, sets the
-layers back and runs the detailed router on the whole top. No cell
-changes, so every pin keeps its access points.
+ECO route lays the east tables' slot clock leaves, nine or ten registers
+over up to 66 by 50 um behind one BUFx12f, on M2 to M4 (about 30 and 18
+ohm/um against 12 on M6 and M7), and run 25 read 66 clock pins over the
+60 ps limit at TT on them. Run 27 tried a stage that routes those leaves
+again on M6 and M7 on the final wires (``runs/027_clock_layers.diff``):
+it took the pins over 60 ps from 66 to 5, but its detailed route, run on
+the whole top with every other wire kept, left 43 spacing violations on
+M6 and M7 against the clock trunk's wide wires, which only the sign-off's
+routing check found. It is not in the flow.
 
 A route of every net moves the slack of the paths that the ECO stage
 repaired: in run 20 setup went from +2.2 ps after the ECO stage to -115.3 ps

@@ -68,8 +68,7 @@ TOP_REGION_GROWTH := 1.15
 TOP_DENSITY := 0.18
 
 # The clock's trunk and upper tree route on M6 and M7 only; the router
-# keeps leaf nets on the full range, save those that the clock leaf stage
-# routes again on these layers (flow/tcb/eco_clock_layers.tcl).
+# keeps leaf nets on the full range.
 TOP_CLOCK_LAYERS := M6-M7
 
 top_stage = cd $(ROOT) && \
@@ -119,10 +118,9 @@ STAMP_top_names := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/tcb/net_names.tc
 STAMP_top_eco := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/tcb/eco.tcl $(ROOT)/flow/tcb/eco_edits.tcl $(ROOT)/flow/tcb/clock_balance.tcl
 STAMP_top_eco_route := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/tcb/eco_route.tcl
 STAMP_top_eco_names := $(STAMP_top_names)
-STAMP_top_clock_layers := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/tcb/eco_clock_layers.tcl $(ROOT)/flow/tcb/eco_clock_layers_apply.tcl $(ROOT)/flow/tcb/eco_edits.tcl
 STAMP_top_eco_vt := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/tcb/eco_vt.tcl $(ROOT)/flow/tcb/eco_vt_apply.tcl $(ROOT)/flow/tcb/eco_edits.tcl
 STAMP_top_final := $(TOP_COMMON) $(TOP_FINAL_LIBS) $(ROOT)/flow/common/final.tcl
-TOP_STAMPS := $(foreach stage,synth floorplan macros pins pdn scan place cts grt route names eco eco_route eco_names clock_layers eco_vt final,$(STAMPS)/top_$(stage).sha)
+TOP_STAMPS := $(foreach stage,synth floorplan macros pins pdn scan place cts grt route names eco eco_route eco_names eco_vt final,$(STAMPS)/top_$(stage).sha)
 $(TOP_STAMPS): $(STAMPS)/top_settings.txt $(STAMPS)/top_dont_use.txt | $(TOP_BANK_LIB) $(TOP_BANK_LEF)
 
 $(TOP_RESULTS)/2_1_floorplan.odb: $(TOP_RESULTS)/1_synth.v $(STAMPS)/top_floorplan.sha $(PLATFORM_CONFIG)
@@ -173,19 +171,10 @@ $(TOP_RESULTS)/5_6_eco_names.odb: $(TOP_RESULTS)/5_5_eco_route.odb $(STAMPS)/top
 
 # setup repaired by Vt swaps on the routed top's extraction, with no wire
 # changed (flow/tcb/eco_vt.tcl)
-# clock leaves with slow register clock pins on the routed top's extraction,
-# routed again on the clock's layers with every other wire kept
-# (flow/tcb/eco_clock_layers.tcl)
-$(TOP_RESULTS)/5_6_1_clock_layers_list.txt: $(TOP_RESULTS)/5_6_eco_names.odb $(STAMPS)/top_clock_layers.sha $(PLATFORM_CONFIG)
-	export CORNERS="slow fast" MACRO_LIBS="$(TOP_ROUTED_LIBS)"; $(call top_stage,flow/tcb/eco_clock_layers.tcl)
-
-$(TOP_RESULTS)/5_6_1_clock_layers.odb: $(TOP_RESULTS)/5_6_eco_names.odb $(TOP_RESULTS)/5_6_1_clock_layers_list.txt $(STAMPS)/top_clock_layers.sha $(PLATFORM_CONFIG)
-	export MACRO_LIBS="$(TOP_ROUTED_LIBS)" CLOCK_LEAVES=$(TOP_RESULTS)/5_6_1_clock_layers_list.txt; $(call top_stage,flow/tcb/eco_clock_layers_apply.tcl)
-
-$(TOP_RESULTS)/5_7_eco_vt_list.txt: $(TOP_RESULTS)/5_6_1_clock_layers.odb $(STAMPS)/top_eco_vt.sha $(PLATFORM_CONFIG)
+$(TOP_RESULTS)/5_7_eco_vt_list.txt: $(TOP_RESULTS)/5_6_eco_names.odb $(STAMPS)/top_eco_vt.sha $(PLATFORM_CONFIG)
 	export CORNERS="slow fast" MACRO_LIBS="$(TOP_ROUTED_LIBS)"; $(call top_stage,flow/tcb/eco_vt.tcl)
 
-$(TOP_RESULTS)/5_7_eco_vt.odb: $(TOP_RESULTS)/5_6_1_clock_layers.odb $(TOP_RESULTS)/5_7_eco_vt_list.txt $(STAMPS)/top_eco_vt.sha $(PLATFORM_CONFIG)
+$(TOP_RESULTS)/5_7_eco_vt.odb: $(TOP_RESULTS)/5_6_eco_names.odb $(TOP_RESULTS)/5_7_eco_vt_list.txt $(STAMPS)/top_eco_vt.sha $(PLATFORM_CONFIG)
 	export VT_SWAPS=$(TOP_RESULTS)/5_7_eco_vt_list.txt; $(call top_stage,flow/tcb/eco_vt_apply.tcl)
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_7_eco_vt.odb $(STAMPS)/top_final.sha $(PLATFORM_CONFIG)
