@@ -487,7 +487,7 @@ after themselves and a Verilog netlist allows no such pair.
 The global router keeps the clock's trunk and upper tree on M6 and M7 and
 leaf nets, those that reach a register's clock pin, on every layer. The
 ECO route lays the east tables' slot clock leaves, nine or ten registers
-over up to 66 by 50 um behind one BUFx12f, on M2 to M4 (about 30 and 18
+over up to 67 by 54 um behind one BUFx12f, on M2 to M4 (about 30 and 18
 ohm/um against 12 on M6 and M7), and run 25 read 66 clock pins over the
 60 ps limit at TT on them. Run 27 tried a stage that routes those leaves
 again on M6 and M7 on the final wires (``runs/027_clock_layers.diff``):

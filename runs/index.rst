@@ -289,6 +289,18 @@ stage's own report. Area is the standard-cell area reported by the stage.
      - 0
      - 0 (router); clean on 570 windows
      - 71,000 (final)
+   * - 27
+     - ``tcb``
+     - ECO on run 25's route: slow clock leaves routed again on M6 and
+       M7 (clock-pin slew 66 pins to 5); sign-off's routing check failed;
+       left out
+     - -14.5 (sign-off, ``func`` at SS)
+     - -0.27
+     - +3.2 (sign-off)
+     - 0
+     - 0 (router); 43 spacing violations at sign-off's routing check;
+       clean on 570 windows
+     - 71,000 (final)
 
 Records:
 
@@ -320,3 +332,4 @@ Records:
    024_top_hull_index
    025_top_clock_copies
    026_top_clock_skew
+   027_top_clock_leaves

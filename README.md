@@ -19,7 +19,7 @@ regions is `doc/images/tcb_placed_run20.png` and the global-route congestion
 map `doc/images/tcb_congestion_run20.png` (run 20, the same floorplan).
 
 The design is **not signed off**. The bank signs off (`SIGNOFF PASS
-tcb_bank`, runs 10, 19, 20 and 22 to 26). The top does not. Run 26
+tcb_bank`, runs 10, 19, 20 and 22 to 27). The top does not. Run 26
 (record `runs/026_top_clock_skew.rst`) is an ECO on run 25's route (record
 `runs/025_top_clock_copies.rst`), which laid the present RTL out to GDS
 with the flow's bound on the reset paths, the clock tree held from repair
@@ -41,6 +41,15 @@ four-state checks. It misses:
 - R and C on M2 and M4 to M7;
 - slack correlation;
 - flat timing, on the same clock gate enables.
+
+Run 27 (record `runs/027_top_clock_leaves.rst`, commit 922fd58) tried
+a stage that routes the slow clock leaves again on M6 and M7 on the same
+route. It
+took the clock pins over 60 ps at TT from 66 to 5 (79.9 ps), but the
+sign-off's routing check failed on 43 spacing violations between those
+leaves and the clock trunk's non-default-rule wires
+(`SIGNOFF FAIL tcb`). The stage is not in the flow, and run 26 stays the
+layout of record.
 
 Release 1.0 has not been made. Every open miss stands in
 `signoff/pending` with its figure, and every run in `runs/index.rst`.
@@ -123,7 +132,12 @@ the patch-constant store's SRAM clock net, which the ECO route lays anew
 after the ECO stage has judged them. Run 26 tried a clock ECO on the
 final wires that split 153 such nets with 416 copies; its route ended
 at 236 violations and it is not in the flow (its scripts are
-`runs/026_clock_eco.diff`, below).
+`runs/026_clock_eco.diff`, below). Run 27 routed 94 such nets again on
+M6 and M7 with no cell change: 5 pins over 60 ps remained, all behind one
+BUFx6f whose own output slew is 79 ps, but the detailed route, run with
+every other wire kept, put the leaves too close to the clock trunk's
+wide wires (43 spacing violations at sign-off, none reported by the
+router); it is not in the flow either (`runs/027_clock_layers.diff`).
 
 The tree stage's setup repair now skips gate cloning, which copied a
 held tap buffer in run 25; this is not yet laid out, nor is the ECO
@@ -152,8 +166,9 @@ tree at the commit named: `017_cts_direct_gates.diff` at 62f771c,
 `018_top_synth_dont_use.diff` at d99f25b and `020_cts_region_taps.diff`
 at 537c1d4 (with `patch -p0`); `021_bank_clock_gate_clones.diff` at
 2687b28, `021_bank_sram_clock_buffers.diff` at a6f0205 and
-`022_cts_enable_fanout.diff` at ba744bd and `026_clock_eco.diff` (the
-clock ECO stage of run 26) at d5c7cd7 (with `git apply`). The ECO
+`022_cts_enable_fanout.diff` at ba744bd, `026_clock_eco.diff` (the
+clock ECO stage of run 26) at d5c7cd7 and `027_clock_layers.diff` (the
+clock leaf stage of run 27) at 4e965f5 (with `git apply`). The ECO
 stages that the layout needs are stages of the flow (`flow/tcb/eco*.tcl`).
 
 ## Using the repository
