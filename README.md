@@ -44,12 +44,11 @@ four-state checks. It misses:
 
 Run 27 (record `runs/027_top_clock_leaves.rst`, commit 922fd58) tried
 a stage that routes the slow clock leaves again on M6 and M7 on the same
-route. It
-took the clock pins over 60 ps at TT from 66 to 5 (79.9 ps), but the
-sign-off's routing check failed on 43 spacing violations between those
-leaves and the clock trunk's non-default-rule wires
-(`SIGNOFF FAIL tcb`). The stage is not in the flow, and run 26 stays the
-layout of record.
+route. It took the clock pins over 60 ps at TT from 66 to 5 (79.9 ps),
+but the sign-off's routing check failed on 43 spacing violations between
+those leaves and the clock trunk's non-default-rule wires (`SIGNOFF FAIL
+tcb`). The stage is not in the flow, and run 26 stays the layout of
+record.
 
 Release 1.0 has not been made. Every open miss stands in
 `signoff/pending` with its figure, and every run in `runs/index.rst`.
